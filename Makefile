@@ -1,0 +1,135 @@
+# nbr_table implementation flow
+# A stage reruns when the content of its inputs or its settings changed (scripts/flow_stamp.py), never on dates.
+
+TOP := nbr_table
+SHELL := bash
+THREADS ?= 8
+VT ?= LVT RVT
+CLOCK_PERIOD ?= 833
+UTILIZATION ?= 0.5
+PLACE_DENSITY ?= 0.6
+
+KIT_DIR ?= /opt/orfs/flow/platforms/asap7
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell $(PYTHON) scripts/flow_design.py $(DESIGN_JSON) files)
+RTL_INCLUDES ?= $(shell $(PYTHON) scripts/flow_design.py $(DESIGN_JSON) inc)
+RTL_DEFINES ?= $(shell $(PYTHON) scripts/flow_design.py $(DESIGN_JSON) defines)
+
+DB_DIR ?= build/$(TOP)
+WORK_DIR ?= build/flow
+STAMPS := $(WORK_DIR)/stamps
+LOGS := $(WORK_DIR)/logs
+
+export TOP THREADS KIT_DIR VT CLOCK_PERIOD UTILIZATION PLACE_DENSITY RTL_FILES RTL_INCLUDES RTL_DEFINES DB_DIR WORK_DIR
+export QT_QPA_PLATFORM := offscreen
+
+STAMP := $(PYTHON) scripts/flow_stamp.py
+RUN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
+SESSION := flow/kit.tcl flow/setup.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+SETTINGS := "VT=$(VT)"
+
+.PHONY: synth floorplan global_place place cts route finish views images ci-flow signoff clean-flow
+
+# Synthesis
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, $(DESIGN_JSON) lists none"; exit 1; }
+	$(STAMP) $(STAMPS)/synth --log $(LOGS)/synth.log \
+	  --inputs $(RTL_FILES) flow/kit.tcl flow/synth.tcl \
+	  --settings $(SETTINGS) "CLOCK_PERIOD=$(CLOCK_PERIOD)" "RTL_INCLUDES=$(RTL_INCLUDES)" "RTL_DEFINES=$(RTL_DEFINES)" \
+	  --outputs $(DB_DIR)/synth.v $(WORK_DIR)/synth/stat.json \
+	  -- $(YOSYS) -c flow/synth.tcl
+	$(PYTHON) scripts/flow_synth_report.py $(WORK_DIR)/synth/stat.json --output $(WORK_DIR)/synth/area.txt \
+	  --macro-lefs $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+# Floorplan, scan flops, macros, pins, taps and power grid
+floorplan: synth
+	$(STAMP) $(STAMPS)/floorplan --log $(LOGS)/floorplan.log \
+	  --inputs $(DB_DIR)/synth.v $(WORK_DIR)/synth/area.txt $(SESSION) flow/floorplan.tcl flow/scan.tcl \
+	    flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
+	  --settings $(SETTINGS) "UTILIZATION=$(UTILIZATION)" \
+	  --outputs $(DB_DIR)/floorplan.odb \
+	  -- $(RUN_OPENROAD) flow/floorplan.tcl
+
+# Global placement and scan chains
+global_place: floorplan
+	$(STAMP) $(STAMPS)/global_place --log $(LOGS)/global_place.log \
+	  --inputs $(DB_DIR)/floorplan.odb $(SESSION) flow/global_place.tcl flow/scan.tcl \
+	  --settings $(SETTINGS) "PLACE_DENSITY=$(PLACE_DENSITY)" \
+	  --outputs $(DB_DIR)/global_place.odb \
+	  -- $(RUN_OPENROAD) flow/global_place.tcl
+
+# Port buffers, repair and detailed placement
+place: global_place
+	$(STAMP) $(STAMPS)/place --log $(LOGS)/place.log \
+	  --inputs $(DB_DIR)/global_place.odb $(SESSION) flow/place.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/place.odb \
+	  -- $(RUN_OPENROAD) flow/place.tcl
+
+# Clock tree and timing repair at both corners
+cts: place
+	$(STAMP) $(STAMPS)/cts --log $(LOGS)/cts.log \
+	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/cts.odb \
+	  -- $(RUN_OPENROAD) flow/clock.tcl
+
+# Global and detailed routing
+route: cts
+	$(STAMP) $(STAMPS)/route --log $(LOGS)/route.log \
+	  --inputs $(DB_DIR)/cts.odb $(SESSION) flow/route.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/route.odb \
+	  -- $(RUN_OPENROAD) flow/route.tcl
+
+# Fill, final database and GDS
+finish: route
+	$(STAMP) $(STAMPS)/finish --log $(LOGS)/finish.log \
+	  --inputs $(DB_DIR)/route.odb $(SESSION) flow/finish.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/final.odb $(DB_DIR)/final.def $(DB_DIR)/final.v \
+	  -- $(RUN_OPENROAD) flow/finish.tcl
+	$(STAMP) $(STAMPS)/gds --log $(LOGS)/gds.log \
+	  --inputs $(DB_DIR)/final.def flow/kit.tcl scripts/flow_gds.py \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/final.gds \
+	  -- $(KLAYOUT) -zz -r scripts/flow_gds.py -rd def_file=$(DB_DIR)/final.def -rd gds_file=$(DB_DIR)/final.gds -rd "vt=$(VT)"
+	$(MAKE) --no-print-directory images IMAGE_STAGES=final
+
+# Hand-off views, one session per corner for the timing models
+VIEW_CORNERS := slow typical fast
+views: finish
+	$(foreach corner,$(VIEW_CORNERS),$(STAMP) $(STAMPS)/views_$(corner) --log $(LOGS)/views_$(corner).log \
+	  --inputs $(DB_DIR)/final.odb $(SESSION) flow/views.tcl \
+	  --settings $(SETTINGS) "VIEW_CORNER=$(corner)" \
+	  --outputs $(DB_DIR)/views/$(TOP)_$(corner).lib \
+	  -- env VIEW_CORNER=$(corner) $(RUN_OPENROAD) flow/views.tcl &&) true
+
+# Layout pictures for the run records
+IMAGE_STAGES ?= floorplan place
+images:
+	$(foreach stage,$(IMAGE_STAGES),$(STAMP) $(STAMPS)/image_$(stage) --log $(LOGS)/image_$(stage).log \
+	  --inputs $(DB_DIR)/$(stage).odb flow/setup.tcl flow/images.tcl \
+	  --outputs $(WORK_DIR)/images/$(stage).png \
+	  -- env IMAGE_STAGE=$(stage) $(RUN_OPENROAD) flow/images.tcl &&) true
+
+# Continuous integration: through global placement, then the floorplan and constraint checks
+ci-flow: global_place
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(RUN_OPENROAD) flow/checks.tcl 2>&1 | tee $(LOGS)/checks_$$mode.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# Sign-off from a clean build
+signoff: finish views
+	$(SIGNOFF) run signoff/$(TOP).toml
+
+clean-flow:
+	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb \
+	  final.odb final.def final.v final.gds views)

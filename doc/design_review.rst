@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. Each worked concrete cases through it and reported faults with a failing case. A second reading of the plan
+added four cases (rows 16 to 19). The table keeps each case, its severity, the fix now in the design or the reason for
+none, and the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The agent reserves a fixed future slot of a bank, but a port has already loaded its launch register for that
+       slot. Two requests meet at the bank, so either a lookup gets the configuration result or the write is lost.
+     - serious
+     - No reservation. The bank takes a configuration access only in a slot whose launch arrives empty, and clears the
+       request itself.
+     - Murphi pipeline model; ``saturate`` (writes to a saturated bank, every answer and write checked)
+   * - 2
+     - A reserved slot displaces a lookup that joined an empty queue, which is then answered 25 or 26 cycles after
+       accept, against the bound of 19.
+     - serious
+     - Only a lookup that joined a non-empty queue yields its slot. Configuration can then wait without bound only
+       while every slot of one bank carries lookups that joined empty queues, and the interface document says so.
+     - Bound checked in every run; ``hotbank``
+   * - 3
+     - With one ingress dispatch a cycle, three older entries hold a lookup for an empty bank queue past its slot, to
+       a latency of 21.
+     - serious
+     - Every ingress entry whose queue has room moves in the same cycle, at most one per queue, oldest first.
+     - ``workload``, ``hotbank`` (directed case)
+   * - 4
+     - Scan flops have no asynchronous clear, so the ready registers would fall a cycle after the logic is already in
+       reset, and a transfer accepted in between is lost.
+     - serious
+     - Synchronous internal reset. The ready registers are cleared from the synchronizer's output and the rest one
+       register later. Minimum length 3 rising edges.
+     - ``reset``
+   * - 5
+     - A reset of this block alone cuts a packet. The agent parses entry data as a header, and a cut answer runs into
+       the next one.
+     - serious
+     - Header marker, bad headers consumed through ``cfg_in_last`` with an error answer, answers echo the header, a
+       reset notice after every reset.
+     - ``reset`` (every word position of each packet type, both streams, with back-pressure)
+   * - 6
+     - The SRAM Liberty charges 1.345 pJ on every clock edge, so free-running SRAM clocks and the macro power of the
+       specification give about 150 mW of macro power, and the reorder SRAMs reach 35 W/mm2.
+     - serious
+     - Each SRAM clock pin sits behind its own clock gate. The grid has M5 straps over every macro, at least two per
+       net over each reorder SRAM, and an M8 and M9 mesh.
+     - Sign-off power and IR drop on the routed block with the workload's activity (not run yet)
+   * - 7
+     - The locked throughput goal binds at any built depth, and depths 2 and 3 fall short of 6.0.
+     - serious
+     - The goal holds for depths 4 to 6, and a depth below 4 needs the limits changed first.
+     - Trial synthesis count; ``workload`` at the chosen depth
+   * - 8
+     - A valid bit gated by its own valid repeats a lone response.
+     - minor
+     - Valid bits are never clock-gated.
+     - ``smoke`` (lone lookup); mutants
+   * - 9
+     - Several banks report errors in one cycle, and a +1 counter loses events. A counter wraps.
+     - minor
+     - Counters add every event of a cycle and saturate. Read and clear is one command.
+     - ``config``
+   * - 10
+     - With a plain extended Hamming code the all-one word is a codeword, so a stuck-high read hits.
+     - minor
+     - Two check bits are stored inverted.
+     - ``config``; reference model self-test
+   * - 11
+     - The crossbar budget was stated at typical figures. At SS the farthest path is about 500 ps.
+     - minor
+     - Budgets restated at SS, and the port registers held within 30 ps of the mean clock arrival.
+     - Placed and routed timing reports of slice 0 to slice 7 paths; clock check
+   * - 12
+     - At a reorder SRAM column the south band has no M4, and M6 over the SRAM row loses tracks to via stacks, so the
+       response buses do not fit.
+     - minor
+     - Buses split between M6 over the SRAM row, M6 in the south band and M4 in the north band, after a count of
+       the real grid.
+     - Global-route congestion and overflow per layer at the first placement
+   * - 13
+     - Sixteen SRAMs and eight channels overfill the core, and the platform's 10 um macro halo closes the channels.
+     - minor
+     - Channels of about 16.9 um, no halo between SRAMs placed back to back, taps in every channel row.
+     - Floorplan check in CI
+   * - 14
+     - Hold buffers at the SRAM inputs and in scan shift add several thousand cells, so a synthesis count matched to
+       51,000 overshoots.
+     - minor
+     - The synthesis count is projected to placement before the depth is chosen.
+     - Run table (synthesis and placement counts)
+   * - 15
+     - The size limit allows three times the estimated cells.
+     - minor
+     - None. The limit is a ceiling, and the depth setting matches the size that matters.
+     - Run table
+   * - 16
+     - Responses keep request order, so a lookup that joined an empty queue can wait behind an earlier lookup to a busy
+       bank. Four bank-0 lookups then a bank-1 lookup on one port answer the last at 32 cycles, past a bound of 19.
+     - serious
+     - The bound is the later of accept + 19 and one cycle after the port's previous response. The figure counts only
+       responses not held behind the previous one.
+     - Bound checked in every run; ``workload``
+   * - 17
+     - Configuration writes streaming to one bank make a port whose head joined a non-empty queue yield at every
+       rotation, so the port stops while the writes go on.
+     - serious
+     - The flag is cleared when the lookup yields, so every lookup yields at most once.
+     - Murphi pipeline model; ``saturate`` (starvation case)
+   * - 18
+     - A registered ``cfg_out_ready`` shows an answer word twice or withdraws it, breaking the valid/ready rules.
+     - serious
+     - ``cfg_out_ready`` loads the answer output registers directly. It is the one input that does not go straight
+       into a register, and its short path is timed with the configuration port budget.
+     - ``protocol`` (random back-pressure)
+   * - 19
+     - A one-word reset notice completes an answer cut by the reset into a packet of valid length.
+     - serious
+     - The notice is five words, longer than any answer, so a packet of more than four words means a reset.
+     - ``reset``

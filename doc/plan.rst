@@ -1,0 +1,424 @@
+Neighbor table design plan
+==========================
+
+The neighbor table is the next-hop adjacency stage of the router. Each of eight forwarding pipelines sends a 12-bit
+neighbor index, and the block returns the destination MAC address and egress port of that entry, per port in request
+order. It is one flat block in ASAP7 at 1.2 GHz, with about 51,000 placed cells around 24 SRAM macros. The ports, the
+entry format, the error correcting code, the configuration packets and the behavior in reset are specified in
+"Neighbor table interface". This document describes how the block is built.
+
+The 4,096 entries are interleaved on the low three index bits across eight banks. Each bank holds two
+``fakeram_256x64`` single-port SRAMs, the lower and the upper one, chosen by index bit 11. A bank can therefore do one
+read or write per cycle. A rotation connects each port to one bank and each bank to one port in every cycle, and a
+reorder buffer per port restores request order. The block consists of eight identical slices and one configuration
+agent. Slice ``p`` holds the front end of port ``p``, bank ``p`` and the back end of port ``p``.
+
+Units
+-----
+
+======================  ========  ==============================================================================
+Unit                    One per   Contents
+======================  ========  ==============================================================================
+Port front end          port      ingress buffer of 4 entries, eight bank queues of ``QUEUE_DEPTH`` entries, reorder
+                                  tag allocator, slot select, launch register
+Request crossbar        bank      8:1 select of the port launch buses by rotation, configuration slot, bank input
+                                  register
+Bank controller         bank      two ``fakeram_256x64`` behind a wrapper, read data register, SEC-DED check and
+                                  correct, corrected register, error events
+Response crossbar       port      8:1 select of the bank result buses by the delayed rotation, capture register
+Tag delay line          port      launched tag and its valid bit, five register stages
+Reorder buffer          port      one ``fakeregfile_64x64`` behind a wrapper, 64 ready bits in flops, head pointer,
+                                  output register
+Configuration agent     block     packet parser, SEC-DED encoder, bank requests, return chain, error counters,
+                                  table initialization
+Rotation counter        slice     3-bit count ``t``, equal in all slices
+======================  ========  ==============================================================================
+
+Rotation
+--------
+
+In a cycle with rotation count ``t``, port ``p`` is connected to bank ``(p + t) mod 8``, so bank ``b`` serves port
+``(b - t) mod 8``. Every port reaches every bank once in eight cycles. The count is kept in each slice to avoid one
+counter fanning out across 400 um. All copies are cleared by the same reset edge, so they stay equal.
+
+Every bank has the same pipeline, so the result of a request that crosses the request crossbar in cycle ``c`` leaves
+the bank's corrected register at the end of cycle ``c + 3``. The response select of port ``p`` in cycle ``c + 4``
+therefore picks bank ``(p + t) mod 8`` with the count of cycle ``c``, which for a 3-bit count is the current count
+plus four. Because the pairing follows from the rotation, the reorder tag never crosses the block. It stays in the
+port's tag delay line, which moves the tag and a valid bit through five registers in step with the request, so that
+they reach the capture register together with the result. The request bus carries 10 bits (the 9 bits of row and SRAM
+select, and valid) and the response bus 58 (the 57 data bits and the uncorrectable flag).
+
+The fixed distance means that every bank must answer in the same number of cycles, and the farthest bank sets it.
+Neither crossbar has a pipeline station, so the paths between slice 0 and slice 7 must close in one cycle. The budget
+is given under Timing budgets.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which ``lookup_valid`` and ``lookup_ready`` are both high. Stages from 3 on are shifted by the
+slot wait ``w``.
+
+=========  ===================================================  ================================
+Stage      Register written at the end of the cycle             Place
+=========  ===================================================  ================================
+0          ingress entry, reorder tag allocated                 north band, slice ``p``
+1          bank queue entry                                     north band, slice ``p``
+2 + w      launch register, for the next cycle's rotation       north band, slice ``p``
+3          bank input register, after the request crossbar      north band, slice ``b``
+4          SRAM samples address, chip enable and data           middle band, bank ``b``
+5          read data register, upper or lower SRAM              channel of bank ``b``
+6          corrected register, after SEC-DED                    channel of bank ``b``
+7          capture register, after the response crossbar        south band, slice ``p``
+8          reorder buffer write, ready bit set                  south band, slice ``p``
+9          reorder buffer read of the head                      south band, slice ``p``
+10         output register                                      south band, slice ``p``
+=========  ===================================================  ================================
+
+``resp_valid`` is high in cycle ``11 + w``, which is the latency ``R - A`` as counted in "Neighbor table interface",
+section "Latency". The wait ``w`` runs from the first possible launch to the port's next turn at the bank. It depends
+only on the rotation phase at accept and is 0 to 7 cycles. A lookup that finds no earlier lookup of its port and bank
+waiting is therefore answered after 11 to 18 cycles. The specification allows 12 cycles plus 7 of slot wait, so one
+cycle is left as margin, and adding a station to either crossbar would use it up.
+
+Bound under load
+~~~~~~~~~~~~~~~~
+
+Responses leave a port in request order, so a lookup can be held behind an earlier lookup of its port to a busy bank.
+Suppose port 0 accepts four lookups for bank 0 in cycles 0 to 3 and one for bank 1 in cycle 4. Port 0 reaches bank 0
+once in eight cycles, so the fourth bank-0 lookup launches about cycle 26 and is answered about cycle 35. The bank-1
+lookup found its queue empty and its result is in the reorder buffer by cycle 22, but it leaves in cycle 36, after the
+lookup ahead of it. For a lookup accepted while no earlier lookup of its port and bank is unanswered, the bound is
+therefore the later of accept + 19 and one cycle after the port's previous response. The figure
+``latency_empty_queue_max_cycles`` counts only lookups that are not held in this way (see Verification).
+
+Port front end
+--------------
+
+The port accepts at most one lookup per cycle into its ingress buffer of 4 entries and allocates its reorder tag in
+the same cycle. In every cycle each ingress entry whose bank queue has room moves into that queue. A queue takes at
+most one entry per cycle, and where two entries want the same queue the older one goes first. Entries may leave the
+ingress buffer out of order, because the reorder buffer restores the order. A lookup for an empty queue thus reaches
+the queue in the cycle after accept, whatever waits ahead of it. Moving one entry per cycle would not be enough. Three
+older entries whose queues free up in the next three cycles would hold a lookup for an empty queue past its slot, to a
+latency of 21.
+
+Each bank queue holds ``QUEUE_DEPTH`` entries, planned at 4 and allowed from 2 to 6. An entry holds the 9-bit row and
+SRAM select, the 6-bit reorder tag and a flag that is set when the entry joined a non-empty queue. The flag is used
+only by the configuration slot policy. One cycle ahead of each slot, the head of the queue for the bank of the next
+rotation step is loaded into the launch register, or the launch register is left empty.
+
+``lookup_ready`` comes from a register. It is set for the next cycle only if the ingress buffer will still have a free
+entry and the reorder buffer a free tag after a lookup accepted in the current cycle. A full reorder buffer therefore
+also stops accepts. Tags are allocated at accept, so every lookup inside the block already holds one and a full
+reorder buffer cannot deadlock.
+
+Reorder buffer
+--------------
+
+Each port has 64 reorder tags, one per row of its ``fakeregfile_64x64``, handed out in accept order. In stage 8 the
+result is written at its tag's row and the tag's ready bit is set. The ready bits are flops, so that the head can be
+tested without an SRAM read. When the head's ready bit is set, the head row is read in stage 9 and the output register
+is loaded in stage 10, and the head pointer moves on and frees the tag. Responses leave in accept order, at most one
+per cycle. The read and write clocks of the SRAM are both ``clk``. Because the write and the read of one row are at
+least one edge apart, no write-through path is needed.
+
+Configuration agent
+-------------------
+
+The agent executes one packet at a time. It checks the header, encodes the entry for ``WRITE``, and raises a request
+for the bank that the index selects. The request, with the row, the SRAM select, the access type and the codeword,
+travels east to its bank on a pipelined bus. The bank takes the access in any slot whose launch arrives empty, that is
+a cycle in which the scheduled port launches nothing to it. It decides from the launch that it actually receives and
+clears the request itself in the same cycle, so a slot is never claimed by both a lookup and the agent and a request
+is never served twice.
+
+The read data of the access, or the completion of a write, returns west to the agent on a pipelined chain beside the
+bank row, never through the response crossbar. In the slot that the agent uses, the scheduled port's tag delay line
+carries no valid bit, so the copy of the result that passes the response crossbar is not written anywhere. The agent
+sends the answer only after the bank has done the access, so a ``WRITE`` has taken effect before its answer header
+appears. The number of stages on the bus and on the chain does not change the protocol, because the bank alone decides
+when the access happens.
+
+Slot policy
+~~~~~~~~~~~
+
+Under normal load empty slots come often, but a bank whose queues are all busy may offer none. While a request for
+bank ``b`` is pending, a port whose bank-``b`` queue head has the flag set launches nothing in its bank-``b`` slot and
+clears that entry's flag. The lookup goes at the port's next turn, eight cycles later, and yields at most once. A
+lookup that joined an empty queue has no flag and never yields, so the latency bound holds with configuration traffic.
+The agent's wait is unbounded only while every slot of the bank carries a lookup that joined an empty queue, and it
+ends when that pattern stops. "Neighbor table interface", section "Meeting on one entry or resource", states this at
+the ports.
+
+The ports see the pending requests one or more cycles late. A stale view costs at most a needless yield, which counts
+as the lookup's one yield, and never a collision, because the bank alone assigns the slot. We rejected a fixed slot
+reserved for the agent. When the reservation arrives, the port has already loaded its launch register for that slot,
+so either the lookup or the access is lost, and a displaced lookup from an empty queue misses the latency bound.
+
+Error counters and code
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank reports a corrected or an uncorrectable event with its read, and the events travel west on the return chain.
+A configuration read takes a bank slot like a lookup, so at most eight reads report in one cycle. The counters add
+all of them in that cycle and saturate.
+Single-bit errors are corrected on the read path but not written back, so one weak bit in a hot entry counts at every
+read and can fill a counter within seconds.
+
+The agent encodes and each bank checks and corrects with the code of "Neighbor table interface", section "Error
+correcting code", which stores ``c0`` and ``c1`` inverted. Without the inversion the all-zero word would be the
+codeword of the invalid entry, and the all-one word would also be a codeword, because each of ``c0`` to ``c5`` covers
+an odd number of data bits. An SRAM output stuck low would then read as a clean miss, and one stuck high as a hit with
+MAC ff:ff:ff:ff:ff:ff and egress 255. Inverting two check bits puts both words at distance two from the code, which
+the decoder reports as uncorrectable. Inverting one bit would leave them at distance one, and they would be corrected.
+
+Table initialization
+~~~~~~~~~~~~~~~~~~~~
+
+After reset the agent writes the codeword of the invalid entry into every row of all sixteen bank SRAMs. Both SRAMs of
+a bank are written together and all banks at once, so this takes 256 cycles. ``lookup_ready`` and ``cfg_in_ready``
+stay low until it is done, so the writes need no slots.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin and is synchronized by two plain flops behind a wrapper. The internal reset is
+synchronous, because the ASAP7 scan flops have no asynchronous clear. The ready registers (``lookup_ready``,
+``cfg_in_ready``) are cleared from the synchronizer's output, and the rest of the logic from one register stage later.
+The ready registers thus fall one cycle before the logic behind them is cleared, and no port accepts a transfer into
+logic in reset. "Neighbor table interface", section "Reset", gives the sequence at the ports.
+
+The minimum length of 3 rising edges with ``rst_n`` low follows from what the reset must clear. The first edge can be
+lost to metastability in the synchronizer's first flop. The synchronizer then takes two edges to fill both of its
+flops with the reset level. From its output, a single edge of synchronous reset clears every register, the ready
+registers first and the rest one cycle later, and this needs no further low time at the pin.
+
+Lookups accepted before a reset are discarded without a response, and a reset can cut a packet on either configuration
+stream. The header marker and the reset notice ("Neighbor table interface", section "Reset notice") let both sides
+recover.
+
+Clocking, scan and clock gating
+-------------------------------
+
+``clk`` enters at the middle of the north edge, between the pins of ports 3 and 4, and drives one clock tree. The SRAM
+clock pins hang on the register tree rather than on a separate macro tree, because each SRAM sits in one-cycle paths
+with the bank input register before it and the read data register after it. The tree must place every port register
+within 30 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges, because
+the port budgets below allow that offset and no more.
+
+Every flop except the synchronizer's first stage is a mux-D scan flop. The flops are stitched into eight chains by
+placement after global placement, with ``scan_in`` on the west edge and ``scan_out`` on the east edge. The internal
+reset is synchronous, so the scan flops need no asynchronous reset.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper in the RTL. Each gates the data registers of one register
+group and is enabled by that group's valid, and ``scan_en`` drives the test enable of every gate so that all clocks
+run in shift. Valid bits are never gated, only the data registers behind them. A gated valid register would hold its
+last value, and a lone response would repeat.
+
+Each SRAM clock pin has its own gate, enabled by the chip enable (for the reorder SRAM, the write and the read
+enable). The SRAM Liberty charges 1.345 pJ on both edges of every clock cycle, whether the SRAM is accessed or not,
+which comes to 3.2 mW per clock pin at 1.2 GHz.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with the long edges north, against route lookup, and south, against egress rewrite. We
+estimate 7,200 um\ :sup:`2` of standard cells and 13,108 um\ :sup:`2` of macros (16 SRAMs of 16.72 x 42 um and 8
+reorder SRAMs of 8.36 x 28 um). At the starting utilization of 50% that gives 40,600 um\ :sup:`2`, a core of about 403
+x 101 um. This is a planning figure. The outline is fixed from the measured synthesis area at RTL freeze and will be
+entered here then.
+
+===========  ===========  ===========================================================================================
+Band         Height       Contents, per slice
+===========  ===========  ===========================================================================================
+North        about 28 um  port front end under its lookup pins, bank input register, request buses running east
+                          and west
+Middle       about 44 um  lower bank SRAM (mirrored, pins east), bank channel of about 16.9 um, upper bank SRAM
+                          (pins west)
+South        about 28 um  response select and capture, tag delay line, reorder SRAM (pins facing the slice),
+                          output registers over the response pins
+===========  ===========  ===========================================================================================
+
+The sixteen bank SRAMs stand in one row and take 267.5 um of the 403 um width. The remaining 135.5 um gives eight bank
+channels of about 16.9 um, and a slice about 50.3 um wide. The pins of both SRAMs of a bank face its channel, which
+holds the bank controller and carries the slice's north-to-south traffic. Neighboring slices put their SRAMs back to
+back with no halo, so the channels are the only gaps in the middle band. Any halo comes out of the channels, and the
+platform's default macro halo must not be used. Rows in a channel must still reach a tap cell within 30 um. The SRAMs
+are 42 um high, which leaves strips of about 1 um above and below the row.
+
+The reorder SRAM (8.36 x 28 um) fills the height of the south band. The configuration agent is placed at the west end,
+beside the ``cfg_`` pins.
+
+Timing budgets
+--------------
+
+All figures are at SS, 0.63 V and 100 C. The longest crossbar paths run between slice 0 and slice 7, about 370 um each
+way. Buffered wire on M6 with BUFx4f-class repeaters costs 55 ps per 100 um and about 72 ps on average RC.
+
+==========================================  =======
+Crossbar path, slice 0 to slice 7           ps
+==========================================  =======
+Buffered wire, 370 um                       270
+8:1 select                                  70
+Scan-flop clock to output                   90
+Setup                                       25
+Clock uncertainty                           25
+OCV                                         20
+Total                                       500
+==========================================  =======
+
+Neither crossbar needs a station, and the farthest bank closes in one clock period with about 330 ps to spare.
+
+The read path from the SRAM is the tightest one inside a slice. The SRAM Liberty is typical only, so its 218 ps clock
+to output is taken as 240 ps with a 10% derate, and the read data register in the channel captures it. SEC-DED check
+and correct then has the next cycle to itself, from the read data register to the corrected register, and must close
+within the block's limit of 25% SLVT cells. Figures that rest on the typical SRAM model are estimates.
+
+Every functional input goes straight into a register and every functional output comes straight from one. The one
+exception, ``cfg_out_ready``, is described in "Neighbor table interface", section "Configuration". After the input and
+output delays given in "Neighbor table integration notes", scan-flop setup or clock to output, OCV and the allowed
+offset of the port register's clock (see Clocking, scan and clock gating), the wire between pin and register keeps the
+following budget.
+
+========================  =====================
+Ports                     Pin-side budget, ps
+========================  =====================
+Lookup inputs             about 340
+Configuration ports       260 to 300
+Responses                 about 380
+========================  =====================
+
+Wire capacity
+-------------
+
+The horizontal wires across a vertical cut are about 80 for requests (eight buses of 10 bits), 464 for responses
+(eight buses of 58 bits) and 150 for configuration. The response buses are the difficult part. At a reorder SRAM
+column the south band has no M4, since the SRAM fills the band's height, and M4 offers only the tracks of the north
+band and the strips beside the SRAM row, about 620. M6 over the SRAM row has 656 tracks but loses about a third of
+them to the via stacks under the M8 straps. The cut closes only with the response buses split between M6 over the SRAM
+row, M6 in the south band and M4 in the north band. The capacity is recounted per column from the real grid before the
+buses are assigned, and the counts are kept in the run records.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps over the standard cells and over the macros, whose supply pins are M4 stripes,
+and an M8 and M9 mesh. The M9 straps are the block's supply pins. The M5 to M8 via stacks land on M6 and M7 and take
+signal tracks, so the M8 pitch is chosen together with the wire capacity above.
+
+Sign-off adds the specification's macro power to the power from each macro's Liberty, so the grid is sized for both.
+There are 32 SRAM clock pins, one per bank SRAM and a read and a write clock per reorder SRAM.
+
+==============================================================  ================
+Load                                                            mW
+==============================================================  ================
+SRAM clock pins, free running (32 x 3.2 mW)                     103
+Added macro power (16 x 2.0 mW + 8 x 1.5 mW)                    44
+Macros, clocks free running                                     about 150
+Macros, clocks gated at 6 lookups per cycle                     about 105
+Standard-cell logic                                             35 to 40
+==============================================================  ================
+
+With gating at 6 lookups per cycle a bank SRAM is clocked in 6 of 16 cycles and each reorder clock in 6 of 8. The
+static drop budget is 2.5% per rail, 17.5 mV at the typical corner. The reorder SRAMs are the densest load, near 35
+W/mm\ :sup:`2` with free-running clocks, so each gets at least two M5 straps per net and a finer M8 pitch above it.
+
+Modes
+-----
+
+=======  ===========  =============  ==================================================
+Mode     Period       ``scan_en``    Use
+=======  ===========  =============  ==================================================
+func     833 ps       0              operation
+shift    10 ns        1              scan shift at 100 MHz on ``clk``
+=======  ===========  =============  ==================================================
+
+Both modes are timed for setup at SS and for hold at SS and FF, with OCV.
+
+Throughput
+----------
+
+With every port offering a lookup in every cycle on uniformly random indices, the goal is 6.0 lookups per cycle in
+total and at least 0.5 per port. The goal applies at queue depths 4 to 6. A cycle-level estimate (uniformly random
+banks, registered ready, one ingress dispatch per cycle) gives the following.
+
+==================================  =====  =====  =====  =====  =====
+``QUEUE_DEPTH``                     2      3      4      5      6
+==================================  =====  =====  =====  =====  =====
+Lookups per cycle, 4-entry ingress  5.7    6.1    6.4    6.6    6.7
+Lookups per cycle, 2-entry ingress  5.0    5.6    6.0    6.2    6.5
+==================================  =====  =====  =====  =====  =====
+
+These are estimates. Moving every entry that can move, as the design does, only raises them. The same estimate peaks
+at 61 outstanding lookups on a port at depth 4, below the 64 tags, and at depths 5 and 6 the tag limit binds now and
+then, for under 1% of throughput. The slowest port reaches 0.79 lookups per cycle at depth 4. Depth 3 is marginal and
+depth 2 misses the goal, so a depth below 4 would need the goal changed before it is set. The measured figures are
+recorded in the run records. The ingress buffer has 4 entries because, with 2, the estimate reaches the goal only at
+depth 4 and with no margin.
+
+Verification
+------------
+
+A reference model in Python follows "Neighbor table interface" at transaction level (entries, code, commands,
+counters, ordering) and comes before the RTL. The self-checking testbench is written from that document and not from
+the RTL.
+
+The ordering protocol (lookups, bank slots, the configuration slot and the reorder buffer) is model-checked in Murphi
+before the scheduler and reorder RTL is written. The message model lets every port, bank and the agent step
+independently at the smallest size at which requests collide: 2 ports, 2 banks, 3 tags, queue depth 2 and 2 data
+values. It checks that a tag is never allocated twice, that each result reaches its own tag from the bank that read
+it, that responses leave in request order, that no configuration write is lost and no read is stale, that no lookup
+yields twice or after joining an empty queue, and that every lookup is answered and the agent returns to idle. It
+leaves out the ingress buffer, timing, the code and reset. The rejected rules (the agent clearing the request, and the
+forced slot with and without the lookup kept) stay in the model as switches that reproduce their counterexamples, and
+each counterexample is a testbench case. A second model follows the pipeline cycle by cycle, with all its tables and
+only the stalls stated in this document. Both run under ``make model``, outside continuous integration, and their
+results are recorded in the run records.
+
+==================================  ===================================================================================
+Testbench run                       What it exercises
+==================================  ===================================================================================
+Sustained workload                  every port offering in every cycle on uniformly random indices, at least 8,000
+                                    measured cycles after warm-up. Gives throughput, latency under load and the
+                                    activity for power
+Latency table                       isolated lookups for every port, bank and rotation phase
+Configuration against a hot bank    writes and reads to a saturated bank, every lookup answer and every write checked
+Errors and counters                 raw single-bit, double-bit, all-zero and all-one codewords, errors in several banks
+                                    in one cycle, saturation, clears racing events
+Reset                               minimum-length reset from a random start, in mid-traffic, at every word of each
+                                    packet type on both streams, and an access in the first cycle after it ends
+==================================  ===================================================================================
+
+The measured window is this long because windows of 2,500 cycles spread by 0.2 lookups per cycle. The testbench prints
+each figure on a ``FIGURE`` line, and sign-off reads it with the prefix ``bench_``.
+
+==================================  ===========================================================================  ======
+Figure                              Definition                                                                   Target
+==================================  ===========================================================================  ======
+``lookups_per_cycle``               responses per cycle over the measured window of the workload                 >= 6.0
+``port_lookups_per_cycle_min``      the slowest port's responses per cycle over the same window                  >= 0.5
+``latency_pipeline_cycles``         over the 64 port and bank pairs, the largest of each pair's smallest         <= 12
+                                    latency over the eight phases
+``slot_wait_max_cycles``            over the 64 pairs, the largest spread of latency over the eight phases       <= 7
+``latency_spread_cycles``           largest minus smallest of the per-pair smallest latencies                    0
+``latency_empty_queue_max_cycles``  in the workload, the largest latency of a lookup accepted while no earlier   <= 19
+                                    lookup of its port and bank was unanswered, counting only lookups for
+                                    which the port's previous response has ``R`` at most ``A + 18``
+==================================  ===========================================================================  ======
+
+Every run also fails on a lookup that breaks the bound given under Bound under load.
+
+The routed block must close timing on the slice 0 to slice 7 paths of both crossbars with no added cycle, which
+together with the latency table shows that the farthest bank sets no extra cycle. The sign-off command checks the
+testbench, timing, the power grid and the layout against the specification's limits. The project's own scripts cover a
+scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset,
+the SLVT share, and in continuous integration the floorplan and scan settings (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers).
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet. At freeze the queue depth is chosen from trial synthesis. The synthesis cell
+count is first projected to placement, because the planned 51,000 placed cells include several thousand hold buffers
+that the SRAM inputs and scan shift need. The outline is then fixed from the measured area at 50% utilization and
+entered under Floorplan, and coverage joins the checks of continuous integration.

@@ -1,0 +1,16 @@
+# Global placement and scan stitching
+source flow/setup.tcl
+read_corners {slow fast}
+open_stage floorplan
+read_constraints func
+set_layer_parasitics
+set_cell_choices
+
+# The cells fill little more than a third of the free rows, so the target density keeps connected logic closer
+# together than an even spread would.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+source flow/scan.tcl
+stitch_scan_chains
+
+save_stage global_place

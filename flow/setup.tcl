@@ -1,0 +1,76 @@
+# OpenROAD session setup shared by every stage
+source flow/kit.tcl
+suppress_message STA 1212
+
+set top $::env(TOP)
+set db_dir $::env(DB_DIR)
+set report_dir $::env(WORK_DIR)/reports
+file mkdir $db_dir $report_dir
+set_thread_count $::env(THREADS)
+
+# Timing corners by name: slow (SS), typical (TT) and fast (FF)
+# The SRAM views are typical only, so the same file serves every corner and the SDC derates it.
+proc read_corners {names} {
+    set kit_corners [dict create slow SS typical TT fast FF]
+    define_corners {*}$names
+    foreach name $names {
+        foreach file [concat [kit_liberty [dict get $kit_corners $name]] $::macro_liberty] {
+            read_liberty -corner $name $file
+        }
+    }
+}
+
+# Stage databases
+proc read_kit_lefs {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+}
+
+proc open_stage {stage} {
+    read_db $::db_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+    global_connect
+    write_db $::db_dir/$stage.odb
+}
+
+# Constraints of one mode
+# After the clock tree is built the SDC sets propagated clocks and counts port delays from the tree.
+proc read_constraints {mode} {
+    read_sdc constraints/$::top\_$mode.sdc
+}
+
+# Parasitic estimates
+# The kit gives M8 and M9 no resistance, which stops the drop analysis, so we use the extraction rules' values.
+proc set_layer_parasitics {} {
+    source $::kit_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+proc set_cell_choices {} {
+    set_dont_use $::dont_use_cells
+}
+
+# Timing summary of a stage at both corners
+proc report_stage_timing {stage} {
+    set file $::report_dir/$stage.timing.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded > $file
+    report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded >> $file
+    report_tns >> $file
+    report_wns >> $file
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_design_area >> $file
+    foreach {check side} {setup max hold min} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+        puts [format "%s: %s worst slack %.1f ps, total negative slack %.1f ps" $stage $check $worst $total]
+    }
+    report_design_area
+}

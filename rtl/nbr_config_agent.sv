@@ -1,0 +1,360 @@
+// Configuration agent. The words of a packet on cfg_in load the header, low and high registers, and
+// the packet is checked in the cycle after its last word. An entry access goes east to its bank on the
+// request bus and is answered once the bank's result comes back on the return chain; counter commands
+// wait until the events of every lookup already answered have reached the counters. After every reset
+// the reset notice leaves ahead of any answer.
+module nbr_config_agent
+  import nbr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  ready_clear,
+  input  logic                  scan_en,
+  input  logic                  table_ready,
+  input  logic                  cfg_in_valid,
+  output logic                  cfg_in_ready,
+  input  logic [WORD_WIDTH-1:0] cfg_in_data,
+  input  logic                  cfg_in_last,
+  output logic                  cfg_out_valid,
+  input  logic                  cfg_out_ready,
+  output logic [WORD_WIDTH-1:0] cfg_out_data,
+  output logic                  cfg_out_last,
+  output config_request_t       config_request,
+  input  config_return_t        config_return,
+  input  event_count_t          events
+);
+
+  // An event of bank 7 reaches the counters BANKS + 2 edges after its corrected register, and the
+  // lookup's response is seen 5 edges after that register. The counters are therefore read
+  // BANKS - 4 cycles after the cycle in which the header is checked.
+  localparam int DRAIN_CYCLES = BANKS - 4;
+  localparam int DRAIN_WIDTH = 2;
+  localparam int WORD_COUNT_WIDTH = 3;
+  localparam int NOTICE_WIDTH = 3;
+
+  typedef enum logic [2:0] {
+    RECEIVE,
+    DECODE,
+    ACCESS,
+    DRAIN,
+    ANSWER,
+    FINISH
+  } agent_state_t;
+
+  agent_state_t state;
+  agent_state_t state_next;
+
+  // Packet words
+  logic                        accept;
+  logic [WORD_COUNT_WIDTH-1:0] word_count;
+  logic [WORD_WIDTH-1:0]       header;
+  logic [WORD_WIDTH-1:0]       low_word;
+  logic [WORD_WIDTH-1:0]       high_word;
+
+  assign accept = cfg_in_valid && cfg_in_ready;
+
+  always_ff @(posedge clk) begin
+    if (accept && word_count == 3'd0) begin
+      header <= cfg_in_data;
+    end
+    if (accept && word_count == 3'd1) begin
+      low_word <= cfg_in_data;
+    end
+    if (accept && word_count == 3'd2) begin
+      high_word <= cfg_in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || state == FINISH) begin
+      word_count <= '0;
+    end else if (accept && word_count != 3'd4) begin
+      word_count <= word_count + 1'b1;
+    end
+  end
+
+  // Packet checks, in the order of the status codes
+  logic [3:0] command;
+  logic       marker_ok;
+  logic       command_ok;
+  logic       short_command;
+  logic       length_ok;
+  logic       packet_ok;
+  logic [3:0] check_status;
+  logic       entry_command;
+  logic       counter_command;
+  logic       long_answer;
+
+  assign command = header[23:20];
+  assign marker_ok = header[31:24] == MARKER;
+  assign command_ok = command >= COMMAND_READ && command <= COMMAND_SET_COUNTERS;
+  assign short_command = command == COMMAND_READ || command == COMMAND_READ_COUNTERS || command == COMMAND_CLEAR_COUNTERS;
+  assign length_ok = word_count == (short_command ? 3'd1 : 3'd3);
+  assign packet_ok = marker_ok && command_ok && length_ok;
+  assign entry_command = command == COMMAND_READ || command == COMMAND_WRITE || command == COMMAND_WRITE_RAW;
+  assign counter_command = command == COMMAND_READ_COUNTERS || command == COMMAND_CLEAR_COUNTERS;
+  assign long_answer = packet_ok && short_command;
+
+  always_comb begin
+    if (!marker_ok) begin
+      check_status = STATUS_BAD_HEADER;
+    end else if (!command_ok) begin
+      check_status = STATUS_BAD_COMMAND;
+    end else if (!length_ok) begin
+      check_status = STATUS_BAD_LENGTH;
+    end else begin
+      check_status = STATUS_OK;
+    end
+  end
+
+  // Answer output
+  logic                    load_output;
+  logic [NOTICE_WIDTH-1:0] notice_left;
+  logic                    send_notice;
+  logic                    send_answer;
+  logic [1:0]              pointer;
+  logic                    answer_long;
+  logic                    answer_last;
+  logic [3:0]              status;
+  logic [WORD_WIDTH-1:0]   result_low;
+  logic [WORD_WIDTH-1:0]   result_high;
+  logic [WORD_WIDTH-1:0]   answer_word;
+
+  assign load_output = !cfg_out_valid || cfg_out_ready;
+  assign send_notice = notice_left != '0;
+  assign send_answer = !send_notice && state == ANSWER;
+  assign answer_last = pointer == (answer_long ? 2'd3 : 2'd1);
+
+  always_comb begin
+    case (pointer)
+      2'd0: answer_word = header;
+      2'd1: answer_word = WORD_WIDTH'(status);
+      2'd2: answer_word = result_low;
+      default: answer_word = result_high;
+    endcase
+  end
+
+  // Control
+  logic                   drain_done;
+  logic [DRAIN_WIDTH-1:0] drain_count;
+
+  assign drain_done = drain_count == '0;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      RECEIVE: begin
+        if (accept && cfg_in_last) begin
+          state_next = DECODE;
+        end
+      end
+      DECODE: begin
+        if (packet_ok && entry_command) begin
+          state_next = ACCESS;
+        end else if (packet_ok && counter_command) begin
+          state_next = DRAIN;
+        end else begin
+          state_next = ANSWER;
+        end
+      end
+      ACCESS: begin
+        if (config_return.valid) begin
+          state_next = ANSWER;
+        end
+      end
+      DRAIN: begin
+        if (drain_done) begin
+          state_next = ANSWER;
+        end
+      end
+      ANSWER: begin
+        if (send_answer && load_output && answer_last) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        if (load_output) begin
+          state_next = RECEIVE;
+        end
+      end
+      default: begin
+        state_next = RECEIVE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= RECEIVE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_clear) begin
+      cfg_in_ready <= 1'b0;
+    end else begin
+      cfg_in_ready <= table_ready && state_next == RECEIVE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      drain_count <= DRAIN_WIDTH'(DRAIN_CYCLES - 1);
+      answer_long <= long_answer;
+    end else if (state == DRAIN) begin
+      drain_count <= drain_count - 1'b1;
+    end
+  end
+
+  // Request register, first stage of the request bus
+  logic                  request_load;
+  logic                  request_valid;
+  logic [BANK_WIDTH-1:0] request_bank;
+  logic                  request_write;
+  logic [ROW_WIDTH-1:0]  request_row;
+  logic [CODE_WIDTH-1:0] request_codeword;
+  logic                  request_clk;
+
+  assign request_load = state == DECODE && packet_ok && entry_command;
+
+  nbr_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_bank <= header[BANK_WIDTH-1:0];
+    request_row <= header[INDEX_WIDTH-1:BANK_WIDTH];
+    request_write <= command != COMMAND_READ;
+    if (command == COMMAND_WRITE) begin
+      request_codeword <= secded_encode({high_word[DATA_WIDTH-WORD_WIDTH-1:0], low_word});
+    end else begin
+      request_codeword <= {high_word, low_word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= request_load;
+    end
+  end
+
+  assign config_request = '{
+    valid:    request_valid,
+    bank:     request_bank,
+    write:    request_write,
+    row:      request_row,
+    codeword: request_codeword
+  };
+
+  // Status word
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      status <= check_status;
+    end else if (state == ACCESS && command == COMMAND_READ) begin
+      if (config_return.uncorrectable) begin
+        status <= STATUS_UNCORRECTABLE;
+      end else if (config_return.corrected) begin
+        status <= STATUS_CORRECTED;
+      end else begin
+        status <= STATUS_OK;
+      end
+    end
+  end
+
+  // Error counters
+  logic                     snapshot;
+  logic                     clear_counts;
+  logic                     set_counts;
+  logic [COUNTER_WIDTH-1:0] corrected_count;
+  logic [COUNTER_WIDTH-1:0] uncorrectable_count;
+  logic [COUNTER_WIDTH-1:0] corrected_base;
+  logic [COUNTER_WIDTH-1:0] uncorrectable_base;
+  logic [COUNTER_WIDTH:0]   corrected_sum;
+  logic [COUNTER_WIDTH:0]   uncorrectable_sum;
+
+  assign snapshot = state == DRAIN && drain_done;
+  assign clear_counts = snapshot && command == COMMAND_CLEAR_COUNTERS;
+  assign set_counts = state == DECODE && packet_ok && command == COMMAND_SET_COUNTERS;
+
+  always_comb begin
+    if (set_counts) begin
+      corrected_base = low_word;
+      uncorrectable_base = high_word;
+    end else if (clear_counts) begin
+      corrected_base = '0;
+      uncorrectable_base = '0;
+    end else begin
+      corrected_base = corrected_count;
+      uncorrectable_base = uncorrectable_count;
+    end
+  end
+
+  assign corrected_sum = {1'b0, corrected_base} + (COUNTER_WIDTH+1)'(events.corrected);
+  assign uncorrectable_sum = {1'b0, uncorrectable_base} + (COUNTER_WIDTH+1)'(events.uncorrectable);
+
+  // Saturate at all ones
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      corrected_count <= '0;
+      uncorrectable_count <= '0;
+    end else begin
+      corrected_count <= corrected_sum[COUNTER_WIDTH] ? '1 : corrected_sum[COUNTER_WIDTH-1:0];
+      uncorrectable_count <= uncorrectable_sum[COUNTER_WIDTH] ? '1 : uncorrectable_sum[COUNTER_WIDTH-1:0];
+    end
+  end
+
+  // Answer words after the status
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = (state == ACCESS && config_return.valid) || snapshot;
+
+  nbr_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_load),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (state == ACCESS) begin
+      result_low <= config_return.data[WORD_WIDTH-1:0];
+      result_high <= WORD_WIDTH'(config_return.data[DATA_WIDTH-1:WORD_WIDTH]);
+    end else begin
+      result_low <= corrected_count;
+      result_high <= uncorrectable_count;
+    end
+  end
+
+  // Output registers, loaded straight from cfg_out_ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_out_valid <= 1'b0;
+      notice_left <= NOTICE_WIDTH'(NOTICE_LENGTH);
+      pointer <= '0;
+    end else if (load_output) begin
+      cfg_out_valid <= send_notice || send_answer;
+      if (send_notice) begin
+        notice_left <= notice_left - 1'b1;
+      end
+      if (send_answer) begin
+        pointer <= answer_last ? '0 : pointer + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_output) begin
+      cfg_out_data <= send_notice ? NOTICE_WORD : answer_word;
+      cfg_out_last <= send_notice ? notice_left == NOTICE_WIDTH'(1) : answer_last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,110 @@
+# Neighbor table block: the specification's targets.
+kind = "block"
+kit = "asap7"
+cells = 102000                      # twice the planned 51,000 placed cells
+
+[limits]
+ir_drop_pct = 2.5                   # static drop per rail
+
+# Functional clock, 1.2 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+# Scan shift at 100 MHz on the same pin
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# Lookup requests and their ready, north edge
+[[timing.port]]
+name = "lookup_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# Responses, south edge
+[[timing.port]]
+name = "resp_*"
+modes = ["func"]
+output_ns = [0.0, 0.333]
+
+# Configuration streams, west edge
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
+
+# Scan shift: tester budgets, half the 10 ns period
+[[timing.port]]
+name = "lookup_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "resp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[routing]
+top_layer = "M7"                    # signals on M1 to M7
+top_supply_layer = "M9"             # power on M8 and M9
+
+[power.macro_mw]
+fakeram_256x64 = 2.0                # bank SRAM, 256x64 single port
+fakeregfile_64x64 = 1.5             # reorder buffer, 64x64 two port
+
+# Sustained workload on uniformly random indices, queue depth 4 to 6
+[[goal]]
+figure = "bench_lookups_per_cycle"
+min = 6.0
+
+# Floor: one lookup per port every two cycles
+[[goal]]
+figure = "bench_port_lookups_per_cycle_min"
+min = 0.5
+
+# Accept to response with no slot wait, worst port and bank pair
+[[goal]]
+figure = "bench_latency_pipeline_cycles"
+max = 12
+
+# Wait for the bank's slot with the queue empty
+[[goal]]
+figure = "bench_slot_wait_max_cycles"
+max = 7
+
+# Lookups whose queue was empty, under load: 12 + 7 cycles
+[[goal]]
+figure = "bench_latency_empty_queue_max_cycles"
+max = 19
+
+# Every bank answers in the same cycle count
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0

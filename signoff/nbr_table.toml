@@ -1,0 +1,49 @@
+include = "signoff/nbr_table.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/nbr_table/synth/nbr_table.v"
+odb = "build/nbr_table/final/nbr_table.odb"
+gds = "build/nbr_table/final/nbr_table.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nbr_table_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nbr_table_shift.sdc"]
+
+# Memories, with our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# Reset pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin into the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer's second stage is a scan flop and the reset pin is held inactive by the tester"
+
+[power]
+mode = "func"

@@ -1,0 +1,2071 @@
+// Self-checking testbench of the neighbor table
+`timescale 1ns/1ps
+
+module nbr_table_tb;
+  import nbr_tb_pkg::*;
+
+  // Block ports
+  logic         clk;
+  logic         rst_n;
+  logic [7:0]   lookup_valid;
+  logic [95:0]  lookup_index;
+  logic [7:0]   lookup_ready;
+  logic [7:0]   resp_valid;
+  logic [7:0]   resp_hit;
+  logic [7:0]   resp_uncorrectable;
+  logic [383:0] resp_mac;
+  logic [63:0]  resp_egress;
+  logic         cfg_in_valid;
+  logic         cfg_in_ready;
+  logic [31:0]  cfg_in_data;
+  logic         cfg_in_last;
+  logic         cfg_out_valid;
+  logic         cfg_out_ready;
+  logic [31:0]  cfg_out_data;
+  logic         cfg_out_last;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  nbr_table dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .lookup_valid       (lookup_valid),
+    .lookup_index       (lookup_index),
+    .lookup_ready       (lookup_ready),
+    .resp_valid         (resp_valid),
+    .resp_hit           (resp_hit),
+    .resp_uncorrectable (resp_uncorrectable),
+    .resp_mac           (resp_mac),
+    .resp_egress        (resp_egress),
+    .cfg_in_valid       (cfg_in_valid),
+    .cfg_in_ready       (cfg_in_ready),
+    .cfg_in_data        (cfg_in_data),
+    .cfg_in_last        (cfg_in_last),
+    .cfg_out_valid      (cfg_out_valid),
+    .cfg_out_ready      (cfg_out_ready),
+    .cfg_out_data       (cfg_out_data),
+    .cfg_out_last       (cfg_out_last),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  localparam int LATENCY_MIN = 11;
+  localparam int LATENCY_ISOLATED_MAX = 18;
+  localparam int LATENCY_BOUND = 19;
+  localparam int TAGS = 64;
+  localparam int READY_RISE_CYCLES = 300;
+
+  // Run settings
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  real    high_ns;
+  real    low_ns;
+  real    late_ns;
+  int     max_errors;
+  longint watchdog_cycles;
+
+  // Run state
+  longint cycle;
+  int     errors;
+  string  first_error;
+  bit     checks_on;
+  logic [63:0] random_state;
+
+  // Clock
+  initial begin
+    clk = 1'b0;
+    wait (period_ns > 0.0);
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reporting
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (first_error == "")
+      first_error = $sformatf("(cycle %0d) %s", cycle, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Random numbers, independent of the simulator's generator
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    logic [31:0] value = random32();
+    return int'(value % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [56:0] random_entry();
+    logic [56:0] entry;
+    entry[31:0] = random32();
+    entry[47:32] = random32();
+    entry[55:48] = random32();
+    entry[56] = chance(85);
+    return entry;
+  endfunction
+
+  function automatic int make_index(int bank, int row, int sram);
+    return ((sram & 1) << 11) | ((row & 255) << 3) | (bank & 7);
+  endfunction
+
+  function automatic int random_index_in_bank(int bank);
+    return make_index(bank, random_below(256), random_below(2));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: table versions
+
+  typedef struct {
+    logic [63:0] code;
+    logic [56:0] data;
+    int          outcome;
+    longint      last_word;
+    longint      header;
+    int          previous;
+  } version_t;
+
+  version_t versions[$];
+  int head_version[4096];
+  int port_version[8][4096];
+
+  function automatic int add_version(int index, logic [63:0] code, longint last_word);
+    version_t version;
+    decoded_t decoded = decode(code);
+    version.code = code;
+    version.data = decoded.data;
+    version.outcome = decoded.outcome;
+    version.last_word = last_word;
+    version.header = NEVER;
+    version.previous = head_version[index];
+    versions.push_back(version);
+    head_version[index] = versions.size() - 1;
+    return versions.size() - 1;
+  endfunction
+
+  function automatic void reset_table();
+    version_t version;
+    decoded_t decoded = decode(encode('0));
+    versions.delete();
+    version.code = encode('0);
+    version.data = decoded.data;
+    version.outcome = decoded.outcome;
+    version.last_word = -NEVER;
+    version.header = -NEVER;
+    version.previous = -1;
+    versions.push_back(version);
+    for (int i = 0; i < 4096; i++) begin
+      head_version[i] = 0;
+      for (int p = 0; p < 8; p++)
+        port_version[p][i] = 0;
+    end
+  endfunction
+
+  function automatic string version_text(int v);
+    return $sformatf("v%0d(hit %0d unc %0d egress %02h mac %012h)", v,
+                     versions[v].data[56] && versions[v].outcome != OUT_UNCORRECTABLE,
+                     versions[v].outcome == OUT_UNCORRECTABLE, versions[v].data[55:48], versions[v].data[47:0]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: error counters
+
+  typedef struct {
+    longint accept;
+    longint answer;
+    int     low[2];
+    int     high[2];
+  } event_t;
+
+  typedef struct {
+    int          command;
+    logic [31:0] header;
+    longint      last_word;
+    longint      window_end;
+    logic [31:0] value[2];
+  } counter_check_t;
+
+  event_t         events[$];
+  counter_check_t counter_checks[$];
+  longint         count_low[2];
+  longint         count_high[2];
+  int             counter_checks_done;
+
+  function automatic longint saturate(longint value);
+    return (value > COUNT_MAX) ? COUNT_MAX : value;
+  endfunction
+
+  function automatic void add_event(longint accept, longint answer, int corrected_low, int corrected_high,
+                                    int uncorrectable_low, int uncorrectable_high);
+    event_t item;
+    item.accept = accept;
+    item.answer = answer;
+    item.low[0] = corrected_low;
+    item.high[0] = corrected_high;
+    item.low[1] = uncorrectable_low;
+    item.high[1] = uncorrectable_high;
+    events.push_back(item);
+  endfunction
+
+  function automatic bit settled(longint limit);
+    for (int p = 0; p < 8; p++)
+      if (pending[p].size() > 0 && pending[p][0].accept < limit)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every event is sorted against the command's window: answered before it opened, accepted after it closed, or
+  // in between. Events in between may fall on either side, so the counters are held as a range.
+  function automatic void apply_counter_check(counter_check_t check);
+    longint ambiguous_low[2];
+    longint ambiguous_high[2];
+    event_t kept[$];
+    bit consume_ambiguous = check.command != CMD_READ_COUNTERS;
+    string name[2];
+    name[0] = "corrected";
+    name[1] = "uncorrectable";
+    for (int k = 0; k < 2; k++) begin
+      ambiguous_low[k] = 0;
+      ambiguous_high[k] = 0;
+    end
+    foreach (events[i]) begin
+      if (events[i].answer <= check.last_word) begin
+        if (check.command != CMD_SET_COUNTERS)
+          for (int k = 0; k < 2; k++) begin
+            count_low[k] = saturate(count_low[k] + events[i].low[k]);
+            count_high[k] = saturate(count_high[k] + events[i].high[k]);
+          end
+      end else if (events[i].accept < check.window_end) begin
+        for (int k = 0; k < 2; k++) begin
+          ambiguous_low[k] += events[i].low[k];
+          ambiguous_high[k] += events[i].high[k];
+        end
+        if (!consume_ambiguous)
+          kept.push_back(events[i]);
+      end else begin
+        kept.push_back(events[i]);
+      end
+    end
+    events = kept;
+    for (int k = 0; k < 2; k++) begin
+      longint value = longint'(check.value[k]);
+      if (check.command == CMD_SET_COUNTERS) begin
+        count_low[k] = value;
+        count_high[k] = saturate(value + ambiguous_high[k]);
+      end else begin
+        if (value < count_low[k] || value > saturate(count_high[k] + ambiguous_high[k]))
+          error($sformatf("counter command %08h: %s count %0d, expected %0d to %0d", check.header, name[k], value,
+                          count_low[k], saturate(count_high[k] + ambiguous_high[k])));
+        if (check.command == CMD_CLEAR_COUNTERS) begin
+          // What stays is the events in doubt that the clear did not return
+          longint after_low = count_low[k] + ambiguous_low[k] - value;
+          longint after_high = count_high[k] + ambiguous_high[k] - value;
+          if (value == COUNT_MAX || after_low < 0)
+            after_low = 0;
+          if (value == COUNT_MAX || after_high > ambiguous_high[k])
+            after_high = ambiguous_high[k];
+          count_low[k] = after_low;
+          count_high[k] = after_high;
+        end
+      end
+    end
+    counter_checks_done++;
+  endfunction
+
+  function automatic void process_counter_checks(bit force_all);
+    while (counter_checks.size() > 0) begin
+      if (!force_all && !settled(counter_checks[0].window_end))
+        break;
+      apply_counter_check(counter_checks[0]);
+      void'(counter_checks.pop_front());
+    end
+  endfunction
+
+  // Exact count of every event so far, when no event is in doubt
+  function automatic bit counters_exact();
+    return count_low[0] == count_high[0] && count_low[1] == count_high[1];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: lookups
+
+  typedef struct {
+    int     index;
+    longint accept;
+    bit     empty_queue;
+    bit     port_idle;
+    int     older_other_banks;
+  } lookup_t;
+
+  lookup_t pending[8][$];
+  int      pending_bank[8][8];
+  int      max_outstanding[8];
+  longint  last_response[8];
+  longint  last_response_accept[8];
+  bit      responded[8];
+  logic    last_hit[8];
+  logic    last_uncorrectable[8];
+  logic [47:0] last_mac[8];
+  logic [7:0]  last_egress[8];
+
+  // Statistics
+  longint responses_total;
+  longint responses_port[8];
+  longint window_start;
+  longint window_end;
+  longint window_responses[8];
+  int     empty_queue_latency_max;
+  int     isolated_latency[8][8][8];
+  longint raced_lookups;
+  longint raced_old;
+  longint raced_new;
+  int     ingress_case_count;
+  int     ingress_case_latency_max;
+  longint lookups_accepted;
+
+  function automatic void accept_lookup(int p, int index, bit port_was_idle);
+    lookup_t item;
+    int bank = index & 7;
+    item.index = index;
+    item.accept = cycle;
+    item.empty_queue = pending_bank[p][bank] == 0;
+    item.port_idle = port_was_idle;
+    item.older_other_banks = 0;
+    foreach (pending[p][i])
+      if ((pending[p][i].index & 7) != bank && !pending[p][i].empty_queue && pending[p][i].accept >= cycle - 4)
+        item.older_other_banks++;
+    if (pending[p].size() >= TAGS)
+      error($sformatf("port %0d accepted a lookup with %0d already outstanding", p, pending[p].size()));
+    pending[p].push_back(item);
+    pending_bank[p][bank]++;
+    if (pending[p].size() > max_outstanding[p])
+      max_outstanding[p] = pending[p].size();
+    lookups_accepted++;
+  endfunction
+
+  function automatic void check_response(int p);
+    lookup_t item;
+    int latency;
+    int bank;
+    int v;
+    int newer;
+    int match;
+    int allowed;
+    int newest_allowed;
+    int low[2];
+    int high[2];
+    string candidates;
+    bit hit = s_resp_hit[p];
+    bit uncorrectable = s_resp_uncorrectable[p];
+    logic [47:0] mac = s_resp_mac[p*48 +: 48];
+    logic [7:0] egress = s_resp_egress[p*8 +: 8];
+
+    if (pending[p].size() == 0) begin
+      error($sformatf("port %0d: response with no lookup outstanding", p));
+      return;
+    end
+    item = pending[p].pop_front();
+    bank = item.index & 7;
+    pending_bank[p][bank]--;
+    latency = int'(cycle - item.accept);
+
+    // Latency
+    if (latency < LATENCY_MIN)
+      error($sformatf("port %0d index %03h: latency %0d below %0d", p, item.index, latency, LATENCY_MIN));
+    if (item.port_idle) begin
+      int phase = int'(item.accept % 8);
+      if (latency > LATENCY_ISOLATED_MAX)
+        error($sformatf("port %0d bank %0d: isolated lookup latency %0d above %0d", p, bank, latency,
+                        LATENCY_ISOLATED_MAX));
+      if (isolated_latency[p][bank][phase] >= 0 && isolated_latency[p][bank][phase] != latency)
+        error($sformatf("port %0d bank %0d phase %0d: isolated lookup latency %0d, earlier %0d", p, bank, phase,
+                        latency, isolated_latency[p][bank][phase]));
+      isolated_latency[p][bank][phase] = latency;
+    end
+    if (item.empty_queue) begin
+      longint bound = item.accept + LATENCY_BOUND;
+      if (responded[p] && last_response[p] + 1 > bound)
+        bound = last_response[p] + 1;
+      if (cycle > bound)
+        error($sformatf("port %0d index %03h accepted %0d into an empty queue: answered %0d, bound %0d", p,
+                        item.index, item.accept, cycle, bound));
+      if (!responded[p] || cycle > last_response[p] + 1) begin
+        if (cycle >= window_start && cycle < window_end && latency > empty_queue_latency_max)
+          empty_queue_latency_max = latency;
+        if (item.older_other_banks >= 3) begin
+          ingress_case_count++;
+          if (latency > ingress_case_latency_max)
+            ingress_case_latency_max = latency;
+        end
+      end
+    end
+
+    // Content: one of the versions that the entry may hold for this lookup
+    v = head_version[item.index];
+    newer = -1;
+    match = -1;
+    allowed = 0;
+    newest_allowed = -1;
+    candidates = "";
+    for (int k = 0; k < 2; k++) begin
+      low[k] = 1;
+      high[k] = 0;
+    end
+    while (v >= 0 && v >= port_version[p][item.index]) begin
+      bit version_hit;
+      bit version_uncorrectable;
+      if (newer >= 0 && item.accept >= versions[newer].header)
+        break;
+      if (cycle > versions[v].last_word) begin
+        allowed++;
+        if (newest_allowed < 0)
+          newest_allowed = v;
+        candidates = {candidates, " ", version_text(v)};
+        version_uncorrectable = versions[v].outcome == OUT_UNCORRECTABLE;
+        version_hit = versions[v].data[56] && !version_uncorrectable;
+        if (hit == version_hit && uncorrectable == version_uncorrectable && mac == versions[v].data[47:0] &&
+            egress == versions[v].data[55:48]) begin
+          int corrected_event = versions[v].outcome == OUT_CORRECTED;
+          int uncorrectable_event = versions[v].outcome == OUT_UNCORRECTABLE;
+          match = v;
+          if (corrected_event < low[0]) low[0] = corrected_event;
+          if (corrected_event > high[0]) high[0] = corrected_event;
+          if (uncorrectable_event < low[1]) low[1] = uncorrectable_event;
+          if (uncorrectable_event > high[1]) high[1] = uncorrectable_event;
+        end
+      end
+      newer = v;
+      v = versions[v].previous;
+    end
+    if (match < 0) begin
+      error($sformatf("port %0d index %03h accepted %0d: seen hit %0d unc %0d egress %02h mac %012h, expected%s",
+                      p, item.index, item.accept, hit, uncorrectable, egress, mac, candidates));
+    end else begin
+      port_version[p][item.index] = match;
+      if (high[0] > 0 || high[1] > 0)
+        add_event(item.accept, cycle, low[0], high[0], low[1], high[1]);
+      if (allowed > 1) begin
+        raced_lookups++;
+        if (match == newest_allowed)
+          raced_new++;
+        else
+          raced_old++;
+      end
+    end
+
+    responded[p] = 1'b1;
+    last_response[p] = cycle;
+    last_response_accept[p] = item.accept;
+    last_hit[p] = hit;
+    last_uncorrectable[p] = uncorrectable;
+    last_mac[p] = mac;
+    last_egress[p] = egress;
+    responses_total++;
+    responses_port[p]++;
+    if (cycle >= window_start && cycle < window_end)
+      window_responses[p]++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model: configuration agent
+
+  typedef struct {
+    logic [31:0] data;
+    bit          last;
+  } word_t;
+
+  typedef struct {
+    int              words;
+    logic [4:0][31:0] data;
+    logic [4:0]      exact;
+    int              command;
+    int              version;
+    longint          last_word;
+    int              shown;
+    int              taken;
+    longint          header_seen;
+    longint          counts_seen;
+    logic [31:0]     value[2];
+  } answer_t;
+
+  word_t       transmit[$];
+  logic [31:0] packet[$];
+  answer_t     answers[$];
+  int          packets_answered;
+  longint      answer_wait_max;
+  bit          out_hold;
+  logic [31:0] out_hold_data;
+  logic        out_hold_last;
+
+  function automatic answer_t new_answer(logic [31:0] header, int status);
+    answer_t answer;
+    answer.words = 2;
+    answer.data = '0;
+    answer.data[0] = header;
+    answer.data[1] = 32'(status);
+    answer.exact = 5'b11111;
+    answer.command = 0;
+    answer.version = -1;
+    answer.last_word = cycle;
+    answer.shown = 0;
+    answer.taken = 0;
+    answer.header_seen = NEVER;
+    answer.counts_seen = NEVER;
+    answer.value[0] = '0;
+    answer.value[1] = '0;
+    return answer;
+  endfunction
+
+  function automatic answer_t notice_answer();
+    answer_t answer = new_answer(NOTICE_WORD, 0);
+    answer.words = NOTICE_WORDS;
+    for (int i = 0; i < NOTICE_WORDS; i++)
+      answer.data[i] = NOTICE_WORD;
+    answer.command = -1;
+    return answer;
+  endfunction
+
+  function automatic void execute_packet();
+    logic [31:0] header = packet[0];
+    int command = int'(header[23:20]);
+    int index = int'(header[11:0]);
+    answer_t answer;
+    if (header[31:24] != MARKER) begin
+      answer = new_answer(header, ST_BAD_HEADER);
+    end else if (command < CMD_READ || command > CMD_SET_COUNTERS) begin
+      answer = new_answer(header, ST_BAD_COMMAND);
+    end else if (packet.size() != packet_words(command)) begin
+      answer = new_answer(header, ST_BAD_LENGTH);
+    end else begin
+      answer = new_answer(header, ST_OK);
+      answer.command = command;
+      case (command)
+        CMD_READ: begin
+          version_t version = versions[head_version[index]];
+          answer.words = 4;
+          answer.data[1] = (version.outcome == OUT_CORRECTED) ? ST_CORRECTED :
+                           (version.outcome == OUT_UNCORRECTABLE) ? ST_UNCORRECTABLE : ST_OK;
+          answer.data[2] = version.data[31:0];
+          answer.data[3] = {7'b0, version.data[56:32]};
+          if (version.outcome != OUT_CLEAN)
+            add_event(cycle, cycle, version.outcome == OUT_CORRECTED, version.outcome == OUT_CORRECTED,
+                      version.outcome == OUT_UNCORRECTABLE, version.outcome == OUT_UNCORRECTABLE);
+        end
+        CMD_WRITE: begin
+          answer.version = add_version(index, encode({packet[2][24:0], packet[1]}), cycle);
+        end
+        CMD_WRITE_RAW: begin
+          answer.version = add_version(index, {packet[2], packet[1]}, cycle);
+        end
+        CMD_READ_COUNTERS, CMD_CLEAR_COUNTERS: begin
+          answer.words = 4;
+          answer.exact = 5'b00011;
+        end
+        CMD_SET_COUNTERS: begin
+          answer.value[0] = packet[1];
+          answer.value[1] = packet[2];
+        end
+        default: ;
+      endcase
+    end
+    answers.push_back(answer);
+    packet.delete();
+  endfunction
+
+  function automatic void receive_word(logic [31:0] data, bit last);
+    packet.push_back(data);
+    if (last)
+      execute_packet();
+  endfunction
+
+  // A word on cfg_out in this cycle
+  function automatic void check_answer_word();
+    int i;
+    if (out_hold) begin
+      if (!s_cfg_out_valid) begin
+        error("cfg_out_valid fell before the word was taken");
+        return;
+      end
+      if (s_cfg_out_data !== out_hold_data || s_cfg_out_last !== out_hold_last)
+        error($sformatf("cfg_out word changed from %08h last %0d to %08h last %0d before it was taken",
+                        out_hold_data, out_hold_last, s_cfg_out_data, s_cfg_out_last));
+      return;
+    end
+    if (!s_cfg_out_valid)
+      return;
+    if (answers.size() == 0) begin
+      error($sformatf("cfg_out word %08h with no answer due", s_cfg_out_data));
+      return;
+    end
+    i = answers[0].taken;
+    if ($isunknown({s_cfg_out_data, s_cfg_out_last})) begin
+      error("cfg_out data or last unknown");
+      return;
+    end
+    if (answers[0].exact[i] && s_cfg_out_data !== answers[0].data[i])
+      error($sformatf("answer to %08h word %0d: seen %08h, expected %08h", answers[0].data[0], i, s_cfg_out_data,
+                      answers[0].data[i]));
+    if (s_cfg_out_last !== (i == answers[0].words - 1))
+      error($sformatf("answer to %08h word %0d: last %0d, expected %0d", answers[0].data[0], i, s_cfg_out_last,
+                      i == answers[0].words - 1));
+    if (answers[0].shown <= i) begin
+      answers[0].shown = i + 1;
+      if (i == 0) begin
+        answers[0].header_seen = cycle;
+        if (answers[0].version >= 0)
+          versions[answers[0].version].header = cycle;
+        if (answers[0].command >= 0 && cycle - answers[0].last_word > answer_wait_max)
+          answer_wait_max = cycle - answers[0].last_word;
+      end
+      if (i == 2 || i == 3) begin
+        answers[0].value[i - 2] = s_cfg_out_data;
+        answers[0].counts_seen = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void take_answer_word();
+    answer_t answer;
+    if (answers.size() == 0)
+      return;
+    answers[0].taken++;
+    if (answers[0].taken < answers[0].words)
+      return;
+    answer = answers.pop_front();
+    if (answer.command >= 0)
+      packets_answered++;
+    if (answer.command == CMD_READ_COUNTERS || answer.command == CMD_CLEAR_COUNTERS ||
+        answer.command == CMD_SET_COUNTERS) begin
+      counter_check_t check;
+      check.command = answer.command;
+      check.header = answer.data[0];
+      check.last_word = answer.last_word;
+      check.window_end = (answer.command == CMD_SET_COUNTERS) ? answer.header_seen : answer.counts_seen;
+      check.value[0] = answer.value[0];
+      check.value[1] = answer.value[1];
+      counter_checks.push_back(check);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset sequence, counted in edges that sample rst_n low
+
+  bit     reset_low;
+  longint reset_first;
+  longint reset_release;
+  bit     reset_flushed;
+  bit     ready_up[8];
+  bit     cfg_ready_up;
+  int     resets_done;
+
+  // Edge 4: everything accepted so far is lost, and the table and counters start again
+  function automatic void flush();
+    for (int p = 0; p < 8; p++)
+      foreach (pending[p][i])
+        add_event(pending[p][i].accept, NEVER, 0, 1, 0, 1);
+    process_counter_checks(1'b1);
+    for (int p = 0; p < 8; p++) begin
+      pending[p].delete();
+      for (int b = 0; b < 8; b++)
+        pending_bank[p][b] = 0;
+      responded[p] = 1'b0;
+      for (int b = 0; b < 8; b++)
+        for (int phase = 0; phase < 8; phase++)
+          isolated_latency[p][b][phase] = -1;
+    end
+    reset_table();
+    events.delete();
+    counter_checks.delete();
+    for (int k = 0; k < 2; k++) begin
+      count_low[k] = 0;
+      count_high[k] = 0;
+    end
+    packet.delete();
+    answers.delete();
+    answers.push_back(notice_answer());
+    out_hold = 1'b0;
+    reset_flushed = 1'b1;
+    checks_on = 1'b1;
+    resets_done++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sampling and per-cycle checks
+
+  logic [7:0]   s_lookup_ready;
+  logic [7:0]   s_resp_valid;
+  logic [7:0]   s_resp_hit;
+  logic [7:0]   s_resp_uncorrectable;
+  logic [383:0] s_resp_mac;
+  logic [63:0]  s_resp_egress;
+  logic         s_cfg_in_ready;
+  logic         s_cfg_out_valid;
+  logic [31:0]  s_cfg_out_data;
+  logic         s_cfg_out_last;
+  logic [514:0] s_outputs;
+  bit           ready_low_seen[8];
+
+  function automatic logic [514:0] outputs_now();
+    return {lookup_ready, resp_valid, resp_hit, resp_uncorrectable, resp_mac, resp_egress, cfg_in_ready,
+            cfg_out_valid, cfg_out_data, cfg_out_last};
+  endfunction
+
+  function automatic void sample();
+    s_lookup_ready = lookup_ready;
+    s_resp_valid = resp_valid;
+    s_resp_hit = resp_hit;
+    s_resp_uncorrectable = resp_uncorrectable;
+    s_resp_mac = resp_mac;
+    s_resp_egress = resp_egress;
+    s_cfg_in_ready = cfg_in_ready;
+    s_cfg_out_valid = cfg_out_valid;
+    s_cfg_out_data = cfg_out_data;
+    s_cfg_out_last = cfg_out_last;
+    s_outputs = outputs_now();
+  endfunction
+
+  function automatic void check_cycle();
+    bit in_reset_quiet;
+    if (!checks_on)
+      return;
+    if ($isunknown({s_lookup_ready, s_resp_valid, s_cfg_in_ready, s_cfg_out_valid})) begin
+      error($sformatf("unknown ready or valid: lookup_ready %b resp_valid %b cfg_in_ready %b cfg_out_valid %b",
+                      s_lookup_ready, s_resp_valid, s_cfg_in_ready, s_cfg_out_valid));
+      return;
+    end
+
+    // Responses and held outputs
+    for (int p = 0; p < 8; p++) begin
+      if (s_resp_valid[p]) begin
+        if ($isunknown({s_resp_hit[p], s_resp_uncorrectable[p], s_resp_mac[p*48 +: 48], s_resp_egress[p*8 +: 8]}))
+          error($sformatf("port %0d: response with unknown bits", p));
+        else
+          check_response(p);
+      end else if (responded[p]) begin
+        if (s_resp_hit[p] !== last_hit[p] || s_resp_uncorrectable[p] !== last_uncorrectable[p] ||
+            s_resp_mac[p*48 +: 48] !== last_mac[p] || s_resp_egress[p*8 +: 8] !== last_egress[p])
+          error($sformatf("port %0d: outputs changed without resp_valid (hit %0d unc %0d egress %02h mac %012h)",
+                          p, s_resp_hit[p], s_resp_uncorrectable[p], s_resp_egress[p*8 +: 8],
+                          s_resp_mac[p*48 +: 48]));
+      end else if (s_resp_hit[p] !== 1'b0 || s_resp_uncorrectable[p] !== 1'b0) begin
+        error($sformatf("port %0d: hit or uncorrectable high before the first response after reset", p));
+      end
+    end
+
+    // Ready through reset and initialization
+    if (reset_first != NEVER && cycle >= reset_first + 3) begin
+      for (int p = 0; p < 8; p++) begin
+        if (!ready_up[p]) begin
+          if (s_lookup_ready[p]) begin
+            if (reset_release == NEVER)
+              error($sformatf("port %0d: lookup_ready high during reset", p));
+            else if (cycle > reset_release + READY_RISE_CYCLES + 1)
+              error($sformatf("port %0d: lookup_ready rose %0d cycles after reset release", p,
+                              cycle - reset_release));
+            ready_up[p] = 1'b1;
+          end else if (reset_release != NEVER && cycle > reset_release + READY_RISE_CYCLES + 1) begin
+            error($sformatf("port %0d: lookup_ready still low %0d cycles after reset release", p,
+                            cycle - reset_release));
+            ready_up[p] = 1'b1;
+          end
+        end
+      end
+      if (!cfg_ready_up) begin
+        if (s_cfg_in_ready) begin
+          if (reset_release == NEVER)
+            error("cfg_in_ready high during reset");
+          else if (cycle > reset_release + READY_RISE_CYCLES + 1)
+            error($sformatf("cfg_in_ready rose %0d cycles after reset release", cycle - reset_release));
+          cfg_ready_up = 1'b1;
+        end else if (reset_release != NEVER && cycle > reset_release + READY_RISE_CYCLES + 1) begin
+          error("cfg_in_ready still low 300 cycles after reset release");
+          cfg_ready_up = 1'b1;
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++)
+      if (!s_lookup_ready[p] && ready_up[p])
+        ready_low_seen[p] = 1'b1;
+
+    // Configuration streams
+    in_reset_quiet = reset_first != NEVER && cycle >= reset_first + 4 &&
+                     (reset_release == NEVER || cycle <= reset_release);
+    if (in_reset_quiet && s_cfg_out_valid)
+      error("cfg_out_valid high during reset");
+    else
+      check_answer_word();
+    if (s_cfg_in_ready) begin
+      foreach (answers[i])
+        if (answers[i].command >= 0) begin
+          error($sformatf("cfg_in_ready high while the answer to %08h is due", answers[i].data[0]));
+          break;
+        end
+    end
+    process_counter_checks(1'b0);
+  endfunction
+
+  // Transfers at the edge that ends this cycle
+  function automatic void commit();
+    bit port_was_idle[8];
+    for (int p = 0; p < 8; p++)
+      port_was_idle[p] = pending[p].size() == 0;
+    if (checks_on) begin
+      for (int p = 0; p < 8; p++)
+        if (lookup_valid[p] && s_lookup_ready[p])
+          accept_lookup(p, int'(lookup_index[p*12 +: 12]), port_was_idle[p]);
+      if (cfg_in_valid && s_cfg_in_ready) begin
+        receive_word(cfg_in_data, cfg_in_last);
+        void'(transmit.pop_front());
+      end
+      out_hold = s_cfg_out_valid && !cfg_out_ready;
+      out_hold_data = s_cfg_out_data;
+      out_hold_last = s_cfg_out_last;
+      if (s_cfg_out_valid && cfg_out_ready)
+        take_answer_word();
+    end
+    if (!rst_n) begin
+      if (!reset_low) begin
+        reset_low = 1'b1;
+        reset_first = cycle;
+        reset_release = NEVER;
+        reset_flushed = 1'b0;
+        for (int p = 0; p < 8; p++)
+          ready_up[p] = 1'b0;
+        cfg_ready_up = 1'b0;
+      end
+    end else if (reset_low) begin
+      reset_low = 1'b0;
+      reset_release = cycle;
+    end
+    if (reset_first != NEVER && !reset_flushed && cycle == reset_first + 3)
+      flush();
+  endfunction
+
+  function automatic void check_stable();
+    logic [514:0] now = outputs_now();
+    if (checks_on && now !== s_outputs)
+      error($sformatf("outputs changed within the cycle (changed bits %h)", now ^ s_outputs));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stimulus
+
+  int          port_rate[8];
+  logic [7:0]  port_banks[8];
+  int          hot_entries[$];
+  int          hot_share;
+  bit          fill_reorder;
+  int          reorder_bank0_limit;
+  int          cfg_rate;
+  int          cfg_weight[9];
+  int          cfg_entries[$];
+  logic [7:0]  cfg_banks;
+  int          in_gap;
+  int          out_ready_percent;
+  bit          manual_lookups;
+  bit          manual_out_ready;
+  bit          in_holding;
+
+  localparam int KIND_READ = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_RAW = 2;
+  localparam int KIND_RAW_SINGLE = 3;
+  localparam int KIND_RAW_DOUBLE = 4;
+  localparam int KIND_READ_COUNTERS = 5;
+  localparam int KIND_CLEAR_COUNTERS = 6;
+  localparam int KIND_SET_COUNTERS = 7;
+  localparam int KIND_MALFORMED = 8;
+
+  function automatic void traffic_off();
+    for (int p = 0; p < 8; p++) begin
+      port_rate[p] = 0;
+      port_banks[p] = 8'hFF;
+    end
+    hot_entries.delete();
+    hot_share = 0;
+    fill_reorder = 1'b0;
+    manual_lookups = 1'b0;
+  endfunction
+
+  function automatic void uniform_traffic(int rate);
+    for (int p = 0; p < 8; p++) begin
+      port_rate[p] = rate;
+      port_banks[p] = 8'hFF;
+    end
+  endfunction
+
+  function automatic void configuration_off();
+    cfg_rate = 0;
+    cfg_entries.delete();
+    cfg_banks = 8'hFF;
+    for (int k = 0; k < 9; k++)
+      cfg_weight[k] = 0;
+  endfunction
+
+  function automatic int pick_bank(logic [7:0] banks);
+    int choice;
+    int count = $countones(banks);
+    if (count == 0)
+      return 0;
+    choice = random_below(count);
+    for (int b = 0; b < 8; b++)
+      if (banks[b]) begin
+        if (choice == 0)
+          return b;
+        choice--;
+      end
+    return 0;
+  endfunction
+
+  function automatic int pick_lookup_index(int p);
+    if (hot_entries.size() > 0 && chance(hot_share))
+      return hot_entries[random_below(hot_entries.size())];
+    if (fill_reorder)
+      return random_index_in_bank(pending_bank[p][0] < reorder_bank0_limit ? 0 : 1 + random_below(7));
+    return random_index_in_bank(pick_bank(port_banks[p]));
+  endfunction
+
+  function automatic void drive_inputs();
+    if (!manual_lookups)
+      for (int p = 0; p < 8; p++) begin
+        lookup_valid[p] = port_rate[p] > 0 && chance(port_rate[p]);
+        lookup_index[p*12 +: 12] = 12'(pick_lookup_index(p));
+      end
+    if (cfg_rate > 0 && transmit.size() == 0 && chance(cfg_rate))
+      random_packet();
+    if (transmit.size() > 0 && (in_holding || !chance(in_gap))) begin
+      cfg_in_valid = 1'b1;
+      cfg_in_data = transmit[0].data;
+      cfg_in_last = transmit[0].last;
+    end else begin
+      cfg_in_valid = 1'b0;
+      cfg_in_data = random32();
+      cfg_in_last = random32() & 1;
+    end
+    if (!manual_out_ready)
+      cfg_out_ready = chance(out_ready_percent);
+    scan_in = random32();
+  endfunction
+
+  task automatic step();
+    #(late_ns);
+    check_stable();
+    commit();
+    in_holding = cfg_in_valid && !s_cfg_in_ready && transmit.size() > 0;
+    @(negedge clk);
+    cycle++;
+    sample();
+    check_cycle();
+    if (cycle >= watchdog_cycles) begin
+      error($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    drive_inputs();
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count) step();
+  endtask
+
+  // Packets
+
+  function automatic void push_words(logic [31:0] words[$]);
+    foreach (words[i]) begin
+      word_t item;
+      item.data = words[i];
+      item.last = i == words.size() - 1;
+      transmit.push_back(item);
+    end
+  endfunction
+
+  function automatic logic [7:0] random_sequence();
+    return random32();
+  endfunction
+
+  function automatic void send_read(int index);
+    logic [31:0] words[$];
+    words.push_back(header_word(CMD_READ, random_sequence(), index));
+    push_words(words);
+  endfunction
+
+  function automatic void send_write(int index, logic [56:0] entry);
+    logic [31:0] words[$];
+    logic [31:0] high = random32();
+    high[24:0] = entry[56:32];
+    words.push_back(header_word(CMD_WRITE, random_sequence(), index));
+    words.push_back(entry[31:0]);
+    words.push_back(high);
+    push_words(words);
+  endfunction
+
+  function automatic void send_write_raw(int index, logic [63:0] code);
+    logic [31:0] words[$];
+    words.push_back(header_word(CMD_WRITE_RAW, random_sequence(), index));
+    words.push_back(code[31:0]);
+    words.push_back(code[63:32]);
+    push_words(words);
+  endfunction
+
+  function automatic void send_counter_command(int command);
+    logic [31:0] words[$];
+    words.push_back(header_word(command, random_sequence(), random_below(4096)));
+    push_words(words);
+  endfunction
+
+  function automatic void send_set_counters(logic [31:0] corrected, logic [31:0] uncorrectable);
+    logic [31:0] words[$];
+    words.push_back(header_word(CMD_SET_COUNTERS, random_sequence(), random_below(4096)));
+    words.push_back(corrected);
+    words.push_back(uncorrectable);
+    push_words(words);
+  endfunction
+
+  function automatic logic [63:0] flip_bits(logic [63:0] code, int count);
+    int first = random_below(64);
+    int second;
+    code[first] = ~code[first];
+    if (count > 1) begin
+      do second = random_below(64); while (second == first);
+      code[second] = ~code[second];
+    end
+    return code;
+  endfunction
+
+  // Malformed packet: bad marker, unknown command, or a length that its command does not take
+  function automatic void send_malformed();
+    logic [31:0] words[$];
+    int command = 1 + random_below(6);
+    int length;
+    int form = random_below(4);
+    logic [31:0] header = header_word(command, random_sequence(), random_below(4096));
+    case (form)
+      0: begin
+        do header[31:24] = random32(); while (header[31:24] == MARKER);
+        length = 1 + random_below(6);
+      end
+      1: begin
+        int codes[$] = '{0, 7, 8, 9, 10, 11, 12, 13, 14, 15};
+        header[23:20] = 4'(codes[random_below(codes.size())]);
+        length = 1 + random_below(6);
+      end
+      2: begin
+        do length = 1 + random_below(5); while (length == packet_words(command));
+      end
+      default: begin
+        int codes[3] = '{CMD_WRITE, CMD_WRITE_RAW, CMD_SET_COUNTERS};
+        header[23:20] = 4'(codes[random_below(3)]);
+        length = 1;
+      end
+    endcase
+    words.push_back(header);
+    for (int i = 1; i < length; i++)
+      words.push_back(chance(30) ? header_word(1 + random_below(6), random_sequence(), random_below(4096)) :
+                      random32());
+    push_words(words);
+  endfunction
+
+  function automatic int pick_cfg_index();
+    if (cfg_entries.size() > 0)
+      return cfg_entries[random_below(cfg_entries.size())];
+    return random_index_in_bank(pick_bank(cfg_banks));
+  endfunction
+
+  function automatic void random_packet();
+    int total = 0;
+    int choice;
+    int kind = 0;
+    for (int k = 0; k < 9; k++)
+      total += cfg_weight[k];
+    if (total == 0)
+      return;
+    choice = random_below(total);
+    for (int k = 0; k < 9; k++) begin
+      if (choice < cfg_weight[k]) begin
+        kind = k;
+        break;
+      end
+      choice -= cfg_weight[k];
+    end
+    case (kind)
+      KIND_READ: send_read(pick_cfg_index());
+      KIND_WRITE: send_write(pick_cfg_index(), random_entry());
+      KIND_RAW: send_write_raw(pick_cfg_index(), encode(random_entry()));
+      KIND_RAW_SINGLE: send_write_raw(pick_cfg_index(), flip_bits(encode(random_entry()), 1));
+      KIND_RAW_DOUBLE: send_write_raw(pick_cfg_index(), flip_bits(encode(random_entry()), 2));
+      KIND_READ_COUNTERS: send_counter_command(CMD_READ_COUNTERS);
+      KIND_CLEAR_COUNTERS: send_counter_command(CMD_CLEAR_COUNTERS);
+      KIND_SET_COUNTERS: send_set_counters(random_below(1000), random_below(1000));
+      default: send_malformed();
+    endcase
+  endfunction
+
+  // Waiting
+
+  function automatic bit lookups_idle();
+    for (int p = 0; p < 8; p++)
+      if (pending[p].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit configuration_idle();
+    return transmit.size() == 0 && answers.size() == 0 && packet.size() == 0;
+  endfunction
+
+  task automatic wait_configuration(int limit);
+    longint start = cycle;
+    while (!configuration_idle()) begin
+      if (cycle - start > limit) begin
+        error($sformatf("configuration not done after %0d cycles: %0d words to send, %0d answers due", limit,
+                        transmit.size(), answers.size()));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_lookups(int limit);
+    longint start = cycle;
+    while (!lookups_idle()) begin
+      if (cycle - start > limit) begin
+        error($sformatf("lookups not answered after %0d cycles", limit));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // Stop all traffic and wait until every lookup and packet is answered
+  task automatic drain(int limit);
+    traffic_off();
+    configuration_off();
+    wait_configuration(limit);
+    wait_lookups(limit);
+    process_counter_checks(1'b0);
+  endtask
+
+  task automatic wait_ready(int limit);
+    longint start = cycle;
+    while (!(ready_up[0] && ready_up[1] && ready_up[2] && ready_up[3] && ready_up[4] && ready_up[5] &&
+             ready_up[6] && ready_up[7] && cfg_ready_up)) begin
+      if (cycle - start > limit) begin
+        error("ready did not rise");
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // Reset, rst_n low at this many edges
+  task automatic apply_reset(int edges);
+    rst_n = 1'b0;
+    run_cycles(edges);
+    rst_n = 1'b1;
+  endtask
+
+  // Lookups of one entry on every port in one cycle, waiting for ready
+  task automatic lookup_all_ports(int index);
+    bit done[8];
+    longint start = cycle;
+    bit all;
+    manual_lookups = 1'b1;
+    for (int p = 0; p < 8; p++)
+      done[p] = 1'b0;
+    do begin
+      for (int p = 0; p < 8; p++) begin
+        lookup_valid[p] = !done[p];
+        lookup_index[p*12 +: 12] = 12'(index);
+        if (s_lookup_ready[p])
+          done[p] = 1'b1;
+      end
+      step();
+      all = 1'b1;
+      for (int p = 0; p < 8; p++)
+        all &= done[p];
+      if (cycle - start > 1000) begin
+        error("lookup_all_ports: ready stayed low");
+        break;
+      end
+    end while (!all);
+    lookup_valid = '0;
+    manual_lookups = 1'b0;
+  endtask
+
+  // One lookup on one port in a cycle of the given phase (cycle modulo 8), or any cycle for phase -1
+  task automatic lookup_at_phase(int p, int index, int phase);
+    longint start = cycle;
+    manual_lookups = 1'b1;
+    lookup_valid = '0;
+    while (!(s_lookup_ready[p] && (phase < 0 || int'(cycle % 8) == phase))) begin
+      if (cycle - start > 1000) begin
+        error($sformatf("port %0d: ready stayed low", p));
+        break;
+      end
+      step();
+    end
+    lookup_valid[p] = 1'b1;
+    lookup_index[p*12 +: 12] = 12'(index);
+    step();
+    lookup_valid = '0;
+    manual_lookups = 1'b0;
+  endtask
+
+  // Writes random entries to the given indices, one packet at a time
+  task automatic fill_entries(int indices[$]);
+    foreach (indices[i]) begin
+      send_write(indices[i], random_entry());
+      wait_configuration(5000);
+    end
+  endtask
+
+  task automatic fill_random_entries(int count, output int indices[$]);
+    indices.delete();
+    for (int i = 0; i < count; i++)
+      indices.push_back(random_below(4096));
+    fill_entries(indices);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  task automatic test_smoke();
+    int index = random_below(4096);
+    int other;
+    logic [56:0] entry = random_entry();
+    entry[56] = 1'b1;
+
+    // Lone lookup of an empty entry
+    lookup_at_phase(0, index, -1);
+    wait_lookups(100);
+    run_cycles(5);
+
+    // Write, read back and look up on every port
+    send_write(index, entry);
+    wait_configuration(200);
+    send_read(index);
+    wait_configuration(200);
+    lookup_all_ports(index);
+    wait_lookups(200);
+    for (int p = 0; p < 8; p++) begin
+      other = make_index(p, random_below(256), random_below(2));
+      lookup_at_phase(p, index, -1);
+      wait_lookups(100);
+      lookup_at_phase(p, other, -1);
+      wait_lookups(100);
+    end
+  endtask
+
+  task automatic test_workload();
+    int fill_count = 4096;
+    int measure = 8192;
+    int warm = 1000;
+    int indices[$];
+    real total_rate;
+    real port_rate_min;
+    void'($value$plusargs("fill=%d", fill_count));
+    void'($value$plusargs("cycles=%d", measure));
+
+    // Table filled first
+    for (int i = 0; i < fill_count; i++)
+      send_write((i * 2963) % 4096, random_entry());
+    wait_configuration(fill_count * 40);
+
+    // Warm-up, then the measured window
+    uniform_traffic(100);
+    run_cycles(warm);
+    window_start = cycle;
+    window_end = cycle + measure;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    run_cycles(measure);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    drain(2000);
+
+    total_rate = 0.0;
+    port_rate_min = 1.0e9;
+    for (int p = 0; p < 8; p++) begin
+      real rate = real'(window_responses[p]) / real'(measure);
+      total_rate += rate;
+      if (rate < port_rate_min)
+        port_rate_min = rate;
+      $display("port %0d: %0.4f lookups per cycle, at most %0d outstanding", p, rate, max_outstanding[p]);
+    end
+    $display("FIGURE lookups_per_cycle %0.4f", total_rate);
+    $display("FIGURE port_lookups_per_cycle_min %0.4f", port_rate_min);
+    $display("FIGURE latency_empty_queue_max_cycles %0d", empty_queue_latency_max);
+  endtask
+
+  task automatic test_latency();
+    int targets[8];
+    int pipeline_max = 0;
+    int slot_wait_max = 0;
+    int smallest_min = 1000;
+    int smallest_max = 0;
+    int target_list[$];
+    for (int b = 0; b < 8; b++) begin
+      targets[b] = make_index(b, random_below(256), random_below(2));
+      target_list.push_back(targets[b]);
+    end
+    fill_entries(target_list);
+
+    for (int p = 0; p < 8; p++)
+      for (int b = 0; b < 8; b++)
+        for (int phase = 0; phase < 8; phase++) begin
+          lookup_at_phase(p, targets[b], phase);
+          wait_lookups(100);
+        end
+
+    $display("Smallest latency/spread over the 8 phases, port in rows, bank in columns");
+    for (int p = 0; p < 8; p++) begin
+      string line = $sformatf("port %0d:", p);
+      for (int b = 0; b < 8; b++) begin
+        int low = 1000;
+        int high = 0;
+        bit seen[8];
+        for (int w = 0; w < 8; w++)
+          seen[w] = 1'b0;
+        for (int phase = 0; phase < 8; phase++) begin
+          int latency = isolated_latency[p][b][phase];
+          if (latency < 0) begin
+            error($sformatf("latency table: port %0d bank %0d lacks phase %0d", p, b, phase));
+            continue;
+          end
+          if (latency < low) low = latency;
+          if (latency > high) high = latency;
+          if (latency >= LATENCY_MIN && latency <= LATENCY_ISOLATED_MAX) begin
+            if (seen[latency - LATENCY_MIN])
+              error($sformatf("latency table: port %0d bank %0d waits %0d in two phases", p, b,
+                              latency - LATENCY_MIN));
+            seen[latency - LATENCY_MIN] = 1'b1;
+          end
+        end
+        line = {line, $sformatf(" %3d/%0d", low, high - low)};
+        if (low > pipeline_max) pipeline_max = low;
+        if (high - low > slot_wait_max) slot_wait_max = high - low;
+        if (low < smallest_min) smallest_min = low;
+        if (low > smallest_max) smallest_max = low;
+      end
+      $display("%s", line);
+    end
+    $display("FIGURE latency_pipeline_cycles %0d", pipeline_max);
+    $display("FIGURE slot_wait_max_cycles %0d", slot_wait_max);
+    $display("FIGURE latency_spread_cycles %0d", smallest_max - smallest_min);
+  endtask
+
+  // Counters read back exactly when nothing is in flight
+  task automatic check_counters_exact(string where);
+    drain(2000);
+    send_counter_command(CMD_READ_COUNTERS);
+    wait_configuration(500);
+    drain(2000);
+    if (!counters_exact())
+      error($sformatf("%s: counter model not exact (%0d..%0d, %0d..%0d)", where, count_low[0], count_high[0],
+                      count_low[1], count_high[1]));
+  endtask
+
+  task automatic test_config();
+    int indices[$];
+    int single_entries[8];
+    int double_entries[8];
+    int error_entries[$];
+    logic [56:0] entry;
+    logic [63:0] code;
+
+    // Reads and writes across banks, both SRAMs and the end rows
+    for (int i = 0; i < 48; i++) begin
+      int row = (i % 3 == 0) ? 0 : (i % 3 == 1) ? 255 : random_below(256);
+      indices.push_back(make_index(i % 8, row, (i / 8) % 2));
+    end
+    foreach (indices[i]) begin
+      if (i % 4 == 3)
+        send_write_raw(indices[i], encode(random_entry()));
+      else
+        send_write(indices[i], random_entry());
+      send_read(indices[i]);
+      wait_configuration(500);
+    end
+    foreach (indices[i])
+      lookup_at_phase(i % 8, indices[i], -1);
+    wait_lookups(200);
+    send_read(random_below(4096));
+    send_write(indices[0], '0);
+    send_read(indices[0]);
+    wait_configuration(500);
+
+    // Single-bit errors in every bit position, data and check bits
+    for (int b = 0; b < 64; b++) begin
+      int index = make_index(b % 8, 100 + b / 8, (b / 4) % 2);
+      entry = random_entry();
+      code = encode(entry);
+      code[b] = ~code[b];
+      send_write_raw(index, code);
+      send_read(index);
+      wait_configuration(500);
+      lookup_at_phase((b * 3) % 8, index, -1);
+    end
+    wait_lookups(200);
+    check_counters_exact("single-bit errors");
+
+    // Double-bit errors
+    for (int i = 0; i < 40; i++) begin
+      int index = make_index(i % 8, 140 + i / 8, i % 2);
+      code = encode(random_entry());
+      code = flip_bits(code, 2);
+      send_write_raw(index, code);
+      send_read(index);
+      wait_configuration(500);
+      lookup_at_phase(i % 8, index, -1);
+    end
+
+    // Stuck-zero and stuck-one words
+    for (int i = 0; i < 4; i++) begin
+      int index = make_index(i * 2, 200 + i, i % 2);
+      send_write_raw(index, (i % 2 == 0) ? 64'h0 : ~64'h0);
+      send_read(index);
+      wait_configuration(500);
+      for (int p = 0; p < 8; p++)
+        lookup_at_phase(p, index, -1);
+    end
+    wait_lookups(200);
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    check_counters_exact("double-bit and stuck errors");
+
+    // Error entries in every bank
+    for (int b = 0; b < 8; b++) begin
+      single_entries[b] = make_index(b, 30 + b, b % 2);
+      double_entries[b] = make_index(b, 60 + b, (b + 1) % 2);
+      send_write_raw(single_entries[b], flip_bits(encode(random_entry()), 1));
+      send_write_raw(double_entries[b], flip_bits(encode(random_entry()), 2));
+      wait_configuration(500);
+      error_entries.push_back(single_entries[b]);
+      error_entries.push_back(double_entries[b]);
+    end
+
+    // Every port reads an error entry of a different bank in the same cycle, in both rotation directions
+    for (int direction = 0; direction < 2; direction++)
+      for (int k = 0; k < 8; k++) begin
+        manual_lookups = 1'b1;
+        wait_lookups(200);
+        for (int p = 0; p < 8; p++) begin
+          int bank = (direction == 0) ? (p + k) % 8 : (p + 8 - k) % 8;
+          lookup_valid[p] = 1'b1;
+          lookup_index[p*12 +: 12] = 12'(chance(50) ? single_entries[bank] : double_entries[bank]);
+        end
+        if (k % 2 == 0)
+          send_read(error_entries[random_below(error_entries.size())]);
+        step();
+        lookup_valid = '0;
+        manual_lookups = 1'b0;
+      end
+    check_counters_exact("simultaneous errors");
+
+    // Clears and reads racing a stream of error events
+    uniform_traffic(100);
+    hot_entries = error_entries;
+    hot_share = 60;
+    cfg_rate = 100;
+    cfg_weight[KIND_READ_COUNTERS] = 3;
+    cfg_weight[KIND_CLEAR_COUNTERS] = 4;
+    cfg_weight[KIND_READ] = 2;
+    cfg_entries = error_entries;
+    run_cycles(2500);
+    drain(2000);
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    check_counters_exact("clear racing events");
+
+    // Loaded values and saturation
+    send_set_counters(32'd1000, 32'd2000);
+    wait_configuration(500);
+    for (int p = 0; p < 8; p++)
+      lookup_at_phase(p, error_entries[p], -1);
+    check_counters_exact("set counters");
+    send_set_counters(32'hFFFF_FFF0, 32'hFFFF_FFFA);
+    wait_configuration(500);
+    uniform_traffic(100);
+    hot_entries = error_entries;
+    hot_share = 100;
+    run_cycles(40);
+    drain(2000);
+    check_counters_exact("saturation");
+    if (count_low[0] != COUNT_MAX || count_low[1] != COUNT_MAX)
+      error("saturation: counters did not reach FFFF_FFFF");
+    uniform_traffic(100);
+    hot_entries = error_entries;
+    hot_share = 100;
+    run_cycles(40);
+    drain(2000);
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    check_counters_exact("clear after saturation");
+
+    // Loads racing error events
+    uniform_traffic(100);
+    hot_entries = error_entries;
+    hot_share = 70;
+    cfg_rate = 100;
+    cfg_weight[KIND_SET_COUNTERS] = 2;
+    cfg_weight[KIND_READ_COUNTERS] = 2;
+    cfg_weight[KIND_CLEAR_COUNTERS] = 2;
+    run_cycles(1000);
+    drain(2000);
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    wait_configuration(500);
+    check_counters_exact("set racing events");
+    $display("config: %0d counter answers checked", counter_checks_done);
+  endtask
+
+  task automatic test_race();
+    int entries[$];
+    entries.push_back(make_index(3, 17, 0));
+    entries.push_back(make_index(3, 17, 1));
+    entries.push_back(make_index(6, 200, 0));
+    fill_entries(entries);
+    uniform_traffic(100);
+    hot_entries = entries;
+    hot_share = 90;
+    cfg_rate = 100;
+    cfg_entries = entries;
+    cfg_weight[KIND_WRITE] = 6;
+    cfg_weight[KIND_RAW] = 2;
+    cfg_weight[KIND_RAW_SINGLE] = 1;
+    cfg_weight[KIND_READ] = 2;
+    in_gap = 20;
+    out_ready_percent = 80;
+    run_cycles(3000);
+    hot_share = 100;
+    for (int p = 0; p < 8; p++)
+      port_rate[p] = 50;
+    run_cycles(2000);
+    drain(2000);
+    $display("race: %0d lookups in a write window, %0d returned the older entry, %0d the newest", raced_lookups,
+             raced_old, raced_new);
+    if (raced_lookups == 0)
+      error("race: no lookup fell inside a write window");
+  endtask
+
+  task automatic test_saturate();
+    int port3_previous;
+    longint port3_last;
+    int best_phase[8];
+    int written[$];
+    longint phase_start;
+    int cycles_without_port3;
+
+    // All ports to bank 0, with writes and reads of bank 0 entries
+    for (int p = 0; p < 8; p++) begin
+      port_rate[p] = 100;
+      port_banks[p] = 8'h01;
+    end
+    cfg_rate = 100;
+    cfg_banks = 8'h01;
+    cfg_weight[KIND_WRITE] = 4;
+    cfg_weight[KIND_READ] = 2;
+    cfg_weight[KIND_RAW] = 1;
+    run_cycles(2000);
+    drain(3000);
+    for (int p = 0; p < 8; p++)
+      if (!ready_low_seen[p])
+        error($sformatf("saturate: lookup_ready of port %0d never fell", p));
+    $display("saturate: %0d packets answered, longest wait for an answer header %0d cycles", packets_answered,
+             answer_wait_max);
+
+    // Reorder buffers full: a slow bank 0 lookup at the head, other banks behind it
+    for (int p = 0; p < 8; p++) begin
+      port_rate[p] = 100;
+      max_outstanding[p] = 0;
+    end
+    fill_reorder = 1'b1;
+    cfg_rate = 100;
+    cfg_banks = 8'h01;
+    cfg_weight[KIND_WRITE] = 1;
+    run_cycles(3000);
+    drain(3000);
+    begin
+      int most = 0;
+      for (int p = 0; p < 8; p++)
+        if (max_outstanding[p] > most)
+          most = max_outstanding[p];
+      $display("saturate: at most %0d lookups outstanding on a port", most);
+      if (most < TAGS)
+        error($sformatf("saturate: no port reached %0d outstanding lookups (at most %0d)", TAGS, most));
+    end
+
+    // Phase of each port's quickest turn at bank 0
+    for (int phase = 0; phase < 8; phase++) begin
+      manual_lookups = 1'b1;
+      wait_lookups(200);
+      while (int'(cycle % 8) != phase)
+        step();
+      for (int p = 0; p < 8; p++) begin
+        lookup_valid[p] = 1'b1;
+        lookup_index[p*12 +: 12] = 12'(random_index_in_bank(0));
+      end
+      step();
+      lookup_valid = '0;
+    end
+    wait_lookups(200);
+    for (int p = 0; p < 8; p++) begin
+      best_phase[p] = 0;
+      for (int phase = 0; phase < 8; phase++)
+        if (isolated_latency[p][0][phase] >= 0 &&
+            isolated_latency[p][0][phase] < isolated_latency[p][0][best_phase[p]])
+          best_phase[p] = phase;
+    end
+
+    // Seven ports send bank 0 one lookup per rotation into an empty queue, port 3 keeps its queue full, and
+    // writes stream to bank 0
+    cfg_rate = 100;
+    cfg_banks = 8'h01;
+    cfg_weight[KIND_WRITE] = 1;
+    port3_last = NEVER;
+    cycles_without_port3 = 0;
+    phase_start = cycle;
+    while (cycle < phase_start + 3000) begin
+      for (int p = 0; p < 8; p++) begin
+        lookup_valid[p] = (p == 3) || int'(cycle % 8) == best_phase[p];
+        lookup_index[p*12 +: 12] = 12'(random_index_in_bank(0));
+        if (p != 3 && lookup_valid[p] && !s_lookup_ready[p])
+          error($sformatf("starvation: port %0d not ready for its lookup", p));
+      end
+      step();
+      for (int p = 0; p < 8; p++)
+        if (p != 3 && s_resp_valid[p] && last_response[p] == cycle &&
+            cycle - last_response_accept[p] != isolated_latency[p][0][best_phase[p]])
+          error($sformatf("starvation: port %0d answered after %0d cycles, isolated %0d", p,
+                          cycle - last_response_accept[p], isolated_latency[p][0][best_phase[p]]));
+      if (s_resp_valid[3]) begin
+        if (port3_last != NEVER && last_response_accept[3] <= port3_last - 12 && cycle - port3_last > 16)
+          error($sformatf("starvation: port 3 waited %0d cycles between responses", cycle - port3_last));
+        port3_last = cycle;
+      end
+    end
+    manual_lookups = 1'b0;
+    drain(3000);
+    $display("starvation: %0d packets answered, longest wait for an answer header %0d cycles", packets_answered,
+             answer_wait_max);
+  endtask
+
+  task automatic test_protocol();
+    int indices[$];
+    fill_random_entries(64, indices);
+    uniform_traffic(60);
+    hot_entries = indices;
+    hot_share = 30;
+    in_gap = 30;
+    out_ready_percent = 40;
+    for (int i = 0; i < 400; i++) begin
+      if (chance(50))
+        send_malformed();
+      else
+        random_packet_of_any_kind(indices);
+      wait_configuration(2000);
+    end
+    out_ready_percent = 100;
+    in_gap = 0;
+    for (int i = 0; i < 100; i++) begin
+      send_malformed();
+      if (chance(50))
+        random_packet_of_any_kind(indices);
+    end
+    wait_configuration(5000);
+    drain(2000);
+    $display("protocol: %0d packets answered", packets_answered);
+  endtask
+
+  function automatic void random_packet_of_any_kind(int indices[$]);
+    int index = indices[random_below(indices.size())];
+    case (random_below(7))
+      0: send_read(index);
+      1: send_write(index, random_entry());
+      2: send_write_raw(index, flip_bits(encode(random_entry()), random_below(3)));
+      3: send_counter_command(CMD_READ_COUNTERS);
+      4: send_counter_command(CMD_CLEAR_COUNTERS);
+      5: send_set_counters(random32(), random32());
+      default: send_read(random_below(4096));
+    endcase
+  endfunction
+
+  // Reset starting in this cycle, then initialization and a check that the table and counters are clear
+  task automatic reset_and_check(int edges, int indices[$]);
+    apply_reset(edges);
+    wait_ready(READY_RISE_CYCLES + 20);
+    check_after_reset(indices);
+  endtask
+
+  // Entries written before the reset read as invalid, and the counters as zero
+  task automatic check_after_reset(int indices[$]);
+    send_read(indices[random_below(indices.size())]);
+    send_counter_command(CMD_READ_COUNTERS);
+    lookup_all_ports(indices[random_below(indices.size())]);
+    run_cycles(30);
+  endtask
+
+  task automatic start_mixed_traffic(int indices[$]);
+    uniform_traffic(100);
+    hot_entries = indices;
+    hot_share = 50;
+    cfg_rate = 100;
+    cfg_entries = indices;
+    cfg_weight[KIND_READ] = 3;
+    cfg_weight[KIND_WRITE] = 3;
+    cfg_weight[KIND_RAW_SINGLE] = 1;
+    cfg_weight[KIND_READ_COUNTERS] = 1;
+    cfg_weight[KIND_CLEAR_COUNTERS] = 1;
+    cfg_weight[KIND_SET_COUNTERS] = 1;
+    cfg_weight[KIND_MALFORMED] = 1;
+  endtask
+
+  task automatic test_reset();
+    int indices[$];
+    int commands[6] = '{CMD_READ, CMD_WRITE, CMD_WRITE_RAW, CMD_READ_COUNTERS, CMD_CLEAR_COUNTERS, CMD_SET_COUNTERS};
+    for (int row = 0; row < 256; row += 51)
+      for (int b = 0; b < 8; b++)
+        indices.push_back(make_index(b, row == 255 ? 255 : row, b % 2));
+    for (int b = 0; b < 8; b++)
+      indices.push_back(make_index(b, 255, (b + 1) % 2));
+
+    // Reset alone in mid-traffic, lengths 3 to 6, with lookups offered through initialization
+    for (int i = 0; i < 8; i++) begin
+      drain(2000);
+      fill_entries(indices);
+      start_mixed_traffic(indices);
+      out_ready_percent = 70;
+      in_gap = 20;
+      run_cycles(20 + random_below(200));
+      reset_and_check(3 + (i % 4), indices);
+      in_gap = 0;
+      out_ready_percent = 100;
+    end
+
+    // A lone lookup accepted at every offset from the first reset edge, lengths 3 to 5
+    for (int offset = -3; offset <= 16; offset++) begin
+      int length = 3 + (offset + 3) % 3;
+      int index = indices[(offset + 3) % indices.size()];
+      drain(2000);
+      send_write(index, random_entry());
+      wait_configuration(500);
+      if (offset >= 1) begin
+        lookup_at_phase((offset + 3) % 8, index, -1);
+        run_cycles(offset - 1);
+        reset_and_check(length, indices);
+      end else begin
+        manual_lookups = 1'b1;
+        rst_n = 1'b0;
+        for (int k = 0; k < length; k++) begin
+          lookup_valid = (k == -offset) ? 8'hFF : 8'h00;
+          for (int p = 0; p < 8; p++)
+            lookup_index[p*12 +: 12] = 12'(index);
+          step();
+        end
+        lookup_valid = '0;
+        manual_lookups = 1'b0;
+        rst_n = 1'b1;
+        wait_ready(READY_RISE_CYCLES + 20);
+        check_after_reset(indices);
+      end
+    end
+
+    // Reset at every word of every packet on cfg_in, with back-pressure on cfg_out
+    foreach (commands[c])
+      for (int word = 0; word < packet_words(commands[c]); word++) begin
+        longint start;
+        drain(2000);
+        fill_entries(indices[0:7]);
+        uniform_traffic(50);
+        out_ready_percent = 50;
+        send_any_packet(commands[c], indices);
+        start = cycle;
+        while (!(cfg_in_valid && s_cfg_in_ready && transmit.size() == packet_words(commands[c]) - word)) begin
+          if (cycle - start > 500) begin
+            error("reset test: packet word not reached");
+            break;
+          end
+          step();
+        end
+        // Follow-on packets after the reset, so leftover words meet a parser that starts clean
+        send_any_packet(commands[(c + 1) % 6], indices);
+        reset_and_check(3 + random_below(2), indices);
+        wait_configuration(2000);
+        out_ready_percent = 100;
+      end
+
+    // Reset at every word of every answer on cfg_out, and of the reset notice
+    foreach (commands[c])
+      for (int word = 0; word < answer_words(commands[c]); word++) begin
+        drain(2000);
+        fill_entries(indices[0:7]);
+        uniform_traffic(50);
+        send_any_packet(commands[c], indices);
+        hold_answer_at_word(word, 0);
+        reset_and_check(3 + random_below(3), indices);
+        manual_out_ready = 1'b0;
+        out_ready_percent = 100;
+        wait_configuration(2000);
+      end
+    for (int word = 0; word < NOTICE_WORDS; word++) begin
+      drain(2000);
+      manual_out_ready = 1'b1;
+      cfg_out_ready = 1'b0;
+      rst_n = 1'b0;
+      run_cycles(3);
+      rst_n = 1'b1;
+      hold_answer_at_word(word, 1);
+      reset_and_check(3, indices);
+      manual_out_ready = 1'b0;
+      wait_configuration(2000);
+    end
+
+    // Minimum length from random states
+    for (int i = 0; i < 6; i++) begin
+      start_mixed_traffic(indices);
+      out_ready_percent = 50 + random_below(50);
+      run_cycles(random_below(300));
+      reset_and_check(3, indices);
+    end
+    drain(2000);
+    $display("reset: %0d resets", resets_done);
+  endtask
+
+  function automatic void send_any_packet(int command, int indices[$]);
+    int index = indices[random_below(8)];
+    case (command)
+      CMD_READ: send_read(index);
+      CMD_WRITE: send_write(index, random_entry());
+      CMD_WRITE_RAW: send_write_raw(index, encode(random_entry()));
+      CMD_SET_COUNTERS: send_set_counters(random32(), random32());
+      default: send_counter_command(command);
+    endcase
+  endfunction
+
+  // Hold cfg_out_ready low on a word of the first answer due, taking the words before it
+  task automatic hold_answer_at_word(int word, bit notice);
+    longint start = cycle;
+    manual_out_ready = 1'b1;
+    cfg_out_ready = 1'b0;
+    forever begin
+      if (answers.size() > 0 && (answers[0].command == -1) == notice && s_cfg_out_valid &&
+          answers[0].taken == word) begin
+        cfg_out_ready = 1'b0;
+        break;
+      end
+      cfg_out_ready = s_cfg_out_valid && (answers.size() == 0 || (answers[0].command == -1) != notice ||
+                                          answers[0].taken < word);
+      if (cycle - start > 1000) begin
+        error("reset test: answer word not reached");
+        break;
+      end
+      step();
+    end
+    run_cycles(random_below(3));
+  endtask
+
+  task automatic test_hotbank();
+    int indices[$];
+    int hot = 5;
+    fill_random_entries(128, indices);
+
+    // Uniform lookups with configuration streaming to one bank
+    uniform_traffic(100);
+    hot_entries = indices;
+    hot_share = 20;
+    cfg_rate = 100;
+    cfg_banks = 8'(1 << hot);
+    cfg_weight[KIND_WRITE] = 4;
+    cfg_weight[KIND_RAW] = 1;
+    cfg_weight[KIND_READ] = 3;
+    cfg_weight[KIND_READ_COUNTERS] = 1;
+    run_cycles(4000);
+    $display("hotbank: %0d packets answered, longest wait for an answer header %0d cycles", packets_answered,
+             answer_wait_max);
+
+    // Three older lookups for other banks ahead of a lookup for an empty bank queue
+    traffic_off();
+    manual_lookups = 1'b1;
+    for (int i = 0; i < 100; i++) begin
+      int banks[8][40];
+      int length[8];
+      int position[8];
+      bit busy;
+      int rounds = 1 + random_below(8);
+      for (int p = 0; p < 8; p++) begin
+        int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+        for (int k = 7; k > 0; k--) begin
+          int j = random_below(k + 1);
+          int t = order[k];
+          order[k] = order[j];
+          order[j] = t;
+        end
+        length[p] = rounds * 3 + 1;
+        position[p] = 0;
+        for (int k = 0; k < rounds * 3; k++)
+          banks[p][k] = order[k % 3];
+        banks[p][rounds * 3] = order[3];
+      end
+      wait_lookups(2000);
+      do begin
+        busy = 1'b0;
+        for (int p = 0; p < 8; p++) begin
+          lookup_valid[p] = position[p] < length[p];
+          if (lookup_valid[p]) begin
+            busy = 1'b1;
+            lookup_index[p*12 +: 12] = 12'(random_index_in_bank(banks[p][position[p]]));
+            if (s_lookup_ready[p])
+              position[p]++;
+          end
+        end
+        step();
+      end while (busy);
+      lookup_valid = '0;
+    end
+    manual_lookups = 1'b0;
+    drain(3000);
+    $display("hotbank: %0d lookups for an empty queue behind three others, latency at most %0d",
+             ingress_case_count, ingress_case_latency_max);
+    if (ingress_case_count == 0)
+      error("hotbank: the ingress case never occurred");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    period_ns = 0.833;
+    seed = 1;
+    max_errors = 1;
+    test_name = "smoke";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("test=%s", test_name));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    late_ns = $floor(period_ns * 300.0) / 1000.0;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'h0000_0100_0000_01B3;
+    watchdog_cycles = 200000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+
+    cycle = 0;
+    errors = 0;
+    first_error = "";
+    checks_on = 1'b0;
+    reset_low = 1'b0;
+    reset_first = NEVER;
+    reset_release = NEVER;
+    reset_flushed = 1'b1;
+    resets_done = 0;
+    cfg_ready_up = 1'b0;
+    responses_total = 0;
+    window_start = NEVER;
+    window_end = NEVER;
+    empty_queue_latency_max = 0;
+    raced_lookups = 0;
+    raced_old = 0;
+    raced_new = 0;
+    ingress_case_count = 0;
+    ingress_case_latency_max = 0;
+    lookups_accepted = 0;
+    packets_answered = 0;
+    answer_wait_max = 0;
+    counter_checks_done = 0;
+    out_hold = 1'b0;
+    in_holding = 1'b0;
+    in_gap = 0;
+    out_ready_percent = 100;
+    manual_out_ready = 1'b0;
+    reorder_bank0_limit = 6;
+    void'($value$plusargs("bank0_limit=%d", reorder_bank0_limit));
+    for (int p = 0; p < 8; p++) begin
+      max_outstanding[p] = 0;
+      responses_port[p] = 0;
+      window_responses[p] = 0;
+      responded[p] = 1'b0;
+      last_response[p] = -NEVER;
+      last_response_accept[p] = -NEVER;
+      ready_up[p] = 1'b0;
+      ready_low_seen[p] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        pending_bank[p][b] = 0;
+        for (int phase = 0; phase < 8; phase++)
+          isolated_latency[p][b][phase] = -1;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      count_low[k] = 0;
+      count_high[k] = 0;
+    end
+    reset_table();
+    traffic_off();
+    configuration_off();
+
+    // Code examples of the specification
+    if (encode('0) !== 64'h0600_0000_0000_0000 ||
+        encode({1'b1, 8'h05, 48'h0123_4567_89ab}) !== 64'h6905_0123_4567_89ab ||
+        decode(64'h0).outcome != OUT_UNCORRECTABLE || decode(~64'h0).outcome != OUT_UNCORRECTABLE)
+      error("reference code does not match the examples");
+
+    // Inputs at rest, power-up reset
+    rst_n = 1'b0;
+    lookup_valid = '0;
+    lookup_index = '0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_in_last = 1'b0;
+    cfg_out_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge clk);
+    sample();
+    run_cycles(8);
+    rst_n = 1'b1;
+    wait_ready(READY_RISE_CYCLES + 20);
+    wait_configuration(100);
+
+    case (test_name)
+      "smoke": test_smoke();
+      "workload": test_workload();
+      "latency": test_latency();
+      "config": test_config();
+      "race": test_race();
+      "saturate": test_saturate();
+      "protocol": test_protocol();
+      "reset": test_reset();
+      "hotbank": test_hotbank();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    drain(5000);
+    $display("%0d lookups accepted, %0d answered, %0d packets answered", lookups_accepted, responses_total,
+             packets_answered);
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
