@@ -126,6 +126,20 @@ ci-flow: global_place
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
+# Floorplan and scan plan on a stage database, by default the globally placed one with its chains stitched
+.PHONY: check-floorplan ci
+CHECK_STAGE ?= global_place
+check-floorplan:
+	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/check_floorplan.py $(DB_DIR)/$(CHECK_STAGE).odb \
+	  --area $(WORK_DIR)/synth/area.txt --flow flow
+
+# Continuous integration on every landing
+ci:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory ci-flow
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(DB_DIR)/global_place.odb --out build/signoff/ci-early
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
+
 # Sign-off from a clean build
 signoff: finish views
 	$(SIGNOFF) run signoff/$(TOP).toml
@@ -133,3 +147,15 @@ signoff: finish views
 clean-flow:
 	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb \
 	  final.odb final.def final.v final.gds views)
+# Model checking (outside CI, about 15 minutes on 2 threads) and the reference model's self-test
+.PHONY: model model-test model-schedule
+
+model:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	$(PYTHON) model/murphi/run_models.py --build build/model
+
+model-test:
+	cd model && $(PYTHON) -m unittest discover -p 'test_*.py'
+
+model-schedule:
+	$(PYTHON) model/schedule.py

@@ -364,16 +364,12 @@ counters, ordering) and comes before the RTL. The self-checking testbench is wri
 the RTL.
 
 The ordering protocol (lookups, bank slots, the configuration slot and the reorder buffer) is model-checked in Murphi
-before the scheduler and reorder RTL is written. The message model lets every port, bank and the agent step
-independently at the smallest size at which requests collide: 2 ports, 2 banks, 3 tags, queue depth 2 and 2 data
-values. It checks that a tag is never allocated twice, that each result reaches its own tag from the bank that read
-it, that responses leave in request order, that no configuration write is lost and no read is stale, that no lookup
-yields twice or after joining an empty queue, and that every lookup is answered and the agent returns to idle. It
-leaves out the ingress buffer, timing, the code and reset. The rejected rules (the agent clearing the request, and the
-forced slot with and without the lookup kept) stay in the model as switches that reproduce their counterexamples, and
-each counterexample is a testbench case. A second model follows the pipeline cycle by cycle, with all its tables and
-only the stalls stated in this document. Both run under ``make model``, outside continuous integration, and their
-results are recorded in the run records.
+before the scheduler and reorder RTL is written. A message model lets every port, bank and the agent step
+independently, and a pipeline model steps the block one cycle at a time with its tables and only the stalls and the
+bypass stated here. Both run at 2 ports and 2 banks with a queue depth of 2, the smallest size at which requests
+collide. ``make model`` runs them outside continuous integration. Their checks, sizes, results, what they leave out
+and the counterexamples of the rejected rules are in "Model checking of the ordering protocol". Each counterexample
+is a testbench case.
 
 ==================================  ===================================================================================
 Testbench run                       What it exercises

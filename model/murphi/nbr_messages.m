@@ -1,7 +1,7 @@
 -- nbr_table ordering protocol at message level
 
--- Every agent steps on its own, so the model allows any timing between ports,
--- banks and the configuration agent. A bank still takes its slots in rotation
+-- Every port, bank and the configuration agent steps on its own, so any
+-- timing between them is allowed. A bank still takes its slots in rotation
 -- order, one slot message from the scheduled port per slot.
 
 const

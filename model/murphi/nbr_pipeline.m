@@ -23,15 +23,15 @@ const
 
   -- Slots of the requested bank that a configuration request can lose to
   -- lookups which did not join an empty queue.
-  CONFIG_LOST_SLOTS_MAX: 3;
+  CONFIG_LOST_SLOTS_MAX: 1;
 
   -- Cycles in which every lookup is answered and the configuration request
   -- served once the inputs stop.
-  DRAIN_CYCLES_MAX: 32;
+  DRAIN_CYCLES_MAX: 12;
 
-  -- The drain check multiplies the run time by about four, so it runs with
-  -- fewer tags.
-  CHECK_DRAIN: true;
+  -- The drain check multiplies the run time by about four, so it is made in
+  -- a separate run with three tags on port 0.
+  CHECK_DRAIN: false;
 
   -- Nonzero only to show that configuration can wait without bound.
   CONFIG_WAIT_LIMIT: 0;
