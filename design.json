@@ -17,21 +17,58 @@
     "rtl/nbr_table.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "nbr_table_tb",
-    "files": ["tb/nbr_tb_pkg.sv", "tb/nbr_table_tb.sv"],
+    "files": [
+      "tb/nbr_tb_pkg.sv",
+      "tb/nbr_table_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=config",
+      "+test=race",
+      "+test=saturate",
+      "+test=protocol",
+      "+test=reset",
+      "+test=hotbank"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nbr_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/nbr_table_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/nbr_table_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

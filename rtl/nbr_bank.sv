@@ -1,8 +1,8 @@
 // Bank controller of one slice. The bank input register takes the lookup that the request crossbar
 // delivers, or the pending configuration access in a slot that arrives empty, and drives the lower and
-// upper SRAM. The read word is registered, checked and corrected in the next cycle, and goes to the
-// response crossbars; a configuration access also returns west on the return chain. After reset the
-// bank writes the codeword of the empty entry into every row of both SRAMs.
+// upper SRAM. The read word is registered, then checked and corrected in the next cycle, and the result
+// goes to the response crossbars or, for a configuration access, west on the return chain. After reset
+// the bank writes the codeword of the empty entry into every row of both SRAMs.
 module nbr_bank
   import nbr_pkg::*;
 #(

@@ -1,8 +1,8 @@
 // Configuration agent. The words of a packet on cfg_in load the header, low and high registers, and
 // the packet is checked in the cycle after its last word. An entry access goes east to its bank on the
-// request bus and is answered once the bank's result comes back on the return chain; counter commands
-// wait until the events of every lookup already answered have reached the counters. After every reset
-// the reset notice leaves ahead of any answer.
+// request bus and is answered once the bank's result comes back on the return chain. Counter commands
+// wait until the events of every lookup already answered have reached the counters, and after every
+// reset the reset notice leaves ahead of any answer.
 module nbr_config_agent
   import nbr_pkg::*;
 (
@@ -25,8 +25,9 @@ module nbr_config_agent
 );
 
   // An event of bank 7 reaches the counters BANKS + 2 edges after its corrected register, and the
-  // lookup's response is seen 5 edges after that register. The counters are therefore read
-  // BANKS - 4 cycles after the cycle in which the header is checked.
+  // lookup's response is seen 5 edges after that register. The counters are therefore read, cleared
+  // or loaded BANKS - 4 cycles after the cycle in which the packet is checked, so that every read
+  // answered before the packet's last word is counted first.
   localparam int DRAIN_CYCLES = BANKS - 4;
   localparam int DRAIN_WIDTH = 2;
   localparam int WORD_COUNT_WIDTH = 3;
@@ -88,11 +89,12 @@ module nbr_config_agent
   assign command = header[23:20];
   assign marker_ok = header[31:24] == MARKER;
   assign command_ok = command >= COMMAND_READ && command <= COMMAND_SET_COUNTERS;
-  assign short_command = command == COMMAND_READ || command == COMMAND_READ_COUNTERS || command == COMMAND_CLEAR_COUNTERS;
+  assign short_command = command == COMMAND_READ || command == COMMAND_READ_COUNTERS
+                         || command == COMMAND_CLEAR_COUNTERS;
   assign length_ok = word_count == (short_command ? 3'd1 : 3'd3);
   assign packet_ok = marker_ok && command_ok && length_ok;
-  assign entry_command = command == COMMAND_READ || command == COMMAND_WRITE || command == COMMAND_WRITE_RAW;
-  assign counter_command = command == COMMAND_READ_COUNTERS || command == COMMAND_CLEAR_COUNTERS;
+  assign entry_command = command <= COMMAND_WRITE_RAW;
+  assign counter_command = command >= COMMAND_READ_COUNTERS;
   assign long_answer = packet_ok && short_command;
 
   always_comb begin
@@ -142,7 +144,7 @@ module nbr_config_agent
 
   always_comb begin
     state_next = state;
-    case (state)
+    unique case (state)
       RECEIVE: begin
         if (accept && cfg_in_last) begin
           state_next = DECODE;
@@ -176,9 +178,6 @@ module nbr_config_agent
         if (load_output) begin
           state_next = RECEIVE;
         end
-      end
-      default: begin
-        state_next = RECEIVE;
       end
     endcase
   end
@@ -281,7 +280,7 @@ module nbr_config_agent
 
   assign snapshot = state == DRAIN && drain_done;
   assign clear_counts = snapshot && command == COMMAND_CLEAR_COUNTERS;
-  assign set_counts = state == DECODE && packet_ok && command == COMMAND_SET_COUNTERS;
+  assign set_counts = snapshot && command == COMMAND_SET_COUNTERS;
 
   always_comb begin
     if (set_counts) begin
@@ -314,7 +313,7 @@ module nbr_config_agent
   logic result_load;
   logic result_clk;
 
-  assign result_load = (state == ACCESS && config_return.valid) || snapshot;
+  assign result_load = (state == ACCESS && config_return.valid) || (snapshot && answer_long);
 
   nbr_clock_gate u_result_gate (
     .clk       (clk),

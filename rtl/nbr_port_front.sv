@@ -1,7 +1,7 @@
 // Front end of one lookup port. An accepted lookup gets the next reorder tag and lands in the newest
-// entry of a four-entry ingress buffer; every cycle each entry whose bank queue has room moves into it,
-// oldest first per bank, and the rest stay in age order. Each cycle the port loads its launch register
-// with the head of the queue of the bank it meets in the next cycle, except that a head that joined a
+// entry of a four-entry ingress buffer. In every cycle each entry whose bank queue has room moves into
+// it, oldest first per bank, and the others stay in age order. The launch register is loaded with the
+// head of the queue of the bank that the port meets in the next cycle, but a head that joined a
 // non-empty queue gives up that turn once while the bank has a configuration access pending.
 module nbr_port_front
   import nbr_pkg::*;

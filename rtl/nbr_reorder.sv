@@ -1,5 +1,5 @@
 // Reorder buffer of one port. Each result is written into the register file at the address of its tag
-// and marked ready in a flop; the head tag is read as soon as its ready bit is set, which frees the tag,
+// and marked ready in a flop. The head tag is read as soon as its ready bit is set, which frees the tag,
 // so responses leave in the order in which the lookups were accepted.
 module nbr_reorder
   import nbr_pkg::*;

@@ -1,6 +1,6 @@
-// Neighbor table. Eight slices each hold the front end of one port, one bank and the back end of that
-// port; a rotation connects port p to bank (p + t) mod 8 in cycle t, and the configuration agent at
-// the west end reaches the banks through a pipelined request bus and return chain.
+// Neighbor table. Slice p holds the front end of port p, bank p and the back end of port p, and a
+// rotation connects port p to bank (p + t) mod 8 in cycle t. The configuration agent at the west end
+// reaches the banks through a request bus and a return chain with one register stage per slice.
 module nbr_table
   import nbr_pkg::*;
 (

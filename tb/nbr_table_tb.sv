@@ -68,16 +68,18 @@ module nbr_table_tb;
   longint watchdog_cycles;
 
   // Run state
+  int     eight;
   longint cycle;
   int     errors;
   string  first_error;
   bit     checks_on;
+  bit     stopping;
   logic [63:0] random_state;
 
   // Clock
   initial begin
     clk = 1'b0;
-    wait (period_ns > 0.0);
+    wait (started);
     forever begin
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
@@ -88,6 +90,8 @@ module nbr_table_tb;
   // Reporting
 
   task automatic finish_run();
+    if (stopping)
+      return;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -97,12 +101,15 @@ module nbr_table_tb;
   endtask
 
   function automatic void error(string message);
+    if (stopping)
+      return;
     errors++;
     if (errors <= 20)
       $display("ERROR cycle %0d: %s", cycle, message);
     if (first_error == "")
       first_error = $sformatf("(cycle %0d) %s", cycle, message);
     if (errors >= max_errors) begin
+      stopping = 1'b1;
       $display("BENCH FAIL %s", first_error);
       $finish;
     end
@@ -145,7 +152,7 @@ module nbr_table_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Reference model: table versions
+  // Table versions of the reference model
 
   typedef struct {
     logic [63:0] code;
@@ -199,7 +206,7 @@ module nbr_table_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // Reference model: error counters
+  // Error counters of the reference model
 
   typedef struct {
     longint accept;
@@ -218,12 +225,33 @@ module nbr_table_tb;
 
   event_t         events[$];
   counter_check_t counter_checks[$];
-  longint         count_low[2];
-  longint         count_high[2];
   int             counter_checks_done;
+  bit             debug_counters;
+
+  // Counter k at time t is base + N(t) - X - cleared, where N(t) counts the events read up to t, X is N at the
+  // moment of the last load and cleared sums the clears since then. X is known only as a range.
+  longint counter_base[2];
+  longint load_low[2];
+  longint load_high[2];
+  longint cleared[2];
+  longint expect_low[2];
+  longint expect_high[2];
 
   function automatic longint saturate(longint value);
-    return (value > COUNT_MAX) ? COUNT_MAX : value;
+    return (value > COUNT_MAX) ? COUNT_MAX : (value < 0) ? 0 : value;
+  endfunction
+
+  function automatic void reset_counters();
+    events.delete();
+    counter_checks.delete();
+    for (int k = 0; k < 2; k++) begin
+      counter_base[k] = 0;
+      load_low[k] = 0;
+      load_high[k] = 0;
+      cleared[k] = 0;
+      expect_low[k] = 0;
+      expect_high[k] = 0;
+    end
   endfunction
 
   function automatic void add_event(longint accept, longint answer, int corrected_low, int corrected_high,
@@ -245,58 +273,52 @@ module nbr_table_tb;
     return 1'b1;
   endfunction
 
-  // Every event is sorted against the command's window: answered before it opened, accepted after it closed, or
-  // in between. Events in between may fall on either side, so the counters are held as a range.
+  // A command acts at one moment between its last word and the window end. The events answered before its last
+  // word are surely read by then, and those accepted after the window end surely are not.
   function automatic void apply_counter_check(counter_check_t check);
-    longint ambiguous_low[2];
-    longint ambiguous_high[2];
-    event_t kept[$];
-    bit consume_ambiguous = check.command != CMD_READ_COUNTERS;
+    longint before_low[2];
+    longint before_high[2];
     string name[2];
     name[0] = "corrected";
     name[1] = "uncorrectable";
     for (int k = 0; k < 2; k++) begin
-      ambiguous_low[k] = 0;
-      ambiguous_high[k] = 0;
+      before_low[k] = 0;
+      before_high[k] = 0;
     end
-    foreach (events[i]) begin
-      if (events[i].answer <= check.last_word) begin
-        if (check.command != CMD_SET_COUNTERS)
-          for (int k = 0; k < 2; k++) begin
-            count_low[k] = saturate(count_low[k] + events[i].low[k]);
-            count_high[k] = saturate(count_high[k] + events[i].high[k]);
-          end
-      end else if (events[i].accept < check.window_end) begin
-        for (int k = 0; k < 2; k++) begin
-          ambiguous_low[k] += events[i].low[k];
-          ambiguous_high[k] += events[i].high[k];
-        end
-        if (!consume_ambiguous)
-          kept.push_back(events[i]);
-      end else begin
-        kept.push_back(events[i]);
+    foreach (events[i])
+      for (int k = 0; k < 2; k++) begin
+        if (events[i].answer <= check.last_word)
+          before_low[k] += events[i].low[k];
+        if (events[i].accept < check.window_end)
+          before_high[k] += events[i].high[k];
       end
-    end
-    events = kept;
     for (int k = 0; k < 2; k++) begin
       longint value = longint'(check.value[k]);
       if (check.command == CMD_SET_COUNTERS) begin
-        count_low[k] = value;
-        count_high[k] = saturate(value + ambiguous_high[k]);
-      end else begin
-        if (value < count_low[k] || value > saturate(count_high[k] + ambiguous_high[k]))
-          error($sformatf("counter command %08h: %s count %0d, expected %0d to %0d", check.header, name[k], value,
-                          count_low[k], saturate(count_high[k] + ambiguous_high[k])));
-        if (check.command == CMD_CLEAR_COUNTERS) begin
-          // What stays is the events in doubt that the clear did not return
-          longint after_low = count_low[k] + ambiguous_low[k] - value;
-          longint after_high = count_high[k] + ambiguous_high[k] - value;
-          if (value == COUNT_MAX || after_low < 0)
-            after_low = 0;
-          if (value == COUNT_MAX || after_high > ambiguous_high[k])
-            after_high = ambiguous_high[k];
-          count_low[k] = after_low;
-          count_high[k] = after_high;
+        counter_base[k] = value;
+        load_low[k] = before_low[k];
+        load_high[k] = before_high[k];
+        cleared[k] = 0;
+        continue;
+      end
+      expect_low[k] = saturate(counter_base[k] + before_low[k] - load_high[k] - cleared[k]);
+      expect_high[k] = saturate(counter_base[k] + before_high[k] - load_low[k] - cleared[k]);
+      if (debug_counters)
+        $display("counter check cycle %0d: command %0d last word %0d window end %0d: %s %0d, expected %0d to %0d",
+                 cycle, check.command, check.last_word, check.window_end, name[k], value, expect_low[k],
+                 expect_high[k]);
+      if (value < expect_low[k] || value > expect_high[k])
+        error($sformatf("counter command %08h: %s count %0d, expected %0d to %0d", check.header, name[k], value,
+                        expect_low[k], expect_high[k]));
+      if (check.command == CMD_CLEAR_COUNTERS) begin
+        // A clear is a load of zero. Keep whichever account is tighter, and never carry a saturated count.
+        if (value == COUNT_MAX || before_high[k] - before_low[k] <= load_high[k] - load_low[k]) begin
+          counter_base[k] = 0;
+          load_low[k] = before_low[k];
+          load_high[k] = before_high[k];
+          cleared[k] = 0;
+        end else begin
+          cleared[k] += value;
         end
       end
     end
@@ -312,13 +334,13 @@ module nbr_table_tb;
     end
   endfunction
 
-  // Exact count of every event so far, when no event is in doubt
+  // The last counter answer had exactly one allowed value
   function automatic bit counters_exact();
-    return count_low[0] == count_high[0] && count_low[1] == count_high[1];
+    return expect_low[0] == expect_high[0] && expect_low[1] == expect_high[1];
   endfunction
 
   // ------------------------------------------------------------------
-  // Reference model: lookups
+  // Lookups of the reference model
 
   typedef struct {
     int     index;
@@ -341,8 +363,8 @@ module nbr_table_tb;
 
   // Statistics
   longint responses_total;
-  longint responses_port[8];
   longint window_start;
+  longint traffic_start;
   longint window_end;
   longint window_responses[8];
   int     empty_queue_latency_max;
@@ -351,6 +373,11 @@ module nbr_table_tb;
   longint raced_old;
   longint raced_new;
   int     ingress_case_count;
+  int     ingress_free_count;
+  longint empty_queue_count;
+  longint bound_count;
+  longint bound_free_count;
+  int     bound_free_latency_max;
   int     ingress_case_latency_max;
   longint lookups_accepted;
 
@@ -415,23 +442,32 @@ module nbr_table_tb;
     end
     if (item.empty_queue) begin
       longint bound = item.accept + LATENCY_BOUND;
+      bound_count++;
       if (responded[p] && last_response[p] + 1 > bound)
         bound = last_response[p] + 1;
       if (cycle > bound)
         error($sformatf("port %0d index %03h accepted %0d into an empty queue: answered %0d, bound %0d", p,
                         item.index, item.accept, cycle, bound));
       if (!responded[p] || cycle > last_response[p] + 1) begin
-        if (cycle >= window_start && cycle < window_end && latency > empty_queue_latency_max)
-          empty_queue_latency_max = latency;
-        if (item.older_other_banks >= 3) begin
-          ingress_case_count++;
-          if (latency > ingress_case_latency_max)
-            ingress_case_latency_max = latency;
+        bound_free_count++;
+        if (latency > bound_free_latency_max)
+          bound_free_latency_max = latency;
+        if (item.accept >= traffic_start) begin
+          empty_queue_count++;
+          if (latency > empty_queue_latency_max)
+            empty_queue_latency_max = latency;
         end
+        if (item.older_other_banks >= 3)
+          ingress_free_count++;
+      end
+      if (item.older_other_banks >= 3) begin
+        ingress_case_count++;
+        if (latency > ingress_case_latency_max)
+          ingress_case_latency_max = latency;
       end
     end
 
-    // Content: one of the versions that the entry may hold for this lookup
+    // Content, one of the versions that the entry may hold for this lookup
     v = head_version[item.index];
     newer = -1;
     match = -1;
@@ -492,13 +528,12 @@ module nbr_table_tb;
     last_mac[p] = mac;
     last_egress[p] = egress;
     responses_total++;
-    responses_port[p]++;
     if (cycle >= window_start && cycle < window_end)
       window_responses[p]++;
   endfunction
 
   // ------------------------------------------------------------------
-  // Reference model: configuration agent
+  // Configuration agent of the reference model
 
   typedef struct {
     logic [31:0] data;
@@ -688,12 +723,18 @@ module nbr_table_tb;
   bit     ready_up[8];
   bit     cfg_ready_up;
   int     resets_done;
+  int     reset_responses;
+  int     reset_discarded;
+  int     first_cycle_accepts;
+  longint ready_rise[8];
 
-  // Edge 4: everything accepted so far is lost, and the table and counters start again
+  // At edge 4 everything accepted so far is lost, and the table and counters start again
   function automatic void flush();
     for (int p = 0; p < 8; p++)
-      foreach (pending[p][i])
+      foreach (pending[p][i]) begin
         add_event(pending[p][i].accept, NEVER, 0, 1, 0, 1);
+        reset_discarded++;
+      end
     process_counter_checks(1'b1);
     for (int p = 0; p < 8; p++) begin
       pending[p].delete();
@@ -705,12 +746,7 @@ module nbr_table_tb;
           isolated_latency[p][b][phase] = -1;
     end
     reset_table();
-    events.delete();
-    counter_checks.delete();
-    for (int k = 0; k < 2; k++) begin
-      count_low[k] = 0;
-      count_high[k] = 0;
-    end
+    reset_counters();
     packet.delete();
     answers.delete();
     answers.push_back(notice_answer());
@@ -767,6 +803,8 @@ module nbr_table_tb;
 
     // Responses and held outputs
     for (int p = 0; p < 8; p++) begin
+      if (s_resp_valid[p] && reset_first != NEVER && cycle > reset_first && cycle <= reset_first + 3)
+        reset_responses++;
       if (s_resp_valid[p]) begin
         if ($isunknown({s_resp_hit[p], s_resp_uncorrectable[p], s_resp_mac[p*48 +: 48], s_resp_egress[p*8 +: 8]}))
           error($sformatf("port %0d: response with unknown bits", p));
@@ -788,6 +826,7 @@ module nbr_table_tb;
       for (int p = 0; p < 8; p++) begin
         if (!ready_up[p]) begin
           if (s_lookup_ready[p]) begin
+            ready_rise[p] = cycle;
             if (reset_release == NEVER)
               error($sformatf("port %0d: lookup_ready high during reset", p));
             else if (cycle > reset_release + READY_RISE_CYCLES + 1)
@@ -842,8 +881,11 @@ module nbr_table_tb;
       port_was_idle[p] = pending[p].size() == 0;
     if (checks_on) begin
       for (int p = 0; p < 8; p++)
-        if (lookup_valid[p] && s_lookup_ready[p])
+        if (lookup_valid[p] && s_lookup_ready[p]) begin
           accept_lookup(p, int'(lookup_index[p*12 +: 12]), port_was_idle[p]);
+          if (cycle == ready_rise[p])
+            first_cycle_accepts++;
+        end
       if (cfg_in_valid && s_cfg_in_ready) begin
         receive_word(cfg_in_data, cfg_in_last);
         void'(transmit.pop_front());
@@ -978,20 +1020,41 @@ module nbr_table_tb;
     scan_in = random32();
   endfunction
 
-  task automatic step();
-    #(late_ns);
+  // The simulator expands a task or function at every call, so the work of a cycle runs in one process and the
+  // tests only wait for it
+  event cycle_done;
+  bit   started = 1'b0;
+
+  function automatic void before_edge();
     check_stable();
     commit();
     in_holding = cfg_in_valid && !s_cfg_in_ready && transmit.size() > 0;
-    @(negedge clk);
+  endfunction
+
+  function automatic void after_edge();
     cycle++;
     sample();
     check_cycle();
     if (cycle >= watchdog_cycles) begin
+      max_errors = 1;
       error($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
-      finish_run();
     end
     drive_inputs();
+  endfunction
+
+  initial begin
+    wait (started);
+    forever begin
+      @(negedge clk);
+      after_edge();
+      ->cycle_done;
+      #(late_ns);
+      before_edge();
+    end
+  end
+
+  task automatic step();
+    @(cycle_done);
   endtask
 
   task automatic run_cycles(int count);
@@ -1062,7 +1125,7 @@ module nbr_table_tb;
     return code;
   endfunction
 
-  // Malformed packet: bad marker, unknown command, or a length that its command does not take
+  // Malformed packet with a bad marker, an unknown command, or a length that its command does not take
   function automatic void send_malformed();
     logic [31:0] words[$];
     int command = 1 + random_below(6);
@@ -1159,7 +1222,12 @@ module nbr_table_tb;
     longint start = cycle;
     while (!lookups_idle()) begin
       if (cycle - start > limit) begin
-        error($sformatf("lookups not answered after %0d cycles", limit));
+        string oldest = "";
+        for (int p = 0; p < 8; p++)
+          if (pending[p].size() > 0)
+            oldest = {oldest, $sformatf(" port %0d: %0d outstanding, oldest index %03h accepted %0d;", p,
+                                        pending[p].size(), pending[p][0].index, pending[p][0].accept)};
+        error($sformatf("lookups not answered after %0d cycles:%s", limit, oldest));
         return;
       end
       step();
@@ -1172,7 +1240,7 @@ module nbr_table_tb;
     configuration_off();
     wait_configuration(limit);
     wait_lookups(limit);
-    process_counter_checks(1'b0);
+    step();
   endtask
 
   task automatic wait_ready(int limit);
@@ -1200,6 +1268,7 @@ module nbr_table_tb;
     longint start = cycle;
     bit all;
     manual_lookups = 1'b1;
+    lookup_valid = '0;
     for (int p = 0; p < 8; p++)
       done[p] = 1'b0;
     do begin
@@ -1301,8 +1370,10 @@ module nbr_table_tb;
       send_write((i * 2963) % 4096, random_entry());
     wait_configuration(fill_count * 40);
 
-    // Warm-up, then the measured window
+    // Warm-up, then the measured window. Under this load a lookup rarely finds its bank queue empty, so the
+    // empty-queue latency is taken from the start of the traffic.
     uniform_traffic(100);
+    traffic_start = cycle;
     run_cycles(warm);
     window_start = cycle;
     window_end = cycle + measure;
@@ -1322,6 +1393,10 @@ module nbr_table_tb;
     end
     $display("FIGURE lookups_per_cycle %0.4f", total_rate);
     $display("FIGURE port_lookups_per_cycle_min %0.4f", port_rate_min);
+    $display("workload: %0d lookups accepted into an empty queue and not held by the previous response",
+             empty_queue_count);
+    if (empty_queue_count == 0)
+      error("workload: no lookup for the empty-queue latency");
     $display("FIGURE latency_empty_queue_max_cycles %0d", empty_queue_latency_max);
   endtask
 
@@ -1346,15 +1421,15 @@ module nbr_table_tb;
         end
 
     $display("Smallest latency/spread over the 8 phases, port in rows, bank in columns");
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < eight; p++) begin
       string line = $sformatf("port %0d:", p);
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < eight; b++) begin
         int low = 1000;
         int high = 0;
         bit seen[8];
-        for (int w = 0; w < 8; w++)
+        for (int w = 0; w < eight; w++)
           seen[w] = 1'b0;
-        for (int phase = 0; phase < 8; phase++) begin
+        for (int phase = 0; phase < eight; phase++) begin
           int latency = isolated_latency[p][b][phase];
           if (latency < 0) begin
             error($sformatf("latency table: port %0d bank %0d lacks phase %0d", p, b, phase));
@@ -1389,8 +1464,8 @@ module nbr_table_tb;
     wait_configuration(500);
     drain(2000);
     if (!counters_exact())
-      error($sformatf("%s: counter model not exact (%0d..%0d, %0d..%0d)", where, count_low[0], count_high[0],
-                      count_low[1], count_high[1]));
+      error($sformatf("%s: counter answer not exact (%0d..%0d, %0d..%0d)", where, expect_low[0], expect_high[0],
+                      expect_low[1], expect_high[1]));
   endtask
 
   task automatic test_config();
@@ -1475,6 +1550,7 @@ module nbr_table_tb;
     for (int direction = 0; direction < 2; direction++)
       for (int k = 0; k < 8; k++) begin
         manual_lookups = 1'b1;
+        lookup_valid = '0;
         wait_lookups(200);
         for (int p = 0; p < 8; p++) begin
           int bank = (direction == 0) ? (p + k) % 8 : (p + 8 - k) % 8;
@@ -1517,7 +1593,7 @@ module nbr_table_tb;
     run_cycles(40);
     drain(2000);
     check_counters_exact("saturation");
-    if (count_low[0] != COUNT_MAX || count_low[1] != COUNT_MAX)
+    if (expect_low[0] != COUNT_MAX || expect_low[1] != COUNT_MAX)
       error("saturation: counters did not reach FFFF_FFFF");
     uniform_traffic(100);
     hot_entries = error_entries;
@@ -1573,12 +1649,10 @@ module nbr_table_tb;
   endtask
 
   task automatic test_saturate();
-    int port3_previous;
     longint port3_last;
     int best_phase[8];
-    int written[$];
     longint phase_start;
-    int cycles_without_port3;
+    int port3_count = 0;
 
     // All ports to bank 0, with writes and reads of bank 0 entries
     for (int p = 0; p < 8; p++) begin
@@ -1598,7 +1672,7 @@ module nbr_table_tb;
     $display("saturate: %0d packets answered, longest wait for an answer header %0d cycles", packets_answered,
              answer_wait_max);
 
-    // Reorder buffers full: a slow bank 0 lookup at the head, other banks behind it
+    // Reorder buffers full, with a slow bank 0 lookup at the head and other banks behind it
     for (int p = 0; p < 8; p++) begin
       port_rate[p] = 100;
       max_outstanding[p] = 0;
@@ -1622,6 +1696,7 @@ module nbr_table_tb;
     // Phase of each port's quickest turn at bank 0
     for (int phase = 0; phase < 8; phase++) begin
       manual_lookups = 1'b1;
+      lookup_valid = '0;
       wait_lookups(200);
       while (int'(cycle % 8) != phase)
         step();
@@ -1647,7 +1722,6 @@ module nbr_table_tb;
     cfg_banks = 8'h01;
     cfg_weight[KIND_WRITE] = 1;
     port3_last = NEVER;
-    cycles_without_port3 = 0;
     phase_start = cycle;
     while (cycle < phase_start + 3000) begin
       for (int p = 0; p < 8; p++) begin
@@ -1666,9 +1740,13 @@ module nbr_table_tb;
         if (port3_last != NEVER && last_response_accept[3] <= port3_last - 12 && cycle - port3_last > 16)
           error($sformatf("starvation: port 3 waited %0d cycles between responses", cycle - port3_last));
         port3_last = cycle;
+        port3_count++;
       end
     end
     manual_lookups = 1'b0;
+    $display("starvation: port 3 answered %0d lookups in %0d cycles", port3_count, cycle - phase_start);
+    if (port3_count < (cycle - phase_start) / 16 - 8)
+      error($sformatf("starvation: port 3 answered only %0d lookups", port3_count));
     drain(3000);
     $display("starvation: %0d packets answered, longest wait for an answer header %0d cycles", packets_answered,
              answer_wait_max);
@@ -1779,6 +1857,7 @@ module nbr_table_tb;
         reset_and_check(length, indices);
       end else begin
         manual_lookups = 1'b1;
+        lookup_valid = '0;
         rst_n = 1'b0;
         for (int k = 0; k < length; k++) begin
           lookup_valid = (k == -offset) ? 8'hFF : 8'h00;
@@ -1852,7 +1931,11 @@ module nbr_table_tb;
       reset_and_check(3, indices);
     end
     drain(2000);
-    $display("reset: %0d resets", resets_done);
+    $display("reset: %0d resets, %0d responses in the cycles before edge 4, %0d lookups discarded", resets_done,
+             reset_responses, reset_discarded);
+    $display("reset: %0d lookups offered in the first cycle of ready", first_cycle_accepts);
+    if (reset_responses == 0 || reset_discarded == 0 || first_cycle_accepts == 0)
+      error("reset: a reset case was not reached");
   endtask
 
   function automatic void send_any_packet(int command, int indices[$]);
@@ -1910,6 +1993,7 @@ module nbr_table_tb;
     // Three older lookups for other banks ahead of a lookup for an empty bank queue
     traffic_off();
     manual_lookups = 1'b1;
+    lookup_valid = '0;
     for (int i = 0; i < 100; i++) begin
       int banks[8][40];
       int length[8];
@@ -1948,11 +2032,133 @@ module nbr_table_tb;
     end
     manual_lookups = 1'b0;
     drain(3000);
-    $display("hotbank: %0d lookups for an empty queue behind three others, latency at most %0d",
-             ingress_case_count, ingress_case_latency_max);
+    $display("hotbank: %0d lookups for an empty queue behind three others (%0d not held by an earlier response), latency at most %0d",
+             ingress_case_count, ingress_free_count, ingress_case_latency_max);
     if (ingress_case_count == 0)
       error("hotbank: the ingress case never occurred");
   endtask
+
+  // Random phases of every kind of traffic, with resets in between
+  task automatic test_random();
+    int indices[$];
+    fill_random_entries(128, indices);
+    for (int phase = 0; phase < 14; phase++) begin
+      for (int p = 0; p < 8; p++) begin
+        port_rate[p] = chance(20) ? 0 : random_below(101);
+        port_banks[p] = chance(30) ? 8'(1 << random_below(8)) : chance(50) ? 8'hFF : 8'(random32() | 1);
+      end
+      hot_entries = indices;
+      hot_share = random_below(60);
+      fill_reorder = chance(15);
+      cfg_rate = 30 + random_below(71);
+      cfg_entries.delete();
+      if (chance(50))
+        cfg_entries = indices;
+      cfg_banks = chance(50) ? 8'hFF : 8'(1 << random_below(8));
+      for (int k = 0; k < 9; k++)
+        cfg_weight[k] = random_below(4);
+      in_gap = random_below(40);
+      out_ready_percent = 30 + random_below(71);
+      run_cycles(400 + random_below(1600));
+      if (chance(30)) begin
+        apply_reset(3 + random_below(3));
+        wait_ready(READY_RISE_CYCLES + 20);
+        configuration_off();
+        traffic_off();
+        fill_entries(indices[0:15]);
+      end
+    end
+    drain(5000);
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    check_counters_exact("random");
+    $display("random: %0d resets, %0d packets answered, %0d counter answers checked", resets_done - 1,
+             packets_answered, counter_checks_done);
+  endtask
+
+  // One process per test keeps each generated function small
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+  bit test_known;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "smoke") begin
+      test_smoke();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      test_config();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "race") begin
+      test_race();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "saturate") begin
+      test_saturate();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "protocol") begin
+      test_protocol();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset") begin
+      test_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "hotbank") begin
+      test_hotbank();
+      test_finished = 1'b1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // Main
@@ -1973,8 +2179,11 @@ module nbr_table_tb;
     watchdog_cycles = 200000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
-    cycle = 0;
+    // A bound held in a variable keeps the simulator from unrolling a loop
+    eight = 8;
+    cycle = -1;
     errors = 0;
+    stopping = 1'b0;
     first_error = "";
     checks_on = 1'b0;
     reset_low = 1'b0;
@@ -1982,15 +2191,24 @@ module nbr_table_tb;
     reset_release = NEVER;
     reset_flushed = 1'b1;
     resets_done = 0;
+    reset_responses = 0;
+    reset_discarded = 0;
+    first_cycle_accepts = 0;
     cfg_ready_up = 1'b0;
     responses_total = 0;
     window_start = NEVER;
+    traffic_start = NEVER;
     window_end = NEVER;
     empty_queue_latency_max = 0;
     raced_lookups = 0;
     raced_old = 0;
     raced_new = 0;
     ingress_case_count = 0;
+    ingress_free_count = 0;
+    empty_queue_count = 0;
+    bound_count = 0;
+    bound_free_count = 0;
+    bound_free_latency_max = 0;
     ingress_case_latency_max = 0;
     lookups_accepted = 0;
     packets_answered = 0;
@@ -2003,14 +2221,15 @@ module nbr_table_tb;
     manual_out_ready = 1'b0;
     reorder_bank0_limit = 6;
     void'($value$plusargs("bank0_limit=%d", reorder_bank0_limit));
+    debug_counters = $test$plusargs("debug_counters");
     for (int p = 0; p < 8; p++) begin
       max_outstanding[p] = 0;
-      responses_port[p] = 0;
       window_responses[p] = 0;
       responded[p] = 1'b0;
       last_response[p] = -NEVER;
       last_response_accept[p] = -NEVER;
       ready_up[p] = 1'b0;
+      ready_rise[p] = NEVER;
       ready_low_seen[p] = 1'b0;
       for (int b = 0; b < 8; b++) begin
         pending_bank[p][b] = 0;
@@ -2018,10 +2237,7 @@ module nbr_table_tb;
           isolated_latency[p][b][phase] = -1;
       end
     end
-    for (int k = 0; k < 2; k++) begin
-      count_low[k] = 0;
-      count_high[k] = 0;
-    end
+    reset_counters();
     reset_table();
     traffic_off();
     configuration_off();
@@ -2042,28 +2258,23 @@ module nbr_table_tb;
     cfg_out_ready = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
-    @(negedge clk);
-    sample();
+    started = 1'b1;
     run_cycles(8);
     rst_n = 1'b1;
     wait_ready(READY_RISE_CYCLES + 20);
     wait_configuration(100);
 
-    case (test_name)
-      "smoke": test_smoke();
-      "workload": test_workload();
-      "latency": test_latency();
-      "config": test_config();
-      "race": test_race();
-      "saturate": test_saturate();
-      "protocol": test_protocol();
-      "reset": test_reset();
-      "hotbank": test_hotbank();
-      default: error($sformatf("unknown test %s", test_name));
-    endcase
+    test_known = test_name inside {"smoke", "workload", "latency", "config", "race", "saturate", "protocol", "reset",
+                                   "hotbank", "random"};
+    if (!test_known)
+      error($sformatf("unknown test %s", test_name));
+    test_started = 1'b1;
+    wait (test_finished);
     drain(5000);
     $display("%0d lookups accepted, %0d answered, %0d packets answered", lookups_accepted, responses_total,
              packets_answered);
+    $display("%0d lookups accepted into an empty queue, %0d of them not held by the previous response, latency at most %0d",
+             bound_count, bound_free_count, bound_free_latency_max);
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
