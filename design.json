@@ -47,7 +47,9 @@
       "+test=saturate",
       "+test=protocol",
       "+test=reset",
-      "+test=hotbank"
+      "+test=hotbank",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,11 +52,35 @@ puts "clock: [llength $gate_clocks] clock gates, [llength $gated_nets] gated net
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -clk_nets [join [concat [$root_net getName] $gated_nets] " "]
 
+# Nets of the root tree
+# The trees under the gates are built in the same call, so we walk down from the root net through the tree's
+# buffers alone. A gate hung on a net of another gate's tree would be clocked through that gate.
+set root_tree [dict create [$root_net getName] 1]
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $root_tree [$output getName]]} {
+            dict set root_tree [$output getName] 1
+            lappend pending $output
+        }
+    }
+}
+
 # Leaf nets feed flop clock pins, and the nets one level up feed the leaf buffers
 set leaf_nets {}
 set upper_nets {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    if {![dict exists $root_tree [[[$inst findITerm Y] getNet] getName]]} {
         continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -115,6 +139,11 @@ foreach iterm $gate_clocks {
 }
 foreach iterm $macro_clocks {
     hang_on_tree $iterm $leaf_nets
+}
+foreach iterm [concat $gate_clocks $macro_clocks] {
+    if {![dict exists $root_tree [[$iterm getNet] getName]]} {
+        error "clock: [[$iterm getInst] getName] is not clocked from the root tree"
+    }
 }
 detailed_placement
 

@@ -78,7 +78,10 @@ set liberty_args {}
 foreach file $slow_liberty {
     lappend liberty_args -liberty $file
 }
-abc -D $::env(CLOCK_PERIOD) -constr $constraints {*}$liberty_args {*}$dont_use_args
+# ABC sees neither the flops nor the wires, so we give it 60% of the period. At the full period it left a
+# ripple carry in the error counters that missed by 340 ps after placement.
+set abc_delay [expr {0.6 * $::env(CLOCK_PERIOD)}]
+abc -D $abc_delay -constr $constraints {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
 # Constants and port feedthroughs

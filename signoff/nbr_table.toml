@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/nbr_table/synth/nbr_table.v"
-odb = "build/nbr_table/final/nbr_table.odb"
-gds = "build/nbr_table/final/nbr_table.gds"
+synth = "build/nbr_table/synth.v"
+odb = "build/nbr_table/final.odb"
+gds = "build/nbr_table/final.gds"
 
 # Modes
 [[mode]]
@@ -47,3 +47,6 @@ reason = "in scan shift the synchronizer's second stage is a scan flop and the r
 
 [power]
 mode = "func"
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
