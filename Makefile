@@ -159,3 +159,8 @@ model-test:
 
 model-schedule:
 	$(PYTHON) model/schedule.py
+
+# Scaled pictures for the run records
+run-images:
+	convert $(WORK_DIR)/images/place.png -resize 1200x -colors 64 runs/images/place.png
+	convert build/checks/images/congestion_place_global_route.png -resize 1200x -colors 64 runs/images/congestion_place.png
