@@ -559,6 +559,7 @@ module nbr_table_tb;
   answer_t     answers[$];
   int          packets_answered;
   longint      answer_wait_max;
+  longint      last_answer_wait;
   bit          out_hold;
   logic [31:0] out_hold_data;
   logic        out_hold_last;
@@ -682,6 +683,7 @@ module nbr_table_tb;
           versions[answers[0].version].header = cycle;
         if (answers[0].command >= 0 && cycle - answers[0].last_word > answer_wait_max)
           answer_wait_max = cycle - answers[0].last_word;
+        last_answer_wait = cycle - answers[0].last_word;
       end
       if (i == 2 || i == 3) begin
         answers[0].value[i - 2] = s_cfg_out_data;
@@ -1750,6 +1752,182 @@ module nbr_table_tb;
     drain(3000);
     $display("starvation: %0d packets answered, longest wait for an answer header %0d cycles", packets_answered,
              answer_wait_max);
+    test_yield();
+  endtask
+
+  // Configuration access against lookups that fill every turn at a bank
+  localparam int YIELD_ACCESSES = 8;
+  localparam int YIELD_BACKLOG = 8;
+  localparam int YIELD_TAIL = 32;
+
+  task automatic test_yield();
+    int best[8][8];
+    int idle_low[8];
+    int idle_high[8];
+    int idle_spread = 0;
+    int idle_all_low = 1 << 30;
+    int idle_all_high = 0;
+    int spread[41];
+    int above_low = 1 << 30;
+    int above_high = -1;
+    int checked = 0;
+    logic [56:0] entry;
+    traffic_off();
+    configuration_off();
+    manual_lookups = 1'b1;
+    lookup_valid = '0;
+    for (int k = 0; k <= 40; k++)
+      spread[k] = 0;
+
+    // Quickest phase of every port at every bank
+    for (int b = 0; b < eight; b++)
+      for (int phase = 0; phase < eight; phase++) begin
+        wait_lookups(200);
+        while (int'(cycle % 8) != phase)
+          step();
+        for (int p = 0; p < eight; p++) begin
+          lookup_valid[p] = 1'b1;
+          lookup_index[p*12 +: 12] = 12'(random_index_in_bank(b));
+        end
+        step();
+        lookup_valid = '0;
+      end
+    wait_lookups(200);
+    for (int p = 0; p < eight; p++)
+      for (int b = 0; b < eight; b++) begin
+        best[p][b] = 0;
+        for (int phase = 0; phase < eight; phase++)
+          if (isolated_latency[p][b][phase] < 0)
+            error($sformatf("yield: port %0d bank %0d has no isolated latency for phase %0d", p, b, phase));
+          else if (isolated_latency[p][b][phase] < isolated_latency[p][b][best[p][b]])
+            best[p][b] = phase;
+      end
+
+    // Answer wait on an idle bank, WRITE and READ with the last word in every phase
+    for (int b = 0; b < eight; b++) begin
+      idle_low[b] = 1 << 30;
+      idle_high[b] = 0;
+      for (int k = 0; k < 16; k++) begin
+        int index = make_index(b, random_below(256), k % 2);
+        while (int'(cycle % 8) != k % 8)
+          step();
+        if (k < 8)
+          send_write(index, random_entry());
+        else
+          send_read(index);
+        wait_configuration(200);
+        if (last_answer_wait < idle_low[b])
+          idle_low[b] = int'(last_answer_wait);
+        if (last_answer_wait > idle_high[b])
+          idle_high[b] = int'(last_answer_wait);
+      end
+      if (idle_high[b] - idle_low[b] > idle_spread)
+        idle_spread = idle_high[b] - idle_low[b];
+      if (idle_low[b] < idle_all_low)
+        idle_all_low = idle_low[b];
+      if (idle_high[b] > idle_all_high)
+        idle_all_high = idle_high[b];
+    end
+
+    // Seven ports fill their turns at bank b with lookups that joined an empty queue, and port x keeps a backlog,
+    // so an access can only take the turn that port x gives up. Against an idle bank it waits for that turn and for
+    // a fixed request path, which we bound by two rotations together. Only the turn wait varies, so every answer
+    // wait under the pattern must lie within one rotation of the others.
+    for (int b = 0; b < eight; b++)
+      for (int x = 0; x < eight; x++) begin
+        int targets[4];
+        int access = 0;
+        int x_count = 0;
+        int yields = 0;
+        int limit = idle_high[b] + 16;
+        longint x_last = NEVER;
+        longint send_at = NEVER;
+        longint sent = NEVER;
+        longint tail_end = NEVER;
+        for (int k = 0; k < 4; k++)
+          targets[k] = make_index(b, random_below(256), k % 2);
+        wait_lookups(500);
+        while (tail_end == NEVER || cycle < tail_end) begin
+          for (int p = 0; p < eight; p++) begin
+            lookup_valid[p] = (p == x) ? pending[x].size() < YIELD_BACKLOG : int'(cycle % 8) == best[p][b];
+            lookup_index[p*12 +: 12] = 12'(targets[access < YIELD_ACCESSES ? random_below(4) : p % 4]);
+            if (p != x && lookup_valid[p] && !s_lookup_ready[p])
+              error($sformatf("yield: port %0d not ready for its lookup", p));
+          end
+
+          // One access at a time, WRITEs and a final READ, then every target looked up again in each rotation
+          if (sent != NEVER) begin
+            if (configuration_idle()) begin
+              int above = int'(last_answer_wait) - idle_low[b];
+              if (checked > 0 && (above - above_low > 7 + idle_spread || above_high - above > 7 + idle_spread)) begin
+                error($sformatf("yield: bank %0d port %0d backlogged: access %0d to %03h answered %0d cycles above idle, earlier accesses %0d to %0d, more than one rotation apart",
+                                b, x, access, targets[access % 4], above, above_low, above_high));
+                tail_end = cycle;
+              end
+              if (above < above_low)
+                above_low = above;
+              if (above > above_high)
+                above_high = above;
+              spread[above < 0 ? 0 : above > 40 ? 40 : above]++;
+              checked++;
+              sent = NEVER;
+              access++;
+              if (access == YIELD_ACCESSES)
+                tail_end = cycle + YIELD_TAIL;
+            end else if (cycle - sent > limit + 16 ||
+                         (answers.size() > 0 && answers[0].shown == 0 && cycle - answers[0].last_word >= limit)) begin
+              error($sformatf("yield: bank %0d port %0d backlogged: access %0d to %03h not answered %0d cycles after its last word (idle %0d plus two rotations)",
+                              b, x, access, targets[access % 4], limit, idle_high[b]));
+              tail_end = cycle;
+            end
+          end else if (send_at != NEVER && cycle >= send_at) begin
+            entry = random_entry();
+            entry[56] = 1'b1;
+            if (access == YIELD_ACCESSES - 1)
+              send_read(targets[access % 4]);
+            else
+              send_write(targets[access % 4], entry);
+            sent = cycle;
+            send_at = NEVER;
+          end
+          step();
+
+          // Port x gives up at most one turn per lookup, and the other ports none. Each access starts at another
+          // count of port x responses and another phase, so the head of port x passes every queue position.
+          if (s_resp_valid[x]) begin
+            if (x_last != NEVER && cycle - x_last > 16)
+              error($sformatf("yield: bank %0d: port %0d waited %0d cycles between responses", b, x,
+                              cycle - x_last));
+            if (x_last != NEVER)
+              yields += int'((cycle - x_last - 1) / 8);
+            x_last = cycle;
+            x_count++;
+            if (sent == NEVER && send_at == NEVER && access < YIELD_ACCESSES && x_count >= 6 &&
+                x_count % 4 == access % 4)
+              send_at = cycle + (access * 3) % 8;
+          end
+          for (int p = 0; p < eight; p++)
+            if (p != x && s_resp_valid[p] && last_response[p] == cycle &&
+                cycle - last_response_accept[p] != isolated_latency[p][b][best[p][b]])
+              error($sformatf("yield: bank %0d: port %0d answered after %0d cycles, isolated %0d", b, p,
+                              cycle - last_response_accept[p], isolated_latency[p][b][best[p][b]]));
+        end
+        lookup_valid = '0;
+        if (yields < access)
+          error($sformatf("yield: bank %0d port %0d: %0d accesses but port %0d gave up only %0d turns", b, x,
+                          access, x, yields));
+        wait_lookups(500);
+        wait_configuration(500);
+      end
+    manual_lookups = 1'b0;
+    begin
+      string line = "";
+      for (int k = 0; k <= 40; k++)
+        if (spread[k] > 0)
+          line = {line, $sformatf(" +%0d:%0d", k, spread[k])};
+      $display("yield: idle answer wait %0d to %0d cycles over the banks, %0d accesses under the pattern, cycles above idle:%s",
+               idle_all_low, idle_all_high, checked, line);
+    end
   endtask
 
   task automatic test_protocol();
@@ -2213,6 +2391,7 @@ module nbr_table_tb;
     lookups_accepted = 0;
     packets_answered = 0;
     answer_wait_max = 0;
+    last_answer_wait = 0;
     counter_checks_done = 0;
     out_hold = 1'b0;
     in_holding = 1'b0;
