@@ -31,7 +31,7 @@ routed block.
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis, run 2 |
 | Outline | 4:1 at 50% starting utilization | core 390.5 x 97.5 um, 50.0% | run 2, `make check-floorplan` |
 | Placed cells | about 51,000 | 41,507 after synthesis, QUEUE_DEPTH 4 | run 2 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30; control logic passed | `signoff --only mutants`, commit c330296 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30; control logic passed | `signoff --only mutants`, commit dce824d |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit c330296 |
 
 ## Status
@@ -40,11 +40,14 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tabl
 Murphi models of the ordering protocol (`doc/model_checking.rst`), the reference model, the RTL at full size, and the
 testbench with eleven runs, which all pass (`signoff run --only lock,design,bench`: PASS).
 
+Known weaknesses of the bench: three mutants survive. Two change only a corrected check bit, which no output
+carries, and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port
+that never yields assumes that the configuration path to the ports has a fixed length, which the design has but the
+interface does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at
+the ports, since its response also waits for the earlier ones.
+
 Open, each listed in `signoff/pending` with its figure:
 
-- Mutants: 25 of 30 caught, one short of the bar. Two survivors change only a corrected check bit, which no output
-  carries, and one only rewrites a reorder SRAM word with its own value. The other two make one port's flagged
-  lookup never yield, and need a bench case in which only that port can give the configuration access its slot.
 - Clock tree: the gated branches arrive from 206 to 530 ps against the root, which the hold repair absorbs with delay
   cells. The tree builder balances the 362 clock gates only coarsely.
 - Routing, fill, GDS, the hand-off views and a whole sign-off run (timing with extracted parasitics, power, IR drop,
