@@ -23,6 +23,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route
+save_stage global_route
 
 # Detailed routing
 detailed_route -output_drc $report_dir/route.drc.rpt -droute_end_iter 64 -verbose 1

@@ -38,6 +38,26 @@ that the run did not reach that stage.
      - \-
      - 5,922.6 (synthesis)
      - 41,507 (synthesis)
+   * - 3
+     - 736a4fb
+     - clock tree (routing running)
+     - -31.0
+     - -0.18
+     - -17.5
+     - \-
+     - \-
+     - 21,700 (design area, 57% utilization)
+     - 50,900 (5,991 of them hold delay cells)
+   * - 4
+     - 736a4fb
+     - global route (detailed route stopped)
+     - -330.6
+     - -49.4
+     - -81.7
+     - 0
+     - \-
+     - \-
+     - \-
 
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
@@ -89,3 +109,43 @@ The worst response path is a BUFx2 driving 270 um of wire to eight loads, so it 
 pipeline station. Global routing of the placed block has no overflow on any layer (M2 30.5%, M3 30.6%, M4 22.0%,
 M5 16.2%, M6 17.4%, M7 5.5%). The hottest area is the centre of the block, where the response buses of all eight
 slices cross (``images/congestion_place.png``).
+
+Run 3, clock tree
+-----------------
+
+The first tree was built under each clock gate by hand and the gates hung back on the root tree two levels above the
+flops. The flop arrivals then spread from 169 to 572 ps, and the hold repair started at -158 ps over 1,700 endpoints,
+so the run was stopped. The builder's own tree through all 362 gates does little better::
+
+    206.05         network latency gen_slice[1].u_bank.read_data[40]/CLK
+            529.72 network latency gen_slice[3].u_front.gen_queue[4].entries[2]/CLK
+
+but the hold repair absorbs it. After the tree, setup is 31 ps short (worst endpoint
+``u_agent.corrected_count[8]``) and hold 17.5 ps short on a few port paths (``cfg_out_data``), from placement
+parasitics. The block has 50,900 cells after the tree, 5,991 of them hold delay cells, against the planned 51,000,
+so QUEUE_DEPTH stays at 4. Most of the gates hold one queue entry of 16 bits, and the spread comes from those small
+gated branches. Fewer, larger gated groups would let the builder balance the tree, and that is the next change to
+the clock structure.
+
+Run 4, global route
+-------------------
+
+Run 3 went on to global routing. There was no overflow (M2 31.8%, M3 32.2%, M7 6.3%, 681 mm of wire), but after the
+repair on global-route parasitics the block was 331 ps short of setup (total -49.4 ns) and 82 ps short of hold. The
+detailed route was stopped at its start, because the block was far from timing.
+
+The worst paths all end at the response capture registers and start at the slice's rotation counter::
+
+    Startpoint: gen_slice[0].rotation[0]
+    Endpoint: gen_slice[0].u_reorder.capture[2]
+      place9157/Y (BUFx2_ASAP7_75t_L)   fanout 27   294.56 ps
+                               -330.62   slack (VIOLATED)
+
+The delayed rotation selects the 8:1 response mux of all 58 bits, so three counter bits fan out to several hundred
+gates through a buffer tree that the repair left with a BUFx2 on 27 loads. The flop clock also reaches the
+registers 540 ps after the pin, because the builder delays the register tree to match the SRAMs behind their gates.
+The next changes are a registered one-hot select for each response crossbar, in copies for each group of bits and
+loaded a cycle ahead, since the delayed rotation is known a cycle early; fewer and larger clock-gated groups, so that
+the builder balances the tree without delaying the register tree; and a clock gate on the answer output registers
+enabled by ``cfg_out_ready``, placed at the west edge, for the 82 ps miss from ``cfg_out_ready``. The route stage now
+also saves the globally routed database before detailed routing.

@@ -30,7 +30,7 @@ routed block.
 | Static IR drop per rail | 2.5% | not measured | sign-off `ir` not run |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis, run 2 |
 | Outline | 4:1 at 50% starting utilization | core 390.5 x 97.5 um, 50.0% | run 2, `make check-floorplan` |
-| Placed cells | about 51,000 | 41,507 after synthesis, QUEUE_DEPTH 4 | run 2 |
+| Placed cells | about 51,000 | 41,507 after synthesis, 42,350 placed, 50,900 after the clock tree (5,991 hold delay cells), QUEUE_DEPTH 4 | runs 2 and 3 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30; control logic passed | `signoff --only mutants`, commit dce824d |
 | Coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit c330296 |
 
