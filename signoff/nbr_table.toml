@@ -16,6 +16,15 @@ sdc = ["constraints/nbr_table_func.sdc"]
 name = "shift"
 sdc = ["constraints/nbr_table_shift.sdc"]
 
+# Scan ports in functional mode
+# They carry nothing while scan_en is low, and the SDC still gives them half the period so that every path from
+# and to them is timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
 # Memories, with our own simulation models
 [[macro]]
 name = "fakeram_256x64"

@@ -8,7 +8,7 @@ configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 G
 ![Placed block, run 2](runs/images/place.png)
 
 The block is **not signed off**. The RTL passes its testbench at full size and the layout has been taken through
-placement and the clock tree. Routing, the hand-off views and a whole sign-off run are still open (see "Status").
+placement, the clock tree and global routing, where the response select still misses setup by 331 ps. Routing, the hand-off views and a whole sign-off run are still open (see "Status").
 
 ## Targets
 
@@ -24,8 +24,8 @@ routed block.
 | Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, commit c374b85 |
 | Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, commit c374b85 |
 | Latency spread over banks | 0 | 0 | bench `+test=latency`, commit c374b85 |
-| Setup at SS, func, 833 ps | slack at least 0 | -32 ps after placement, -31 ps after the clock tree (estimate) | runs 2 and 3 |
-| Hold at SS and FF | slack at least 0 | -17.5 ps after the clock tree (estimate) | run 3 |
+| Setup at SS, func, 833 ps | slack at least 0 | -32 ps after placement, -31 ps after the clock tree, -331 ps after global routing (estimates) | runs 2, 3 and 4 |
+| Hold at SS and FF | slack at least 0 | -17.5 ps after the clock tree, -82 ps after global routing (estimates) | runs 3 and 4 |
 | Port registers from the mean clock arrival | 30 ps | not measured | sign-off `clocks` not run |
 | Static IR drop per rail | 2.5% | not measured | sign-off `ir` not run |
 | SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis, run 2 |
@@ -48,6 +48,8 @@ the ports, since its response also waits for the earlier ones.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- Timing after global routing: the response crossbar's select, driven from the rotation counter, misses setup by
+  331 ps, and `cfg_out_ready` to the answer registers by 82 ps (run 4). The fixes are in the run record.
 - Clock tree: the gated branches arrive from 206 to 530 ps against the root, which the hold repair absorbs with delay
   cells. The tree builder balances the 362 clock gates only coarsely.
 - Routing, fill, GDS, the hand-off views and a whole sign-off run (timing with extracted parasitics, power, IR drop,
