@@ -225,8 +225,9 @@ Floorplan
 The outline is a 4:1 rectangle with the long edges north, against route lookup, and south, against egress rewrite. We
 estimate 7,200 um\ :sup:`2` of standard cells and 13,108 um\ :sup:`2` of macros (16 SRAMs of 16.72 x 42 um and 8
 reorder SRAMs of 8.36 x 28 um). At the starting utilization of 50% that gives 40,600 um\ :sup:`2`, a core of about 403
-x 101 um. This is a planning figure. The outline is fixed from the measured synthesis area at RTL freeze and will be
-entered here then.
+x 101 um. This is a planning figure. The outline is fixed from the measured synthesis area at RTL freeze. The
+synthesis of the current RTL measures 5,923 um\ :sup:`2` of standard cells, which gives a core of 390.5 x 97.5 um and
+bank channels of 15.4 um, and the flow uses that outline until the freeze.
 
 ===========  ===========  ===========================================================================================
 Band         Height       Contents, per slice
