@@ -164,3 +164,14 @@ model-schedule:
 run-images:
 	convert $(WORK_DIR)/images/place.png -resize 1200x -colors 64 runs/images/place.png
 	convert build/checks/images/congestion_place_global_route.png -resize 1200x -colors 64 runs/images/congestion_place.png
+
+# Gate-level simulations in Icarus Verilog: scan shift through every chain of a stitched stage (SCAN_STAGE, by
+# default the newest stage database), and the four-state reset of the synthesized netlist
+.PHONY: scan-shift reset-four-state
+SCAN_STAGE ?=
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --db-dir $(DB_DIR) --stage "$(SCAN_STAGE)" --openroad $(OPENROAD) \
+	  --build build/own/scan_shift
+
+reset-four-state:
+	$(PYTHON) scripts/reset_four_state.py --netlist $(DB_DIR)/synth.v --build build/own/reset_four_state

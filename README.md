@@ -54,7 +54,9 @@ Open, each listed in `signoff/pending` with its figure:
   cells. The tree builder balances the 362 clock gates only coarsely.
 - Routing, fill, GDS, the hand-off views and a whole sign-off run (timing with extracted parasitics, power, IR drop,
   DRC, LVS, equivalence, gate-level simulation) have not completed yet.
-- The scan shift simulation through every chain and the four-state reset simulation are not written yet.
+- The four-state reset simulation (`make reset-four-state`) fails: `cfg_out_last` is unknown after reset, since it
+  has no reset of its own. The scan shift through every chain (`make scan-shift`) passes on the placed and clock-tree
+  databases (chains of 1,284 and 1,285 flops).
 - RTL freeze is not declared.
 
 ## Use
