@@ -44,7 +44,10 @@ counter fanning out across 400 um. All copies are cleared by the same reset edge
 Every bank has the same pipeline, so the result of a request that crosses the request crossbar in cycle ``c`` leaves
 the bank's corrected register at the end of cycle ``c + 3``. The response select of port ``p`` in cycle ``c + 4``
 therefore picks bank ``(p + t) mod 8`` with the count of cycle ``c``, which for a 3-bit count is the current count
-plus four. Because the pairing follows from the rotation, the reorder tag never crosses the block. It stays in the
+plus four. Each crossbar select is a one-hot register that steps with the count and is set by the same reset, so no decode
+sits between the launch or corrected registers and the crossbar. The response select is kept in four copies, each
+driving about 15 of the 58 bits, because a decoded count fanning out to every bit of the 8:1 select cost 331 ps of
+setup after global routing. Each copy steps from its own bits, which keeps synthesis from merging them. Because the pairing follows from the rotation, the reorder tag never crosses the block. It stays in the
 port's tag delay line, which moves the tag and a valid bit through five registers in step with the request, so that
 they reach the capture register together with the result. The request bus carries 10 bits (the 9 bits of row and SRAM
 select, and valid) and the response bus 58 (the 57 data bits and the uncorrectable flag).
@@ -105,7 +108,8 @@ latency of 21.
 
 Each bank queue holds ``QUEUE_DEPTH`` entries, planned at 4 and allowed from 2 to 6. An entry holds the 9-bit row and
 SRAM select, the 6-bit reorder tag and a flag that is set when the entry joined a non-empty queue. The flag is used
-only by the configuration slot policy. One cycle ahead of each slot, the head of the queue for the bank of the next
+only by the configuration slot policy. A push shifts the whole queue up by one entry, all behind one clock gate, so the
+entries need no write select and the head is the entry at the fill level. One cycle ahead of each slot, the head of the queue for the bank of the next
 rotation step is loaded into the launch register, or the launch register is left empty.
 
 ``lookup_ready`` comes from a register. It is set for the next cycle only if the ingress buffer will still have a free
@@ -211,7 +215,7 @@ placement after global placement, with ``scan_in`` on the west edge and ``scan_o
 reset is synchronous, so the scan flops need no asynchronous reset.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper in the RTL. Each gates the data registers of one register
-group and is enabled by that group's valid, and ``scan_en`` drives the test enable of every gate so that all clocks
+group and is enabled by that group's valid or load, and ``scan_en`` drives the test enable of every gate so that all clocks
 run in shift. Valid bits are never gated, only the data registers behind them. A gated valid register would hold its
 last value, and a lone response would repeat.
 

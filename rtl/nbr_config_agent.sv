@@ -333,26 +333,36 @@ module nbr_config_agent
   end
 
   // Output registers, loaded straight from cfg_out_ready
+  // The answer word sits behind a clock gate enabled by the load, so cfg_out_ready drives the gate and a few
+  // control registers rather than a select in front of each data bit.
+  logic output_clk;
+
+  nbr_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (load_output),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    cfg_out_data <= send_notice ? NOTICE_WORD : answer_word;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_out_valid <= 1'b0;
+      cfg_out_last <= 1'b0;
       notice_left <= NOTICE_WIDTH'(NOTICE_LENGTH);
       pointer <= '0;
     end else if (load_output) begin
       cfg_out_valid <= send_notice || send_answer;
+      cfg_out_last <= send_notice ? notice_left == NOTICE_WIDTH'(1) : answer_last;
       if (send_notice) begin
         notice_left <= notice_left - 1'b1;
       end
       if (send_answer) begin
         pointer <= answer_last ? '0 : pointer + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      cfg_out_data <= send_notice ? NOTICE_WORD : answer_word;
-      cfg_out_last <= send_notice ? notice_left == NOTICE_WIDTH'(1) : answer_last;
     end
   end
 

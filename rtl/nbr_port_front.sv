@@ -224,56 +224,44 @@ module nbr_port_front
     pending_seen <= config_pending;
   end
 
-  // Bank queues, circular with one-hot head and tail pointers. A yield is kept per queue, so the
-  // head's flag reads as clear from its yield until it launches.
+  // Bank queues. A push shifts every entry of the queue up by one behind one clock gate, so the entries need no
+  // write select, and the head is the entry at the fill level. A yield is kept per queue, so the head's flag reads
+  // as clear from its yield until it launches.
   for (genvar b = 0; b < BANKS; b++) begin : gen_queue
     queue_entry_t           entries [QUEUE_DEPTH];
-    logic [QUEUE_DEPTH-1:0] head;
-    logic [QUEUE_DEPTH-1:0] tail;
     logic [COUNT_WIDTH-1:0] count;
     logic                   head_yielded;
     queue_entry_t           head_entry;
+    logic                   queue_clk;
 
-    for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : gen_entry
-      queue_entry_t stored;
-      logic         entry_clk;
+    nbr_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (push[b]),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
 
-      nbr_clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (push[b] && tail[k]),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        stored <= push_entry[b];
+    always_ff @(posedge queue_clk) begin
+      entries[0] <= push_entry[b];
+      for (int k = 1; k < QUEUE_DEPTH; k++) begin
+        entries[k] <= entries[k-1];
       end
-
-      assign entries[k] = stored;
     end
 
     always_comb begin
       head_entry = '0;
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        if (head[k]) begin
-          head_entry = head_entry | entries[k];
+        if (count == COUNT_WIDTH'(k + 1)) begin
+          head_entry = entries[k];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        head <= QUEUE_DEPTH'(1);
-        tail <= QUEUE_DEPTH'(1);
         count <= '0;
         head_yielded <= 1'b0;
       end else begin
-        if (push[b]) begin
-          tail <= {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
-        end
-        if (pop[b]) begin
-          head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
-        end
         count <= count + COUNT_WIDTH'(push[b]) - COUNT_WIDTH'(pop[b]);
         head_yielded <= (head_yielded || yield[b]) && !pop[b];
       end

@@ -123,7 +123,8 @@ module nbr_table
     nbr_request_xbar #(
       .BANK (p)
     ) u_request_xbar (
-      .rotation      (rotation),
+      .clk           (clk),
+      .reset         (slice_reset),
       .launch_valid  (launch_valid),
       .launch_row    (launch_row),
       .request_valid (request_valid),
@@ -153,7 +154,8 @@ module nbr_table
     nbr_response_xbar #(
       .PORT (p)
     ) u_response_xbar (
-      .rotation       (rotation),
+      .clk            (clk),
+      .reset          (slice_reset),
       .bank_valid     (bank_valid),
       .bank_result    (bank_result),
       .response_valid (response_valid),
