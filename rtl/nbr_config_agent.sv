@@ -273,36 +273,33 @@ module nbr_config_agent
   logic                     set_counts;
   logic [COUNTER_WIDTH-1:0] corrected_count;
   logic [COUNTER_WIDTH-1:0] uncorrectable_count;
-  logic [COUNTER_WIDTH-1:0] corrected_base;
-  logic [COUNTER_WIDTH-1:0] uncorrectable_base;
   logic [COUNTER_WIDTH:0]   corrected_sum;
   logic [COUNTER_WIDTH:0]   uncorrectable_sum;
+  logic [COUNTER_WIDTH:0]   corrected_set_sum;
+  logic [COUNTER_WIDTH:0]   uncorrectable_set_sum;
 
   assign snapshot = state == DRAIN && drain_done;
   assign clear_counts = snapshot && command == COMMAND_CLEAR_COUNTERS;
   assign set_counts = snapshot && command == COMMAND_SET_COUNTERS;
 
-  always_comb begin
-    if (set_counts) begin
-      corrected_base = low_word;
-      uncorrectable_base = high_word;
-    end else if (clear_counts) begin
-      corrected_base = '0;
-      uncorrectable_base = '0;
-    end else begin
-      corrected_base = corrected_count;
-      uncorrectable_base = uncorrectable_count;
-    end
-  end
-
-  assign corrected_sum = {1'b0, corrected_base} + (COUNTER_WIDTH+1)'(events.corrected);
-  assign uncorrectable_sum = {1'b0, uncorrectable_base} + (COUNTER_WIDTH+1)'(events.uncorrectable);
+  // The sums start straight from the counters and the loaded words, and the command picks among them after the
+  // adders, so the command decode stays off the carry path.
+  assign corrected_sum = {1'b0, corrected_count} + (COUNTER_WIDTH+1)'(events.corrected);
+  assign uncorrectable_sum = {1'b0, uncorrectable_count} + (COUNTER_WIDTH+1)'(events.uncorrectable);
+  assign corrected_set_sum = {1'b0, low_word} + (COUNTER_WIDTH+1)'(events.corrected);
+  assign uncorrectable_set_sum = {1'b0, high_word} + (COUNTER_WIDTH+1)'(events.uncorrectable);
 
   // Saturate at all ones
   always_ff @(posedge clk) begin
     if (reset) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
+    end else if (set_counts) begin
+      corrected_count <= corrected_set_sum[COUNTER_WIDTH] ? '1 : corrected_set_sum[COUNTER_WIDTH-1:0];
+      uncorrectable_count <= uncorrectable_set_sum[COUNTER_WIDTH] ? '1 : uncorrectable_set_sum[COUNTER_WIDTH-1:0];
+    end else if (clear_counts) begin
+      corrected_count <= COUNTER_WIDTH'(events.corrected);
+      uncorrectable_count <= COUNTER_WIDTH'(events.uncorrectable);
     end else begin
       corrected_count <= corrected_sum[COUNTER_WIDTH] ? '1 : corrected_sum[COUNTER_WIDTH-1:0];
       uncorrectable_count <= uncorrectable_sum[COUNTER_WIDTH] ? '1 : uncorrectable_sum[COUNTER_WIDTH-1:0];
