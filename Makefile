@@ -75,7 +75,7 @@ place: global_place
 # Clock tree and timing repair at both corners
 cts: place
 	$(STAMP) $(STAMPS)/cts --log $(LOGS)/cts.log \
-	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl \
+	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl flow/port_clock.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/cts.odb \
 	  -- $(RUN_OPENROAD) flow/clock.tcl
@@ -140,9 +140,16 @@ ci:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(DB_DIR)/global_place.odb --out build/signoff/ci-early
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
 
-# Sign-off from a clean build
+# Sign-off from a clean build, then the project's own checks. Every check runs, and the target fails if any failed.
 signoff: finish views
-	$(SIGNOFF) run signoff/$(TOP).toml
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory reset-four-state || status=1; \
+	$(MAKE) --no-print-directory cell-report || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb \
@@ -164,6 +171,18 @@ model-schedule:
 run-images:
 	convert $(WORK_DIR)/images/place.png -resize 1200x -colors 64 runs/images/place.png
 	convert build/checks/images/congestion_place_global_route.png -resize 1200x -colors 64 runs/images/congestion_place.png
+
+# Threshold-voltage mix and utilization, and clock arrival at the slow and fast corners, of a stage database
+.PHONY: cell-report clock-report
+REPORT_STAGE ?= final
+cell-report:
+	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/cell_report.py $(DB_DIR)/$(REPORT_STAGE).odb
+
+clock-report:
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_STAGE=$(REPORT_STAGE) CLOCK_OUT=build/own/clock $(RUN_OPENROAD) scripts/clock_report.tcl \
+	    || exit 1; \
+	done
 
 # Gate-level simulations in Icarus Verilog: scan shift through every chain of a stitched stage (SCAN_STAGE, by
 # default the newest stage database), and the four-state reset of the synthesized netlist

@@ -22,11 +22,18 @@ foreach inst [$block getInsts] {
 # root tree spread the flop arrivals from 169 to 572 ps (run 3), so the builder balances the gated branches itself.
 # Each SRAM clock pin sits alone behind its own gate and comes out ahead of the flops, which only helps the read path
 # and the SRAM input hold.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# The builder's default repeater spacing put a buffer every 60 um or so on the trunk, twelve levels to the farthest
+# flops. A BUFx24 drives 100 um of M5 with little slew, so we space them at that, which takes 40 ps off the latest
+# flop and 30 ps off the earliest gate.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -distance_between_buffers 100
 detailed_placement
 
-# Port delays against the built tree
+# Port delays against the built tree, read again once the port registers are aligned
 set ::clock_tree_built 1
+read_constraints func
+source flow/port_clock.tcl
+detailed_placement
 read_constraints func
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts.clock.rpt

@@ -57,6 +57,25 @@ proc set_cell_choices {} {
     set_dont_use $::dont_use_cells
 }
 
+# Clock pins of the registers on port paths: the register at the end of each functional input's worst path and
+# at the start of each functional output's
+proc port_register_clock_pins {} {
+    set pins {}
+    foreach port [get_ports {lookup_* resp_* cfg_*}] {
+        if {[get_property $port direction] eq "input"} {
+            set paths [find_timing_paths -from $port -path_delay max]
+            set end endpoint
+        } else {
+            set paths [find_timing_paths -to $port -path_delay max]
+            set end startpoint
+        }
+        foreach path $paths {
+            lappend pins [get_full_name [get_cells -of_objects [get_property $path $end]]]/CLK
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # Timing summary of a stage at both corners
 proc report_stage_timing {stage} {
     set file $::report_dir/$stage.timing.rpt
