@@ -57,16 +57,16 @@ proc set_cell_choices {} {
     set_dont_use $::dont_use_cells
 }
 
-# Clock pins of the registers on port paths: every register that a functional input reaches, and every one that
-# reaches a functional output
+# Clock pins of the registers on port paths: the register at the end of each functional input's worst path and
+# at the start of each functional output's
 proc port_register_clock_pins {} {
     set pins {}
     foreach port [get_ports {lookup_* resp_* cfg_*}] {
         if {[get_property $port direction] eq "input"} {
-            set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+            set paths [find_timing_paths -from $port -path_delay max]
             set end endpoint
         } else {
-            set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+            set paths [find_timing_paths -to $port -path_delay max]
             set end startpoint
         }
         foreach path $paths {

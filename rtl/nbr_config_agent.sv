@@ -330,12 +330,19 @@ module nbr_config_agent
   end
 
   // Output registers, loaded straight from cfg_out_ready
-  // The answer word has no clock gate, because a gate enabled from cfg_out_ready would put the gate's clock pin,
-  // which sits well ahead of the registers, on a port path.
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      cfg_out_data <= send_notice ? NOTICE_WORD : answer_word;
-    end
+  // The answer word sits behind a clock gate enabled by the load, so cfg_out_ready drives the gate and a few
+  // control registers rather than a select in front of each data bit.
+  logic output_clk;
+
+  nbr_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (load_output),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    cfg_out_data <= send_notice ? NOTICE_WORD : answer_word;
   end
 
   always_ff @(posedge clk) begin
