@@ -34,7 +34,7 @@ RUN_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
 SESSION := flow/kit.tcl flow/setup.tcl constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 SETTINGS := "VT=$(VT)"
 
-.PHONY: synth floorplan global_place place cts route finish views images ci-flow signoff clean-flow
+.PHONY: synth floorplan global_place place cts route eco finish views images ci-flow signoff clean-flow
 
 # Synthesis
 synth:
@@ -88,6 +88,14 @@ route: cts
 	  --outputs $(DB_DIR)/route.odb \
 	  -- $(RUN_OPENROAD) flow/route.tcl
 
+# Timing ECO on extracted parasitics, rerouting only what it changed; a trial stage that finish does not read yet
+eco: route
+	$(STAMP) $(STAMPS)/eco --log $(LOGS)/eco.log \
+	  --inputs $(DB_DIR)/route.odb $(SESSION) flow/eco.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/eco.odb \
+	  -- $(RUN_OPENROAD) flow/eco.tcl
+
 # Fill, final database and GDS
 finish: route
 	$(STAMP) $(STAMPS)/finish --log $(LOGS)/finish.log \
@@ -135,15 +143,17 @@ check-floorplan:
 
 # Continuous integration on every landing
 ci:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(DB_DIR)/global_place.odb --out build/signoff/ci-early
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
 
 # Sign-off from a clean build, then the project's own checks. Every check runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff: finish views
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory reset-four-state || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
@@ -152,7 +162,7 @@ signoff: finish views
 	exit $$status
 
 clean-flow:
-	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb \
+	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb eco.odb \
 	  final.odb final.def final.v final.gds views)
 # Model checking (outside CI, about 15 minutes on 2 threads) and the reference model's self-test
 .PHONY: model model-test model-schedule

@@ -210,6 +210,17 @@ with the bank input register before it and the read data register after it. The 
 within 30 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges, because
 the port budgets below allow that offset and no more.
 
+The tree is built by OpenROAD's builder in one call through every clock gate, with repeaters about 100 um apart on
+the trunk. The builder balances the gated branches against the free ones only to within about 90 ps, and the port
+registers are a mix of both: the answer and response data registers sit behind their gates, the valid and ready
+registers do not. After the tree, the flow therefore measures the arrival at every register on a port path and
+delays the early ones by a clock buffer, on the gate's clock input for a gated group and on the register's own clock
+pin otherwise, until all of them lie within 25 ps of the latest (``flow/port_clock.tcl``). In run 5 this took the
+port registers from 353 to 439 ps to 423 to 448 ps at SS, on placement parasitics. The sign-off rule counts from the
+mean arrival of all registers, though, which was 383 ps in that run, so the alignment to the latest register is the
+wrong reference, and the free port registers are late in any case because the builder delays the whole free tree by
+about 100 ps to match the gated branches. The run record gives the figures and the next step.
+
 Every flop except the synchronizer's first stage is a mux-D scan flop. The flops are stitched into eight chains by
 placement after global placement, with ``scan_in`` on the west edge and ``scan_out`` on the east edge. The internal
 reset is synchronous, so the scan flops need no asynchronous reset.
@@ -229,9 +240,8 @@ Floorplan
 The outline is a 4:1 rectangle with the long edges north, against route lookup, and south, against egress rewrite. We
 estimate 7,200 um\ :sup:`2` of standard cells and 13,108 um\ :sup:`2` of macros (16 SRAMs of 16.72 x 42 um and 8
 reorder SRAMs of 8.36 x 28 um). At the starting utilization of 50% that gives 40,600 um\ :sup:`2`, a core of about 403
-x 101 um. This is a planning figure. The outline is fixed from the measured synthesis area at RTL freeze. The
-synthesis of the current RTL measures 5,923 um\ :sup:`2` of standard cells, which gives a core of 390.5 x 97.5 um and
-bank channels of 15.4 um, and the flow uses that outline until the freeze.
+x 101 um. This is a planning figure. The outline was fixed at RTL freeze from the measured synthesis area, as given
+under RTL freeze: a core of 390.528 x 97.2 um inside a die of 392.688 x 99.36 um, with bank channels of 15.4 um.
 
 ===========  ===========  ===========================================================================================
 Band         Height       Contents, per slice
@@ -419,7 +429,17 @@ macro orientation, chains and routing layers).
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. At freeze the queue depth is chosen from trial synthesis. The synthesis cell
-count is first projected to placement, because the planned 51,000 placed cells include several thousand hold buffers
-that the SRAM inputs and scan shift need. The outline is then fixed from the measured area at 50% utilization and
-entered under Floorplan, and coverage joins the checks of continuous integration.
+RTL freeze is declared at commit ``1fb0035``, the last change to ``rtl/``, with ``QUEUE_DEPTH`` 4. Synthesis of that
+commit gives 42,467 standard cells (10,083 flops) of 5,805.5 um\ :sup:`2`, beside 24 macros of 13,108.5 um\ :sup:`2`.
+Placement adds port buffers and scan flops and the clock tree adds its buffers and the hold delay cells, which brings
+the block to about 51,000 cells (run 5), so depth 4 stays.
+
+The outline follows from that area at 50% starting utilization. The core needs (5,805.5 + 13,108.5) / 0.5 =
+37,828 um\ :sup:`2`. At 4:1 its height is the square root of a quarter of that, 97.25 um, which is rounded to 360
+rows of 0.27 um, 97.2 um. The width is 4 x 97.2 = 388.8 um, divided into eight slices whose pitch is rounded up to
+the 0.432 um step that the placement sites and the M3 to M5 tracks share, 48.816 um, so the core is 390.528 um wide. The die adds a margin of
+1.08 um on every side, 392.688 x 99.36 um. The starting utilization is then 49.8% and the aspect 4.02:1.
+
+From the freeze on, coverage runs in continuous integration, and any change to the RTL needs a reason from a report,
+a review finding or a failing test.
+
