@@ -58,6 +58,46 @@ that the run did not reach that stage.
      - \-
      - \-
      - \-
+   * - 5
+     - 1fb0035
+     - placement
+     - -0.1
+     - -0.0001
+     - -12.4
+     - \-
+     - \-
+     - 7,127.9
+     - 43,255 and 5,546 taps
+   * - 5
+     - 1fb0035
+     - clock tree
+     - 1.4
+     - 0
+     - -14.7
+     - \-
+     - \-
+     - 8,258.9
+     - 49,995 and 5,546 taps
+   * - 5
+     - 1fb0035
+     - global route, after repair
+     - -170.7
+     - -14.1
+     - -90.4
+     - 0
+     - \-
+     - 8,575.4
+     - 52,578 and 5,546 taps
+   * - 5
+     - 1fb0035
+     - detailed route, fill, GDS, sign-off (``signoff run``, extracted)
+     - -207.8 (sign-off, SS)
+     - -2.3 (sign-off, 108 endpoints)
+     - -58.4 (sign-off, FF)
+     - 0
+     - 0 after the router; 299 sign-off markers of M6.W.2 in 80 of 400 windows
+     - 8,575.4
+     - 52,578 and 5,546 taps
 
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
@@ -149,3 +189,92 @@ loaded a cycle ahead, since the delayed rotation is known a cycle early; fewer a
 the builder balances the tree without delaying the register tree; and a clock gate on the answer output registers
 enabled by ``cfg_out_ready``, placed at the west edge, for the 82 ps miss from ``cfg_out_ready``. The route stage now
 also saves the globally routed database before detailed routing.
+
+Run 5, first whole run and sign-off
+-----------------------------------
+
+Run 5 is the first one taken from synthesis to GDS and judged by a whole ``signoff run``. It followed the run 4
+diagnosis with these changes:
+
+- Both crossbar selects are one-hot registers that step with the rotation, four copies in each response crossbar.
+- Bank queues shift on push behind one clock gate each, which takes the block from 362 to 171 clock gates.
+- The error counters add from the counter registers, with the command selecting after the adders (the worst path
+  after the tree had run from the command register through the set and clear select).
+- ``cfg_out_last`` is reset, which the four-state simulation had found unknown after reset.
+- The clock builder spaces its repeaters 100 um apart, and ``flow/port_clock.tcl`` aligns the port registers.
+- ``scan_en`` gets its buffer tree: its case analysis had kept ``repair_design`` away from its 10,000 loads.
+
+Placement met setup (-0.1 ps) and the tree met it too (+1.4 ps, hold -14.7 ps). Global routing had no overflow
+(M2 30.6%, M3 28.8%, M4 21.5%, M5 14.2%, M6 17.8%, M7 3.8%), but after the repair on global routes the block was
+171 ps short of setup and 90 ps short of hold. The detailed route was let run, so that every sign-off check could
+judge the routed block once. It went from 19,755 violations after its first pass to none after six more, in 73
+minutes on 8 threads and 25.7 GB, with 511 mm of wire.
+
+Sign-off found these misses (``signoff run signoff/nbr_table.toml --record``)::
+
+    FAIL setup/func/SS: -0.20777 ns, bank_result[333]/QN to gen_slice[1].u_reorder.capture[43]/D;
+         108 of 22096 endpoints miss, by 2.305 ns in all
+    FAIL hold/func/FF: -0.058377 ns, gen_slice[1].u_bank.return_in[30]/QN to
+         gen_slice[0].u_response_xbar.select[2][7]/SI; 226 of 22095 endpoints miss
+    FAIL slew/func/SS: 397 pins over; worst _65147_/B1 0.6851 ns (at most 0.32)
+    FAIL port_skew/func/SS/clk: 0.17254 ns (at most 0.04165), gen_slice[4].u_reorder.resp_valid/CLK at 0.5244,
+         mean 0.3518; 391 of 839 port registers over
+    FAIL slew/func/TT: 218.98 ps (at most 60), gen_slice[4].u_bank.return_in[25]/CLK; 127 of 10083 pins over
+    FAIL rule/M6.W.2: 299 of 'Max. vertical width of M6 : 640nm' at (217.38, 24.68) ...
+
+The setup misses are on the response crossbar. Each corrected result bit drives the selects of all eight ports,
+spread over the whole block, and the worst path has a ``BUFx2`` on 49 fF of wire with a 404 ps slew, sized by the
+repair on placement estimates. The repair at global route did not see it, because the incremental global route
+that follows the repair laid some of those nets longer. The slew misses are the same nets.
+
+The port registers are the worst figure. The port budgets, and sign-off's rule, count from the mean arrival of all
+registers, 352 ps at SS. The builder delays the whole free register tree by about 100 ps at its root, so that it
+meets the gated branches, and that puts the free port registers (valid, ready and the configuration registers)
+40 to 70 ps after the mean. ``flow/port_clock.tcl`` then delayed the early port registers up to the latest one,
+which was the wrong reference and made it worse. Three other ways were tried on the placed block of this run and
+did not give a usable tree: a buffer of the block's own in front of the free port registers (the builder then
+skipped the whole clock net, CTS-0105), a pair of inverters in its place (the builder did not build a tree behind
+them, and ``-clk_nets`` for that net stopped with CTS-0065), and moving each late register one level up the tree
+(the spread grew to +152 ps as the upper nets took the extra loads). With ``-no_insertion_delay`` the free port
+registers come up to 80 ps early and the gated ones up to 60 ps late, so neither setting is inside the limit on its
+own. Early registers can be delayed, as this run showed, so the next attempt aims the alignment at the mean of all
+registers and looks for a way to bring the late gated groups forward.
+
+The DRC markers lie under the M8 straps. The via stacks from the M5 straps to the 1.6 um M8 straps leave M6 pads as
+wide as the strap, over the 640 nm maximum of M6. The deck ran on 80 of the die's 400 windows.
+
+The first sign-off run also found the parasitics of all 480 output nets missing, and its power and IR runs stopped
+on ``pin resp_mac[46]:8 not found``: synthesis names each output register after the port bit it drives, and the
+SPEF reader took the port net's nodes for pins of that register. The finish stage now renames those nets, and the
+second run, on the same routed database, is the one reported here.
+
+IR drop with the workload's activity and the specification's macro powers is 14.1 mV on VDD (2.01%) and 16.0 mV
+on VSS (2.28%), against 2.5%, worst at the reorder SRAM of slice 7 at the east end. Power is 145.8 mW, of which
+109.2 mW is in the macros, 13.9 mW in the clock and 3.1 mW leakage.
+
+The crossbar paths between slice 0 and slice 7 on the final database, extracted, at SS (``scripts/report_crossbar.tcl``):
+
+=================================================================  ==========
+Path                                                               Slack (ps)
+=================================================================  ==========
+request crossbar, port 0 launch register to bank 7 input register  140.9
+request crossbar, port 7 launch register to bank 0 input register  129.3
+response crossbar, bank 0 corrected register to port 7 capture     31.8
+response crossbar, bank 7 corrected register to port 0 capture     -93.1
+=================================================================  ==========
+
+Own checks on the final database: ``make scan-shift`` passes through all eight chains (1,260 and 1,261 flops),
+``make reset-four-state`` passes, ``make cell-report`` gives 0% SLVT and 57.1% utilization, ``make
+check-floorplan`` passes, and ``make clock-report`` gives register insertion of 302 to 560 ps at SS and 189 to 393
+ps at FF.
+
+======================  =============  ====================
+Figure                  Run 4          Run 5
+======================  =============  ====================
+setup after placement   -32 ps         -0.1 ps
+setup at global route   -331 ps        -171 ps
+setup, signed off       not reached    -208 ps
+hold, signed off        not reached    -58 ps (FF)
+clock gates             362            171
+cells after the tree    50,900         49,995
+======================  =============  ====================

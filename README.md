@@ -5,70 +5,85 @@ neighbor index and get back the destination MAC address and egress port, in requ
 protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight 64x64 reorder SRAMs, and takes
 configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps).
 
-![Placed block, run 2](runs/images/place.png)
+![Routed block, run 5](runs/images/final.png)
 
-The block is **not signed off**. The RTL passes its testbench at full size and the layout has been taken through
-placement, the clock tree and global routing, where the response select still misses setup by 331 ps. Routing, the hand-off views and a whole sign-off run are still open (see "Status").
+The block is **not signed off**. The RTL is frozen and passes its testbench, coverage and mutants. The layout has
+been taken through routing to GDS and hand-off views, and one whole `signoff run` has judged it (run 5): it misses
+setup by 208 ps and hold by 58 ps, the port register skew, the slew limits and one DRC rule, as listed under
+"Status".
 
 ## Targets
 
-Figures name their run (records in `runs/runs.rst`) and commit. Timing figures are the flow's own at the slow
-corner and rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates until sign-off times the
-routed block.
+Figures name their run (records in `runs/runs.rst`) and commit. Timing, power and IR drop rest on the typical-only
+SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36 | bench `+test=workload`, commit c374b85 |
-| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, commit c374b85 |
-| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11 | bench `+test=latency`, commit c374b85 |
-| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, commit c374b85 |
-| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, commit c374b85 |
-| Latency spread over banks | 0 | 0 | bench `+test=latency`, commit c374b85 |
-| Setup at SS, func, 833 ps | slack at least 0 | -32 ps after placement, -31 ps after the clock tree, -331 ps after global routing (estimates) | runs 2, 3 and 4 |
-| Hold at SS and FF | slack at least 0 | -17.5 ps after the clock tree, -82 ps after global routing (estimates) | runs 3 and 4 |
-| Port registers from the mean clock arrival | 30 ps | not measured | sign-off `clocks` not run |
-| Static IR drop per rail | 2.5% | not measured | sign-off `ir` not run |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis, run 2 |
-| Outline | 4:1 at 50% starting utilization | core 390.5 x 97.5 um, 50.0% | run 2, `make check-floorplan` |
-| Placed cells | about 51,000 | 41,507 after synthesis, 42,350 placed, 50,900 after the clock tree (5,991 hold delay cells), QUEUE_DEPTH 4 | runs 2 and 3 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30; control logic passed | `signoff --only mutants`, commit dce824d |
-| Coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit c330296 |
+| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36 | bench `+test=workload`, run 5, commit 1fb0035 |
+| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 5 |
+| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11 | bench `+test=latency`, run 5 |
+| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 5 |
+| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 5 |
+| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 5 |
+| Setup, func, SS, extracted | slack at least 0 | -208 ps (108 endpoints), estimate | sign-off `slack`, run 5 |
+| Hold, SS and FF, extracted | slack at least 0 | -18 ps at SS, -58 ps at FF, estimate | sign-off `slack`, run 5 |
+| Scan shift, 100 MHz | slack at least 0 | setup 745 ps, hold as in func | sign-off `slack`, run 5 |
+| Farthest crossbar paths, slice 0 to slice 7, SS | close in one cycle | request +141 and +129 ps, response +32 and -93 ps | `scripts/report_crossbar.tcl` on the final database, run 5 |
+| Port registers from the mean clock arrival | 5% of the period (41.65 ps) | 172 ps at SS, 145 ps at FF | sign-off `clocks`, run 5 |
+| Clock-pin slew at TT | 60 ps | 219 ps on 127 pins | sign-off `clocks`, run 5 |
+| Static IR drop per rail | 2.5% | VDD 2.01%, VSS 2.28% (16.0 mV), estimate | sign-off `ir`, run 5 |
+| Power, workload | none set | 145.8 mW, 109.2 mW of it in the macros, estimate | sign-off `power`, run 5 |
+| DRC | no class of error beyond a stock block's | 299 markers of M6.W.2 in the 80 of 400 windows that the deck ran on | sign-off `drc`, run 5 |
+| LVS, antennas, routing | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, `routing`, run 5 |
+| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | `make cell-report`, run 5 |
+| Outline | 4:1 at 50% starting utilization | core 390.528 x 97.2 um, 49.8%, 57.1% after routing | `make check-floorplan`, run 5 |
+| Placed cells | about 51,000 | 42,467 after synthesis, 43,255 placed, 52,578 routed, plus 5,546 taps, QUEUE_DEPTH 4 | run 5 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 5 |
+| Coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off `coverage`, run 5 |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the
-Murphi models of the ordering protocol (`doc/model_checking.rst`), the reference model, the RTL at full size, and the
-testbench with eleven runs, which all pass (`signoff run --only lock,design,bench`: PASS).
+RTL freeze is declared at commit 1fb0035 with QUEUE_DEPTH 4 (`doc/plan.rst`, section "RTL freeze"), and the outline
+is fixed from that synthesis. The specification (`doc/interface.rst`, `doc/plan.rst`), the review table
+(`doc/design_review.rst`), the Murphi models (`doc/model_checking.rst`), the reference model, the RTL and the
+eleven-run testbench are complete. In run 5 sign-off passed lock, size, design, bench, coverage, mutants,
+gate-level simulation, equivalence, structure, crossings, placement, macros, grid, routing, antennas, power, IR
+drop, LVS, corners, parasitics, constraints, exceptions and goals.
 
-Known weaknesses of the bench: three mutants survive. Two change only a corrected check bit, which no output
-carries, and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port
-that never yields assumes that the configuration path to the ports has a fixed length, which the design has but the
-interface does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at
-the ports, since its response also waits for the earlier ones.
+Open, each in `signoff/pending` with its figure and cause:
 
-Open, each listed in `signoff/pending` with its figure:
+- Setup (-208 ps) and slew (397 pins over 320 ps): each corrected result bit is broadcast to the selects of all
+  eight ports, and its buffer tree was sized on placement estimates. `make eco` repairs the routed block on
+  extracted parasitics and reroutes what it changed; its first trial is in the run record.
+- Hold (-58 ps at FF, 226 endpoints): on scan inputs between registers of different clock branches, and on the
+  configuration inputs, whose registers the port register alignment moved late.
+- Port register skew (172 ps) and clock-pin slew (219 ps): the tree builder delays the free registers by about
+  100 ps to match the gated branches, and the alignment in `flow/port_clock.tcl` aimed at the latest port register
+  instead of the mean of all registers, which is the reference of the port budgets.
+- DRC: the via stacks from the M5 straps to the 1.6 um M8 straps leave M6 pads wider than the 640 nm maximum.
 
-- Timing after global routing: the response crossbar's select, driven from the rotation counter, misses setup by
-  331 ps, and `cfg_out_ready` to the answer registers by 82 ps (run 4). The fixes are in the run record.
-- Clock tree: the gated branches arrive from 206 to 530 ps against the root, which the hold repair absorbs with delay
-  cells. The tree builder balances the 362 clock gates only coarsely.
-- Routing, fill, GDS, the hand-off views and a whole sign-off run (timing with extracted parasitics, power, IR drop,
-  DRC, LVS, equivalence, gate-level simulation) have not completed yet.
-- The four-state reset simulation (`make reset-four-state`) fails: `cfg_out_last` is unknown after reset, since it
-  has no reset of its own. The scan shift through every chain (`make scan-shift`) passes on the placed and clock-tree
-  databases (chains of 1,284 and 1,285 flops).
-- RTL freeze is not declared.
+Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
+and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
+yields assumes that the configuration path to the ports has a fixed length, which the design has but the interface
+does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
+since its response also waits for the earlier ones.
+
+Own checks of run 5, on the final database: scan shift through all eight chains (1,260 and 1,261 flops) passes, the
+four-state reset simulation passes, the SLVT share is 0%, and the floorplan check passes. The clock report gives
+302 to 560 ps of insertion at SS and 189 to 393 ps at FF.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: the function checks of sign-off, the flow through global placement with its constraint checks, `signoff run --early`, and the floorplan check |
+| `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early`, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `finish`, `views` | the flow, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
-| `make signoff` | the whole flow from a clean checkout to GDS and views, then `signoff run signoff/nbr_table.toml` |
+| `make eco` | timing repair of the routed block on extracted parasitics (a trial stage that `finish` does not read yet) |
+| `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run signoff/nbr_table.toml`, then the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
+| `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF, and the floorplan and scan targets |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make model-test`, `make model-schedule` | the reference model's self-test and the scheduling model |
-| `make check-floorplan` | the placed block against the floorplan and scan targets |
 
 The test command is `.ci/run`, which installs what it uses and runs `make ci`. `THREADS` sets the thread count of
 every tool (default 8). `build/` may be a link to a scratch folder.
@@ -76,8 +91,8 @@ every tool (default 8). `build/` may be a link to a scratch folder.
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, and OpenROAD, Yosys (with `read_slang`), Verilator,
-KLayout and the ASAP7 platform files of OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`, none of which is
-copied here. Python 3 runs the project's own scripts. ImageMagick scales the pictures in `runs/`.
+Icarus Verilog, KLayout and the ASAP7 platform files of OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`,
+none of which is copied here. Python 3 runs the project's own scripts. ImageMagick scales the pictures in `runs/`.
 
 ## Layout
 
@@ -91,5 +106,6 @@ copied here. Python 3 runs the project's own scripts. ImageMagick scales the pic
 | `flow/` | the Tcl flow, one file per stage |
 | `scripts/` | the project's own Python and Tcl checks and helpers |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `tests/cases/` | the own checks' testbenches |
 | `doc/` | specification, interface, integration notes, design review, model checking |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, sign-off record and pictures |
