@@ -238,7 +238,10 @@ them, and ``-clk_nets`` for that net stopped with CTS-0065), and moving each lat
 (the spread grew to +152 ps as the upper nets took the extra loads). With ``-no_insertion_delay`` the free port
 registers come up to 80 ps early and the gated ones up to 60 ps late, so neither setting is inside the limit on its
 own. Early registers can be delayed, as this run showed, so the next attempt aims the alignment at the mean of all
-registers and looks for a way to bring the late gated groups forward.
+registers and looks for a way to bring the late gated groups forward. A first try of that on this run's placed block,
+with ``-no_insertion_delay`` and the early groups delayed toward the mean (a trial script, not committed), left the
+port registers from -20 to +86 ps about a mean of 335 ps at SS: the early side closes, the late gated groups do not,
+and a group whose registers straddle the mean gets pushed late as a whole.
 
 The DRC markers lie under the M8 straps. The via stacks from the M5 straps to the 1.6 um M8 straps leave M6 pads as
 wide as the strap, over the 640 nm maximum of M6. The deck ran on 80 of the die's 400 windows.
@@ -278,3 +281,19 @@ hold, signed off        not reached    -58 ps (FF)
 clock gates             362            171
 cells after the tree    50,900         49,995
 ======================  =============  ====================
+
+ECO trial on run 5
+------------------
+
+``make eco`` (``flow/eco.tcl``) was tried on the routed database of run 5. On the kit's extraction it started at
+-207.8 ps of setup and -65.8 ps of hold, the same setup figure as sign-off. Its repair fixed 91 slew misses and met
+setup (+0.07 ps), but the hold repair inserted no buffer and ended at -74.2 ps on ``u_agent.state[3]``::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    eco: 1496 nets routed again
+        Completing 30% with 775825 violations.
+
+The detailed route of the 1,496 nets that lost their wires then reported 775,825 violations halfway through its
+first pass, so the run was stopped and the finish stage still reads the routed database. The next step is to find
+why the incremental route starts from so many markers (the nets may have lost their global routes, or moved cells
+may sit on wires that were kept) before the stage joins the flow.

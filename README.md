@@ -54,7 +54,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Setup (-208 ps) and slew (397 pins over 320 ps): each corrected result bit is broadcast to the selects of all
   eight ports, and its buffer tree was sized on placement estimates. `make eco` repairs the routed block on
-  extracted parasitics and reroutes what it changed; its first trial is in the run record.
+  extracted parasitics and reroutes what it changed. On run 5 it met setup, but its detailed route started from
+  775,825 violations and was stopped (run record "ECO trial on run 5"), so `finish` does not read it yet.
 - Hold (-58 ps at FF, 226 endpoints): on scan inputs between registers of different clock branches, and on the
   configuration inputs, whose registers the port register alignment moved late.
 - Port register skew (172 ps) and clock-pin slew (219 ps): the tree builder delays the free registers by about
