@@ -46,9 +46,11 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 RTL freeze is declared at commit 1fb0035 with QUEUE_DEPTH 4 (`doc/plan.rst`, section "RTL freeze"), and the outline
 is fixed from that synthesis. The specification (`doc/interface.rst`, `doc/plan.rst`), the review table
 (`doc/design_review.rst`), the Murphi models (`doc/model_checking.rst`), the reference model, the RTL and the
-eleven-run testbench are complete. In run 5 sign-off passed lock, size, design, bench, coverage, mutants,
-gate-level simulation, equivalence, structure, crossings, placement, macros, grid, routing, antennas, power, IR
-drop, LVS, corners, parasitics, constraints, exceptions and goals.
+eleven-run testbench are complete. In run 5 sign-off found no failing item in lock, size, design, bench, coverage,
+mutants, gate-level simulation, equivalence, structure, crossings, placement, macros, grid, routing, antennas (the
+kit has no antenna rules), power, IR drop, LVS (metal traced to the cells' pins, as the kit has no LVS deck),
+corners, parasitics, constraints, exceptions and goals, other than pending rows that had become stale and are now
+removed. The record check wrote `runs/signoff.csv` in that run, so its first comparison is still to come.
 
 Open, each in `signoff/pending` with its figure and cause:
 
