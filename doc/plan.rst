@@ -431,8 +431,9 @@ RTL freeze
 
 RTL freeze is declared at commit ``1fb0035``, the last change to ``rtl/``, with ``QUEUE_DEPTH`` 4. Synthesis of that
 commit gives 42,467 standard cells (10,083 flops) of 5,805.5 um\ :sup:`2`, beside 24 macros of 13,108.5 um\ :sup:`2`.
-Placement adds port buffers and scan flops and the clock tree adds its buffers and the hold delay cells, which brings
-the block to about 51,000 cells (run 5), so depth 4 stays.
+Placement adds port buffers and the clock tree adds its buffers and the hold delay cells, which brings the block to
+49,995 cells after the tree and 52,578 after routing, beside 5,546 taps (run 5). That is near the planned 51,000, so
+depth 4 stays.
 
 The outline follows from that area at 50% starting utilization. The core needs (5,805.5 + 13,108.5) / 0.5 =
 37,828 um\ :sup:`2`. At 4:1 its height is the square root of a quarter of that, 97.25 um, which is rounded to 360
