@@ -75,7 +75,7 @@ place: global_place
 # Clock tree and timing repair at both corners
 cts: place
 	$(STAMP) $(STAMPS)/cts --log $(LOGS)/cts.log \
-	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl flow/port_clock.tcl \
+	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl flow/clock_balance.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/cts.odb \
 	  -- $(RUN_OPENROAD) flow/clock.tcl

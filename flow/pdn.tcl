@@ -9,14 +9,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Via arrays above M5
 # pdngen's default V6 arrays stand 34 nm apart and its V8 arrays break the wire rules, so both get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# A stack from a 0.12 um M5 strap to a 1.6 um M8 strap left M6 pads 1.6 um tall, against the kit's 640 nm limit on
+# the width of M6 (run 5, 299 markers), so the stacks under M8 keep six rows of cuts. With a third of the cuts the
+# static drop of run 5's layout rose from 2.01% to 2.53% on VDD and from 2.28% to 2.80% on VSS, over the 2.5% limit,
+# so the M8 straps stand 7.2 um apart rather than 10.8, which brought it to 1.94% and 2.15%.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Bank SRAMs
@@ -29,7 +33,7 @@ add_pdn_connect -grid bank_sram -layers {M4 M5}
 define_pdn_grid -name reorder_sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {0 0 0 0}
 add_pdn_stripe -grid reorder_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid reorder_sram -layers {M4 M5}
-add_pdn_connect -grid reorder_sram -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid reorder_sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 
 pdngen
 

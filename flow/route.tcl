@@ -13,12 +13,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/route.congestion.rpt -verbose
 
 # Repair on global routes
+# A last repair_design follows the timing repair, which can leave a net over the slew limit where it took a buffer
+# out or sized a driver down (run 5 kept 440 such pins to detailed routing, its worst setup path among them).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
 estimate_parasitics -global_routing
