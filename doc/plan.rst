@@ -211,15 +211,20 @@ within 30 ps of the mean clock arrival at every corner, along the whole 400 um o
 the port budgets below allow that offset and no more.
 
 The tree is built by OpenROAD's builder in one call through every clock gate, with repeaters about 100 um apart on
-the trunk. The builder balances the gated branches against the free ones only to within about 90 ps, and the port
+the trunk. The builder balances the gated branches against the free ones on its own wire model only, and the port
 registers are a mix of both: the answer and response data registers sit behind their gates, the valid and ready
-registers do not. After the tree, the flow therefore measures the arrival at every register on a port path and
-delays the early ones by a clock buffer, on the gate's clock input for a gated group and on the register's own clock
-pin otherwise, until all of them lie within 25 ps of the latest (``flow/port_clock.tcl``). In run 5 this took the
-port registers from 353 to 439 ps to 423 to 448 ps at SS, on placement parasitics. The sign-off rule counts from the
-mean arrival of all registers, though, which was 383 ps in that run, so the alignment to the latest register is the
-wrong reference, and the free port registers are late in any case because the builder delays the whole free tree by
-about 100 ps to match the gated branches. The run record gives the figures and the next step.
+registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at SS on placement estimates and 207 to
+560 ps once routed. Two steps follow the builder (``flow/clock.tcl`` and ``flow/clock_balance.tcl``):
+
+- A leaf buffer more than 10 um from the centre of its registers is moved there. The builder had left some at the
+  end of the branch above, 40 um from their registers, and those leaf nets reached 220 ps of slew when routed.
+- The tree is balanced by delay. The target is the arrival that 85% of the registers reach, and every branch whose
+  registers all arrive earlier gets buffers ahead of it, enough to bring its latest register to the target. The
+  branch is taken as high in the tree as possible, so that one insertion moves a whole group. A buffer cannot make a
+  branch earlier, so the few registers above the target stay where they are.
+
+On run 5's placement the balance took the registers to 396 to 433 ps with 488 buffers. The SRAM clock pins count for
+no statistic and are left ahead of the registers, which helps their read paths.
 
 Every flop except the synchronizer's first stage is a mux-D scan flop. The flops are stitched into eight chains by
 placement after global placement, with ``scan_in`` on the west edge and ``scan_out`` on the east edge. The internal
@@ -320,6 +325,12 @@ Power grid
 The grid has M1 and M2 rails, M5 straps over the standard cells and over the macros, whose supply pins are M4 stripes,
 and an M8 and M9 mesh. The M9 straps are the block's supply pins. The M5 to M8 via stacks land on M6 and M7 and take
 signal tracks, so the M8 pitch is chosen together with the wire capacity above.
+
+Each M5 to M8 stack keeps six rows of cuts, which makes its M6 pad 454 nm tall. A stack as tall as the 1.6 um M8
+strap breaks the kit's 640 nm limit on M6 width (299 markers in run 5), and the smaller pads also leave more M6 tracks
+free. With a third of the cuts in each stack the M8 straps are placed 7.2 um apart instead of 10.8 um. On run 5's
+layout and activity the static drop was 2.01% (VDD) and 2.28% (VSS) with the old grid, 2.53% and 2.80% with the short
+stacks alone, and 1.94% and 2.15% with the short stacks and the finer M8 pitch.
 
 Sign-off adds the specification's macro power to the power from each macro's Liberty, so the grid is sized for both.
 There are 32 SRAM clock pins, one per bank SRAM and a read and a write clock per reorder SRAM.
