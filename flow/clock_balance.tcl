@@ -38,8 +38,9 @@ proc balance_children {pin} {
     } else {
         return {}
     }
+    # The builder's dummy loads are buffers with no output net, for which get_nets gives NULL.
     set net [get_nets -quiet -of_objects [get_pins $output]]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         return {}
     }
     set children {}
