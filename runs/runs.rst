@@ -98,6 +98,46 @@ that the run did not reach that stage.
      - 0 after the router; 299 sign-off markers of M6.W.2 in 80 of 400 windows
      - 8,575.4
      - 52,578 and 5,546 taps
+   * - 6
+     - 71a6937
+     - placement
+     - -0.1
+     - -0.0001
+     - -12.4
+     - \-
+     - \-
+     - 7,127.5
+     - 43,255 and 5,546 taps
+   * - 6
+     - 71a6937
+     - clock tree
+     - 4.3
+     - 0
+     - 4.8
+     - \-
+     - \-
+     - 8,289.5
+     - 50,281 and 5,546 taps
+   * - 6
+     - 71a6937
+     - global route, after repair
+     - -47.5
+     - -2.3
+     - -37.0
+     - 0
+     - \-
+     - 8,489.5
+     - 51,734 and 5,546 taps
+   * - 6
+     - 71a6937
+     - ``make signoff`` from a clean checkout: detailed route, fill, GDS, views, sign-off, own checks
+     - -21.8 (sign-off, SS)
+     - -0.37 (sign-off, 53 endpoints)
+     - -10.2 (sign-off, FF)
+     - 0
+     - 0 after the router; none judged by sign-off in 80 of 400 windows
+     - 8,489.5
+     - 51,734 and 5,546 taps
 
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
@@ -130,7 +170,8 @@ it converged, so no DRC figure was reached.
 Run 2, placement after the synthesis fix
 ----------------------------------------
 
-With ABC at 60% of the period the counters close, and the placed block is 32 ps short of setup (total -0.86 ns), within
+With ABC at 60% of the period the counters close, and the placed block is 32 ps short of setup (total -0.86 ns),
+within
 the goal of about 5% of the period for this stage. Utilization is 53% after scan flops, taps and port buffers.
 
 The crossbar paths between slice 0 and slice 7 on this placement, with global-route parasitics
@@ -255,7 +296,8 @@ IR drop with the workload's activity and the specification's macro powers is 14.
 on VSS (2.28%), against 2.5%, worst at the reorder SRAM of slice 7 at the east end. Power is 145.8 mW, of which
 109.2 mW is in the macros, 13.9 mW in the clock and 3.1 mW leakage.
 
-The crossbar paths between slice 0 and slice 7 on the final database, extracted, at SS (``scripts/report_crossbar.tcl``):
+The crossbar paths between slice 0 and slice 7 on the final database, extracted, at SS
+(``scripts/report_crossbar.tcl``):
 
 =================================================================  ==========
 Path                                                               Slack (ps)
@@ -297,3 +339,95 @@ The detailed route of the 1,496 nets that lost their wires then reported 775,825
 first pass, so the run was stopped and the finish stage still reads the routed database. The next step is to find
 why the incremental route starts from so many markers (the nets may have lost their global routes, or moved cells
 may sit on wires that were kept) before the stage joins the flow.
+
+Run 6, first clean ``make signoff``
+-----------------------------------
+
+Run 6 is the first run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone (commit 71a6937, 8 threads).
+It took 2 h 9 min from synthesis to the last own check, 76 minutes of it in detailed routing (24.7 GB at the peak).
+Its changes follow the run 5 diagnosis:
+
+- The M5 to M8 via stacks keep six rows of cuts, so their M6 pads are 454 nm tall, and the M8 straps stand 7.2 um
+  apart instead of 10.8 um. On run 5's layout the static drop was 2.53% (VDD) and 2.80% (VSS) with the short stacks
+  alone and 1.94% and 2.15% with both changes, against 2.01% and 2.28% before.
+- After the tree, 133 leaf buffers that stood more than 10 um from their registers moved to them, and
+  ``flow/clock_balance.tcl`` replaced the port register alignment. It delays each early branch, as high in the tree as
+  it can, to the arrival that 85% of the registers reach: 488 buffers took the registers from 320 to 440 ps to 396 to
+  433 ps at SS on placement estimates.
+- ``repair_design`` runs again after the timing repair in the clock tree and routing stages. Run 5's saved
+  global-route database still had 440 slew misses on global-route estimates, its worst setup path among them, which
+  the timing repair had left after the electrical repair (the run 5 record put this down to the incremental global
+  route, wrongly).
+
+The tree stage met setup (+4.3 ps) and hold (+4.8 ps). After the repair on global routes the block was 47.5 ps short
+of setup and 37.0 ps short of hold, against 170.7 and 90.4 ps in run 5, with no overflow. Detailed routing went to
+zero violations with 482 mm of wire. Sign-off::
+
+    FAIL  drc          pending/*: nothing fails under the pending row nbr_table:drc: remove the row
+    OPEN  slack        setup/func/SS: -0.02175 ns, gen_slice[2].u_bank.read_data[44]/QN to bank_result[339]/D;
+                       53 of 22096 endpoints miss, by 0.3674 ns in all
+                       hold/func/FF: -0.010162 ns, cfg_out_ready to cfg_out_last$_SDFFE_PP0P_/D; 10 of 22095
+    OPEN  clocks       port_skew/func/SS/clk pass 0.029279 ns (at most 0.04165), mean 0.3648; 0 of 839 over
+                       slew/func/TT: 89.535 ps (at most 60), gen_slice[5].u_bank.return_in[41]/CLK; 17 of 10083
+    OPEN  electrical   slew/func/SS: 33 pins over; worst gen_slice[7].u_bank.u_return_gate.u_cell/SE 0.496 ns
+    SIGNOFF FAIL nbr_table (not signed off): 23 passed; failed: drc; open: slack, clocks, electrical
+
+The port registers now pass at every corner (29.3 ps at SS, 23.1 ps at TT, 27.4 ps at FF). The drc check judged no
+marker, and failed only on its pending row, which is removed. The other checks passed, lock apart, which was not
+applicable in a clone with no lock beside it. IR drop was 1.94% on VDD and 2.15% (15.0 mV) on VSS, worst at slice
+7's reorder SRAM, and power 145.4 mW, 109.2 mW of it in the macros.
+
+The setup misses end on the bank result registers: the path through the syndrome tree and the correction takes 743 ps
+from the read register's clock pin, and the last XNOR drives 23 fF of wire to the register. The hold misses start at
+``cfg_out_ready``, a 58 ps input path into free-tree registers that arrive 55 ps after the mean at FF; the hold
+repair on global routes stopped there with RSZ-0064. The slew misses are response crossbar nets 1 to 10% over the
+limit, which the repair's 10% margin on global routes did not cover, and the ``scan_en`` input of slice 7's return
+gate at 496 ps, on a tree that only the placement stage's repair sizes. The clock-pin slew misses are on leaf nets of
+the bank return branches.
+
+The farthest crossbar paths on the final database, extracted, at SS (``scripts/report_crossbar.tcl``):
+
+=================================================================  ==========
+Path                                                               Slack (ps)
+=================================================================  ==========
+request crossbar, port 0 launch register to bank 7 input register  103.5
+request crossbar, port 7 launch register to bank 0 input register  172.3
+response crossbar, bank 0 corrected register to port 7 capture     31.5
+response crossbar, bank 7 corrected register to port 0 capture     7.2
+=================================================================  ==========
+
+Own checks, run by ``make signoff``: scan shift through all eight chains passes (1,517 shift cycles), the four-state
+reset simulation passes, the SLVT share is 0% at 56.9% utilization, the clock report gives 352 to 448 ps of insertion
+at SS and 220 to 287 ps at FF, and the floorplan check passes.
+
+======================================  ==========================  ==========================
+Figure                                  Run 5                       Run 6
+======================================  ==========================  ==========================
+setup at global route                   -170.7 ps                   -47.5 ps
+setup, signed off                       -207.8 ps (108 endpoints)   -21.8 ps (53 endpoints)
+hold, signed off (FF)                   -58.4 ps (226 endpoints)    -10.2 ps (10 endpoints)
+slew misses at SS                       397                         33
+port registers from the mean (SS)       172.5 ps                    29.3 ps
+clock-pin slew at TT                    219.0 ps (127 pins)         89.5 ps (17 pins)
+M6.W.2 markers                          299                         0
+IR drop, VDD and VSS                    2.01% and 2.28%             1.94% and 2.15%
+register insertion at SS                302 to 560 ps               352 to 448 ps
+======================================  ==========================  ==========================
+
+Two trials on run 6's databases, neither in the run: a balance on global routes (see below), and repair with the
+larger scan flops allowed. A second repair of the saved global-route database, with SDFHx2 to SDFHx4 allowed (58
+used), ended at +0.2 ps setup and +5.0 ps hold on global-route estimates, and the hold repair then inserted its
+buffers. ``set_cell_choices`` now allows them, and run 7 is the clean run of that change.
+
+Clock balance on global routes, a trial
+---------------------------------------
+
+The tree of run 6, rebuilt from run 5's placement with the same figures, arrived 394 to 530 ps at SS on global-route
+estimates, against 396 to 433 ps on placement estimates, so a second balance after global routing was tried. Inside
+an incremental global route the first round of buffers made the slice 0 capture registers 238 ps later instead of
+about 40: the incremental router laid the changed clock nets much longer (the wire from a level-two buffer to one of
+the tree stage's delay buffers read 202 ps). With a full global route for each round the mean still rose from 441 to
+475 ps in one round against a target of 463, and the third full route in the same session stopped with GRT-0116
+(congestion), since it routed over the previous routes. The trial also showed that ``insert_buffer`` crashes in a
+session whose detailed placer has not been set up (``Opendp::pointOffMacro``, SIGFPE). The balance therefore stays in
+the tree stage only.
