@@ -88,18 +88,23 @@ route: cts
 	  --outputs $(DB_DIR)/route.odb \
 	  -- $(RUN_OPENROAD) flow/route.tcl
 
-# Timing ECO on extracted parasitics, rerouting only what it changed; a trial stage that finish does not read yet
+# Timing ECO on extracted parasitics: threshold-voltage swaps, which keep every wire
 eco: route
+	$(STAMP) $(STAMPS)/extract --log $(LOGS)/extract.log \
+	  --inputs $(DB_DIR)/route.odb $(SESSION) flow/extract.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(WORK_DIR)/eco/route.spef \
+	  -- $(RUN_OPENROAD) flow/extract.tcl
 	$(STAMP) $(STAMPS)/eco --log $(LOGS)/eco.log \
-	  --inputs $(DB_DIR)/route.odb $(SESSION) flow/eco.tcl \
+	  --inputs $(DB_DIR)/route.odb $(WORK_DIR)/eco/route.spef $(SESSION) flow/eco.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/eco.odb \
 	  -- $(RUN_OPENROAD) flow/eco.tcl
 
 # Fill, final database and GDS
-finish: route
+finish: eco
 	$(STAMP) $(STAMPS)/finish --log $(LOGS)/finish.log \
-	  --inputs $(DB_DIR)/route.odb $(SESSION) flow/finish.tcl \
+	  --inputs $(DB_DIR)/eco.odb $(SESSION) flow/finish.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/final.odb $(DB_DIR)/final.def $(DB_DIR)/final.v \
 	  -- $(RUN_OPENROAD) flow/finish.tcl

@@ -1,6 +1,7 @@
-# Timing ECO on the routed block: repair on extracted parasitics, then route only what changed
-# Global-route estimates missed the routed wires by up to 170 ps on the crossbar broadcast nets, so the last
-# repairs are made here, on the kit's extraction of the real wires.
+# Timing ECO on the routed block: threshold-voltage swaps on extracted parasitics
+# An LVT and an RVT cell of one kind share their layout, so a swap keeps every wire. A repair that adds or resizes
+# cells has to reroute their nets, and on run 5 the incremental detailed route of 1,496 such nets started from
+# 775,825 violations, so this stage only swaps. It does not mend hold, which needs added delay.
 source flow/setup.tcl
 read_corners {slow fast}
 open_stage route
@@ -8,63 +9,50 @@ set ::clock_tree_built 1
 read_constraints func
 set_layer_parasitics
 set_cell_choices
-set block [ord::get_db_block]
 
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set spef $::env(WORK_DIR)/eco/route.spef
-file mkdir [file dirname $spef]
-write_spef $spef
+# Parasitics of the routed wires, from flow/extract.tcl
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(WORK_DIR)/eco/route.spef
 }
 report_stage_timing eco_before
 
-# Cells as they stand before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 3
-detailed_placement
-
-# Every net on a new, resized or moved cell loses its wires and is routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+# Swaps
+# repair_timing -sequence vt_swap stopped with a segmentation fault in VTSwapSpeedMove::replaceCell on this
+# database (run 6), so the swaps are made here: every RVT cell on a failing setup path takes its LVT twin, a round
+# at a time, until no path fails or none has an RVT cell left.
+set db [ord::get_db]
+set swaps 0
+for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set candidates [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            # The start of an input path is a port, which has no cell.
+            set pin [get_property $point pin]
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            set master [[$inst getMaster] getName]
+            if {[string match *_ASAP7_75t_R $master]} {
+                dict set candidates [$inst getName] $inst
+            }
         }
     }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    puts "eco, round $round: [llength $paths] failing endpoints, [dict size $candidates] RVT cells on their paths"
+    if {[dict size $candidates] == 0} {
+        break
+    }
+    dict for {name inst} $candidates {
+        set twin [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+        if {$twin eq "NULL"} {
+            error "eco: no LVT twin of [[$inst getMaster] getName]"
+        }
+        $inst swapMaster $twin
+        incr swaps
     }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+puts "eco: $swaps cells swapped from RVT to LVT"
 
-# Timing on the new wires
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
 report_stage_timing eco
 save_stage eco

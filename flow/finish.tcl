@@ -1,7 +1,7 @@
 # Fill, final database, DEF and netlist
 source flow/setup.tcl
 read_corners slow
-open_stage route
+open_stage eco
 
 filler_placement $filler_cells
 check_placement -verbose

@@ -431,3 +431,34 @@ the tree stage's delay buffers read 202 ps). With a full global route for each r
 (congestion), since it routed over the previous routes. The trial also showed that ``insert_buffer`` crashes in a
 session whose detailed placer has not been set up (``Opendp::pointOffMacro``, SIGFPE). The balance therefore stays in
 the tree stage only.
+
+ECO stage on run 6
+------------------
+
+The ECO stage now swaps cells between threshold flavours only, since an LVT and an RVT cell of one kind share their
+layout and a swap keeps every wire. ``repair_timing -setup -sequence vt_swap`` stopped with a segmentation fault in
+``VTSwapSpeedMove::replaceCell`` on run 6's routed database, so ``flow/eco.tcl`` makes the swaps itself: each RVT
+cell on a failing setup path takes its LVT twin, a round at a time. On run 6's extraction one round swapped 153 cells
+and took setup from -21.7 to +0.4 ps.
+
+The first database written that way lost 7 M2 wires in the GDS (sign-off ``lvs``, ``gds/wires``), and the stream
+warned of 10 paths joined for short edges. Its DEF had every net's wires rewritten, with 3 nm stubs, while run 6's
+DEF had the router's own. The extraction had run in the same session as the save, so it now runs in a session of its
+own (``flow/extract.tcl``) that saves no database. With that, the nets and special nets of the final DEF are the same
+as run 6's, byte for byte. The same cause may explain the 775,825 violations of run 5's ECO trial, which extracted
+and routed in one session. This was not rerun.
+
+Finish, GDS, views and a whole ``signoff run`` were then run by hand on the swapped database (trial 6E, not a clean
+``make signoff``)::
+
+    OPEN  slack        hold/func/FF: -0.010162 ns, cfg_out_ready to cfg_out_last$_SDFFE_PP0P_/D; 10 of 22095
+    OPEN  clocks       slew/func/TT: 89.535 ps (at most 60); 17 of 10083 pins over
+    OPEN  electrical   slew/func/SS: 32 pins over; worst gen_slice[7].u_bank.u_return_gate.u_cell/SE 0.496 ns
+    FAIL  record       setup_slack_ns: 0.000369, recorded as -0.02175 (within 0.0167)
+    SIGNOFF FAIL nbr_table (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+Setup passes at every corner (+0.4 ps at SS). The record check fails because the setup figure moved from the one
+that run 6 wrote, as it should until a clean run renews the record. Every other check gives run 6's result; DRC and
+LVS pass, IR drop and power are unchanged (2.15%, 145.4 mW). The own checks pass on this database too, and the
+LVT share rose from 15,708 to 15,861 cells. ``finish`` now reads the ECO stage's database, so the next clean run
+includes it.

@@ -26,7 +26,7 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 | Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 6 |
 | Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 6 |
 | Latency spread over banks | 0 | 0 | bench `+test=latency`, run 6 |
-| Setup, func, SS, extracted | slack at least 0 | -21.8 ps (53 endpoints, -0.37 ns in all), estimate | sign-off `slack`, run 6 |
+| Setup, func, SS, extracted | slack at least 0 | -21.8 ps (53 endpoints, -0.37 ns in all); +0.4 ps after the ECO stage (trial 6E), estimate | sign-off `slack`, run 6 and trial 6E |
 | Hold, SS and FF, extracted | slack at least 0 | +0.6 ps at SS, -10.2 ps at FF (10 endpoints), estimate | sign-off `slack`, run 6 |
 | Scan shift, 100 MHz | slack at least 0 | setup 761 ps, hold as in func | sign-off `slack`, run 6 |
 | Farthest crossbar paths, slice 0 to slice 7, SS | close in one cycle | request +103.5 and +172.3 ps, response +31.5 and +7.2 ps | `scripts/report_crossbar.tcl` on the final database, run 6 |
@@ -58,7 +58,9 @@ its first comparison is still to come.
 Open, each in `signoff/pending` with its figure and cause:
 
 - Setup (-21.8 ps, 53 endpoints) on the SEC-DED correction into the bank result registers, whose last gate drives
-  23 fF. The route stage's repair left -47 ps on global routes.
+  23 fF. The route stage's repair left -47 ps on global routes. The ECO stage, which now runs between routing and
+  finish, met it on run 6's routed database (+0.4 ps, trial 6E, stages run by hand), so the item waits for the next
+  clean run.
 - Hold (-10.2 ps at FF, 10 endpoints) on `cfg_out_ready` into the answer and agent registers: a 58 ps input path
   into registers of the free tree that arrive 55 ps after the mean at FF, which the hold repair did not mend
   (RSZ-0064).
@@ -67,8 +69,8 @@ Open, each in `signoff/pending` with its figure and cause:
   both modes and the repair after placement is the only one that sizes its tree.
 - Clock-pin slew (89.5 ps at TT against 60 ps, 17 pins) on leaf nets of the bank return branches.
 
-`make eco` now swaps RVT cells on failing setup paths to their LVT twins, which share the layout, on the routed
-block's extraction. It is not yet in the `make signoff` chain, and `finish` still reads the routed database.
+`make eco` swaps RVT cells on failing setup paths to their LVT twins, which share the layout, on the routed block's
+extraction, and `finish` reads its database. Run 6 predates it; the run record "ECO stage on run 6" gives the trial.
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -85,8 +87,8 @@ clock report gives 352 to 448 ps of insertion at SS and 220 to 287 ps at FF.
 | Command | What it does |
 |---|---|
 | `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early`, and the floorplan check |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `finish`, `views` | the flow, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
-| `make eco` | threshold-voltage swaps on failing setup paths of the routed block, on extracted parasitics (a stage that `finish` does not read yet) |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `views` | the flow, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
+| `make eco` | extraction of the routed block, then threshold-voltage swaps on its failing setup paths; `finish` reads the result |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run signoff/nbr_table.toml`, then the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
 | `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF, and the floorplan and scan targets |
