@@ -53,11 +53,8 @@ proc set_layer_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
-# Scan flops stay out of synthesis, but repair may size them up. In run 6 a bank's result register drove the
-# response crossbar as an SDFHx1, with 208 ps of slew on 16 fF at global route.
 proc set_cell_choices {} {
     set_dont_use $::dont_use_cells
-    unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
 
 # Clock pins of the registers on port paths: the register at the end of each functional input's worst path and

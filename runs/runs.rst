@@ -138,6 +138,36 @@ that the run did not reach that stage.
      - 0 after the router; none judged by sign-off in 80 of 400 windows
      - 8,489.5
      - 51,734 and 5,546 taps
+   * - 7
+     - 05aae7b
+     - clock tree
+     - 5.5
+     - 0
+     - 3.8
+     - \-
+     - \-
+     - 8,332.5
+     - 50,604 and 5,546 taps
+   * - 7
+     - 05aae7b
+     - global route, after repair
+     - -85.8
+     - -4.8
+     - -26.6
+     - 0
+     - \-
+     - 8,466.5
+     - 51,564 and 5,546 taps
+   * - 7
+     - 05aae7b
+     - ``make signoff`` from a clean checkout (7 threads)
+     - -54.5 (sign-off, SS)
+     - -0.66 (sign-off, 27 endpoints)
+     - -9.1 (sign-off, FF, 84 endpoints)
+     - 0
+     - 0 after the router; none judged by sign-off in 80 of 400 windows
+     - 8,466.5
+     - 51,564 and 5,546 taps
 
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
@@ -417,7 +447,7 @@ register insertion at SS                302 to 560 ps               352 to 448 p
 Two trials on run 6's databases, neither in the run: a balance on global routes (see below), and repair with the
 larger scan flops allowed. A second repair of the saved global-route database, with SDFHx2 to SDFHx4 allowed (58
 used), ended at +0.2 ps setup and +5.0 ps hold on global-route estimates, and the hold repair then inserted its
-buffers. ``set_cell_choices`` now allows them, and run 7 is the clean run of that change.
+buffers. Run 7 is the clean run of that change.
 
 Clock balance on global routes, a trial
 ---------------------------------------
@@ -462,3 +492,31 @@ that run 6 wrote, as it should until a clean run renews the record. Every other 
 LVS pass, IR drop and power are unchanged (2.15%, 145.4 mW). The own checks pass on this database too, and the
 LVT share rose from 15,708 to 15,861 cells. ``finish`` now reads the ECO stage's database, so the next clean run
 includes it.
+
+Run 7, scan flops sized by the repair
+-------------------------------------
+
+Run 7 is a second clean ``make signoff`` (commit 05aae7b, 7 threads, started while run 6 was routing). It differs
+from run 6 only in that the repair may size the scan flops up to SDFHx2, SDFHx3 and SDFHx4, after the trial on run
+6's global-route database above. In the flow, where the repair runs once per stage, it did worse:
+
+=========================================  ======================  ======================
+Figure                                     Run 6                   Run 7
+=========================================  ======================  ======================
+setup at global route                      -47.5 ps                -85.8 ps
+setup, signed off                          -21.8 ps (53)           -54.5 ps (27)
+hold at FF, signed off                     -10.2 ps (10)           -9.1 ps (84)
+slew misses at SS                          33                      59
+port registers from the mean (SS)          29.3 ps                 75.9 ps (3 of 840 over)
+clock-pin slew at TT                       89.5 ps (17 pins)       93.9 ps (16 pins)
+=========================================  ======================  ======================
+
+The worst setup path is again a bank result register (now an SDFHx2) into the response crossbar. DRC and LVS pass and
+IR drop is unchanged (2.15%). The three port registers over the limit, led by ``gen_slice[3].u_reorder.resp_valid``
+at 451.5 ps against a mean of 375.6 ps, show that run 6's pass of the port skew rule is not yet a margin: the balance
+holds the tree to 48 ps on placement estimates (405.8 to 454.1 ps in this run), and routing moves single branches by
+more than that. One run cannot tell the cell change apart from the variation between runs, but the change did not
+help, so the flow goes back to run 6's cell choices.
+
+Own checks of run 7 pass (scan shift, four-state reset, 0% SLVT, floorplan); the clock report gives 368 to 492 ps of
+insertion at SS and 220 to 343 ps at FF. Its ``runs/signoff.csv`` was not kept, so the record stays run 6's.

@@ -68,6 +68,9 @@ Open, each in `signoff/pending` with its figure and cause:
   routes did not cover, and one `scan_en` input of a clock gate at 496 ps, since `scan_en` is under case analysis in
   both modes and the repair after placement is the only one that sizes its tree.
 - Clock-pin slew (89.5 ps at TT against 60 ps, 17 pins) on leaf nets of the bank return branches.
+- Port register skew passed in run 6 (29.3 ps) but not in run 7 (75.9 ps, 3 of 840 registers), a second clean run
+  with the scan flops sized by the repair, which was no better on any figure and was not kept. The balance holds the
+  tree to about 40 ps on placement estimates, and routing moves single branches by more, so the pass has no margin.
 
 `make eco` swaps RVT cells on failing setup paths to their LVT twins, which share the layout, on the routed block's
 extraction, and `finish` reads its database. Run 6 predates it; the run record "ECO stage on run 6" gives the trial.
