@@ -108,3 +108,8 @@ max = 19
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 50% starting utilization at 4:1, die 392.688 x 99.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 39020
