@@ -4,7 +4,7 @@
 TOP := nbr_table
 SHELL := bash
 THREADS ?= 8
-VT ?= LVT RVT
+VT ?= LVT RVT SLVT
 CLOCK_PERIOD ?= 833
 UTILIZATION ?= 0.5
 PLACE_DENSITY ?= 0.6
@@ -115,14 +115,45 @@ finish: eco
 	  -- $(KLAYOUT) -zz -r scripts/flow_gds.py -rd def_file=$(DB_DIR)/final.def -rd gds_file=$(DB_DIR)/final.gds -rd "vt=$(VT)"
 	$(MAKE) --no-print-directory images IMAGE_STAGES=final
 
-# Hand-off views, one session per corner for the timing models
-VIEW_CORNERS := slow typical fast
+# Hand-off views: the GDS, one session per corner for the timing models and one per mode for the SDC
+# The slow session goes first, because it extracts the SPEF that the other sessions read.
+VIEWS := $(DB_DIR)/views
+VIEW_MODES := func shift
 views: finish
-	$(foreach corner,$(VIEW_CORNERS),$(STAMP) $(STAMPS)/views_$(corner) --log $(LOGS)/views_$(corner).log \
+	$(STAMP) $(STAMPS)/views_gds --log $(LOGS)/views_gds.log \
+	  --inputs $(DB_DIR)/final.gds \
+	  --outputs $(VIEWS)/$(TOP).gds \
+	  -- install -D -m 644 $(DB_DIR)/final.gds $(VIEWS)/$(TOP).gds
+	$(STAMP) $(STAMPS)/views_slow --log $(LOGS)/views_slow.log \
 	  --inputs $(DB_DIR)/final.odb $(SESSION) flow/views.tcl \
+	  --settings $(SETTINGS) "VIEW_CORNER=slow" \
+	  --outputs $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+	  -- env VIEW_CORNER=slow $(RUN_OPENROAD) flow/views.tcl
+	$(foreach corner,typical fast,$(STAMP) $(STAMPS)/views_$(corner) --log $(LOGS)/views_$(corner).log \
+	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) flow/views.tcl \
 	  --settings $(SETTINGS) "VIEW_CORNER=$(corner)" \
-	  --outputs $(DB_DIR)/views/$(TOP)_$(corner).lib \
+	  --outputs $(VIEWS)/$(TOP)_$(corner).lib \
 	  -- env VIEW_CORNER=$(corner) $(RUN_OPENROAD) flow/views.tcl &&) true
+	$(foreach mode,$(VIEW_MODES),$(STAMP) $(STAMPS)/views_$(mode) --log $(LOGS)/views_$(mode).log \
+	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) flow/views.tcl \
+	  --settings $(SETTINGS) "VIEW_MODE=$(mode)" \
+	  --outputs $(VIEWS)/$(TOP)_$(mode).sdc \
+	  -- env VIEW_MODE=$(mode) $(RUN_OPENROAD) flow/views.tcl &&) true
+
+# Read-back of the hand-off views at SS and FF, and the pin order file from the final database
+.PHONY: view-readback pin-order
+view-readback:
+	mkdir -p $(WORK_DIR)/readback
+	for corner in slow fast; do \
+	  READBACK_CORNER=$$corner $(RUN_OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(WORK_DIR)/readback/$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+PIN_ORDER ?= doc/pin_order.csv
+PIN_ORDER_RUN ?=
+pin-order:
+	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/pin_order.py $(DB_DIR)/final.odb --output $(PIN_ORDER) \
+	  $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
 # Layout pictures for the run records
 IMAGE_STAGES ?= floorplan place
@@ -199,6 +230,13 @@ clock-report:
 	    || exit 1; \
 	done
 
+# Hold delay cells of a stage database, counted by the register pin that each chain delays
+.PHONY: hold-report
+hold-report:
+	mkdir -p build/own
+	HOLD_STAGE=$(REPORT_STAGE) $(RUN_OPENROAD) scripts/hold_cell_report.tcl | tee build/own/hold_cells_$(REPORT_STAGE).txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # Gate-level simulations in Icarus Verilog: scan shift through every chain of a stitched stage (SCAN_STAGE, by
 # default the newest stage database), and the four-state reset of the synthesized netlist
 .PHONY: scan-shift reset-four-state
@@ -209,3 +247,27 @@ scan-shift:
 
 reset-four-state:
 	$(PYTHON) scripts/reset_four_state.py --netlist $(DB_DIR)/synth.v --build build/own/reset_four_state
+
+# Floorplan record tables from the final database, the sign-off IR reports and the clock report
+.PHONY: floorplan-record
+floorplan-record:
+	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/floorplan_record.py $(DB_DIR)/final.odb \
+	  --ir build/signoff/full/ir/VDD.log build/signoff/full/ir/VSS.log \
+	  --clock build/own/clock/clock_final_slow.rpt build/own/clock/clock_final_fast.rpt \
+	  --output doc/floorplan_tables.rst
+
+# Latency table and throughput on RTL and on the final netlist, beside the farthest crossbar paths at SS and FF
+# LATENCY_RUN names the run that built $(DB_DIR), for example LATENCY_RUN="run 6".
+.PHONY: latency-table
+LATENCY_RUN ?=
+LATENCY_DIR ?= build/own/latency
+latency-table:
+	@test -n "$(LATENCY_RUN)" || { echo "latency-table: name the run of $(DB_DIR), for example LATENCY_RUN=\"run 6\""; exit 1; }
+	rm -f $(LATENCY_DIR)/crossbar/reports/crossbar_final_*.txt
+	for corner in slow fast; do \
+	  STAGE=final CROSSBAR_CORNER=$$corner CHECKS_DIR=$(LATENCY_DIR)/crossbar $(RUN_OPENROAD) scripts/report_crossbar.tcl \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/latency_table.py --db-dir $(DB_DIR) --build $(LATENCY_DIR) --run "$(LATENCY_RUN)" \
+	  --threads $(THREADS) --output doc/latency.rst \
+	  --crossbar $(LATENCY_DIR)/crossbar/reports/crossbar_final_slow.txt $(LATENCY_DIR)/crossbar/reports/crossbar_final_fast.txt

@@ -1,106 +1,473 @@
 Neighbor table integration notes
 ================================
 
-``nbr_table`` is delivered as one hard block, a 4:1 rectangle with its long north edge against route lookup and its
-long south edge against egress rewrite. It has one clock, one reset and two modes. The ports and their protocols are
-specified in "Neighbor table interface", and the design in "Neighbor table design plan". These notes give what the
-chip needs to place, connect, time and test the block.
+``nbr_table`` is delivered as one hard block of 392.688 x 99.36 um in ASAP7, a 4:1 rectangle with its long north edge
+against route lookup and its long south edge against egress rewrite. It has one clock, one reset and two modes,
+``func`` at 1.2 GHz and ``shift`` at 100 MHz. The ports and their protocols are specified in "Neighbor table
+interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
+time and test the block.
+
+The figures below come from run 6, the first clean ``make signoff`` ("Run records", section "Run 6, first clean make
+signoff"), and will be replaced by those of the next clean run. The block is not signed off yet. What is still open
+is listed under Known limits.
+
+Instantiation
+-------------
+
+The top module is ``nbr_table``. It has no parameters of its own. Its sizes are constants of the package ``nbr_pkg``,
+frozen at RTL freeze (commit ``1fb0035``), and the hard block is built with exactly these values, so none of them can
+be changed at the instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+     - Sets
+   * - ``PORTS``
+     - 8
+     - lookup ports, and the width of every per-port vector, ``scan_in`` and ``scan_out``
+   * - ``BANKS``
+     - 8
+     - banks of two bank SRAMs each
+   * - ``INDEX_WIDTH``
+     - 12
+     - one field of ``lookup_index``
+   * - ``MAC_WIDTH``
+     - 48
+     - one field of ``resp_mac``
+   * - ``EGRESS_WIDTH``
+     - 8
+     - one field of ``resp_egress``
+   * - ``WORD_WIDTH``
+     - 32
+     - ``cfg_in_data`` and ``cfg_out_data``
+   * - ``TAGS``
+     - 64
+     - lookups accepted and not yet answered, per port
+   * - ``INGRESS_DEPTH``
+     - 4
+     - ingress buffer entries per port
+   * - ``QUEUE_DEPTH``
+     - 4
+     - entries per bank queue
+
+An instance in the chip looks like this (the chip-side names are only examples):
+
+.. code-block:: systemverilog
+
+   nbr_table u_neighbor_table (
+     .clk                (core_clk),
+     .rst_n              (neighbor_rst_n),
+
+     // route lookup, 8 ports
+     .lookup_valid       (lookup_valid),        // 8
+     .lookup_index       (lookup_index),        // 8 x 12
+     .lookup_ready       (lookup_ready),        // 8
+
+     // egress rewrite, 8 ports
+     .resp_valid         (resp_valid),          // 8
+     .resp_hit           (resp_hit),            // 8
+     .resp_uncorrectable (resp_uncorrectable),  // 8
+     .resp_mac           (resp_mac),            // 8 x 48
+     .resp_egress        (resp_egress),         // 8 x 8
+
+     // management ring
+     .cfg_in_valid       (ring_to_table_valid),
+     .cfg_in_ready       (ring_to_table_ready),
+     .cfg_in_data        (ring_to_table_data),  // 32
+     .cfg_in_last        (ring_to_table_last),
+     .cfg_out_valid      (table_to_ring_valid),
+     .cfg_out_ready      (table_to_ring_ready),
+     .cfg_out_data       (table_to_ring_data),  // 32
+     .cfg_out_last       (table_to_ring_last),
+
+     // test
+     .scan_en            (test_scan_en),
+     .scan_in            (test_scan_in),        // 8
+     .scan_out           (test_scan_out)        // 8
+   );
+
+``scan_en`` must be tied or driven low in operation. For RTL simulation the files are compiled in the order that
+``design.json`` lists them, ``nbr_pkg.sv`` first. The RTL instantiates the clock gate cell ``ICGx1_ASAP7_75t_R`` and
+the macros ``fakeram_256x64`` and ``fakeregfile_64x64`` by name, and ``sim/`` holds the simulation models of all three.
+
+Hand-off views
+--------------
+
+``make views`` runs the flow through ``finish`` where its inputs changed, then writes every view from the final
+database into ``build/nbr_table/views``. It needs only a clean checkout and the installed tools. The GDS is a copy of
+the one that ``finish`` streams, the timing models take one OpenROAD session per corner, and the SDC one per mode. The
+slow session goes first, because it extracts the SPEF and writes the abstract and the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``nbr_table.gds``
+     - routed layout of the block with fill
+   * - LEF abstract
+     - ``nbr_table.lef``
+     - outline, signal pins on M4 and M5, supply pins on M9, and an obstruction of every layer from M1 to M9 over the
+       whole outline
+   * - Liberty
+     - ``nbr_table_slow.lib``, ``nbr_table_typical.lib``, ``nbr_table_fast.lib``
+     - timing model of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - Netlist
+     - ``nbr_table.v``
+     - Verilog of the routed block, with scan chains, clock gates, SRAM macros, tap cells and fillers
+   * - SPEF
+     - ``nbr_table.spef``
+     - parasitics of the routed block. The kit's extraction rules hold one corner, so the one file serves SS, TT and
+       FF.
+   * - SDC
+     - ``nbr_table_func.sdc``, ``nbr_table_shift.sdc``
+     - the block's constraints of each mode, as the tool resolved them on this layout
+
+The block's own SDC counts the port delays from the mean clock arrival with a procedure of the sign-off command, which
+the chip team does not have. The SDC views are therefore written out resolved, with the port delays referred to the
+register whose clock arrives nearest the mean at every corner, chosen on the final layout as sign-off chooses it. The
+Liberty models are written from the ``func`` constraints without the input drivers, because the timing model would
+count the driver of ``clk`` into every arc and the chip's own clock buffer would then be counted twice. The chip's
+timing gives every input its real driver.
+
+A gate-level simulation of the netlist needs the kit's cell models and the two SRAM models in ``sim/``. The kit's
+Verilog models cover the RVT cells only, so ``make scan-shift`` gives every LVT cell its RVT model, and it gives the
+flops a 10 ps clock-to-output delay so that a capturing flop behind a gated or buffered clock does not take the new
+value in the same time step. A chip-level gate simulation needs the same two steps. The tap cells and fillers have no
+signal pins.
 
 Pins
 ----
 
 Port ``p`` of every per-port vector sits west of port ``p + 1`` on its edge. The pins of one port are grouped over its
 slice, an eighth of the block's width, so port ``p`` of route lookup and of egress rewrite should be placed above and
-below slice ``p``. The exact pin positions are in the LEF view.
+below slice ``p``. North and south pins are on M5 (24 x 120 nm), west and east pins on M4 (120 x 24 nm), all on the
+die edge. The exact positions are in the LEF view.
 
 =======  ==================================================================  ======================================
 Edge     Pins                                                                Order
 =======  ==================================================================  ======================================
 North    ``clk``, ``lookup_valid``, ``lookup_index``, ``lookup_ready``       ports 0 to 7 west to east, ``clk``
-                                                                             between the port 3 and port 4 groups
+                                                                             at x = 196.332 um, between the port 3
+                                                                             and port 4 groups
 South    ``resp_valid``, ``resp_hit``, ``resp_uncorrectable``,               ports 0 to 7 west to east
          ``resp_mac``, ``resp_egress``
-West     ``rst_n``, ``cfg_in_*``, ``cfg_out_*``, ``scan_en``, ``scan_in``
-East     ``scan_out``
+West     ``cfg_in_*``, ``scan_in[7:4]``                                      north band, y = 72.5 to 97.9 um
+West     ``cfg_out_*``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``             south band, y = 1.4 to 27.8 um
+East     ``scan_out[7:4]``                                                   north band, y = 75.4 to 95.0 um
+East     ``scan_out[3:0]``                                                   south band, y = 4.5 to 24.7 um
 =======  ==================================================================  ======================================
 
-Clock and reset
----------------
+The bank SRAMs stand flush with the west and east sides of the core, so the side pins use only the north and south
+bands.
 
-``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin, and
-the Liberty model gives the port timing relative to the ``clk`` pin, with the block's own insertion delay included.
+Clock
+-----
 
-``rst_n`` is active low and asynchronous at the pin, and is synchronized inside. Its minimum length, the sequence at
-the ports and the time until the block accepts again are given in "Neighbor table interface", section "Reset". The
-clock must run during reset.
+``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin,
+through the clock gates, to every register and SRAM clock pin. The Liberty model carries the block's insertion delay
+as the clock tree path of the ``clk`` pin (284 to 394 ps at SS in run 6, given for every corner under Port timing)
+and includes it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
+mean arrival at the registers, from which the port budgets count, was 364.8 ps at SS, 276.7 ps at TT and 227.2 ps at
+FF in run 6's sign-off. The ``clk`` pin presents 12.1 fF at SS.
 
-A reset of this block does not reset the forwarding pipelines or the management ring. Lookups that the block accepted
-before the reset are dropped without a response, so each forwarding pipeline must drop its record of unanswered
-lookups when it resets this block. On the configuration return stream, an answer cut by the reset is recognized by the
-reset notice that follows it, a packet longer than any answer ("Neighbor table interface", section "Reset notice").
-The sender must then treat every packet that it sent without an answer as lost.
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin, and is synchronized inside. It must stay low for at least three
+consecutive rising edges of ``clk``, and the clock must run during reset. Counting from the first edge that samples
+``rst_n`` low as edge 1, the ports behave as follows ("Neighbor table interface", section "Reset").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - At the ports
+   * - edge 3 on
+     - ``lookup_ready`` and ``cfg_in_ready`` are low, so nothing is accepted at edge 4 or later
+   * - edge 4 on
+     - every register behind the ports is cleared, and ``resp_valid`` and ``cfg_out_valid`` are low
+   * - after ``rst_n`` rises
+     - the agent writes every entry as invalid (256 cycles) and sends the reset notice
+   * - within 300 cycles of the first edge that samples ``rst_n`` high
+     - ``lookup_ready`` and ``cfg_in_ready`` rise
+
+Every lookup and configuration packet that is still unanswered at edge 4 is dropped without a response, and the reset
+clears the whole table and both error counters. The table must therefore be loaded again after every reset. A response
+that appears before edge 4 is the correct response of an accepted lookup. ``resp_mac`` and ``resp_egress`` are undefined
+until each port's first response.
+
+A reset of this block does not reset the forwarding pipelines or the management ring. Each forwarding pipeline must
+drop its record of unanswered lookups when it resets this block. On the configuration return stream, an answer cut by
+the reset is recognized by the reset notice that follows it, a packet longer than any answer ("Neighbor table
+interface", section "Reset notice"). The sender must then treat every packet that it sent without an answer as lost.
+
+The constraints bound the wire and buffer delay from ``rst_n`` to the synchronizer's first flop to 833 ps without
+counting the clock, and check no hold on it, so the chip can drive ``rst_n`` from any clock domain. ``rst_n`` must be
+held high through scan shift.
 
 Port timing
 -----------
 
-The block is timed with the following external delays, relative to ``clk`` at the pin. The minimum delay is 0 on every
-port. The clock uncertainty is 25 ps for setup and 8 ps for hold, every input is driven by a ``BUFx4_ASAP7_75t_R``,
-and every output drives 5 fF. Setup is checked at SS, 0.63 V and 100 C with OCV, and hold at SS and FF.
+The budgets are the delays outside the block, counted from the mean clock arrival at the block's registers. An external
+register that is clocked at that arrival has the budget for its wire and logic, and the minimum delay is 0 on every
+port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. Sign-off times both
+modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit within 5% of the
+period (41.65 ps) of the mean arrival, and in run 6 they were within 29.3 ps at SS, 23.1 ps at TT and 27.4 ps at FF.
 
-==================================  =======  ============  =============
-Ports                               Mode     Input delay   Output delay
-==================================  =======  ============  =============
-``lookup_valid``, ``lookup_index``  func     375 ps
-``lookup_ready``                    func                   375 ps
-``resp_*``                          func                   333 ps
-``cfg_in_*``, ``cfg_out_*``         func     458 ps        458 ps
-All ports                           shift    5.0 ns        5.0 ns
-==================================  =======  ============  =============
+The Liberty columns give what the models of run 6 carry, relative to a rising edge at the ``clk`` pin and with the
+insertion delay included. For inputs they give the largest setup and hold constraint of the group, and for outputs
+the range of clock-to-output delay at 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside, ``func``
+     - Liberty SS
+     - Liberty TT
+     - Liberty FF
+   * - ``clk``
+     - 833 ps period, uncertainty 25 ps setup and 8 ps hold
+     - insertion 284 to 394 ps
+     - 216 to 310 ps
+     - 177 to 262 ps
+   * - ``lookup_valid``, ``lookup_index``
+     - input 375 ps
+     - setup 24 ps, hold 239 ps
+     - setup -11 ps, hold 193 ps
+     - setup -24 ps, hold 167 ps
+   * - ``lookup_ready``
+     - output 375 ps
+     - 491 to 585 ps
+     - 372 to 434 ps
+     - 302 to 348 ps
+   * - ``resp_*``
+     - output 333 ps
+     - 437 to 547 ps
+     - 328 to 410 ps
+     - 264 to 338 ps
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
+     - input 458 ps
+     - setup -68 ps, hold 225 ps
+     - setup -75 ps, hold 190 ps
+     - setup -74 ps, hold 170 ps
+   * - ``cfg_out_ready``
+     - input 458 ps
+     - setup -48 ps, hold 247 ps
+     - setup -75 ps, hold 210 ps
+     - setup -86 ps, hold 188 ps
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
+     - output 458 ps
+     - 463 to 570 ps
+     - 355 to 428 ps
+     - 291 to 346 ps
+   * - ``scan_in``
+     - input 417 ps
+     - setup -56 ps, hold 217 ps
+     - setup -77 ps, hold 180 ps
+     - setup -85 ps, hold 158 ps
+   * - ``scan_out``
+     - output 417 ps
+     - 429 to 523 ps
+     - 323 to 390 ps
+     - 262 to 314 ps
+   * - ``rst_n``
+     - 833 ps from the pin to the synchronizer, no hold
+     - setup -276 ps
+     - setup -228 ps
+     - setup -198 ps
+   * - ``scan_en``
+     - static in both modes
+     - no arc
+     - no arc
+     - no arc
 
 The configuration ports leave more of the cycle outside the block because the management ring is far from it. Every
 functional input goes straight into a register and every functional output comes from one, except ``cfg_out_ready``,
-which loads the answer output registers directly within the same budget. The shift-mode delays are half the shift
-period.
+which loads the answer output registers directly within the same budget. The scan ports get half the period in
+``func``. They carry no test data in operation, but ``scan_out`` is the output of a working register and toggles.
+The Liberty models are written from the ``func`` constraints only. In ``shift`` every port has 5.0 ns, half the shift
+period, and that mode is timed on the netlist with the SPEF and the shift SDC.
+
+Power grid
+----------
+
+The block has M1 and M2 rails, M5 straps and an M8 and M9 mesh, and it routes signals on M1 to M7. The supply pins are
+its M9 straps, 18 for ``VDD`` and 18 for ``VSS``, and the chip grid connects to them. Since the abstract obstructs M8
+and M9 over the whole block, the chip reaches the pins from the layer above, or with M9 straps of its own on the same
+tracks, and runs no M8 across the block. The tracks are set in the flow with the widths, pitches and offsets below, and
+the centres are those of the run 6 database, in the block's coordinates (origin at the south-west corner of the die,
+the core starting 1.08 um in from every edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - ``VSS`` centres
+     - ``VDD`` centres
+     - Length
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - x = 5.08 + 21.6 k um, k = 0 to 17 (5.08 to 372.28 um)
+     - x = 8.28 + 21.6 k um, k = 0 to 17 (8.28 to 375.48 um)
+     - y = 1.071 to 98.289 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 7.2 um
+     - y = 3.08 + 7.2 k um, k = 0 to 13 (3.08 to 96.68 um)
+     - y = 6.28 + 7.2 k um, k = 0 to 12 (6.28 to 92.68 um)
+     - x = 1.3 to 390.6 um
+
+The first strap of each layer is ``VSS``, at the flow's offset from the core's edge (4.0 um for M9, 2.0 um for M8),
+and its ``VDD`` partner follows 3.2 um further on, past a 1.6 um gap. A chip grid on a 21.6 um pitch at the same
+offset, or on a multiple of it, lands on every pin or on a regular subset.
+
+The static IR-drop limit of 2.5% per rail (17.5 mV at 0.70 V) is this block's own share, from its M9 pins to its
+cells. Sign-off holds every M9 pin at the ideal supply and loads the block with the power of the workload bench
+(145.4 mW in run 6, 109.2 mW of it in the macros).
+
+=======  ==============  ===================  ===============================================
+Rail     Worst drop      Share of 2.5%        Where
+=======  ==============  ===================  ===============================================
+VDD      13.6 mV         1.94%                reorder SRAM of slice 7, x = 387.4 um, y = 15.0 um
+VSS      15.0 mV         2.15%                same place
+=======  ==============  ===================  ===============================================
+
+The worst point lies 11 um east of the last M9 pair, so the current covers that distance on M8. The drop of the chip
+grid up to the M9 pins adds to the block's own, so the chip budget must leave room for both. The power budget is given
+in "Neighbor table design plan", section "Power grid".
 
 Scan
 ----
 
-The block has eight scan chains, stitched by placement, with ``scan_in`` on the west edge and ``scan_out`` on the east
-edge. Every flop except the first stage of the reset synchronizer is on a chain. ``scan_en`` selects shift and is also
-the test enable of every clock gate, so all internal clocks run while it is high. It must be held low in operation.
-Shift runs on ``clk`` at 100 MHz. The chains can be traced in the netlist view, and their lengths are recorded in the
-run records.
+Every flop except the first stage of the reset synchronizer is a mux-D scan flop on one of eight chains, 10,082 flops
+in all. The flops are split by height into eight bands of equal count, chain 0 in the south, and each chain runs
+from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge through its band. The ASAP7 scan
+flops have only an inverted output, so a chain of odd length inverts the shifted pattern.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The supply pins are the block's M9 straps for VDD and VSS, and the chip grid connects to them. Inside, the block has
-M1 and M2 rails, M5 straps and an M8 and M9 mesh, and it routes signals on M1 to M7. Its power budget is given in
-"Neighbor table design plan", section "Power grid".
+   * - Chain
+     - ``scan_in`` (west, y)
+     - ``scan_out`` (east, y)
+     - Flops
+     - Polarity
+     - First and last flop in run 6
+   * - 0
+     - 1.404 um
+     - 4.476 um
+     - 1,260
+     - non-inverting
+     - ``gen_slice[0].u_reorder.resp_valid``, ``resp_egress[63]``
+   * - 1
+     - 2.076 um
+     - 11.244 um
+     - 1,260
+     - non-inverting
+     - ``cfg_out_data[19]``, ``gen_slice[7].u_reorder.head[2]``
+   * - 2
+     - 2.748 um
+     - 18.012 um
+     - 1,260
+     - non-inverting
+     - ``cfg_out_data[9]``, ``gen_slice[7].u_tag_delay.tag_line[0][19]``
+   * - 3
+     - 3.372 um
+     - 24.732 um
+     - 1,261
+     - inverting
+     - ``u_agent.low_word[22]``, ``gen_slice[7].u_tag_delay.tag_line[0][18]``
+   * - 4
+     - 72.492 um
+     - 75.420 um
+     - 1,260
+     - non-inverting
+     - ``gen_slice[0].u_front.gen_queue[7].entries[1][7]``, ``gen_slice[7].u_tag_delay.tag_line[0][9]``
+   * - 5
+     - 73.164 um
+     - 81.948 um
+     - 1,260
+     - non-inverting
+     - ``gen_slice[0].u_front.outstanding[0]``, ``gen_slice[7].u_front.gen_queue[2].entries[3][12]``
+   * - 6
+     - 73.788 um
+     - 88.476 um
+     - 1,260
+     - non-inverting
+     - ``gen_slice[0].u_front.newest_valid``, ``gen_slice[7].u_front.outstanding[3]``
+   * - 7
+     - 74.460 um
+     - 95.004 um
+     - 1,261
+     - inverting
+     - ``gen_slice[0].u_front.entry[10]``, ``gen_slice[7].u_front.entry[17]``
 
-The static IR-drop limit of 2.5% per rail is this block's share, from its M9 pins to its cells. The drop of the chip
-grid up to those pins adds to it, so the chip budget must leave room for both.
+The chains are stitched by placement, so their members and lengths can change from run to run. The netlist view is
+the reference for every run.
 
-Hand-off views
---------------
+``scan_en`` selects shift and is also the test enable of every clock gate, so all internal clocks run while it is
+high. Shift runs on ``clk`` at 100 MHz, with ``scan_en`` high and ``rst_n`` held high, and the ``shift`` constraints
+give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 6 every shift path met setup
+by at least 4.55 ns at SS, and the 833 ps bound on ``rst_n`` by 761 ps. Hold in shift misses by the same 10.2 ps at FF
+as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 6 every
+chain returned its pattern after its length and with its polarity.
 
-``make`` builds the views from the routed database, from a clean checkout and the installed tools.
+``scan_en`` is under case analysis in both modes, so no path from it is timed. The tester must let it settle before
+the next ``clk`` edge, and that time has not been measured.
 
-=========  ===================================================================================================
-View       Contents
-=========  ===================================================================================================
-GDS        routed layout of the block
-LEF        abstract with the outline, pin shapes, supply straps and routing obstructions
-Liberty    timing model of the ports, one per corner (SS and FF)
-Netlist    Verilog of the routed block, with scan chains, clock gates and SRAM macros
-SPEF       parasitics of the routed block
-SDC        the block's constraints, one file per mode (``func`` and ``shift``)
-=========  ===================================================================================================
+Known limits
+------------
 
-Status
-------
+The block is not signed off. In run 6 sign-off left three checks open (``slack``, ``electrical`` and ``clocks``), and
+every other check passed or had nothing to judge, apart from a stale row of the pending list that has since been
+removed. The open items stand in ``signoff/pending`` with their causes.
 
-The block is signed off only when one full sign-off run passes at every level and the project's own checks pass. The
-README gives the current sign-off status and lists what is still open. Until RTL freeze, which has not been declared,
-the outline and the pin positions can still change. Timing that rests on the SRAM models is an estimate, because the
-SRAM Liberty is typical only and is derated at SS.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 6
+     - Cause
+   * - Setup
+     - -21.8 ps at SS, 53 endpoints
+     - SEC-DED correction into the bank result registers, whose last gate drives 23 fF. The ECO stage, added after
+       run 6, met setup on run 6's routed database (+0.4 ps, trial 6E), so the item waits for the next clean run.
+   * - Hold
+     - -10.2 ps at FF, 10 endpoints
+     - worst from ``cfg_out_ready`` into ``cfg_out_last``, a 58 ps input path into registers that arrive 55 ps after
+       the mean at FF, which the hold repair did not mend
+   * - Slew
+     - 33 pins over 320 ps at SS
+     - response crossbar nets by up to 32 ps, beyond the 10% margin of the repair on global routes, and one
+       ``scan_en`` input of a clock gate at 496 ps, on a tree that only the repair after placement sizes
+   * - Clock-pin slew
+     - 89.5 ps at TT against 60 ps, 17 pins
+     - leaf nets of the bank return branches
+   * - Port registers from the mean arrival
+     - pass, 29.3 ps against 41.65 ps
+     - no margin yet. Run 7 reached 75.9 ps on 3 of 840 registers, because routing moves single branches of the
+       tree by more than the balance holds them to.
+
+Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
+10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the
+specification's power per macro (2.0 mW per bank SRAM, 1.5 mW per reorder SRAM) to the Liberty's, so the power and the
+IR drop above are estimates too.
+
+The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins and no antenna check is made.
+The DRC deck ran on 80 of the die's 400 windows, where it judged no marker beyond those that stock blocks also have.
+
+The Liberty models have not been compared with sign-off's own boundary paths. On ``cfg_out_ready`` at FF the model asks
+for 188 ps of hold at the pin, while the failing sign-off path needs about 223 ps there, so the chip should time the
+boundary of this block with a margin, or with the netlist and SPEF, until the models are checked.

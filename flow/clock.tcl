@@ -77,6 +77,70 @@ foreach inst [$block getInsts] {
 puts "clock tree: moved $leaf_moves leaf buffers to their registers"
 detailed_placement
 
+# Wide leaf nets split in two
+# Where one clock gate serves registers in two slices, the builder can hang them on one leaf net 45 um wide. In run 6
+# eight such nets of the bank return registers reached 89 ps of slew at TT once routed, against 60 ps. A leaf net
+# whose loads span more than 40 um (half perimeter) is split between its buffer and a copy of it on the same input
+# net, each at the centre of its half of the loads. A buffer added below the leaf instead made those registers
+# 25 ps later than the rest (trial on run 6's placement).
+set leaf_splits 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [lrange [$iterm getAvgXY] 1 2] $iterm]
+        }
+    }
+    if {[llength $loads] < 4} {
+        continue
+    }
+    if {[lsearch -glob [lmap load $loads {[[[lindex $load 2] getInst] getMaster] getName}] BUF*] >= 0} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 40000} {
+        continue
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+
+    incr leaf_splits
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$leaf_splits]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block clock_split_net_$leaf_splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach {buffer group} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            if {$buffer eq $copy} {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set box [$buffer getBBox]
+        $buffer setLocation [expr {$sum_x / [llength $group] - [$box getDX] / 2}] \
+            [expr {$sum_y / [llength $group] - [$box getDY] / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "clock tree: split $leaf_splits wide leaf nets"
+detailed_placement
+
 # Arrival balance against the built tree, with port delays read again afterwards
 set ::clock_tree_built 1
 read_constraints func
@@ -92,13 +156,15 @@ report_clock_latency -include_internal_latency >> $report_dir/cts.clock.rpt
 # We keep a hold margin because the block's hold reads a few ps worse inside the chip than alone.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# The kit's delay cells are barred with the other small cells, but they fix hold in about half as many cells.
-unset_dont_use [get_lib_cells */HB*]
+allow_delay_cells
 repair_timing -hold -hold_margin 10
 
 # Timing repair can leave a net over the slew limit, where it took a buffer out or sized a driver down, so the
-# electrical repair runs again at the end (run 5 kept 440 such pins through global routing).
+# electrical repair runs again at the end (run 5 kept 440 such pins through global routing). scan_en is taken out of
+# case analysis for it, as in flow/place.tcl, or its tree keeps the placement's sizes (496 ps at SS in run 6).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,6 +1,6 @@
 # Timing ECO on the routed block: threshold-voltage swaps on extracted parasitics
-# An LVT and an RVT cell of one kind share their layout, so a swap keeps every wire. A repair that adds or resizes
-# cells has to reroute their nets, and on run 5 the incremental detailed route of 1,496 such nets started from
+# Cells of one kind share their layout across the three flavours, so a swap keeps every wire. A repair that adds or
+# resizes cells has to reroute their nets, and on run 5 the incremental detailed route of 1,496 such nets started from
 # 775,825 violations, so this stage only swaps. It does not mend hold, which needs added delay.
 source flow/setup.tcl
 read_corners {slow fast}
@@ -18,41 +18,68 @@ report_stage_timing eco_before
 
 # Swaps
 # repair_timing -sequence vt_swap stopped with a segmentation fault in VTSwapSpeedMove::replaceCell on this
-# database (run 6), so the swaps are made here: every RVT cell on a failing setup path takes its LVT twin, a round
-# at a time, until no path fails or none has an RVT cell left.
+# database (run 6), so the swaps are made here. Every RVT cell on a path under the margin takes its LVT twin, a
+# round at a time, and once no RVT cell is left on those paths the LVT cells take their SLVT twins. Run 6 and run 7
+# moved the signed-off setup slack by 33 ps between clean runs, and extraction reads about 25 ps better than the
+# global routes that the repair before it saw, so a 10 ps margin is kept here.
+# A swap speeds up every path through the cell, so a cell whose output has less than 15 ps of hold slack at FF is
+# left alone.
+set setup_margin 10
+set hold_guard 15
 set db [ord::get_db]
-set swaps 0
-for {set round 1} {$round <= 20} {incr round} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-    set candidates [dict create]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            # The start of an input path is a port, which has no cell.
-            set pin [get_property $point pin]
-            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+set swaps [dict create R 0 L 0]
+foreach {from to} {R L L SL} {
+    for {set round 1} {$round <= 20} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $setup_margin]
+        set cells [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                # The start of an input path is a port, which has no cell.
+                set pin [get_property $point pin]
+                if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+                    dict set cells [get_full_name $cell] $cell
+                }
+            }
+        }
+
+        # The path objects go stale at the next timing update, so the hold slacks are read only after them.
+        set candidates [dict create]
+        dict for {name cell} $cells {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[$inst isBlock] || ![string match *_ASAP7_75t_$from [[$inst getMaster] getName]]} {
                 continue
             }
-            set inst [sta::sta_to_db_inst $cell]
-            set master [[$inst getMaster] getName]
-            if {[string match *_ASAP7_75t_R $master]} {
-                dict set candidates [$inst getName] $inst
+            set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+            if {[get_property $output slack_min] < $hold_guard} {
+                continue
+            }
+            dict set candidates $name $inst
+        }
+        puts "eco, $from to $to, round $round: [llength $paths] endpoints under the margin,\
+            [dict size $candidates] cells to swap"
+        if {[dict size $candidates] == 0} {
+            break
+        }
+        set swapped 0
+        dict for {name inst} $candidates {
+            set twin [$db findMaster [regsub "_$from\$" [[$inst getMaster] getName] _$to]]
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+                dict incr swaps $from
+                incr swapped
             }
         }
-    }
-    puts "eco, round $round: [llength $paths] failing endpoints, [dict size $candidates] RVT cells on their paths"
-    if {[dict size $candidates] == 0} {
-        break
-    }
-    dict for {name inst} $candidates {
-        set twin [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
-        if {$twin eq "NULL"} {
-            error "eco: no LVT twin of [[$inst getMaster] getName]"
+        if {$swapped == 0} {
+            break
         }
-        $inst swapMaster $twin
-        incr swaps
     }
 }
-puts "eco: $swaps cells swapped from RVT to LVT"
+puts "eco: [dict get $swaps R] cells swapped from RVT to LVT, [dict get $swaps L] from LVT to SLVT"
 
+# The worst slack that OpenSTA keeps up to date across swapMaster read -696 ps after swaps on run 6's routed
+# database, where a new session on the saved database read +10 ps, so the delays are computed again before the
+# report.
+sta::delays_invalid
 report_stage_timing eco
 save_stage eco

@@ -7,7 +7,9 @@ if {[info exists ::env(KIT_DIR)]} {
 set kit_lib_dir $kit_dir/lib/NLDM
 
 # Threshold flavours, the first one gives the flops, ties and clock buffers
-set vt_list {LVT RVT}
+# SLVT is loaded but barred below, and only the last repairs take it (flow/route.tcl and flow/eco.tcl), so that its
+# share stays far under the 25% cap.
+set vt_list {LVT RVT SLVT}
 if {[info exists ::env(VT)] && $::env(VT) ne ""} {
     set vt_list $::env(VT)
 }
@@ -54,6 +56,7 @@ set rcx_rules $kit_dir/rcx_patterns.rules
 # Cells the tools may not pick
 # DFFHQx4 has no scan twin, and scan flops and clock gates are only placed on purpose.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+set slvt_cells *_ASAP7_75t_SL
 
 # Named cells
 set tap_cell TAPCELL_ASAP7_75t_$primary_tag
@@ -63,7 +66,7 @@ set buffer_cell BUFx2_ASAP7_75t_$primary_tag
 set clock_buffers [list BUFx12_ASAP7_75t_$primary_tag BUFx8_ASAP7_75t_$primary_tag BUFx4_ASAP7_75t_$primary_tag]
 set clock_root_buffer BUFx24_ASAP7_75t_$primary_tag
 set filler_cells {}
-foreach vt $vt_list {
+foreach vt [lsearch -all -inline -not $vt_list SLVT] {
     set tag [dict get $vt_tags $vt]
     lappend filler_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
 }

@@ -7,25 +7,78 @@ read_constraints func
 set_layer_parasitics
 set_cell_choices
 
+# insert_buffer stops with SIGFPE in Opendp::pointOffMacro in a session whose detailed placer is not set up.
+detailed_placement
+
 # Signals on M2 to M7, clocks from M4 up
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/route.congestion.rpt -verbose
 
-# Repair on global routes
-# A last repair_design follows the timing repair, which can leave a net over the slew limit where it took a buffer
-# out or sized a driver down (run 5 kept 440 such pins to detailed routing, its worst setup path among them).
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage_timing global_route
+# Hold delay where the repair stops
+# repair_timing -hold leaves some input paths at RSZ-0064 (run 6: cfg_out_ready into cfg_out_last and the agent,
+# -10 ps at FF once extracted), because a delay cell costs about twice as much setup at SS as it gives hold at FF.
+# Each endpoint still under the margin at FF gets a chain of delay cells in front of it, as many as its hold
+# deficit asks for and its setup slack at SS allows with 10 ps to spare. HB1xp67 gives about 16 ps at FF and 36 ps
+# at SS with the 5% derates, driving one register.
+proc add_hold_delay {margin cell prefix} {
+    set hold_step 15.0
+    set setup_step 36.0
+    set added 0
+    # The path objects go stale at the next timing update, which the setup query below makes, so their endpoints
+    # and slacks are read out first (reading them later crashed OpenSTA).
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach endpoint $endpoints {
+        lassign $endpoint pin slack
+        set deficit [expr {$margin - $slack}]
+        set setup [get_property $pin slack_max]
+        set wanted [expr {int(ceil($deficit / $hold_step))}]
+        set allowed [expr {int(floor(($setup - 10.0) / $setup_step))}]
+        set cells [expr {min($wanted, $allowed)}]
+        puts [format "hold delay: %s needs %.1f ps, setup slack %.1f ps, %d of %d cells" [get_full_name $pin] \
+            $deficit $setup [expr {max($cells, 0)}] $wanted]
+        for {set i 0} {$i < $cells} {incr i} {
+            incr added
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${prefix}_$added \
+                -net_name ${prefix}_net_$added
+        }
+    }
+    puts "hold delay: [llength $endpoints] endpoints under the margin, $added delay cells"
+}
+
+# Repair on global routes, in two rounds
+# Run 6's single round met setup on the estimates (+0.001 ps) and then lost 47 ps to the hold repair, the last
+# electrical repair, legalization and the rerouting of the changed nets, so a second round repairs what those moved.
+# The slew margin of 25% covers the gap between global-route estimates and extraction measured in run 6, where
+# response crossbar nets repaired with a 10% margin came out up to 10% over the limit. scan_en leaves case analysis
+# for the electrical repair, as in flow/place.tcl. SLVT is allowed only in a second setup pass, after the RVT and
+# LVT cells have done what they can, so that it goes only to the paths that need it.
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 25 -cap_margin 25
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    allow_slvt
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    set_cell_choices
+    allow_delay_cells
+    repair_timing -hold -hold_margin 5
+    add_hold_delay 5 HB1xp67_ASAP7_75t_R hold_delay_$round
+    set_cell_choices
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 25 -cap_margin 25
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair_$round.rpt
+    estimate_parasitics -global_routing
+    report_stage_timing global_route_$round
+}
 save_stage global_route
 
 # Detailed routing

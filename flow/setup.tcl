@@ -54,6 +54,17 @@ proc set_layer_parasitics {} {
 }
 
 proc set_cell_choices {} {
+    set_dont_use [concat $::dont_use_cells $::slvt_cells]
+}
+
+# The kit's delay cells are barred with the other small cells, but they fix hold in about half as many cells.
+proc allow_delay_cells {} {
+    unset_dont_use [get_lib_cells */HB*]
+    set_dont_use $::slvt_cells
+}
+
+proc allow_slvt {} {
+    unset_dont_use $::slvt_cells
     set_dont_use $::dont_use_cells
 }
 

@@ -55,7 +55,7 @@ yosys rename -wire -move-to-cell {t:$_DFF*} {t:$_SDFF*} {t:$_DFFE*} {t:$_SDFFE*}
 
 # Flops
 set dont_use_args {}
-foreach pattern $dont_use_cells {
+foreach pattern [concat $dont_use_cells $slvt_cells] {
     lappend dont_use_args -dont_use $pattern
 }
 set liberty_args {}

@@ -1,15 +1,35 @@
-# Hand-off views of one corner: timing model, and from the slow corner also the abstract, netlist, SPEF and SDC
+# Hand-off views: a timing model for each corner (VIEW_CORNER), or the SDC of one mode (VIEW_MODE)
 source flow/setup.tcl
+set view_dir $db_dir/views
+set work_dir $::env(WORK_DIR)/views
+file mkdir $view_dir $work_dir
+
+# SDC of one mode
+# The SDC sources the sign-off's port budget procedures, which a user of the block does not have, so we write the
+# constraints out as the tool resolved them on this layout. That fixes the reference register of the port delays,
+# chosen with every corner loaded as in sign-off.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    read_corners {slow typical fast}
+    open_stage final
+    read_spef $view_dir/$top.spef
+    set ::clock_tree_built 1
+    read_constraints $mode
+    write_sdc -no_timestamp $view_dir/$top\_$mode.sdc
+    exit
+}
+
 set corner $::env(VIEW_CORNER)
 read_corners $corner
 open_stage final
-set view_dir $db_dir/views
-file mkdir $view_dir
 
-# Parasitics from the kit's extraction rules, which hold one corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $view_dir/$top.spef
+# Parasitics
+# The kit's extraction rules hold one corner, so the slow session extracts and the other corners read its SPEF.
+if {$corner eq "slow"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $view_dir/$top.spef
+}
 read_spef $view_dir/$top.spef
 
 # Timing model
@@ -20,14 +40,15 @@ set handle [open constraints/$top\_func.sdc]
 set text [read $handle]
 close $handle
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set handle [open $view_dir/$top\_model.sdc w]
+set model_sdc $work_dir/$top\_model_$corner.sdc
+set handle [open $model_sdc w]
 puts $handle $text
 close $handle
-read_sdc $view_dir/$top\_model.sdc
+read_sdc $model_sdc
 write_timing_model -library_name $top\_$corner -cell_name $top $view_dir/$top\_$corner.lib
 
+# Abstract and netlist
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
     write_verilog $view_dir/$top.v
-    file copy -force constraints/$top\_func.sdc constraints/$top\_shift.sdc $view_dir
 }

@@ -97,7 +97,7 @@ def trace_chains(database, netlist, output):
 
 
 # Netlist and cell models for Icarus
-# The kit models are RVT only, so every LVT cell takes its RVT model. The flops get a 10 ps clock-to-output delay,
+# The kit models are RVT only, so every LVT and SLVT cell takes its RVT model. The flops get a 10 ps clock-to-output delay,
 # because with zero delays a gated or buffered clock edge arrives some delta cycles after the launching flop has
 # already switched, and the capturing flop would take the new value.
 def prepare_netlist(source, build):
@@ -112,7 +112,7 @@ def prepare_netlist(source, build):
             return match.group(1) + base + "_sim" + match.group(3)
         return match.group(1) + base + "_ASAP7_75t_R" + match.group(3)
 
-    pattern = re.compile(r"^(\s*)(\w+)_ASAP7_75t_[LR](\s)", re.M)
+    pattern = re.compile(r"^(\s*)(\w+)_ASAP7_75t_(?:SL|L|R)(\s)", re.M)
     with open(source) as handle:
         text = pattern.sub(rename, handle.read())
     netlist = os.path.join(build, "netlist.v")

@@ -1437,6 +1437,7 @@ module nbr_table_tb;
             error($sformatf("latency table: port %0d bank %0d lacks phase %0d", p, b, phase));
             continue;
           end
+          $display("LATENCY port %0d bank %0d phase %0d cycles %0d", p, b, phase, latency);
           if (latency < low) low = latency;
           if (latency > high) high = latency;
           if (latency >= LATENCY_MIN && latency <= LATENCY_ISOLATED_MAX) begin

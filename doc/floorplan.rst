@@ -1,0 +1,162 @@
+Neighbor table floorplan record
+===============================
+
+``nbr_table`` is laid out as eight slices side by side, slice 0 at the west end. Each slice holds its port's front end
+in the north band, its two bank SRAMs and the bank channel between them in the SRAM row across the middle, and its
+reorder SRAM and response logic in the south band. This record describes the floorplan as it was built, for anyone who
+integrates the block or changes it. The plan and its reasons are given in "Neighbor table design plan", section
+"Floorplan", and what the chip sees at the block's boundary in "Neighbor table integration notes".
+
+The figures are those of run 6, the first clean ``make signoff`` ("Run records", section "Run 6, first clean make
+signoff"), and will be replaced by those of the next clean run. The tables under Tables are generated from the run's
+final database, its sign-off IR drop reports and its clock reports by ``make floorplan-record``, which needs a
+finished ``make signoff`` and is run again after every clean run.
+
+Outline and rows
+----------------
+
+The die is 392.688 x 99.36 um, and the core sits 1.08 um inside it on every side. The core is 360 rows of 0.27 um high
+and eight slices of 48.816 um wide. Both follow from the synthesis area at 50% starting utilization, as derived in
+"Neighbor table design plan", section "RTL freeze". The slice pitch is a multiple of 0.432 um, the step that the
+placement sites and the M3 to M5 tracks share, so every slice boundary lies on all of these grids.
+
+The floorplan stage computes the outline from the synthesis area each time it runs. A change of the RTL or of
+``UTILIZATION`` therefore moves the outline, and every macro, pin and strap with it.
+
+Rows alternate between R0 and MX, so neighbouring rows share a supply rail. The tap cell step cuts the rows around the
+macros. Above the SRAM row every row runs the full width, and below it the reorder SRAMs split each row into eight
+segments, which with the eight channels makes 2,194 row segments.
+
+Bands
+-----
+
+The bank SRAMs stand in one row, 42 um high, which leaves a north band of 27.144 um and a south band of 28.056 um. The
+plan centres the row, but the reorder SRAMs are 28 um high and stand on the core's south edge. The floorplan stage
+therefore raises the row just clear of them, to the next multiple of 48 nm, and the south band comes out 0.9 um taller
+than the north band.
+
+The table Flops by unit and band shows where placement put the registers. The port front ends and the request crossbar
+fill the north band, and the reorder buffers and the response crossbar the south band. The SRAM row holds the bank
+channels, and with them about half of the bank controllers' flops and most of the tag delay lines. Most of the other
+bank controller flops sit in the south band. The plan puts the tag delay lines in the south band, but their five
+stages lie between the launch register in the north band and the capture register in the south band, and placement
+drew most of them into the channels. The registers at the top level of the hierarchy lie mostly in the SRAM row (the
+configuration bus among them) and in the south band (the port output registers among them).
+
+Channels and keep-outs
+----------------------
+
+Each slice's lower bank SRAM stands at the slice's west end and its upper SRAM at the east end. Neighbouring slices
+put their SRAMs back to back, and the outer SRAMs of slices 0 and 7 stand on the core's sides, so the eight bank
+channels of 15.376 um are the only gaps in the SRAM row.
+
+The block has no placement blockage, no macro halo and no routing obstruction of its own. The keep-out around the
+macros comes only from the cut rows. The tap cell step stops the rows 1 um short of a macro's sides and at least two
+rows short of its top and bottom, which on the site and row grids leaves 1.046 um beside the bank SRAMs, 0.786 um
+below and 0.684 um above them, and 13.284 um of rows in each channel. The gaps give room for pin access. The kit's
+default macro halo of 10 um must not be used, because it would leave no rows in the channels. The tap step fails if
+any point of a row segment, the short ones in the channels included, lies more than 25 um from a tap in its row.
+
+No row passes under a reorder SRAM, which stands 0.024 um above the core's edge, or between it and the bank SRAM
+above, 0.032 um away.
+
+Macros
+------
+
+The floorplan stage places the 24 macros from the slice number in their instance names and fixes them (status FIRM).
+Every macro stands at a height that is a multiple of 48 nm, because the macros' M4 pins must fall on the M4 tracks,
+which start at the die's origin.
+
+The lower bank SRAM is mirrored (MY) so that its pins face east, and the upper one stands unmirrored (R0) with its
+pins west. Both therefore face the channel, where the bank controller takes the read data, so the read path of each
+SRAM crosses only its own channel. Back to back placement keeps the channels as wide as the row allows.
+
+The reorder SRAM (R0, pins west) stands on the core's south edge at the slice's east end, under the upper bank SRAM,
+with its pins towards the slice's response logic. It fills the south band's height, so the slice's response pins stop
+1 um short of it. Standing on the edge, it leaves no strip of rows below it that the power grid could not reach.
+
+Pins
+----
+
+Pins are spread evenly over a span of their edge and centred on the tracks of their layer, M5 on the north and south
+edges and M4 on the west and east edges. Each lookup port's 14 pins span its slice, at 3.504 um, and ``clk`` sits at
+196.332 um in the gap between ports 3 and 4, at the middle of the core. Each response port's 59 pins run from its
+slice's west end to the reorder SRAM, at 0.672 um.
+
+The bank SRAMs stand flush with the core's sides, so the west and east pins use only the north and south bands. On the
+west edge the north band holds ``scan_in[7:4]`` and the configuration input, and the south band ``scan_in[3:0]``,
+``scan_en``, ``rst_n`` and the configuration output. On the east edge each band holds four ``scan_out`` pins. The
+order that the chip must follow is given in "Neighbor table integration notes", section "Pins".
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along every row boundary, vertical straps on M5, and a mesh of horizontal M8 and
+vertical M9 straps. The M9 straps are the block's supply pins. M3, M4, M6 and M7 carry only the metal of the via
+stacks. The widths and pitches in the table Power straps and rails match the flow's grid settings layer by layer, and
+so do the spacing between the nets and the cut pitches of the stacks.
+
+Each reorder SRAM gets four more M5 straps per net, 2.16 um apart, because these SRAMs draw the most current per area.
+The bank SRAMs have M4 supply stripes across the whole macro, and the core's M5 straps that cross them connect to them
+with the M4 to M5 vias. The M5 to M8 stacks keep six rows of cuts, so their M6 metal is 0.454 um tall, below the kit's
+0.64 um limit on M6 width, and the M8 straps stand 7.2 um apart to make up for the fewer cuts. "Neighbor table design
+plan", section "Power grid", gives the reasons and the loads.
+
+Sign-off found a static drop of 13.6 mV (1.94%) on ``VDD`` and 15.0 mV (2.15%) on ``VSS`` in run 6, within the budget
+per rail that the plan sets. Both worst points are at slice 7's reorder SRAM. The drop rests on the typical-only SRAM
+models and the specification's macro power, so it is an estimate. How the chip grid meets the M9 pins is described in
+"Neighbor table integration notes", section "Power grid".
+
+Clock
+-----
+
+``clk`` enters on the north edge and drives two BUFx24 cells, from which one tree reaches every register and every
+SRAM clock pin. The tree has 171 clock gates, all ``ICGx4_ASAP7_75t_L``. The RTL instantiates ICGx1, and the clock
+tree stage swaps every gate to ICGx4, because an ICGx1 takes about 220 ps to drive an SRAM clock pin. Of the gates, 32
+drive one SRAM clock pin each (one per bank SRAM, and a read and a write clock per reorder SRAM). The other 139 gate
+register groups of 15 to 77 registers, 7,946 registers in all, and 2,137 registers hang on the free tree.
+
+The tree builder used BUFx24, BUFx12 and BUFx8 repeaters, and the balance step that follows it added 488 BUFx4 delay
+buffers ahead of the early branches ("Neighbor table design plan", section "Clocking, scan and clock gating"). The
+builder also left 973 dummy loads, buffers and inverters without an output net that only add load to their branch. A
+register sits 7 to 11 cells below the ``clk`` pin, and an SRAM clock pin 6 to 10.
+
+The clock report of the final database, extracted, gives the registers an insertion delay of 352.4 to 447.8 ps at SS
+(mean 390.6 ps) and 220.3 to 287.3 ps at FF (mean 242.9 ps). The SRAM clock pins arrive earlier, which helps their
+read paths. The report's SRAM group counts 24 of the 32 SRAM clock pins that the netlist has, and which ones it leaves
+out has not been checked. The 645 port registers that the report finds arrive from 363.3 to 411.1 ps at SS and from
+221.3 to 273.3 ps at FF. Sign-off judges the port registers on its own set of registers and its own mean, and its
+result is given in "Neighbor table integration notes", section "Port timing".
+
+Scan chains
+-----------
+
+Every flop except the reset synchronizer's first stage (``u_reset_sync.stage1``) is a scan flop on one of eight
+chains. After global placement the flops are split by height into eight groups of equal count, chain 0 in the south,
+and each chain runs from west to east through its group, from ``scan_in[k]`` to ``scan_out[k]``. In run 6 each chain
+has 1,260 or 1,261 flops, and every chain flop takes its scan enable from ``scan_en``. Chains 2 and 3 cover the height
+of the SRAM row, so they pass through all eight channels.
+
+Between flops the chains pass through repeaters, from 227 on chain 7 to 638 on chain 3. Nearly all of them are
+``HB4xp67`` hold delay cells that the hold repair added. Because the chains are stitched by placement, their members
+and lengths can change from run to run. "Neighbor table integration notes", section "Scan", gives the pin positions
+and the polarity of each chain.
+
+Changing the floorplan
+----------------------
+
+Each part of the floorplan is made by one step of the floorplan stage. The outline comes from the synthesis area and
+``UTILIZATION``, the macros from the slice structure (``flow/macros.tcl``), the pins from the port order and the band
+and slice figures of the macro step (``flow/pins.tcl``), the rows and taps from ``flow/taps.tcl`` and the grid from
+``flow/pdn.tcl``. The macro step stops if a bank channel would be narrower than 12 um or the north band lower
+than 20 um. The M8 pitch is bound to the wire capacity of the response buses ("Neighbor table design plan", section
+"Wire capacity"), so a grid change needs that count again.
+
+After a change, ``make check-floorplan`` holds a stage database to the plan (outline, utilization, macro orientation
+and pin sides, channels, pin sides and order, chains and routing layers). This record checks nothing. It is
+regenerated from the next clean run.
+
+Tables
+------
+
+.. include:: floorplan_tables.rst

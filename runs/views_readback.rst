@@ -1,0 +1,109 @@
+Read-back of the hand-off views
+===============================
+
+The hand-off views are read back the way the chip reads them. ``make view-readback`` runs
+``scripts/view_readback.tcl`` once at SS and once at FF. Each session reads the kit's technology and cell LEFs, the
+block's LEF abstract and the block's Liberty model of that corner, generates a Verilog top whose only instance is
+``nbr_table``, and applies the port budgets of the ``func`` SDC to the top's ports. It fails on a pin that is missing
+from either view, a direction that differs, a budgeted port without an arc or a path, and a missing clock insertion.
+
+The views read here come from run 6's final database. ``make views`` wrote them again from that database, and the LEF,
+the netlist and the three Liberty models are identical to run 6's own, byte for byte. The commands were as follows,
+where ``-o finish`` keeps make from building the flow again::
+
+    make -o finish views DB_DIR=<folder with run 6's final database> WORK_DIR=<work folder> THREADS=2
+    make view-readback DB_DIR=<folder with run 6's final database> WORK_DIR=<work folder> THREADS=2
+
+Both read-back sessions passed, in about 2 s each.
+
+Pins
+----
+
+Every one of the 673 signal pins is in both views with the same direction (150 inputs, 523 outputs). The supply pins
+``VDD`` and ``VSS`` are power and ground pins in the LEF view but plain inputs in the Liberty view, because
+``write_timing_model`` writes no ``pg_pin`` groups. A chip flow that expects ``pg_pin`` groups will see two extra
+signal inputs without arcs.
+
+Port budgets
+------------
+
+The functional SDC is run with its commands recorded and then applied to the top. The clock (833 ps, 25 ps setup and
+8 ps hold uncertainty), the input and output delays, the ``BUFx4_ASAP7_75t_R`` drivers of the data inputs, the 5 fF
+loads and the two ``rst_n`` exceptions are applied as the SDC gives them. Its six derates and the sign-off procedures that
+it sources are left out, since the model already holds the block's derated delays. The budgets count from the clock
+edge at the top's ``clk`` pin, while the block's own SDC counts them from the mean clock arrival at its registers
+(364.8 ps at SS and 227.2 ps at FF in run 6). Inputs therefore gain about that arrival on setup and lose it on hold,
+and outputs the reverse, so the negative slacks below show the insertion and not a miss of the block.
+
+Worst slack of each port group in run 6's models, in ps:
+
+==============================================================  ==========  ==========  =========  =========
+Ports                                                           Setup, SS   Hold, SS    Setup, FF  Hold, FF
+==============================================================  ==========  ==========  =========  =========
+``lookup_valid``, ``lookup_index`` (104, input 375 ps)          407.8       -245.5      455.9      -174.6
+``lookup_ready`` (8, output 375 ps)                             -151.7      483.2       84.8       294.4
+``resp_*`` (472, output 333 ps)                                 -72.4       429.3       136.5      256.5
+``cfg_in_*`` and ``cfg_out_ready`` (35, input 458 ps)           397.1       -253.4      422.9      -195.5
+``cfg_in_ready`` and ``cfg_out_*`` (35, output 458 ps)          -220.2      455.1       4.1        283.0
+``rst_n`` (1, 833 ps maximum delay)                             1108.0      none        1030.2     none
+``scan_in`` (8, input 417 ps)                                   445.5       -223.0      475.6      -165.5
+``scan_out`` (8, output 417 ps)                                 -132.6      423.8       76.8       255.5
+==============================================================  ==========  ==========  =========  =========
+
+Every input has one setup and one hold arc, except ``rst_n``, which has a setup arc only, as its hold is a false
+path. Every output has one clock-to-output arc. ``scan_en`` has no arc and no budget, and ``clk`` carries the clock
+insertion.
+
+Clock insertion
+---------------
+
+The model carries the insertion as the clock tree path of ``clk``, which the top reports as internal clock latency:
+
+======  ===================  ===================
+Corner  Rising edge (ps)     Falling edge (ps)
+======  ===================  ===================
+SS      283.9 to 394.4       298.7 to 423.4
+FF      177.1 to 262.1       181.9 to 274.4
+======  ===================  ===================
+
+Against the flat analysis
+-------------------------
+
+Two ports were traced at SS on the final database with the SPEF and the ``func`` SDC, after taking out the delay of
+the ``clk`` driver that the flat analysis counts and the model leaves to the chip. The model's clock-to-output delay
+of ``lookup_ready[2]`` is 584.7 ps against 611.0 ps in the flat analysis, and its hold constraint on
+``lookup_index[38]`` is 239.1 ps against 259.6 ps. The model is thus 20 to 26 ps optimistic on these two ports. The
+cause was not traced. The model is written with an ideal edge at ``clk``, since the drivers are left out, which may
+explain a part of it.
+
+Failing inputs
+--------------
+
+The read-back was run once on a copy of the LEF view without ``resp_hit[3]`` and once on a copy of the SS model
+without ``rst_n``. Both stopped ``make view-readback`` with an error::
+
+    readback: FAIL pin resp_hit[3] is in the Liberty view but not in the LEF view
+    readback: FAIL resp_hit[3] is no pin of the macro under the top
+    readback: FAIL, 2 problems with the slow views
+
+    readback: FAIL pin rst_n is in the LEF view but not in the Liberty view
+    readback: FAIL rst_n has no arc in the model
+    readback: FAIL rst_n has no setup path
+    readback: FAIL, 3 problems with the slow views
+
+The second case also gave ``ORD-2002``, ``ORD-2001`` and ``STA-0201`` warnings for the missing pin.
+
+Warnings
+--------
+
+The read-back sessions on run 6's views gave no warning. ``make views`` gave the following:
+
+- ``STA-1140`` (``fakeram_256x64`` and ``fakeregfile_64x64`` read again) and 28 ``STA-1111`` lines (the FF library of
+  the SIMPLE RVT cells has ``HAxp5``, ``XNOR2`` and ``XOR2`` arcs that the SS library lacks) in both SDC sessions,
+  which load all three corners. The flow's stages that load two corners give the same lines.
+- ``ORD-2056`` in every session, for the SLVT cells that the flow's cell list now names and run 6's database, built
+  with LVT and RVT only, has no LEF masters for.
+
+The SDC views are written by ``write_sdc`` from the ``func`` and ``shift`` SDC, so they no longer depend on the
+sign-off procedures. With all three corners loaded, the final database times the same with each view as with its source
+SDC, to the last digit of the worst and total slack and of every port group's worst setup and hold slack.
