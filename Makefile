@@ -262,7 +262,8 @@ floorplan-record:
 LATENCY_RUN ?=
 LATENCY_DIR ?= build/own/latency
 latency-table:
-	@test -n "$(LATENCY_RUN)" || { echo "latency-table: name the run of $(DB_DIR), for example LATENCY_RUN=\"run 6\""; exit 1; }
+	@test -n "$(LATENCY_RUN)" || \
+	  { echo "latency-table: name the run of $(DB_DIR), for example LATENCY_RUN=\"run 6\""; exit 1; }
 	rm -f $(LATENCY_DIR)/crossbar/reports/crossbar_final_*.txt
 	for corner in slow fast; do \
 	  STAGE=final CROSSBAR_CORNER=$$corner CHECKS_DIR=$(LATENCY_DIR)/crossbar $(RUN_OPENROAD) scripts/report_crossbar.tcl \
@@ -270,4 +271,4 @@ latency-table:
 	done
 	$(PYTHON) scripts/latency_table.py --db-dir $(DB_DIR) --build $(LATENCY_DIR) --run "$(LATENCY_RUN)" \
 	  --threads $(THREADS) --output doc/latency.rst \
-	  --crossbar $(LATENCY_DIR)/crossbar/reports/crossbar_final_slow.txt $(LATENCY_DIR)/crossbar/reports/crossbar_final_fast.txt
+	  --crossbar $(addprefix $(LATENCY_DIR)/crossbar/reports/crossbar_final_,slow.txt fast.txt)

@@ -1,5 +1,6 @@
-# Slice 0 to slice 7 crossbar paths and routing congestion of one stage database
-set defaults {TOP nbr_table DB_DIR build/nbr_table WORK_DIR build/checks THREADS 4 GLOBAL_ROUTE 0 QT_QPA_PLATFORM offscreen}
+# Slice 0 to slice 7 crossbar paths and routing congestion of one stage database, at one corner
+set defaults {TOP nbr_table DB_DIR build/nbr_table WORK_DIR build/checks THREADS 4 GLOBAL_ROUTE 0
+    QT_QPA_PLATFORM offscreen CROSSBAR_CORNER slow}
 foreach {name value} $defaults {
     if {![info exists ::env($name)]} {
         set ::env($name) $value
@@ -18,7 +19,13 @@ set report_dir $checks_dir/reports
 set image_dir $checks_dir/images
 file mkdir $report_dir $image_dir
 
-read_corners slow
+# Setup at the slow corner, hold at the slow and the fast one
+set corner $::env(CROSSBAR_CORNER)
+set checks [dict create slow {setup max hold min} fast {hold min}]
+if {![dict exists $checks $corner]} {
+    error "crossbar: CROSSBAR_CORNER must be slow or fast, not $corner"
+}
+read_corners $corner
 open_stage $stage
 if {$stage ne "place"} {
     set ::clock_tree_built 1
@@ -34,7 +41,8 @@ set tag $stage
 if {!$routed && $::env(GLOBAL_ROUTE)} {
     set tag ${stage}_global_route
 }
-if {$routed || $::env(GLOBAL_ROUTE)} {
+# Congestion does not depend on the corner, so only the slow session routes.
+if {$corner eq "slow" && ($routed || $::env(GLOBAL_ROUTE))} {
     set handle [open flow/route.tcl]
     foreach line [split [read $handle] \n] {
         if {[regexp {^\s*(set_routing_layers|set_global_routing_layer_adjustment)\s} $line]} {
@@ -131,12 +139,13 @@ proc capture_registers {port} {
     return [registers "gen_slice\\\[$port\\\]\\.u_reorder\\.capture.*"]
 }
 
-# Worst paths at the slow corner
+# Worst paths
+# The paths end at D pins, so that a scan chain hop between the two slices is not taken for a crossbar path.
 set summary {}
 set missing {}
-set report $report_dir/crossbar_$tag.rpt
+set report $report_dir/crossbar_${tag}_$corner.rpt
 set handle [open $report w]
-puts $handle "Crossbar paths between slice 0 and slice 7, $stage database, slow corner, $parasitics\n"
+puts $handle "Crossbar paths between slice 0 and slice 7, $stage database, $corner corner, $parasitics\n"
 close $handle
 foreach {crossbar source target} {request 0 7 request 7 0 response 0 7 response 7 0} {
     if {$crossbar eq "request"} {
@@ -151,29 +160,33 @@ foreach {crossbar source target} {request 0 7 request 7 0 response 0 7 response 
     if {[llength $from] == 0 || [llength $to] == 0} {
         error "crossbar: no registers found for the $title"
     }
-    # A register whose clock does not arrive ends no constrained path, so that is reported and fails the run.
-    set paths [find_timing_paths -from $from -to $to -path_delay max -sort_by_slack -group_path_count 1]
-    if {[llength $paths] == 0} {
-        set line "$title: no constrained path"
-        lappend missing $title
-    } else {
-        set line [format "%s: slack %.1f ps" $title [get_property [lindex $paths 0] slack]]
-    }
-    lappend summary $line
-    puts "crossbar: $line"
-    set handle [open $report a]
-    puts $handle "$line"
+    set ends [get_pins -of_objects $to -filter "lib_pin_name == D"]
     set names {}
     foreach cell $from {
         lappend names [get_full_name $cell]
     }
-    puts $handle "start registers: [join [lsort -dictionary $names] {, }]\n"
-    close $handle
-    report_checks -from $from -to $to -path_delay max -corner slow -fields {slew capacitance fanout} \
-        -format full_clock_expanded >> $report
+    dict for {check side} [dict get $checks $corner] {
+        # A register whose clock does not arrive ends no constrained path, so that is reported and fails the run.
+        set paths [find_timing_paths -from $from -to $ends -path_delay $side -sort_by_slack -group_path_count 1]
+        if {[llength $paths] == 0} {
+            set line "$title: no constrained $check path ($corner corner)"
+            lappend missing "$title, $check"
+        } else {
+            set line [format "%s: %s slack %.1f ps (%s corner)" $title $check \
+                [get_property [lindex $paths 0] slack] $corner]
+        }
+        lappend summary $line
+        puts "crossbar: $line"
+        set handle [open $report a]
+        puts $handle "$line"
+        puts $handle "start registers: [join [lsort -dictionary $names] {, }]\n"
+        close $handle
+        report_checks -from $from -to $ends -path_delay $side -corner $corner -fields {slew capacitance fanout} \
+            -format full_clock_expanded >> $report
+    }
 }
 
-set handle [open $report_dir/crossbar_$tag.txt w]
+set handle [open $report_dir/crossbar_${tag}_$corner.txt w]
 puts $handle [join $summary \n]
 close $handle
 puts "crossbar: paths in $report"
