@@ -88,15 +88,34 @@ route: cts
 	  --outputs $(DB_DIR)/route.odb \
 	  -- $(RUN_OPENROAD) flow/route.tcl
 
-# Timing ECO on extracted parasitics: threshold-voltage swaps, which keep every wire
+# Timing ECO on extracted parasitics: threshold-voltage swaps, which keep every wire, for hold at FF and then for
+# setup at SS, one corner a session, each guarded by the other corner's slack
+ECO_SLACK := $(RUN_OPENROAD) flow/eco_slack.tcl
 eco: route
 	$(STAMP) $(STAMPS)/extract --log $(LOGS)/extract.log \
 	  --inputs $(DB_DIR)/route.odb $(SESSION) flow/extract.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(WORK_DIR)/eco/route.spef \
 	  -- $(RUN_OPENROAD) flow/extract.tcl
+	$(STAMP) $(STAMPS)/eco_slack_route --log $(LOGS)/eco_slack_route.log \
+	  --inputs $(DB_DIR)/route.odb $(WORK_DIR)/eco/route.spef $(SESSION) flow/eco_slack.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(WORK_DIR)/eco/route_slow.slack \
+	  -- env ECO_STAGE=route ECO_CORNER=slow $(ECO_SLACK)
+	$(STAMP) $(STAMPS)/eco_hold --log $(LOGS)/eco_hold.log \
+	  --inputs $(DB_DIR)/route.odb $(WORK_DIR)/eco/route.spef $(WORK_DIR)/eco/route_slow.slack $(SESSION) \
+	    flow/eco_hold.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(DB_DIR)/eco_hold.odb \
+	  -- $(RUN_OPENROAD) flow/eco_hold.tcl
+	$(STAMP) $(STAMPS)/eco_slack_hold --log $(LOGS)/eco_slack_hold.log \
+	  --inputs $(DB_DIR)/eco_hold.odb $(WORK_DIR)/eco/route.spef $(SESSION) flow/eco_slack.tcl \
+	  --settings $(SETTINGS) \
+	  --outputs $(WORK_DIR)/eco/eco_hold_fast.slack \
+	  -- env ECO_STAGE=eco_hold ECO_CORNER=fast $(ECO_SLACK)
 	$(STAMP) $(STAMPS)/eco --log $(LOGS)/eco.log \
-	  --inputs $(DB_DIR)/route.odb $(WORK_DIR)/eco/route.spef $(SESSION) flow/eco.tcl \
+	  --inputs $(DB_DIR)/eco_hold.odb $(WORK_DIR)/eco/route.spef $(WORK_DIR)/eco/eco_hold_fast.slack $(SESSION) \
+	    flow/eco.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/eco.odb \
 	  -- $(RUN_OPENROAD) flow/eco.tcl
@@ -198,7 +217,7 @@ signoff: finish views
 	exit $$status
 
 clean-flow:
-	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb eco.odb \
+	rm -rf $(WORK_DIR) $(addprefix $(DB_DIR)/,synth.v floorplan.odb global_place.odb place.odb cts.odb route.odb eco_hold.odb eco.odb \
 	  final.odb final.def final.v final.gds views)
 # Model checking (outside CI, about 15 minutes on 2 threads) and the reference model's self-test
 .PHONY: model model-test model-schedule

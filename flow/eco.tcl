@@ -1,19 +1,19 @@
 # Timing ECO on the routed block: threshold-voltage swaps on extracted parasitics
 # Cells of one kind share their layout across the three flavours, so a swap keeps every wire. A repair that adds or
 # resizes cells has to reroute their nets, and on run 5 the incremental detailed route of 1,496 such nets started from
-# 775,825 violations, so this stage only swaps. It does not mend hold, which needs added delay.
+# 775,825 violations, so this stage only swaps. flow/eco_hold.tcl runs before it and mends hold the same way.
 source flow/setup.tcl
-read_corners {slow fast}
-open_stage route
+read_corners slow
+open_stage eco_hold
 set ::clock_tree_built 1
-read_constraints func
 set_layer_parasitics
 set_cell_choices
 
-# Parasitics of the routed wires, from flow/extract.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(WORK_DIR)/eco/route.spef
-}
+# Parasitics of the routed wires, from flow/extract.tcl, and the hold slack at FF of every cell after the hold
+# swaps, from flow/eco_slack.tcl
+read_spef $::env(WORK_DIR)/eco/route.spef
+read_constraints func
+set hold [read_cell_slacks $::env(WORK_DIR)/eco/eco_hold_fast.slack]
 report_stage_timing eco_before
 
 # Swaps
@@ -43,15 +43,14 @@ foreach {from to} {R L L SL} {
             }
         }
 
-        # The path objects go stale at the next timing update, so the hold slacks are read only after them.
+        # The path objects go stale at the next timing update, so the swaps come after them.
         set candidates [dict create]
         dict for {name cell} $cells {
             set inst [sta::sta_to_db_inst $cell]
             if {[$inst isBlock] || ![string match *_ASAP7_75t_$from [[$inst getMaster] getName]]} {
                 continue
             }
-            set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-            if {[get_property $output slack_min] < $hold_guard} {
+            if {[dict exists $hold $name] && [dict get $hold $name] < $hold_guard} {
                 continue
             }
             dict set candidates $name $inst

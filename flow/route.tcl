@@ -56,9 +56,14 @@ proc add_hold_delay {margin cell prefix} {
 # The slew margin of 25% covers the gap between global-route estimates and extraction measured in run 6, where
 # response crossbar nets repaired with a 10% margin came out up to 10% over the limit. scan_en leaves case analysis
 # for the electrical repair, as in flow/place.tcl. SLVT is allowed only in a second setup pass, after the RVT and
-# LVT cells have done what they can, so that it goes only to the paths that need it.
+# LVT cells have done what they can, so that it goes only to the paths that need it. The hold margin is 10 ps, since
+# sign-off found register paths up to 7 ps short at FF in run 6 after a repair that aimed at 5 ps on global routes.
+# The port delays count from the register nearest the mean clock arrival, which the SDC picks when it is read, so it
+# is read again on the routed estimates. Read on the bare netlist, it picked a register 17 ps from sign-off's at FF
+# (run 6), and the configuration inputs' hold read that much worse than sign-off's.
 foreach round {1 2} {
     estimate_parasitics -global_routing
+    read_constraints func
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 25 -cap_margin 25
@@ -68,8 +73,8 @@ foreach round {1 2} {
     repair_timing -setup -setup_margin 10 -repair_tns 100
     set_cell_choices
     allow_delay_cells
-    repair_timing -hold -hold_margin 5
-    add_hold_delay 5 HB1xp67_ASAP7_75t_R hold_delay_$round
+    repair_timing -hold -hold_margin 10
+    add_hold_delay 10 HB1xp67_ASAP7_75t_R hold_delay_$round
     set_cell_choices
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 25 -cap_margin 25

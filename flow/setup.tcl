@@ -87,6 +87,17 @@ proc port_register_clock_pins {} {
     return [lsort -unique $pins]
 }
 
+# Worst slack of each cell, as flow/eco_slack.tcl writes it, for the ECO steps' guards
+proc read_cell_slacks {file} {
+    set slacks [dict create]
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        dict set slacks [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    return $slacks
+}
+
 # Timing summary of a stage at both corners
 proc report_stage_timing {stage} {
     set file $::report_dir/$stage.timing.rpt

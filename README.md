@@ -95,6 +95,10 @@ clock report gives 352 to 448 ps of insertion at SS and 220 to 287 ps at FF.
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run signoff/nbr_table.toml`, then the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
 | `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF, and the floorplan and scan targets |
+| `make hold-report` | the hold delay cells of a stage database, counted by the register pin that each chain delays |
+| `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top |
+| `make pin-order`, `floorplan-record` | `doc/pin_order.csv` and `doc/floorplan_tables.rst` from the final database, with a check of the pin order |
+| `make latency-table LATENCY_RUN="run N"` | the latency table and the workload on the RTL and the final netlist, with the farthest crossbar paths at SS and FF, into `doc/latency.rst` |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make model-test`, `make model-schedule` | the reference model's self-test and the scheduling model |
 
