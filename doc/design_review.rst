@@ -55,7 +55,7 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - Each SRAM clock pin sits behind its own clock gate. The grid has M5 straps over every macro, at least two per
        net over each reorder SRAM, and an M8 and M9 mesh.
-     - Sign-off power and IR drop on the routed block with the workload's activity: run 6, VDD 1.94% and VSS 2.15%
+     - Sign-off power and IR drop on the routed block with the workload's activity: run 9, VDD 1.94% and VSS 2.15%
        (15.0 mV), worst at the reorder SRAM of slice 7; 145.4 mW, 109.2 mW of it in the macros
    * - 7
      - The locked throughput goal binds at any built depth, and depths 2 and 3 fall short of 6.0.
@@ -81,9 +81,9 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - The crossbar budget was stated at typical figures. At SS the farthest path is about 500 ps.
      - minor
      - Budgets restated at SS, and the port registers held within 30 ps of the mean clock arrival.
-     - Slice 0 to slice 7 paths on the routed block (run 6): request crossbar +103.5 and +172.3 ps, response
-       crossbar +31.5 and +7.2 ps at SS, closed with no added station; sign-off ``clocks``, port registers 29.3 ps
-       from the mean in run 6 (pass) and 75.9 ps in run 7 (fail), open
+     - Slice 0 to slice 7 paths on the routed block (run 9): request crossbar +113.4 and +165.1 ps, response
+       crossbar +70.5 and +15.2 ps at SS, closed with no added station; sign-off ``clocks``, port registers 29.3 ps
+       from the mean in run 6 (pass), 75.9 ps in run 7 and 64.2 ps in run 9 (fail), open
    * - 12
      - At a reorder SRAM column the south band has no M4, and M6 over the SRAM row loses tracks to via stacks, so the
        response buses do not fit.
@@ -102,7 +102,7 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
        51,000 overshoots.
      - minor
      - The synthesis count is projected to placement before the depth is chosen.
-     - Run table (synthesis and placement counts): 42,467 after synthesis, 51,734 routed in run 6, depth 4 kept
+     - Run table (synthesis and placement counts): 42,467 after synthesis, 51,734 routed in run 6 and 53,275 in run 9, depth 4 kept
    * - 15
      - The size limit allows three times the estimated cells.
      - minor

@@ -430,35 +430,32 @@ the next ``clk`` edge, and that time has not been measured.
 Known limits
 ------------
 
-The block is not signed off. In run 6 sign-off left three checks open (``slack``, ``electrical`` and ``clocks``), and
-every other check passed or had nothing to judge, apart from a stale row of the pending list that has since been
-removed. The open items stand in ``signoff/pending`` with their causes.
+The block is not signed off. In run 9, the latest clean ``make signoff`` (commit 4e2887e), sign-off left two checks
+open (``slack`` and ``clocks``), and every other check passed or had nothing to judge, apart from a stale row of the
+pending list that has since been removed. The open items stand in ``signoff/pending`` with their causes. The other
+figures of these notes are still run 6's, as each says; run 6 and run 9 differ most in the clock tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 6
+     - Run 9
      - Cause
-   * - Setup
-     - -21.8 ps at SS, 53 endpoints
-     - SEC-DED correction into the bank result registers, whose last gate drives 23 fF. The ECO stage, added after
-       run 6, met setup on run 6's routed database (+0.4 ps, trial 6E), so the item waits for the next clean run.
    * - Hold
-     - -10.2 ps at FF, 10 endpoints
-     - worst from ``cfg_out_ready`` into ``cfg_out_last``, a 58 ps input path into registers that arrive 55 ps after
-       the mean at FF, which the hold repair did not mend
-   * - Slew
-     - 33 pins over 320 ps at SS
-     - response crossbar nets by up to 32 ps, beyond the 10% margin of the repair on global routes, and one
-       ``scan_en`` input of a clock gate at 496 ps, on a tree that only the repair after placement sizes
+     - -4.5 ps at FF, 2 endpoints
+     - two register paths into slice 7's reorder SRAM, which the route stage had met with its 10 ps margin on
+       global-route estimates; the ECO stage's swaps cannot slow them
    * - Clock-pin slew
-     - 89.5 ps at TT against 60 ps, 17 pins
-     - leaf nets of the bank return branches
+     - 182 ps at TT against 60 ps, 23 pins
+     - two bank return leaf nets whose buffer stands 40 um from its registers
    * - Port registers from the mean arrival
-     - pass, 29.3 ps against 41.65 ps
-     - no margin yet. Run 7 reached 75.9 ps on 3 of 840 registers, because routing moves single branches of the
-       tree by more than the balance holds them to.
+     - 64.2 ps at SS against 41.65 ps, 7 of 839 registers (74.2 ps at FF)
+     - once routed, one branch of the free tree around slice 3 arrives up to 81 ps after the mean. The chip sees this
+       in the Liberty model's port timing, which is taken from the routed block.
+
+Setup (+10.2 ps at SS) and slew pass in run 9. A chip that times this block from its Liberty model should keep the
+hold margin of its own boundary paths, because the model of run 6 was found 20 to 26 ps optimistic against the
+block's own analysis on two ports ("Read-back of the hand-off views").
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the

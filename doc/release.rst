@@ -3,11 +3,11 @@ Neighbor table release 1.0
 
 Release 1.0 delivers ``nbr_table``, the eight-port neighbor (ARP/ND) table of the router, as one flat hard block in
 ASAP7 at 1.2 GHz. It holds 4,096 SEC-DED protected entries in sixteen 256x64 bank SRAMs and restores request order per
-port in eight 64x64 reorder SRAMs. The release is commit ``RELEASE_COMMIT``, and its figures come from run
-``RELEASE_RUN``, a clean ``make signoff`` of that commit. Until that run is recorded, the figures below are those of
-run 6 (commit ``71a6937``), and each names its run.
+port in eight 64x64 reorder SRAMs. Release 1.0 is not declared yet. It will be the commit of a clean ``make signoff``
+whose figures fill this note. Until then the figures below are those of run 6 (commit ``71a6937``) unless a row
+names run 9 (commit ``4e2887e``), the latest clean run.
 
-The block is not signed off. Sign-off leaves three items open, listed under Open items below.
+The block is not signed off. In run 9 sign-off leaves two items open, listed under Open items below.
 
 Deliverables
 ------------
@@ -158,12 +158,8 @@ Each item stands in ``signoff/pending`` with its figure and cause.
    * - Check
      - Open item
    * - ``slack``
-     - Setup misses by 21.8 ps at SS on the SEC-DED correction into the bank result registers, and hold by 10.2 ps at
-       FF, worst from ``cfg_out_ready`` into ``cfg_out_last``. The ECO stage, added after run 6, met setup on run 6's
-       routed database (+0.4 ps, trial 6E), which the next clean run has to confirm.
-   * - ``electrical``
-     - 33 pins over the 320 ps slew limit at SS, on response crossbar nets by up to 32 ps, and on one ``scan_en``
-       input of a clock gate at 496 ps.
+     - Hold misses by 4.5 ps at FF on 2 register paths into slice 7's reorder SRAM (run 9). Setup passes, +10.2 ps
+       at SS.
    * - ``clocks``
-     - Clock-pin slew up to 89.5 ps at TT against 60 ps on 17 pins of the bank return branches. The port registers
-       passed in run 6 but not in run 7 (75.9 ps on 3 of 840), so that rule has no margin yet.
+     - The port registers reach 64.2 ps from the mean clock arrival at SS against 41.65 ps (7 of 839), and the
+       clock-pin slew 182 ps at TT against 60 ps on 23 pins of two bank return leaf nets (run 9).

@@ -168,6 +168,56 @@ that the run did not reach that stage.
      - 0 after the router; none judged by sign-off in 80 of 400 windows
      - 8,466.5
      - 51,564 and 5,546 taps
+   * - 8
+     - f848dab
+     - global route (stopped in the repair, see the record)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+   * - 9
+     - 4e2887e
+     - placement
+     - -0.1
+     - -0.0001
+     - -12.4
+     - \-
+     - \-
+     - 7,127.5
+     - 43,255 and 5,546 taps
+   * - 9
+     - 4e2887e
+     - clock tree
+     - 2.2
+     - 0
+     - -1.6
+     - \-
+     - \-
+     - 8,348.5
+     - 50,697 and 5,546 taps
+   * - 9
+     - 4e2887e
+     - global route, after two rounds of repair
+     - 8.9
+     - 0
+     - -2.7
+     - 0
+     - \-
+     - 8,659.5
+     - 53,275 and 5,546 taps
+   * - 9
+     - 4e2887e
+     - ``make signoff`` from a clean checkout (8 threads), ECO stage included
+     - 10.2 (sign-off, SS)
+     - 0 (sign-off)
+     - -4.5 (sign-off, FF, 2 endpoints)
+     - 0
+     - 0 after the router; none judged by sign-off in 80 of 400 windows
+     - 8,659.5
+     - 53,275 and 5,546 taps
 
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
@@ -520,3 +570,127 @@ help, so the flow goes back to run 6's cell choices.
 
 Own checks of run 7 pass (scan shift, four-state reset, 0% SLVT, floorplan); the clock report gives 368 to 492 ps of
 insertion at SS and 220 to 343 ps at FF. Its ``runs/signoff.csv`` was not kept, so the record stays run 6's.
+
+Run 8, stopped at global route
+------------------------------
+
+Run 8 (commit f848dab) was stopped in its repair on global routes, after a trial on run 6's routed database showed
+that the route and ECO stages read the SDC before any parasitics. ``at_mean_arrival`` picks the port delays'
+reference register when the SDC is read, so on the bare netlist it took a register 17 ps from sign-off's at FF. On
+run 6's layout, a session with FF alone read the hold of ``cfg_out_ready`` into ``cfg_out_last`` at -26.7 ps, where
+sign-off read -10.2 ps on the same path with the same capture clock. Read after the extraction, the same session gave
+-10.2 ps, and a session with SS alone gave -21.7 ps of setup against sign-off's -21.75 ps. Run 9 reads the SDC again
+on each round's routed estimates and after each extraction, and its ECO steps time one corner a session. Run 8 left
+no figure.
+
+Run 9, the sign-off classes
+---------------------------
+
+Run 9 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside the lock (commit 4e2887e, 8 threads,
+2 h 7 min, 25.7 GB at the peak). Its changes, class by class, follow run 6's misses. The lock was compared this time.
+Sign-off::
+
+    FAIL  electrical   pending/*: nothing fails under the pending row nbr_table:electrical: remove the row
+    OPEN  slack        hold/func/FF: -0.004452 ns (at least 0), gen_slice[7].u_reorder.capture[54]/QN to
+                       gen_slice[7].u_reorder.u_sram.u_macro/wdata_in[54]; 2 of 22095 endpoints miss, by 0.007029 ns
+    OPEN  clocks       port_skew/func/SS/clk: 0.064169 ns (at most 0.04165), gen_slice[3].u_reorder.resp_valid/CLK at
+                       0.4364, mean 0.3722; 7 of 839 port registers over
+                       slew/func/TT: 181.97 ps (at most 60), gen_slice[6].u_bank.return_in[39]/CLK; 23 of 10083 pins
+    PASS  lock         2 of 2 items passed
+    SIGNOFF FAIL nbr_table (not signed off): 25 passed; failed: electrical; open: slack, clocks
+
+The electrical check failed only on its pending row, which is removed: no pin is over a limit. Setup passes at every
+corner (+10.2 ps at SS), and so do DRC, LVS, IR drop (VDD 1.94%, VSS 2.15%) and the goals, the new outline goal
+among them (39,017.5 um2). Power is 146.4 mW. The own checks pass: scan shift through all eight chains (1,517
+cycles), the four-state reset, the SLVT share (0%, 57.3% utilization), the clock report and the floorplan check.
+
+=======================================  ==========================  ==========================
+Figure                                   Run 6                       Run 9
+=======================================  ==========================  ==========================
+setup at global route                    -47.5 ps                    +8.9 ps
+setup, signed off (SS)                   -21.8 ps (53 endpoints)     +10.2 ps
+hold at global route (FF, flow's view)   -37.0 ps                    -2.7 ps
+hold, signed off (FF)                    -10.2 ps (10 endpoints)     -4.5 ps (2 endpoints)
+slew misses at SS                        33                          0
+port registers from the mean (SS)        29.3 ps                     64.2 ps (7 of 839 over)
+clock-pin slew at TT                     89.5 ps (17 pins)           182.0 ps (23 pins)
+register insertion at SS                 352 to 448 ps               331 to 479 ps
+hold delay cells (HB4xp67 and others)    4,681                       5,435
+cells after routing                      51,734                      53,275
+=======================================  ==========================  ==========================
+
+Setup
+~~~~~
+
+Run 6's worst path ran from a bank read register through seven levels of XOR and XNOR gates of the syndrome, the
+decode and the correction into ``bank_result``. The correction cone sits at the south edge of the SRAM row below its
+bank channel, and the result register 17 um east of it, drawn there by its loads in the response crossbar, so the last
+XNOR drove 23 fF. The route stage's single repair round had met setup on global-route estimates (+0.001 ps) and
+then lost 47 ps to the hold repair, the last electrical repair, legalization and the rerouting of the changed nets.
+The route stage now repairs in two rounds with a 10 ps setup margin, and SLVT is allowed only in a second setup pass
+of each round. Round 1 ended at -86.2 ps once rerouted, round 2 at +8.9 ps. The ECO stage swapped 29 cells from RVT to
+LVT on 3 endpoints under its 10 ps margin (+6.2 to +10.2 ps on the extraction), and none to SLVT, so the SLVT share
+stays 0%. The farthest crossbar paths, from the final database (``doc/latency.rst``):
+
+=================================================================  =========  =========  =========
+Path                                                               Setup, SS  Hold, SS   Hold, FF
+=================================================================  =========  =========  =========
+request crossbar, port 0 launch register to bank 7 input register  113.4      247.9      107.2
+request crossbar, port 7 launch register to bank 0 input register  165.1      178.0      72.9
+response crossbar, bank 0 corrected register to port 7 capture     70.5       316.5      187.2
+response crossbar, bank 7 corrected register to port 0 capture     15.2       248.3      111.9
+=================================================================  =========  =========  =========
+
+Hold at FF
+~~~~~~~~~~
+
+Run 6's misses were the configuration inputs into the agent, and the repair on global routes stopped there with
+RSZ-0064. Two causes showed up. The route stage read the port reference register on a bare netlist (see run 8), so
+the repair saw these paths about 17 ps worse than sign-off did. And a delay cell costs about twice as much setup at SS
+as it gives hold at FF, while these paths have only 40 to 90 ps of setup slack. The route stage now adds delay cells
+(``HB1xp67``) in front of endpoints that the repair leaves, as many as the setup slack allows, with a 10 ps margin:
+6 cells in round 1 (``cfg_out_last`` took one of the two it asked for). The configuration paths now pass (+0.5 ps at
+FF on ``u_agent.state[4]``). Two register paths into slice 7's reorder SRAM, which had met the 10 ps margin on
+global-route estimates, came out 4.5 and 2.6 ps short once extracted. The ECO stage's new hold step, at FF alone,
+swapped 5 cells to slower flavours, but these two paths have no LVT cell to swap.
+
+Delay cells with an ECO route were tried on run 9's routed database (not in the flow): the same step inserted 10
+``HB1xp67`` on the endpoints under 5 ps, legalized them with every other cell locked, and routed their nets again
+incrementally. The detailed router then worked over the whole block, 21 minutes for its first pass, and stood at
+1,436 violations after it, so the trial was stopped and the step is not in the flow. Hold at SS is +7.0 ps.
+
+The hold delay cells rose from 4,681 to 5,435 (``make hold-report``). 3,491 of the 5,169 chains in run 9, and 3,264
+of 4,645 in run 6, end on a scan input, which is the shift path between neighbouring flops of a chain on different
+clock branches. The chains are stitched by location before the tree is
+built, so the tree's spread between neighbours comes straight into the shift paths. Stitching again by leaf net
+after the tree would remove most of them, and was not tried.
+
+Slew
+~~~~
+
+The repair on global routes now keeps a 25% margin instead of 10%, since run 6's response crossbar nets came out up
+to 10% over the limit once extracted, and ``scan_en`` leaves case analysis for every electrical repair, not only the
+placement stage's. No pin is over a limit in run 9 (33 in run 6).
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+The tree stage now splits each leaf net whose loads span more than 40 um between its buffer and a copy of it on the
+same input net. A first version hung a buffer below the leaf instead, which on run 6's placement made those registers
+25 ps later than the rest (399 to 466 ps at SS against 400 to 438 ps with the copy). The split took 61 nets, but not
+the two that failed in run 6 and fail again, worse: ``clknet_3_6__leaf_gen_slice[7].u_bank.return_clk`` and its slice
+6 twin, 182 and 155 ps at TT. Their BUFx24 stands at x = 181 um, next to the tree builder's dummy load (a BUFx8 with
+no output net), and their seven registers at x = 215 to 224 um. The leaf move and the split both skip a net that
+drives a buffer, so they took neither net. They must treat a buffer with no output net as a load, and move it with
+its driver; this is the next change to the tree stage.
+
+Port registers and the tree's spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage held every register to 400 to 438 ps at SS on placement estimates (634 balance buffers). Once routed,
+a group of free-tree leaves around slice 3 (``clkbuf_leaf_170_clk_regs`` to ``clkbuf_leaf_189_clk_regs``) and the
+leaves under slice 3's read gate arrive up to 479 ps, against a mean of 398 ps, and ``gen_slice[3].u_reorder.resp_valid``
+is again the worst port register, as in run 7. The pass of run 6 was therefore luck of the routing. A balance of the
+routed tree would need an ECO route of clock nets, which the trial above shows is not yet workable here; a lower
+balance target with margin for the routing, or a tree built with more levels of large buffers in the crowded middle
+of the block, are the next attempts.

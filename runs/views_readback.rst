@@ -107,3 +107,11 @@ The read-back sessions on run 6's views gave no warning. ``make views`` gave the
 The SDC views are written by ``write_sdc`` from the ``func`` and ``shift`` SDC, so they no longer depend on the
 sign-off procedures. With all three corners loaded, the final database times the same with each view as with its source
 SDC, to the last digit of the worst and total slack and of every port group's worst setup and hold slack.
+
+Run 9
+-----
+
+``make views`` ran on run 9's final database inside its ``make signoff``, and ``make view-readback`` after
+it. Both read-back sessions passed with the same 673 signal pins in both views. The model's clock insertion on the
+rising edge is 273.2 to 421.6 ps at SS and 176.1 to 300.2 ps at FF, wider than run 6's, as the clock report of the
+run shows for the registers (331 to 479 ps at SS).
