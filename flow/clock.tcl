@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -distance_between_buffers 100
 
+# The builder's dummy loads, buffers with no output net that it hangs on light leaf nets
+proc is_dummy_load {inst} {
+    set output [$inst findITerm Y]
+    return [expr {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
 # Leaf buffers at their registers
 # The builder leaves some leaf buffers where the branch above them ends rather than among their registers: in run 5
 # the buffer of a return-chain group stood 40 um from its eight registers, and that leaf net reached 220 ps of slew
@@ -43,9 +49,18 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
         continue
     }
+    # A dummy load moves with its buffer and counts for no position, or the net keeps its old span (run 9: two bank
+    # return leaf nets 45 um wide, 182 ps of slew at TT, whose buffer stood beside its dummy load, 40 um from the
+    # registers).
     set loads {}
+    set dummies {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_dummy_load [$iterm getInst]]} {
+            lappend dummies [$iterm getInst]
+        } else {
             lappend loads $iterm
         }
     }
@@ -69,8 +84,10 @@ foreach inst [$block getInsts] {
     set centre_y [expr {$sum_y / [llength $loads]}]
     set distance [expr {abs($centre_x - ([$box xMin] + [$box xMax]) / 2) + abs($centre_y - ([$box yMin] + [$box yMax]) / 2)}]
     if {$distance > 10000} {
-        $inst setLocation [expr {int($centre_x - [$box getDX] / 2)}] [expr {int($centre_y - [$box getDY] / 2)}]
-        $inst setPlacementStatus PLACED
+        foreach buffer [concat [list $inst] $dummies] {
+            $buffer setLocation [expr {int($centre_x - [$box getDX] / 2)}] [expr {int($centre_y - [$box getDY] / 2)}]
+            $buffer setPlacementStatus PLACED
+        }
         incr leaf_moves
     }
 }
@@ -94,7 +111,7 @@ foreach inst [$block getInsts] {
     }
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
             lappend loads [concat [lrange [$iterm getAvgXY] 1 2] $iterm]
         }
     }

@@ -681,8 +681,10 @@ same input net. A first version hung a buffer below the leaf instead, which on r
 the two that failed in run 6 and fail again, worse: ``clknet_3_6__leaf_gen_slice[7].u_bank.return_clk`` and its slice
 6 twin, 182 and 155 ps at TT. Their BUFx24 stands at x = 181 um, next to the tree builder's dummy load (a BUFx8 with
 no output net), and their seven registers at x = 215 to 224 um. The leaf move and the split both skip a net that
-drives a buffer, so they took neither net. They must treat a buffer with no output net as a load, and move it with
-its driver; this is the next change to the tree stage.
+drives a buffer, so they took neither net. The tree stage now leaves such dummy loads out of the loads and moves them
+with their buffer. On run 9's placement (a trial of the tree stage alone, not a clean run) 153 leaf buffers moved
+instead of 133, the two buffers and their dummy loads now stand among their registers (x = 220 and 221 um), and the
+stage's other figures stayed as they were (399.6 to 437.7 ps at SS, 672 balance buffers against 634).
 
 Port registers and the tree's spread
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,8 +71,9 @@ Open, each in `signoff/pending` with its figure and cause:
   (`gen_slice[3].u_reorder.resp_valid`), so this rule has had three well-founded attempts (port alignment in run 5,
   the balance in runs 6 and 7, the balance with leaf splits in run 9) and is not met.
 - Clock-pin slew (182 ps at TT, 23 pins): two bank return leaf nets whose BUFx24 stands 40 um from its registers,
-  next to the tree builder's dummy load. The tree stage's leaf move and leaf split skip any net that drives a buffer,
-  so they took neither net.
+  next to the tree builder's dummy load. The tree stage's leaf move and leaf split skipped any net that drives a
+  buffer, so they took neither net. The tree stage now moves a dummy load with its buffer; on run 9's placement that
+  put both buffers among their registers, but no clean run has it yet.
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
