@@ -21,15 +21,17 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/route
 # Each endpoint still under the margin at FF gets a chain of delay cells in front of it, as many as its hold
 # deficit asks for and its setup slack at SS allows with 10 ps to spare. HB1xp67 gives about 16 ps at FF and 36 ps
 # at SS with the 5% derates, driving one register.
-proc add_hold_delay {margin cell prefix} {
+# The SRAM input pins get a margin of their own (see below), passed as a list of pins in to_pins.
+proc add_hold_delay {margin cell prefix {to_pins {}}} {
     set hold_step 15.0
     set setup_step 36.0
     set added 0
+    set to [expr {[llength $to_pins] > 0 ? [list -to $to_pins] : {}}]
     # The path objects go stale at the next timing update, which the setup query below makes, so their endpoints
     # and slacks are read out first (reading them later crashed OpenSTA).
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
-        -slack_max $margin] {
+        -slack_max $margin {*}$to] {
         lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
     }
     foreach endpoint $endpoints {
@@ -61,6 +63,22 @@ proc add_hold_delay {margin cell prefix} {
 # The port delays count from the register nearest the mean clock arrival, which the SDC picks when it is read, so it
 # is read again on the routed estimates. Read on the bare netlist, it picked a register 17 ps from sign-off's at FF
 # (run 6), and the configuration inputs' hold read that much worse than sign-off's.
+# SRAM input pins read worse once extracted than register inputs do: in run 9, sign-off's hold slack at FF on the
+# 1,760 timed SRAM input pins stood 4.2 ps below the global-route estimate on average, 16.2 ps below it at the 5th
+# percentile and 28.6 ps at worst, and the two pins that met 10.3 and 11.0 ps on global routes failed at -4.5 and
+# -2.6 ps. Their paths have setup slack to spare (the write data paths about 430 ps at SS), so the SRAM inputs get
+# delay cells up to a margin of 25 ps, after the repair has brought everything to 10 ps.
+set sram_hold_margin 25
+set sram_input_pins {}
+foreach inst [get_cells -hierarchical *u_macro] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+            lappend sram_input_pins $pin
+        }
+    }
+}
+puts "route: [llength $sram_input_pins] SRAM input pins"
+
 foreach round {1 2} {
     estimate_parasitics -global_routing
     read_constraints func
@@ -75,6 +93,7 @@ foreach round {1 2} {
     allow_delay_cells
     repair_timing -hold -hold_margin 10
     add_hold_delay 10 HB1xp67_ASAP7_75t_R hold_delay_$round
+    add_hold_delay $sram_hold_margin HB1xp67_ASAP7_75t_R sram_hold_delay_$round $sram_input_pins
     set_cell_choices
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 25 -cap_margin 25
