@@ -696,3 +696,50 @@ is again the worst port register, as in run 7. The pass of run 6 was therefore l
 routed tree would need an ECO route of clock nets, which the trial above shows is not yet workable here; a lower
 balance target with margin for the routing, or a tree built with more levels of large buffers in the crowded middle
 of the block, are the next attempts.
+
+Clock arrivals on three estimates, from run 9's databases
+---------------------------------------------------------
+
+Run 9's tree was timed at SS at three stages with the same script: the tree stage's database on placement estimates,
+the global-route database on global-route estimates, and the final database with sign-off's SPEF. Arrivals at the
+10,083 register clock pins, in ps from the ``clk`` pin (the sign-off's port skew check counts from the tree's root, so
+its figures are lower by the port driver's delay):
+
+============================================  ===========  ===========  ===========
+Figure                                        Tree stage   Global route Extracted
+============================================  ===========  ===========  ===========
+registers, minimum to maximum                 390 to 436   372 to 528   331 to 479
+mean                                          412.9        437.8        398.4
+port registers (645), from the mean           -14 to +21   -66 to +83   -68 to +69
+============================================  ===========  ===========  ===========
+
+The extracted arrival of a register stands 17 ps (one standard deviation) from its tree-stage arrival, but only
+7 ps from its global-route one (39 ps lower on average). So the tree stage balances on an estimate that cannot see the
+spread that fails, while the global-route estimate sees it: 58 port registers over the limit on global routes, 7 once
+extracted. The latest group, slice 3's response registers, hangs on ``clknet_4_2__leaf_clk_regs``, a BUFx24 net with
+17 leaf buffers over 68 x 48 um and 343 um of routed wire (M4 to M7), whose farthest leaf it reached 53 ps after its
+output on placement estimates and 97 ps once extracted; the BUFx8 above it took 62 ps on placement estimates and 95 ps
+on global routes. Across the tree, the clock nets' wire delay came out 1.32 times the placement estimate on average,
+but with no common factor (0.9 to 11 on single nets).
+
+Three corrections were tried, none in a clean run:
+
+* Splitting every buffer net whose farthest load the placement estimate put more than 25 ps after its output (19 nets
+  in three rounds, the root excluded after a first version split it and put 236 ps of slew on the ``clk`` net). The
+  splits moved the long wires up one level instead of removing them: the tree stage's insertion rose by 44 ps
+  (mean 457.5 ps), and on the first global routes the standard deviation of the arrivals stayed at 22 ps, with 35 port
+  registers over the limit instead of 7. Dropped.
+* Correcting the port registers on global-route estimates, in the route stage before its repair: sizing up to BUFx24
+  the clock buffers above each port register more than 20 ps after the mean, taking out the balance buffers above
+  them, and putting delay buffers in front of each one more than 20 ps before it. On run 9's tree the first round
+  found 232 late and 9 early port registers and chose 21 buffers to size up and 18 to take out; the edits then
+  stopped the session with EST-0104 (inconsistent parasitics state). A short trial showed that ``insert_buffer`` on a
+  clock pin and ``remove_buffers`` on a balance buffer both stop so in the route stage's incremental state, while
+  ``replace_cell`` works (sizing up the BUFx8 above slice 3's response registers took 19 ps off them).
+* The same correction with sizing alone: three rounds sized up 45 buffers (37 and 8). The mean fell by 7 ps, the
+  latest port register went from +82.7 to +94.5 ps (its buffers were all BUFx24 already, so its lateness is wire), and
+  the port registers earlier than 20 ps before the mean rose from 9 to 315. Dropped.
+
+The trials show that the late branch is wire, not drive: its delay can only come down with a shorter route, a repeater
+on the long net placed from global-route estimates, or a tree balanced on global-route estimates, which needs buffers
+on clock nets in the route stage's incremental state. These were not done; the port skew class stays open.
