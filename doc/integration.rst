@@ -455,7 +455,9 @@ figures of these notes are still run 6's, as each says; run 6 and run 9 differ m
 
 Setup (+10.2 ps at SS) and slew pass in run 9. A chip that times this block from its Liberty model should keep the
 hold margin of its own boundary paths, because the model of run 6 was found 20 to 26 ps optimistic against the
-block's own analysis on two ports ("Read-back of the hand-off views").
+block's own analysis on two ports ("Read-back of the hand-off views"). On run 9's views, 12 ps of that gap is the slew
+of the ``clk`` driver that the model leaves to the chip, and about 14.5 ps is half of the 5% late derate, which the
+model holds only in part; allow about 2.5% of the block's clock-to-output delays and hold constraints at its ports.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the

@@ -72,9 +72,26 @@ Against the flat analysis
 Two ports were traced at SS on the final database with the SPEF and the ``func`` SDC, after taking out the delay of
 the ``clk`` driver that the flat analysis counts and the model leaves to the chip. The model's clock-to-output delay
 of ``lookup_ready[2]`` is 584.7 ps against 611.0 ps in the flat analysis, and its hold constraint on
-``lookup_index[38]`` is 239.1 ps against 259.6 ps. The model is thus 20 to 26 ps optimistic on these two ports. The
-cause was not traced. The model is written with an ideal edge at ``clk``, since the drivers are left out, which may
-explain a part of it.
+``lookup_index[38]`` is 239.1 ps against 259.6 ps. The model is thus 20 to 26 ps optimistic on these two ports.
+
+The gap was split on run 9's final database and views, at SS, for ``lookup_ready[2]``. Run 9's model reads -151.3 ps
+of setup slack at the top against a required time of 433 ps (833 - 375 - 25), so its clock-to-output delay is
+584.3 ps. The flat analysis gives:
+
+=================================================================  ===========
+Flat analysis of ``lookup_ready[2]``, SS, run 9                    Arrival (ps)
+=================================================================  ===========
+``func`` SDC, less the 24.6 ps of the ``clk`` driver                610.8
+the model's SDC (no drivers, so an ideal edge at ``clk``)           598.8
+the model's SDC without its ``set_timing_derate`` lines             570.3
+=================================================================  ===========
+
+So 12.0 ps of the gap is the slew of the ``clk`` driver, which slows the root buffer in the flat analysis and which
+the model leaves to the chip's own clock buffer. The other 14.5 ps lies between the derated (598.8 ps) and the
+non-derated (570.3 ps) flat figures: the model holds about half of the 28.5 ps that the 5% late derate adds on this path
+(launch clock 378.6 ps, data 220.2 ps in the derated flat analysis). Neither part alone gives 14.5 ps at 5%, and where
+``write_timing_model`` drops the rest was not traced. A chip that times the block by this model should allow about
+2.5% of the block's clock-to-output delays and hold constraints as margin at its ports, or time the block flat.
 
 Failing inputs
 --------------
