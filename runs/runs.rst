@@ -740,6 +740,13 @@ Three corrections were tried, none in a clean run:
   latest port register went from +82.7 to +94.5 ps (its buffers were all BUFx24 already, so its lateness is wire), and
   the port registers earlier than 20 ps before the mean rose from 9 to 315. Dropped.
 
+Two changes to the tree builder's own inputs were then judged the same way, each by the tree stage on run 9's
+placement and one global route, against run 9's tree on the same global route (port registers from -75.8 to +87.7 ps,
+7 over 41.65 ps, which is the count that sign-off found once extracted; arrivals' standard deviation 22.4 ps): a
+repeater spacing of 60 um instead of 100 um gave -64.9 to +66.4 ps but 23 over, with a deviation of 24.3 ps and 36 ps
+more insertion; a clock wire model 1.3 times the M5 resistance and capacitance gave -52.4 to +53.8 ps but 110 over,
+with a deviation of 29.6 ps and 62 ps more insertion. Both dropped.
+
 The trials show that the late branch is wire, not drive: its delay can only come down with a shorter route, a repeater
 on the long net placed from global-route estimates, or a tree balanced on global-route estimates, which needs buffers
 on clock nets in the route stage's incremental state. These were not done; the port skew class stays open.
