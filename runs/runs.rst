@@ -219,6 +219,37 @@ that the run did not reach that stage.
      - 8,659.5
      - 53,275 and 5,546 taps
 
+   * - 10
+     - 3b01d8f
+     - clock tree
+     - 2.9
+     - 0
+     - -1.6
+     - \-
+     - \-
+     - 21,461 (design area, 57% utilization)
+     - \-
+   * - 10
+     - 3b01d8f
+     - global route, after two rounds of repair
+     - 7.8
+     - 0
+     - 5.0
+     - 0
+     - \-
+     - 21,830 (design area, 58% utilization)
+     - \-
+   * - 10
+     - 3b01d8f
+     - ``make signoff`` from a clean checkout (8 threads), ECO stage included
+     - 13.8 (sign-off, SS)
+     - 0 (sign-off)
+     - -3.8 (sign-off, FF, 3 endpoints)
+     - 0
+     - 0 after the router
+     - \-
+     - \-
+
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
 
@@ -696,6 +727,39 @@ is again the worst port register, as in run 7. The pass of run 6 was therefore l
 routed tree would need an ECO route of clock nets, which the trial above shows is not yet workable here; a lower
 balance target with margin for the routing, or a tree built with more levels of large buffers in the crowded middle
 of the block, are the next attempts.
+
+Run 10, SRAM hold margin and the tree stage's dummy loads
+--------------------------------------------------------
+
+Run 10 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside the lock (commit 3b01d8f, 8 threads, about
+2 h 45 min to the end of sign-off; the own checks run after it and are not recorded here). It differs from run 9 by
+two changes: the tree stage moves the builder's dummy loads with their leaf buffer (153 leaf buffers moved instead of
+133), and the route stage gives the SRAM input pins delay cells up to a 25 ps hold margin on global routes (251 cells
+in round 1 and 17 in round 2), since sign-off read hold on those pins 16.2 ps below the global-route estimate at the
+5th percentile in run 9. Sign-off::
+
+    FAIL  electrical   slew/func/SS: 17 pins over; worst clkbuf_leaf_186_clk_regs/A 0.3806 ns (at most 0.32)
+    OPEN  slack        hold/func/FF: -0.003782 ns (at least 0), gen_slice[2].u_reorder.head[5]/QN to
+                       gen_slice[2].u_reorder.ready[58]/D; 3 of 22095 endpoints miss, by 0.008039 ns in all
+    OPEN  clocks       port_skew/func/SS/clk: 0.091164 ns (at most 0.04165), gen_slice[3].u_reorder.resp_valid/CLK
+                       at 0.4705, mean 0.3794; 7 of 839 port registers over
+                       slew/func/TT: 147.76 ps (at most 60), gen_slice[2].u_bank.return_in[40]/CLK; 3 of 10083 pins
+
+Setup passes at every corner (+13.8 ps at SS, 69 RVT cells swapped to LVT by the ECO stage, none to SLVT), hold at SS
+is +8.4 ps, and the SRAM input paths that failed in run 9 pass. The route stage ended at +7.8 ps setup and +5.0 ps
+hold on global-route estimates (run 9: +8.9 and -2.7 ps), and detailed routing at 0 violations.
+
+The three misses share one cause. ``clknet_4_2__leaf_clk_regs``, the free-tree net above the leaves around slice 3,
+is driven by a BUFx24 at x = 129 um while its 17 loads (16 leaf buffers and a balance buffer) lie at x = 151 to
+198 um: 68 fF of wire, 362 um routed on M4 to M7, 82 to 87 fF with the pins (run 9: 70 fF). The tree stage moves
+each leaf buffer to the centre of its registers, but not the buffer above it, so that net grew one-sided. Its far
+loads see 380 ps of slew at SS once extracted, which is the electrical miss; the leaves below them clock their
+registers up to 117 ps late at FF, which gives the hold miss between ``head[5]`` (on an earlier leaf) and
+``ready[58]``; and the same registers are the late port registers, now 91.2 ps from the mean at SS (run 9: 64.2 ps).
+The clock-pin slew on the slice 6 and 7 return nets of run 9 is gone (the dummy-load change put their buffers among
+their registers); a slice 2 return leaf net now fails at 147.8 ps on 3 pins. A fix at the cause would put every
+clock buffer at the centre of its loads, bottom-up, after the leaf moves, and was not run. Run 9 stays the best run
+for the clock classes.
 
 Clock arrivals on three estimates, from run 9's databases
 ---------------------------------------------------------
