@@ -246,9 +246,9 @@ that the run did not reach that stage.
      - 0 (sign-off)
      - -3.8 (sign-off, FF, 3 endpoints)
      - 0
-     - 0 after the router
-     - \-
-     - \-
+     - 0 after the router; none judged by sign-off in 80 of 400 windows
+     - 8,722.0
+     - 53,965 and 5,546 taps
 
 The pictures in ``images`` are made by ``make images`` and ``scripts/report_crossbar.tcl`` and scaled down with
 ImageMagick by ``make run-images``.
@@ -732,7 +732,7 @@ Run 10, SRAM hold margin and the tree stage's dummy loads
 --------------------------------------------------------
 
 Run 10 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside the lock (commit 3b01d8f, 8 threads, about
-2 h 45 min to the end of sign-off; the own checks run after it and are not recorded here). It differs from run 9 by
+2 h 45 min to the end of sign-off and 3 h 5 min with the own checks). It differs from run 9 by
 two changes: the tree stage moves the builder's dummy loads with their leaf buffer (153 leaf buffers moved instead of
 133), and the route stage gives the SRAM input pins delay cells up to a 25 ps hold margin on global routes (251 cells
 in round 1 and 17 in round 2), since sign-off read hold on those pins 16.2 ps below the global-route estimate at the
@@ -760,6 +760,10 @@ The clock-pin slew on the slice 6 and 7 return nets of run 9 is gone (the dummy-
 their registers); a slice 2 return leaf net now fails at 147.8 ps on 3 pins. A fix at the cause would put every
 clock buffer at the centre of its loads, bottom-up, after the leaf moves, and was not run. Run 9 stays the best run
 for the clock classes.
+
+The own checks pass: scan shift through all eight chains (1,517 cycles), the four-state reset, the cell report
+(53,965 cells, 0% SLVT, 57.5% utilization) and the floorplan check. The clock report gives 332 to 531 ps of insertion
+at SS (mean 406.1 ps) and 205 to 382 ps at FF. ``make signoff`` ended with status 2, from sign-off's FAIL.
 
 Clock arrivals on three estimates, from run 9's databases
 ---------------------------------------------------------
