@@ -218,10 +218,18 @@ registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at 
 
 - A leaf buffer more than 10 um from the centre of its registers is moved there. The builder had left some at the
   end of the branch above, 40 um from their registers, and those leaf nets reached 220 ps of slew when routed.
+- A buffer above the leaves that stands more than 10 um outside the bounding box of its loads is moved to its centre,
+  from the lowest level up. The leaf moves had left one such BUFx24 70 um from its leaf buffers (run 10), and its net
+  reached 380 ps of slew once routed.
+- A leaf buffer whose two L-shaped paths to its branch buffer both cross a macro is hung on the nearest branch of the
+  same tree and depth that it reaches around every macro, if that branch is no more than 20 um farther.
 - The tree is balanced by delay. The target is the arrival that 85% of the registers reach, and every branch whose
   registers all arrive earlier gets buffers ahead of it, enough to bring its latest register to the target. The
   branch is taken as high in the tree as possible, so that one insertion moves a whole group. A buffer cannot make a
-  branch earlier, so the few registers above the target stay where they are.
+  branch earlier, so the few registers above the target stay where they are. The balance runs first on placement
+  estimates and then for two rounds on global routes built for it and discarded, since placement estimates read
+  the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps. Those rounds also size up
+  to BUFx24 any clock buffer whose net reaches 250 ps of slew at SS.
 
 On run 5's placement the balance took the registers to 396 to 433 ps with 488 buffers. The SRAM clock pins count for
 no statistic and are left ahead of the registers, which helps their read paths.

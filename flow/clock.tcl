@@ -158,11 +158,265 @@ foreach inst [$block getInsts] {
 puts "clock tree: split $leaf_splits wide leaf nets"
 detailed_placement
 
+# Branch buffers at the centre of their loads
+# The moves and splits above take leaf buffers to their registers but leave the buffers above them where the builder
+# put them. In run 10 the BUFx24 of one fourth-level branch stood at x = 129 um while its 17 leaf buffers had moved
+# to x = 151 to 198 um: 362 um of routed wire, 7.5 kOhm and 68 fF once extracted, 381 ps of slew at SS on every leaf
+# buffer's input, and the registers below came up to 117 ps late, which failed hold, port skew and clock-pin slew.
+# So every buffer above the leaves that stands more than 10 um outside its loads' bounding box, from the lowest level
+# up, moves to the centre of that box. The net above then takes the longer wire, driven by a larger buffer nearer the
+# root. The root and the chain of delay buffers ahead of it stay: a buffer moves only where the net that feeds it
+# branches. Moving every buffer more than 10 um from the centre of its loads (41 of 66 on run 10's placement) made
+# the whole tree 63 ps later on global routes and put 189 port registers over the limit there, against 7.
+proc clock_tree_loads {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc clock_tree_height {inst} {
+    global clock_heights
+    if {[info exists clock_heights($inst)]} {
+        return $clock_heights($inst)
+    }
+    set height -1
+    foreach iterm [clock_tree_loads $inst] {
+        set load [$iterm getInst]
+        if {[string match BUF* [[$load getMaster] getName]]} {
+            set height [expr {max($height, [clock_tree_height $load])}]
+        }
+    }
+    set clock_heights($inst) [expr {$height + 1}]
+    return $clock_heights($inst)
+}
+array unset clock_heights
+set branch_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [llength [clock_tree_loads $inst]] == 0} {
+        continue
+    }
+    set height [clock_tree_height $inst]
+    if {$height == 0} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set feeder NULL
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feeder [$iterm getInst]
+        }
+    }
+    if {$feeder eq "NULL" || [llength [clock_tree_loads $feeder]] < 2} {
+        continue
+    }
+    lappend branch_buffers [list $height $inst]
+}
+set branch_moves 0
+set branch_farthest 0
+foreach entry [lsort -integer -index 0 $branch_buffers] {
+    set inst [lindex $entry 1]
+    set xs {}
+    set ys {}
+    foreach iterm [clock_tree_loads $inst] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set own_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set own_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $own_x, $own_x - [tcl::mathfunc::max {*}$xs]) + \
+        max(0, [tcl::mathfunc::min {*}$ys] - $own_y, $own_y - [tcl::mathfunc::max {*}$ys])}]
+    if {$outside <= 10000} {
+        continue
+    }
+    set distance [expr {abs($centre_x - $own_x) + abs($centre_y - $own_y)}]
+    set dummies {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [is_dummy_load [$iterm getInst]]} {
+            lappend dummies [$iterm getInst]
+        }
+    }
+    foreach buffer [concat [list $inst] $dummies] {
+        $buffer setLocation [expr {int($centre_x - [$box getDX] / 2)}] [expr {int($centre_y - [$box getDY] / 2)}]
+        $buffer setPlacementStatus PLACED
+    }
+    incr branch_moves
+    set branch_farthest [expr {max($branch_farthest, $distance)}]
+}
+puts "clock tree: moved $branch_moves of [llength $branch_buffers] branch buffers to their loads, farthest [expr {$branch_farthest / 1000.0}] um"
+
+# Leaf buffers behind a macro
+# The builder groups sinks by position alone, so one branch can hold leaf buffers on both sides of a reorder SRAM. In
+# the first global route of run 10's tree with the moves above, the two leaf buffers east of slice 3's reorder SRAM
+# hung on a branch whose buffer stood west of it, 58 ps later than that branch's other leaves (195 ps of slew), and
+# slice 4's response registers below them came 74 ps after the mean arrival. A leaf buffer whose two L-shaped paths to
+# its branch buffer both cross a macro moves to the nearest branch of the same tree and depth that it reaches around
+# every macro, if that branch is no more than 20 um farther.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc segment_blocked {x1 y1 x2 y2} {
+    global macro_boxes
+    set low_x [expr {min($x1, $x2)}]
+    set high_x [expr {max($x1, $x2)}]
+    set low_y [expr {min($y1, $y2)}]
+    set high_y [expr {max($y1, $y2)}]
+    foreach box $macro_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$low_x < $bx2 && $high_x > $bx1 && $low_y < $by2 && $high_y > $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc path_blocked {x1 y1 x2 y2} {
+    set first [expr {[segment_blocked $x1 $y1 $x2 $y1] || [segment_blocked $x2 $y1 $x2 $y2]}]
+    set second [expr {[segment_blocked $x1 $y1 $x1 $y2] || [segment_blocked $x1 $y2 $x2 $y2]}]
+    return [expr {$first && $second}]
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# The tree a buffer belongs to (the net below the port or clock gate that starts it) and its depth in that tree
+proc clock_tree_place {inst} {
+    set depth 0
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        set feeder NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set feeder [$iterm getInst]
+            }
+        }
+        if {$feeder eq "NULL" || ![string match BUF* [[$feeder getMaster] getName]]} {
+            return [list [$net getName] $depth]
+        }
+        set inst $feeder
+        incr depth
+    }
+}
+set leaf_drivers {}
+foreach entry $branch_buffers {
+    set inst [lindex $entry 1]
+    if {[lindex $entry 0] == 1} {
+        lappend leaf_drivers [concat [list $inst] [clock_tree_place $inst] [inst_centre $inst]]
+    }
+}
+set leaf_moves_around 0
+foreach driver_entry $leaf_drivers {
+    lassign $driver_entry driver tree depth driver_x driver_y
+    foreach iterm [clock_tree_loads $driver] {
+        set leaf [$iterm getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]] || [clock_tree_height $leaf] != 0} {
+            continue
+        }
+        lassign [inst_centre $leaf] leaf_x leaf_y
+        if {![path_blocked $leaf_x $leaf_y $driver_x $driver_y]} {
+            continue
+        }
+        set current [expr {abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y)}]
+        set best NULL
+        set best_distance [expr {$current + 20000}]
+        foreach candidate $leaf_drivers {
+            lassign $candidate other other_tree other_depth other_x other_y
+            if {$other eq $driver || $other_tree ne $tree || $other_depth != $depth} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $other_x) + abs($leaf_y - $other_y)}]
+            if {$distance <= $best_distance && ![path_blocked $leaf_x $leaf_y $other_x $other_y]} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if {$best ne "NULL"} {
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            incr leaf_moves_around
+        }
+    }
+}
+puts "clock tree: hung $leaf_moves_around leaf buffers behind a macro on a nearer branch"
+detailed_placement
+
 # Arrival balance against the built tree, with port delays read again afterwards
 set ::clock_tree_built 1
 read_constraints func
 source flow/clock_balance.tcl
 balance_clock_arrivals cts {estimate_parasitics -placement} 8
+detailed_placement
+
+# Arrival balance again on global routes
+# Placement estimates read run 9's register arrivals 17 ps (one standard deviation) from their extracted values and
+# global-route estimates 7 ps. On run 10's tree the first global route put slice 5's response registers 82 ps ahead
+# of the mean arrival, on a branch that the balance above had left alone, and sign-off found the same registers
+# early. So the balance runs again on global routes, which are built from scratch for each round and discarded: the
+# route stage routes the repaired netlist anew.
+# Each round also sizes up to the root's BUFx24 every smaller clock buffer whose net reaches 250 ps of slew at SS on
+# those routes (the limit is 320 ps): no repair sizes clock nets, and with the moves above the BUFx8 of one second-level
+# net of the gated tree, 204 um wide, read 333 ps on the first global route.
+set clock_slew_sizing 250
+proc clock_route_estimate {} {
+    global clock_root_buffer clock_slew_sizing
+    detailed_placement
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+    set root_master [[ord::get_db] findMaster $clock_root_buffer]
+    set sized 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin ne ""} {
+                    set slew [get_property $pin slew_max_rise]
+                    if {$slew ne "" && $slew > $worst} {
+                        set worst $slew
+                    }
+                }
+            }
+        }
+        if {$driver eq "NULL" || $worst <= $clock_slew_sizing} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master] && $master ne $clock_root_buffer} {
+            puts [format "clock tree: %s (%s) sized up to %s for %.1f ps of slew on %s" [$driver getName] $master \
+                $clock_root_buffer $worst [$net getName]]
+            $driver swapMaster $root_master
+            incr sized
+        }
+    }
+    if {$sized > 0} {
+        estimate_parasitics -global_routing
+    }
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+balance_clock_arrivals cts_route clock_route_estimate 2 0
 detailed_placement
 read_constraints func
 estimate_parasitics -placement

@@ -96,8 +96,9 @@ proc balance_insert {pin target stats_name stage counter_name} {
     return $moved
 }
 
-# Rounds of balancing with the parasitics that estimate_command gives; the target is set once, in the first round
-proc balance_clock_arrivals {stage estimate_command rounds} {
+# Rounds of balancing with the parasitics that estimate_command gives; the target is set once, in the first round.
+# The estimate is taken once more at the end unless final_estimate is 0.
+proc balance_clock_arrivals {stage estimate_command rounds {final_estimate 1}} {
     global clock_balance_share
     set counter 0
     set roots {}
@@ -133,6 +134,8 @@ proc balance_clock_arrivals {stage estimate_command rounds} {
             break
         }
     }
-    {*}$estimate_command
+    if {$final_estimate} {
+        {*}$estimate_command
+    }
     return $counter
 }
