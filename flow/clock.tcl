@@ -410,7 +410,11 @@ proc clock_route_estimate {} {
             incr sized
         }
     }
+    # A cell swapped on global-route estimates leaves them inconsistent (EST-0104 at the next insert_buffer), so the
+    # routes are built again.
     if {$sized > 0} {
+        detailed_placement
+        global_route -congestion_iterations 30
         estimate_parasitics -global_routing
     }
 }
