@@ -228,8 +228,8 @@ registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at 
   branch is taken as high in the tree as possible, so that one insertion moves a whole group. A buffer cannot make a
   branch earlier, so the few registers above the target stay where they are. The balance runs first on placement
   estimates and then for two rounds on global routes built for it and discarded, since placement estimates read
-  the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps. Those rounds also size up
-  to BUFx24 any clock buffer whose net reaches 250 ps of slew at SS.
+  the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps. Before it, every clock
+  buffer whose loads span more than 150 um (half perimeter) becomes a BUFx24.
 
 On run 5's placement the balance took the registers to 396 to 433 ps with 488 buffers. The SRAM clock pins count for
 no statistic and are left ahead of the registers, which helps their read paths.

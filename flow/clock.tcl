@@ -356,6 +356,42 @@ foreach driver_entry $leaf_drivers {
 puts "clock tree: hung $leaf_moves_around leaf buffers behind a macro on a nearer branch"
 detailed_placement
 
+# Wide clock nets on the root buffer
+# With the moves above, the BUFx8 of one second-level net of the gated tree, 204 um wide, read 333 ps of slew at SS
+# on the first global route (limit 320 ps), and no repair sizes clock nets. Every clock buffer whose loads span more
+# than 150 um (half perimeter) becomes the root's BUFx24. This is done before any parasitics are estimated: swapped on
+# global-route estimates, a cell left them inconsistent (EST-0104 at the next insert_buffer), and a second global
+# route did not mend that.
+set root_master [$db findMaster $clock_root_buffer]
+set wide_sized 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || $master eq $clock_root_buffer} {
+        continue
+    }
+    set loads [clock_tree_loads $inst]
+    if {[llength $loads] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 150000} {
+        puts [format "clock tree: %s (%s) to %s for %.1f um of loads" [$inst getName] $master $clock_root_buffer \
+            [expr {$span / 1000.0}]]
+        $inst swapMaster $root_master
+        incr wide_sized
+    }
+}
+puts "clock tree: $wide_sized wide clock nets on the root buffer"
+detailed_placement
+
 # Arrival balance against the built tree, with port delays read again afterwards
 set ::clock_tree_built 1
 read_constraints func
@@ -369,54 +405,10 @@ detailed_placement
 # of the mean arrival, on a branch that the balance above had left alone, and sign-off found the same registers
 # early. So the balance runs again on global routes, which are built from scratch for each round and discarded: the
 # route stage routes the repaired netlist anew.
-# Each round also sizes up to the root's BUFx24 every smaller clock buffer whose net reaches 250 ps of slew at SS on
-# those routes (the limit is 320 ps): no repair sizes clock nets, and with the moves above the BUFx8 of one second-level
-# net of the gated tree, 204 um wide, read 333 ps on the first global route.
-set clock_slew_sizing 250
 proc clock_route_estimate {} {
-    global clock_root_buffer clock_slew_sizing
     detailed_placement
     global_route -congestion_iterations 30
     estimate_parasitics -global_routing
-    set root_master [[ord::get_db] findMaster $clock_root_buffer]
-    set sized 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver NULL
-        set worst 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm isInputSignal]} {
-                set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                if {$pin ne ""} {
-                    set slew [get_property $pin slew_max_rise]
-                    if {$slew ne "" && $slew > $worst} {
-                        set worst $slew
-                    }
-                }
-            }
-        }
-        if {$driver eq "NULL" || $worst <= $clock_slew_sizing} {
-            continue
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match BUF* $master] && $master ne $clock_root_buffer} {
-            puts [format "clock tree: %s (%s) sized up to %s for %.1f ps of slew on %s" [$driver getName] $master \
-                $clock_root_buffer $worst [$net getName]]
-            $driver swapMaster $root_master
-            incr sized
-        }
-    }
-    # A cell swapped on global-route estimates leaves them inconsistent (EST-0104 at the next insert_buffer), so the
-    # routes are built again.
-    if {$sized > 0} {
-        detailed_placement
-        global_route -congestion_iterations 30
-        estimate_parasitics -global_routing
-    }
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
