@@ -223,6 +223,8 @@ registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at 
   reached 380 ps of slew once routed.
 - A leaf buffer whose two L-shaped paths to its branch buffer both cross a macro is hung on the nearest branch of the
   same tree and depth that it reaches around every macro, if that branch is no more than 20 um farther.
+- The registers of a leaf net whose two L-shaped paths to their buffer both cross a macro get a copy of that buffer at
+  their centre, on the same input net (not yet in a clean run).
 - The tree is balanced by delay. The target is the arrival that 85% of the registers reach, and every branch whose
   registers all arrive earlier gets buffers ahead of it, enough to bring its latest register to the target. The
   branch is taken as high in the tree as possible, so that one insertion moves a whole group. A buffer cannot make a

@@ -356,6 +356,57 @@ foreach driver_entry $leaf_drivers {
 puts "clock tree: hung $leaf_moves_around leaf buffers behind a macro on a nearer branch"
 detailed_placement
 
+# Registers behind a macro
+# A gated tree can have one register far from the rest, on the other side of a macro from every leaf buffer of its
+# gate. In run 10 slice 2's return_in[40] stood at x = 223 um, east of slice 3's reorder SRAM, 37 um from its leaf
+# buffer on the west side; that leaf net read 195 ps of slew at SS on the first global route and 147.8 ps at its
+# clock pin at TT once extracted (limit 60 ps). The registers of a leaf net whose two L-shaped paths to its buffer
+# both cross a macro get a copy of that buffer, on the same input net, at their centre.
+set far_splits 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [clock_tree_height $inst] != 0} {
+        continue
+    }
+    set loads [clock_tree_loads $inst]
+    if {[llength $loads] < 2} {
+        continue
+    }
+    lassign [inst_centre $inst] own_x own_y
+    set far {}
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[path_blocked $x $y $own_x $own_y]} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+        continue
+    }
+    incr far_splits
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_far_$far_splits]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block clock_far_net_$far_splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set box [$copy getBBox]
+    $copy setLocation [expr {$sum_x / [llength $far] - [$box getDX] / 2}] [expr {$sum_y / [llength $far] - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+}
+puts "clock tree: gave $far_splits groups of registers behind a macro their own leaf buffer"
+detailed_placement
+
 # Wide clock nets on the root buffer
 # With the moves above, the BUFx8 of one second-level net of the gated tree, 204 um wide, read 333 ps of slew at SS
 # on the first global route (limit 320 ps), and no repair sizes clock nets. Every clock buffer whose loads span more
