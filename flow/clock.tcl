@@ -100,6 +100,16 @@ detailed_placement
 # whose loads span more than 40 um (half perimeter) is split between its buffer and a copy of it on the same input
 # net, each at the centre of its half of the loads. A buffer added below the leaf instead made those registers
 # 25 ps later than the rest (trial on run 6's placement).
+# A copy of a clock buffer on the same input net, driving a new clock net of its own: PREFIX_N on PREFIX_net_N
+proc clock_buffer_copy {inst prefix number} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$inst getMaster] ${prefix}_$number]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block ${prefix}_net_$number]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    return [list $copy $copy_net]
+}
 set leaf_splits 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -132,11 +142,7 @@ foreach inst [$block getInsts] {
     set half [expr {[llength $sorted] / 2}]
 
     incr leaf_splits
-    set copy [odb::dbInst_create $block [$inst getMaster] clock_split_$leaf_splits]
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block clock_split_net_$leaf_splits]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
+    lassign [clock_buffer_copy $inst clock_split $leaf_splits] copy copy_net
     foreach {buffer group} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
         set sum_x 0
         set sum_y 0
@@ -386,11 +392,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr far_splits
-    set copy [odb::dbInst_create $block [$inst getMaster] clock_far_$far_splits]
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block clock_far_net_$far_splits]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
+    lassign [clock_buffer_copy $inst clock_far $far_splits] copy copy_net
     set sum_x 0
     set sum_y 0
     foreach load $far {
