@@ -5,11 +5,12 @@ Release 1.0 delivers ``nbr_table``, the eight-port neighbor (ARP/ND) table of th
 ASAP7 at 1.2 GHz. It holds 4,096 SEC-DED protected entries in sixteen 256x64 bank SRAMs and restores request order per
 port in eight 64x64 reorder SRAMs. Release 1.0 is not declared yet. It will be the commit of a clean ``make signoff``
 whose figures fill this note. Until then the figures below are those of run 6 (commit ``71a6937``) unless a row
-names run 9 (commit ``4e2887e``), the best clean run so far. Run 10 (commit ``3b01d8f``), the latest, is described in
-"Run records", section "Run 10".
+names run 9 (commit ``4e2887e``), the best clean run so far. Runs 10 (commit ``3b01d8f``) and 11 (commit
+``6b91958``, the latest) are described in "Run records", sections "Run 10" and "Run 11".
 
 The block is not signed off. In run 9 sign-off leaves two items open, listed under Open items below; in run 10 it
-leaves three (electrical, slack and clocks), all from one clock net.
+leaves three (electrical, slack and clocks), all from one clock net; in run 11 two (slack and clocks), hold and port
+skew from one late branch above the configuration agent, and electrical fails only on its pending row, now removed.
 
 Deliverables
 ------------

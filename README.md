@@ -5,17 +5,20 @@ neighbor index and get back the destination MAC address and egress port, in requ
 protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight 64x64 reorder SRAMs, and takes
 configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps).
 
-![Routed block, run 10](runs/images/final.png)
+![Routed block, run 11](runs/images/final.png)
 
 The block is **not signed off**. The RTL is frozen and passes its testbench, coverage and mutants. Run 9 is the best
 `make signoff` from a clean checkout so far (commit 4e2887e, 8 threads, with the lock compared): setup, slew, DRC,
 LVS, IR drop, the outline goal and every other check pass, and the own scripts pass. It misses hold at FF by 4.5 ps
 on 2 endpoints, the port register rule (64.2 ps at SS against 41.65 ps, 7 of 839 registers) and the clock-pin slew
-limit (182 ps at TT on 23 pins), as listed under "Status". Run 10 (commit 3b01d8f), the latest clean run, fixed the
-SRAM hold paths and the two return nets of run 9 but failed on one free-tree clock net around slice 3 whose buffer
-stands 40 to 70 um from its loads: slew 381 ps at SS on 17 pins, hold -3.8 ps at FF on 3 endpoints, port registers
-91.2 ps from the mean, and clock-pin slew 147.8 ps at TT on 3 other pins (`runs/runs.rst`, "Run 10"). The targets
-below keep run 9's figures, the best so far; `runs/signoff.csv` and `signoff/pending` are run 10's.
+limit (182 ps at TT on 23 pins), as listed under "Status". Run 10 (commit 3b01d8f) fixed the SRAM hold paths but
+failed on one free-tree clock net around slice 3 whose buffer stood 40 to 70 um from its loads (slew 381 ps at SS).
+Run 11 (commit 6b91958), the latest clean run, rebuilt the tree stage on global-route estimates: every slew limit is
+met again, but hold misses by 31.5 ps at FF on 22 endpoints, port registers stand up to 69.0 ps from the mean (42 of
+839), and 4 clock pins reach 106 ps at TT, all but the last on one late branch above the configuration agent
+(`runs/runs.rst`, "Run 11"). The targets below keep run 9's figures, the best so far; `runs/signoff.csv` and
+`signoff/pending` are run 11's. After run 11 the tree stage also gives registers behind a macro a leaf buffer of
+their own (judged on one global route only; no clean run has it).
 
 ## Targets
 
@@ -63,9 +66,9 @@ IR drop, DRC, LVS (metal traced to the cells' pins, as the kit has no LVS deck),
 exceptions, goals and lock. Its electrical check failed only because its pending row had nothing left to cover, and
 that row is now removed. The record check wrote `runs/signoff.csv` from run 9.
 
-Open, each in `signoff/pending` with its figure and cause; the pending rows give run 10's figures, the list below
-run 9's, and "Run 10" in `runs/runs.rst` gives run 10's common cause (one one-sided free-tree clock net, which also
-brings an electrical miss that run 9 did not have):
+Open, each in `signoff/pending` with its figure and cause; the pending rows give run 11's figures, the list below
+run 9's, and "Run 10" and "Run 11" in `runs/runs.rst` give the later runs' causes (in run 11 one late branch above
+the configuration agent, seen at FF and not by the tree stage trials, which judged at SS):
 
 - Hold at FF (-4.5 ps, 2 endpoints): two register paths into slice 7's reorder SRAM that met the route stage's 10 ps
   margin on global-route estimates. The ECO stage's hold step can only swap cells to slower flavours, and these paths
