@@ -110,6 +110,30 @@ proc clock_buffer_copy {inst prefix number} {
     [$copy findITerm Y] connect $copy_net
     return [list $copy $copy_net]
 }
+# A clock net split in two along one axis (0 for x, 1 for y): the loads, given as {x y iterm}, are sorted on it, the
+# second half moves to a copy of the driver, and each buffer stands at the centre of its half.
+proc clock_net_split {inst loads axis prefix number} {
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [clock_buffer_copy $inst $prefix $number] copy copy_net
+    foreach {buffer group} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            if {$buffer eq $copy} {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set box [$buffer getBBox]
+        $buffer setLocation [expr {$sum_x / [llength $group] - [$box getDX] / 2}] \
+            [expr {$sum_y / [llength $group] - [$box getDY] / 2}]
+        $buffer setPlacementStatus PLACED
+    }
+}
 set leaf_splits 0
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -138,28 +162,8 @@ foreach inst [$block getInsts] {
     if {$width + $height <= 40000} {
         continue
     }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-
     incr leaf_splits
-    lassign [clock_buffer_copy $inst clock_split $leaf_splits] copy copy_net
-    foreach {buffer group} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $copy [lrange $sorted $half end]] {
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            lassign $load x y iterm
-            if {$buffer eq $copy} {
-                $iterm disconnect
-                $iterm connect $copy_net
-            }
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set box [$buffer getBBox]
-        $buffer setLocation [expr {$sum_x / [llength $group] - [$box getDX] / 2}] \
-            [expr {$sum_y / [llength $group] - [$box getDY] / 2}]
-        $buffer setPlacementStatus PLACED
-    }
+    clock_net_split $inst $loads [expr {$width >= $height ? 0 : 1}] clock_split $leaf_splits
 }
 puts "clock tree: split $leaf_splits wide leaf nets"
 detailed_placement
@@ -174,6 +178,10 @@ detailed_placement
 # root. The root and the chain of delay buffers ahead of it stay: a buffer moves only where the net that feeds it
 # branches. Moving every buffer more than 10 um from the centre of its loads (41 of 66 on run 10's placement) made
 # the whole tree 63 ps later on global routes and put 189 port registers over the limit there, against 7.
+# A buffer inside the box moves too if a load stands more than 150 um from it. On the placement that followed run 11,
+# clkbuf_2_0_0_clk stood at x = 167 um beside its delay chain, with six leaf buffers 100 to 191 um away at x = 18 to
+# 115 um. The balance had padded those leaves with small delay buffers, and once it stopped doing so (see
+# flow/clock_balance.tcl) the net read 364 ps of slew at SS on the first global route (limit 320 ps).
 proc clock_tree_loads {inst} {
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
@@ -245,7 +253,11 @@ foreach entry [lsort -integer -index 0 $branch_buffers] {
     set own_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $own_x, $own_x - [tcl::mathfunc::max {*}$xs]) + \
         max(0, [tcl::mathfunc::min {*}$ys] - $own_y, $own_y - [tcl::mathfunc::max {*}$ys])}]
-    if {$outside <= 10000} {
+    set farthest 0
+    foreach x $xs y $ys {
+        set farthest [expr {max($farthest, abs($x - $own_x) + abs($y - $own_y))}]
+    }
+    if {$outside <= 10000 && $farthest <= 150000} {
         continue
     }
     set distance [expr {abs($centre_x - $own_x) + abs($centre_y - $own_y)}]
@@ -409,12 +421,61 @@ foreach inst [$block getInsts] {
 puts "clock tree: gave $far_splits groups of registers behind a macro their own leaf buffer"
 detailed_placement
 
+# Heavy clock nets split in two
+# The leaf splits and copies above hang their new buffers on the net of the buffer that fed the original, and the
+# builder puts BUFx24 leaves under each gate of the bank return trees. On the placement that followed run 11, the
+# root net of slice 3's return tree drove 16 BUFx24 inputs (36 fF) across 106 um and read 346 ps of slew at SS on
+# the first global route (limit 320 ps). The first buffer below a clock gate that drives 12 or more buffers spread
+# over more than 75 um gets a copy of itself on the gate's output, and the two split the loads along the longer side,
+# each at the centre of its half. The same rule applied to every clock buffer also split twelve fourth-level nets of
+# the free tree, and 36 port registers then stood over the limit at SS on the first global route, against none.
+set heavy_splits 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    if {!$gated} {
+        continue
+    }
+    set loads {}
+    set buffers 0
+    foreach iterm [clock_tree_loads $inst] {
+        lappend loads [concat [lrange [$iterm getAvgXY] 1 2] $iterm]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        }
+    }
+    if {$buffers < 12} {
+        continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 75000} {
+        continue
+    }
+    incr heavy_splits
+    puts [format "clock tree: %s split, %d buffers over %.1f um" [$inst getName] $buffers \
+        [expr {($width + $height) / 1000.0}]]
+    clock_net_split $inst $loads [expr {$width >= $height ? 0 : 1}] clock_heavy $heavy_splits
+}
+puts "clock tree: split $heavy_splits heavy clock nets"
+detailed_placement
+
 # Wide clock nets on the root buffer
 # With the moves above, the BUFx8 of one second-level net of the gated tree, 204 um wide, read 333 ps of slew at SS
-# on the first global route (limit 320 ps), and no repair sizes clock nets. Every clock buffer whose loads span more
-# than 150 um (half perimeter) becomes the root's BUFx24. This is done before any parasitics are estimated: swapped on
-# global-route estimates, a cell left them inconsistent (EST-0104 at the next insert_buffer), and a second global
-# route did not mend that.
+# on the first global route (limit 320 ps), and no repair sizes clock nets. In run 11 another BUFx8 net, about
+# 120 um once a branch buffer below it moved to its loads, took 90 ps at FF to the configuration agent's branch.
+# Every clock buffer whose loads span more than 100 um (half perimeter) becomes the root's BUFx24. This is done
+# before any parasitics are estimated: swapped on global-route estimates, a cell left them inconsistent (EST-0104 at
+# the next insert_buffer), and a second global route did not mend that.
 set root_master [$db findMaster $clock_root_buffer]
 set wide_sized 0
 foreach inst [$block getInsts] {
@@ -435,7 +496,7 @@ foreach inst [$block getInsts] {
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
         [tcl::mathfunc::min {*}$ys]}]
-    if {$span > 150000} {
+    if {$span > 100000} {
         puts [format "clock tree: %s (%s) to %s for %.1f um of loads" [$inst getName] $master $clock_root_buffer \
             [expr {$span / 1000.0}]]
         $inst swapMaster $root_master

@@ -7,6 +7,11 @@
 # reach, and each branch whose registers all arrive earlier gets buffers ahead of it, enough to bring its latest
 # register to the target. The branch is taken as high in the tree as it can be, so one insertion moves a whole
 # group, and the next round goes down into the branches that still have early registers.
+# A branch whose delay is mostly wire stands early at SS and late at FF, because the cells slow down more than the
+# wire between the corners. In run 11 the balance on global routes, which read SS alone, put a 41.5 ps buffer ahead
+# of the configuration agent's branch below a long BUFx8 net, and at FF those registers came 99 ps after the
+# register that the port delays count from (hold -31.5 ps). A branch now gets only the delay that it lacks at both
+# corners, the FF deficit scaled to SS picoseconds by the ratio of the two targets.
 set clock_balance_share 0.85
 set clock_balance_tolerance 10
 set clock_balance_step 22
@@ -20,7 +25,8 @@ proc balance_arrivals {} {
         foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
             if {[get_property $pin is_register_clock]} {
                 set sram [string match fake* [get_property $inst ref_name]]
-                dict set arrivals [get_full_name $pin] [list [get_property $pin arrival_max_rise] $sram]
+                dict set arrivals [get_full_name $pin] [list [get_property $pin arrival_max_rise] \
+                    [get_property $pin arrival_min_rise] $sram]
             }
         }
     }
@@ -50,23 +56,25 @@ proc balance_children {pin} {
     return $children
 }
 
-# Latest arrival and register count below a node, kept in the array named by stats_name
+# Latest arrival at SS and at FF and register count below a node, kept in the array named by stats_name
 proc balance_subtree {pin arrivals_name stats_name} {
     upvar $arrivals_name arrivals
     upvar $stats_name stats
     if {[dict exists $arrivals $pin]} {
-        lassign [dict get $arrivals $pin] arrival sram
-        set stats($pin) [expr {$sram ? [list -1e9 0] : [list $arrival 1]}]
+        lassign [dict get $arrivals $pin] slow fast sram
+        set stats($pin) [expr {$sram ? [list -1e9 -1e9 0] : [list $slow $fast 1]}]
         return $stats($pin)
     }
-    set latest -1e9
+    set latest_slow -1e9
+    set latest_fast -1e9
     set count 0
     foreach child [balance_children $pin] {
-        lassign [balance_subtree $child arrivals stats] child_latest child_count
-        set latest [expr {max($latest, $child_latest)}]
+        lassign [balance_subtree $child arrivals stats] child_slow child_fast child_count
+        set latest_slow [expr {max($latest_slow, $child_slow)}]
+        set latest_fast [expr {max($latest_fast, $child_fast)}]
         incr count $child_count
     }
-    set stats($pin) [list $latest $count]
+    set stats($pin) [list $latest_slow $latest_fast $count]
     return $stats($pin)
 }
 
@@ -75,11 +83,12 @@ proc balance_insert {pin target stats_name stage counter_name} {
     global clock_balance_tolerance clock_balance_step clock_balance_cell
     upvar $stats_name stats
     upvar $counter_name counter
-    lassign $stats($pin) latest count
+    lassign $stats($pin) latest_slow latest_fast count
     if {$count == 0} {
         return 0
     }
-    set deficit [expr {$target - $latest}]
+    lassign $target target_slow target_fast
+    set deficit [expr {min($target_slow - $latest_slow, ($target_fast - $latest_fast) * $target_slow / $target_fast)}]
     if {$deficit > $clock_balance_tolerance} {
         set buffers [expr {max(1, int($deficit / $clock_balance_step))}]
         for {set i 0} {$i < $buffers} {incr i} {
@@ -109,20 +118,29 @@ proc balance_clock_arrivals {stage estimate_command rounds {final_estimate 1}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         {*}$estimate_command
         set arrivals [balance_arrivals]
-        set values {}
+        set slow_values {}
+        set fast_values {}
         dict for {pin entry} $arrivals {
-            lassign $entry arrival sram
+            lassign $entry slow fast sram
             if {!$sram} {
-                lappend values $arrival
+                lappend slow_values $slow
+                lappend fast_values $fast
             }
         }
-        set values [lsort -real $values]
-        set count [llength $values]
+        set count [llength $slow_values]
+        set share_index [expr {int($clock_balance_share * ($count - 1))}]
         if {$round == 1} {
-            set target [lindex $values [expr {int($clock_balance_share * ($count - 1))}]]
+            set target {}
+            foreach values [list $slow_values $fast_values] {
+                lappend target [lindex [lsort -real $values] $share_index]
+            }
         }
-        puts [format "clock balance, %s round %d: %d registers, %.1f to %.1f ps, mean %.1f, target %.1f" $stage \
-            $round $count [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / $count}] $target]
+        foreach corner {SS FF} values [list $slow_values $fast_values] goal $target {
+            set values [lsort -real $values]
+            puts [format "clock balance, %s round %d, %s: %d registers, %.1f to %.1f ps, mean %.1f, target %.1f" \
+                $stage $round $corner $count [lindex $values 0] [lindex $values end] \
+                [expr {[tcl::mathop::+ {*}$values] / $count}] $goal]
+        }
         array unset stats
         set moved 0
         foreach root $roots {
