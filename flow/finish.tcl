@@ -3,7 +3,15 @@ source flow/setup.tcl
 read_corners slow
 open_stage eco
 
-filler_placement $filler_cells
+# Fill
+# The filler placement needs a filler of each implant that it meets, and the kit's filler list leaves SLVT out. Run
+# 12's ECO stage was the first to swap cells to SLVT (five of them), and its fill stopped at DPL-0050.
+set fillers $filler_cells
+if {[lsearch $vt_list SLVT] >= 0} {
+    set slvt_tag [dict get $vt_tags SLVT]
+    lappend fillers FILLERxp5_ASAP7_75t_$slvt_tag FILLER_ASAP7_75t_$slvt_tag
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Port net names
