@@ -218,20 +218,24 @@ registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at 
 
 - A leaf buffer more than 10 um from the centre of its registers is moved there. The builder had left some at the
   end of the branch above, 40 um from their registers, and those leaf nets reached 220 ps of slew when routed.
-- A buffer above the leaves that stands more than 10 um outside the bounding box of its loads is moved to its centre,
-  from the lowest level up. The leaf moves had left one such BUFx24 70 um from its leaf buffers (run 10), and its net
-  reached 380 ps of slew once routed.
+- A buffer above the leaves that stands more than 10 um outside the bounding box of its loads, or more than 150 um
+  from one of them, is moved to the centre of that box, from the lowest level up. The leaf moves had left one such
+  BUFx24 70 um from its leaf buffers (run 10), and its net reached 380 ps of slew once routed.
 - A leaf buffer whose two L-shaped paths to its branch buffer both cross a macro is hung on the nearest branch of the
   same tree and depth that it reaches around every macro, if that branch is no more than 20 um farther.
 - The registers of a leaf net whose two L-shaped paths to their buffer both cross a macro get a copy of that buffer at
-  their centre, on the same input net (not yet in a clean run).
+  their centre, on the same input net.
+- The first buffer below a clock gate that drives 12 or more buffers over more than 75 um is split with a copy of
+  itself, each at the centre of its half of the loads. The bank return trees hang up to 16 BUFx24 leaves on one net.
 - The tree is balanced by delay. The target is the arrival that 85% of the registers reach, and every branch whose
   registers all arrive earlier gets buffers ahead of it, enough to bring its latest register to the target. The
   branch is taken as high in the tree as possible, so that one insertion moves a whole group. A buffer cannot make a
-  branch earlier, so the few registers above the target stay where they are. The balance runs first on placement
-  estimates and then for two rounds on global routes built for it and discarded, since placement estimates read
-  the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps. Before it, every clock
-  buffer whose loads span more than 150 um (half perimeter) becomes a BUFx24.
+  branch earlier, so the few registers above the target stay where they are. A branch gets only the delay that it
+  lacks at both SS and FF, because a branch whose delay is mostly wire is early at SS and late at FF. The balance
+  runs first on placement estimates and then for two rounds on global routes built for it and discarded, since
+  placement estimates read the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps.
+  Before it, every clock buffer whose loads span more than 100 um (half perimeter) becomes a BUFx24, which shortens
+  those wire-heavy steps at both corners.
 
 On run 5's placement the balance took the registers to 396 to 433 ps with 488 buffers. The SRAM clock pins count for
 no statistic and are left ahead of the registers, which helps their read paths.
