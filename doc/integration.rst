@@ -430,34 +430,29 @@ the next ``clk`` edge, and that time has not been measured.
 Known limits
 ------------
 
-The block is not signed off. In run 9, the latest clean ``make signoff`` (commit 4e2887e), sign-off left two checks
-open (``slack`` and ``clocks``), and every other check passed or had nothing to judge, apart from a stale row of the
-pending list that has since been removed. The open items stand in ``signoff/pending`` with their causes. The other
-figures of these notes are still run 6's, as each says; run 6 and run 9 differ most in the clock tree.
+The block is not signed off. In run 13, the latest clean ``make signoff`` (commit d203e61), sign-off left one check
+open (``slack``), and every other check passed or had nothing to judge, apart from a stale row of the pending list that
+has since been removed. The open item stands in ``signoff/pending`` with its cause. The other figures of these notes
+are still run 6's, as each says; run 6 and run 13 differ most in the clock tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 9
+     - Run 13
      - Cause
    * - Hold
-     - -4.5 ps at FF, 2 endpoints
-     - two register paths into slice 7's reorder SRAM, which the route stage had met with its 10 ps margin on
-       global-route estimates; the ECO stage's swaps cannot slow them
-   * - Clock-pin slew
-     - 182 ps at TT against 60 ps, 23 pins
-     - two bank return leaf nets whose buffer stands 40 um from its registers
-   * - Port registers from the mean arrival
-     - 64.2 ps at SS against 41.65 ps, 7 of 839 registers (74.2 ps at FF)
-     - once routed, one branch of the free tree around slice 3 arrives up to 81 ps after the mean. The chip sees this
-       in the Liberty model's port timing, which is taken from the routed block.
+     - -1.4 ps at FF, -0.4 ps at SS, 1 endpoint
+     - the scan connection from ``bank_result[233]`` to slice 3's ``read_data[35]``, a direct wire between the
+       branches of two clock gates that stand 34 ps apart at FF. It is inside the block and does not touch a port.
 
-Setup (+10.2 ps at SS) and slew pass in run 9. A chip that times this block from its Liberty model should keep the
-hold margin of its own boundary paths, because the model of run 6 was found 20 to 26 ps optimistic against the
-block's own analysis on two ports ("Read-back of the hand-off views"). On run 9's views, 12 ps of that gap is the slew
-of the ``clk`` driver that the model leaves to the chip, and about 14.5 ps is half of the 5% late derate, which the
-model holds only in part; allow about 2.5% of the block's clock-to-output delays and hold constraints at its ports.
+In run 13 the port registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), and
+every register clock pin is within 22.1 ps of slew at TT. Setup (+11.9 ps at SS) and slew pass. A chip that times this
+block from its Liberty model should keep the hold margin of its own boundary paths, because the model of run 6 was
+found 20 to 26 ps optimistic against the block's own analysis on two ports ("Read-back of the hand-off views"). On run
+9's views, 12 ps of that gap is the slew of the ``clk`` driver that the model leaves to the chip, and about 14.5 ps is
+half of the 5% late derate, which the model holds only in part; allow about 2.5% of the block's clock-to-output delays
+and hold constraints at its ports.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the

@@ -132,3 +132,12 @@ Run 9
 it. Both read-back sessions passed with the same 673 signal pins in both views. The model's clock insertion on the
 rising edge is 273.2 to 421.6 ps at SS and 176.1 to 300.2 ps at FF, wider than run 6's, as the clock report of the
 run shows for the registers (331 to 479 ps at SS).
+
+Run 13
+------
+
+``make views`` ran on run 13's final database inside its ``make signoff``, and ``make view-readback`` after it. Both
+read-back sessions passed with the same 673 signal pins in both views (150 inputs, 523 outputs). The model's clock
+insertion on the rising edge is 326.0 to 524.5 ps at SS and 204.9 to 388.1 ps at FF, later than run 9's, since the
+tree stage now balances at both corners with BUFx24 on its wide nets, and the own clock report of the run gives 427
+to 580 ps at SS for the registers.

@@ -5,20 +5,13 @@ neighbor index and get back the destination MAC address and egress port, in requ
 protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight 64x64 reorder SRAMs, and takes
 configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps).
 
-![Routed block, run 11](runs/images/final.png)
+![Routed block, run 13](runs/images/final.png)
 
-The block is **not signed off**. The RTL is frozen and passes its testbench, coverage and mutants. Run 9 is the best
-`make signoff` from a clean checkout so far (commit 4e2887e, 8 threads, with the lock compared): setup, slew, DRC,
-LVS, IR drop, the outline goal and every other check pass, and the own scripts pass. It misses hold at FF by 4.5 ps
-on 2 endpoints, the port register rule (64.2 ps at SS against 41.65 ps, 7 of 839 registers) and the clock-pin slew
-limit (182 ps at TT on 23 pins), as listed under "Status". Run 10 (commit 3b01d8f) fixed the SRAM hold paths but
-failed on one free-tree clock net around slice 3 whose buffer stood 40 to 70 um from its loads (slew 381 ps at SS).
-Run 11 (commit 6b91958), the latest clean run, rebuilt the tree stage on global-route estimates: every slew limit is
-met again, but hold misses by 31.5 ps at FF on 22 endpoints, port registers stand up to 69.0 ps from the mean (42 of
-839), and 4 clock pins reach 106 ps at TT, all but the last on one late branch above the configuration agent
-(`runs/runs.rst`, "Run 11"). The targets below keep run 9's figures, the best so far; `runs/signoff.csv` and
-`signoff/pending` are run 11's. After run 11 the tree stage also gives registers behind a macro a leaf buffer of
-their own (judged on one global route only; no clean run has it).
+The block is **not signed off**, by one hold path of 1.4 ps. The RTL is frozen and passes its testbench, coverage and
+mutants. Run 13 is the latest and best `make signoff` from a clean checkout (commit d203e61, 8 threads, with the lock
+compared): setup, slew, the port registers and clock pins, DRC, LVS, IR drop, the outline goal and every other check
+pass, and the own scripts pass. Sign-off leaves hold open: -1.4 ps at FF (-0.4 ps at SS) on one scan connection
+inside the block, as listed under "Status". The targets below are run 13's.
 
 ## Targets
 
@@ -27,28 +20,28 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 9, commit 4e2887e; `doc/latency.rst` |
-| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 9 |
-| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 9; `doc/latency.rst` |
-| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 9 |
-| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 9 |
-| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 9 |
-| Setup, func, SS, extracted | slack at least 0 | +10.2 ps | sign-off `slack`, run 9 |
-| Hold, SS and FF, extracted | slack at least 0 | +7.0 ps at SS, -4.5 ps at FF (2 endpoints) | sign-off `slack`, run 9 |
-| Scan shift, 100 MHz | slack at least 0 | setup +765 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 9 |
-| Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +113.4 and +165.1 ps, response +70.5 and +15.2 ps; hold at FF +72.9 ps or more | `make latency-table` on the final database, run 9 |
-| Port registers from the mean clock arrival | 5% of the period (41.65 ps) | 64.2 ps at SS, 70.7 ps at TT, 74.2 ps at FF (7 of 839 over) | sign-off `clocks`, run 9 |
-| Clock-pin slew at TT | 60 ps | 182.0 ps on 23 pins | sign-off `clocks`, run 9 |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over | sign-off `electrical`, run 9 |
-| Static IR drop per rail | 2.5% | VDD 1.94%, VSS 2.15% (15.0 mV), estimate | sign-off `ir`, run 9 |
-| Power, workload | none set | 146.4 mW, 109.2 mW of it in the macros, estimate | sign-off `power`, run 9 |
-| DRC | no class of error beyond a stock block's | none in the 80 of 400 windows that the deck ran on (33,329 markers in 15 rules that stock blocks break too) | sign-off `drc`, run 9 |
-| LVS, antennas, routing | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, `routing`, run 9 |
-| SLVT share | at most 25% of cells | 0% (the ECO stage may use SLVT and needed none) | `make cell-report`, run 9 |
-| Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 57.3% after routing | sign-off `goals`, `make check-floorplan`, run 9 |
-| Placed cells | about 51,000 | 42,467 after synthesis, 43,255 placed, 50,697 after the clock tree, 53,275 routed (5,435 of them hold delay cells), plus 5,546 taps, QUEUE_DEPTH 4 | run 9 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 9 |
-| Coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off `coverage`, run 9 |
+| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 13, commit d203e61; `doc/latency.rst` |
+| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 13 |
+| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 13; `doc/latency.rst` |
+| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 13 |
+| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 13 |
+| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 13 |
+| Setup, func, SS, extracted | slack at least 0 | +11.9 ps | sign-off `slack`, run 13 |
+| Hold, SS and FF, extracted | slack at least 0 | -0.4 ps at SS, -1.4 ps at FF (1 endpoint) | sign-off `slack`, run 13 |
+| Scan shift, 100 MHz | slack at least 0 | setup +770 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 13 |
+| Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +134.0 and +98.5 ps, response +80.3 and +23.1 ps; hold at FF +91.5 ps or more | `make latency-table` on the final database, run 13 |
+| Port registers from the mean clock arrival | 5% of the period (41.65 ps) | 31.5 ps at SS, 23.4 ps at TT, 19.6 ps at FF (0 of 839 over) | sign-off `clocks`, run 13 |
+| Clock-pin slew at TT | 60 ps | 22.1 ps, no pin over | sign-off `clocks`, run 13 |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over (worst slew 261.5 ps at SS) | sign-off `electrical`, run 13 |
+| Static IR drop per rail | 2.5% | VDD 1.94%, VSS 2.15% (15.1 mV), estimate | sign-off `ir`, run 13 |
+| Power, workload | none set | 147.6 mW, about 109 mW of it in the macros, estimate | sign-off `power`, run 13 |
+| DRC | no class of error beyond a stock block's | none in the 80 of 400 windows that the deck ran on (33,421 markers in 15 rules that stock blocks break too) | sign-off `drc`, run 13 |
+| LVS, antennas, routing | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, `routing`, run 13 |
+| SLVT share | at most 25% of cells | 23 of 54,319 cells (0.04%), all from the ECO stage's setup swaps | `make cell-report`, run 13 |
+| Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 57.7% after routing | sign-off `goals`, `make check-floorplan`, run 13 |
+| Placed cells | about 51,000 | 42,467 after synthesis, 54,319 routed (6,114 of them hold delay cells), plus 5,546 taps, QUEUE_DEPTH 4 | run 13 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 13 |
+| Coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off `coverage`, run 13 |
 
 ## Status
 
@@ -60,29 +53,23 @@ view-readback` (`runs/views_readback.rst`); the integration notes, the floorplan
 table are in `doc/`, and the release note draft in `doc/release.rst`. Release 1.0 is not declared, since the block is
 not signed off.
 
-In run 9 sign-off found no failing item in size, design, bench, coverage, mutants, gate-level simulation,
+In run 13 sign-off found no failing item in size, design, bench, coverage, mutants, gate-level simulation,
 equivalence, structure, crossings, placement, macros, grid, routing, antennas (the kit has no antenna rules), power,
-IR drop, DRC, LVS (metal traced to the cells' pins, as the kit has no LVS deck), corners, parasitics, constraints,
-exceptions, goals and lock. Its electrical check failed only because its pending row had nothing left to cover, and
-that row is now removed. The record check wrote `runs/signoff.csv` from run 9.
+IR drop, DRC, LVS (metal traced to the cells' pins, as the kit has no LVS deck), corners, parasitics, electrical,
+constraints, exceptions, goals and lock. Its clocks check failed only because its pending row had nothing left to
+cover, and that row is now removed. The record check wrote `runs/signoff.csv` from run 13.
 
-Open, each in `signoff/pending` with its figure and cause; the pending rows give run 11's figures, the list below
-run 9's, and "Run 10" and "Run 11" in `runs/runs.rst` give the later runs' causes (in run 11 one late branch above
-the configuration agent, seen at FF and not by the tree stage trials, which judged at SS):
+Open, in `signoff/pending` with its figure and cause (`runs/runs.rst`, "Run 13"):
 
-- Hold at FF (-4.5 ps, 2 endpoints): two register paths into slice 7's reorder SRAM that met the route stage's 10 ps
-  margin on global-route estimates. The ECO stage's hold step can only swap cells to slower flavours, and these paths
-  have no LVT cell. Delay cells with an ECO route were tried on run 9's routed database and stopped at 1,436 routing
-  violations after the first pass, so they are not in the flow.
-- Port registers (64.2 ps at SS, 7 of 839 over 41.65 ps): once routed, one branch of the free tree around slice 3 and
-  the leaves under slice 3's read gate arrive up to 479 ps against a mean of 398 ps, though the tree stage held every
-  register to 400 to 438 ps on placement estimates. Run 6 passed and runs 7 and 9 failed on the same register
-  (`gen_slice[3].u_reorder.resp_valid`), so this rule has had three well-founded attempts (port alignment in run 5,
-  the balance in runs 6 and 7, the balance with leaf splits in run 9) and is not met.
-- Clock-pin slew (182 ps at TT, 23 pins): two bank return leaf nets whose BUFx24 stands 40 um from its registers,
-  next to the tree builder's dummy load. The tree stage's leaf move and leaf split skipped any net that drives a
-  buffer, so they took neither net. The tree stage now moves a dummy load with its buffer; on run 9's placement that
-  put both buffers among their registers, but no clean run has it yet.
+- Hold (-1.4 ps at FF, -0.4 ps at SS, -0.2 ps at TT, 1 endpoint in both modes): the scan connection from
+  `bank_result[233]` to slice 3's `read_data[35]`. The two registers hang below two clock gates whose branches stand
+  34 ps apart at FF, and the connection is a direct wire. On global routes it did not fall under the route stage's
+  10 ps hold margin, so no delay cell went on it; extraction read it 1.4 ps short, and the ECO stage's hold step swaps
+  only combinational cells, so it has nothing to swap on this path. Runs 9 (-4.5 ps), 11 (-31.5 ps) and 13 are three attempts at hold, each at a
+  different cause.
+
+The port register rule and the clock-pin slew limit, which runs 9, 10 and 11 missed, pass in run 13, after the tree stage
+was changed to balance at both corners (`runs/runs.rst`, "Tree stage changes judged at SS and FF").
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -90,10 +77,10 @@ yields assumes that the configuration path to the ports has a fixed length, whic
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
 since its response also waits for the earlier ones.
 
-Own checks of run 9, on the final database: scan shift through all eight chains (1,260 and 1,261 flops) passes, the
-four-state reset simulation passes, the SLVT share is 0% at 57.3% utilization, and the floorplan check passes. The
-clock report gives 331 to 479 ps of insertion at SS and 203 to 329 ps at FF. The read-back of the views, the pin
-order check and the latency table pass on run 9's final database.
+Own checks of run 13, on the final database: scan shift through all eight chains (1,260 and 1,261 flops, 1,517
+cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7% utilization, and the
+floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps at FF for the
+registers. The read-back of the views, the pin order check and the latency table pass on run 13's final database.
 
 ## Use
 
