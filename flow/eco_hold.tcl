@@ -16,6 +16,35 @@ set setup [read_cell_slacks $::env(WORK_DIR)/eco/route_slow.slack]
 set hold_margin 5
 set setup_floor 10
 set swap_cost 8
+
+# Launching flip-flops
+# A scan connection between two registers is a bare wire, so its hold path has no cell but the two flip-flops. Run 13
+# missed hold by 1.4 ps at FF on one, bank_result[233] to slice 3's read_data[35]/SI, whose capture branch stands 34 ps
+# late. The launching flip-flop may take its RVT twin, which adds about 6 ps of clock to output at FF, where its own
+# output paths have 25 ps to spare at SS (about 20 ps of clock to output) and the path into its D input 10 ps (the
+# larger setup time). The capturing flip-flop stays, since the RVT twin needs more hold time.
+set flop_swap_cost 25
+set flop_setup_cost 10
+proc data_input_slack {cell} {
+    global setup
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock] || ![regexp {/(D|SI)$} [get_full_name $pin]]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $setup $name]} {
+                set worst [expr {min($worst, [dict get $setup $name])}]
+            }
+        }
+    }
+    return $worst
+}
 set slower [dict create SL L L R]
 set db [ord::get_db]
 set swaps 0
@@ -24,10 +53,16 @@ for {set round 1} {$round <= 3} {incr round} {
     set path_cells {}
     foreach path $paths {
         set cells {}
+        set launch ""
+        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$start ne ""} {
+            set launch [get_full_name $start]
+        }
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
-                lappend cells [list [get_full_name $cell] $cell]
+                set name [get_full_name $cell]
+                lappend cells [list $name $cell [expr {$name eq $launch}]]
             }
         }
         lappend path_cells [lsort -unique -index 0 $cells]
@@ -37,13 +72,18 @@ for {set round 1} {$round <= 3} {incr round} {
     set round_swaps 0
     foreach cells $path_cells {
         foreach entry [lreverse $cells] {
-            lassign $entry name cell
-            if {![dict exists $setup $name] || [dict get $setup $name] - $swap_cost < $setup_floor} {
-                continue
-            }
+            lassign $entry name cell launching
             set inst [sta::sta_to_db_inst $cell]
             set master [[$inst getMaster] getName]
-            if {[$inst isBlock] || [regexp {^(SDF|DFF|ICG)} $master] || ![regexp {_ASAP7_75t_(SL|L)$} $master -> flavour]} {
+            set flop [regexp {^(SDF|DFF)} $master]
+            set cost [expr {$flop ? $flop_swap_cost : $swap_cost}]
+            if {![dict exists $setup $name] || [dict get $setup $name] - $cost < $setup_floor} {
+                continue
+            }
+            if {$flop && (!$launching || [data_input_slack $cell] - $flop_setup_cost < $setup_floor)} {
+                continue
+            }
+            if {[$inst isBlock] || [regexp {^ICG} $master] || ![regexp {_ASAP7_75t_(SL|L)$} $master -> flavour]} {
                 continue
             }
             set twin [$db findMaster [regsub "_$flavour\$" $master _[dict get $slower $flavour]]]
@@ -54,7 +94,7 @@ for {set round 1} {$round <= 3} {incr round} {
             incr round_swaps
             foreach other [lmap entry $cells {lindex $entry 0}] {
                 if {[dict exists $setup $other]} {
-                    dict set setup $other [expr {[dict get $setup $other] - $swap_cost}]
+                    dict set setup $other [expr {[dict get $setup $other] - $cost}]
                 }
             }
         }
