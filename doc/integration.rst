@@ -430,21 +430,12 @@ the next ``clk`` edge, and that time has not been measured.
 Known limits
 ------------
 
-The block is not signed off. In run 13, the latest clean ``make signoff`` (commit d203e61), sign-off left one check
-open (``slack``), and every other check passed or had nothing to judge, apart from a stale row of the pending list that
-has since been removed. The open item stands in ``signoff/pending`` with its cause. The other figures of these notes
-are still run 6's, as each says; run 6 and run 13 differ most in the clock tree.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Run 13
-     - Cause
-   * - Hold
-     - -1.4 ps at FF, -0.4 ps at SS, 1 endpoint
-     - the scan connection from ``bank_result[233]`` to slice 3's ``read_data[35]``, a direct wire between the
-       branches of two clock gates that stand 34 ps apart at FF. It is inside the block and does not touch a port.
+Sign-off gives SIGNOFF PASS in run 14 (commit 6e95642), which reused run 13's databases from synthesis to extraction
+and ran the ECO stage and sign-off again; a run of the release commit from an empty build folder is still to come.
+Run 13, the latest clean ``make signoff`` (commit d203e61), missed only hold, by 1.4 ps at FF on one scan connection
+inside the block, which the ECO stage of run 14 met with a slower launching flip-flop. Hold at FF passes by 0.05 ps
+on ``cfg_out_ready`` to ``cfg_out_last``. The other figures of these notes are still run 6's, as each says; run 6
+and run 13 differ most in the clock tree.
 
 In run 13 the port registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), and
 every register clock pin is within 22.1 ps of slew at TT. Setup (+11.9 ps at SS) and slew pass. A chip that times this

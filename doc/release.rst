@@ -3,13 +3,13 @@ Neighbor table release 1.0
 
 Release 1.0 delivers ``nbr_table``, the eight-port neighbor (ARP/ND) table of the router, as one flat hard block in
 ASAP7 at 1.2 GHz. It holds 4,096 SEC-DED protected entries in sixteen 256x64 bank SRAMs and restores request order per
-port in eight 64x64 reorder SRAMs. Release 1.0 is not declared yet. It will be the commit of a clean ``make signoff``
-whose figures fill this note and that gives SIGNOFF PASS. The figures below are those of run 13 (commit ``d203e61``),
-the latest and best clean run. Earlier runs are described in "Run records".
+port in eight 64x64 reorder SRAMs. Release 1.0 is not declared yet. It will be the commit of a ``make signoff`` from
+an empty build folder that gives SIGNOFF PASS and whose figures fill this note. The figures below are those of run 13
+(commit ``d203e61``), the latest clean run, with hold from run 14 (commit ``6e95642``). Earlier runs are described
+in "Run records".
 
-The block is not signed off. In run 13 sign-off leaves one item open, listed under Open items below: hold misses by
-1.4 ps at FF on one scan connection. Its ``clocks`` check failed only on a pending row that had nothing left to cover,
-and that row is now removed.
+Sign-off gives SIGNOFF PASS in run 14, which ran ``make signoff`` in run 13's clone and kept run 13's databases from
+synthesis to extraction by their content stamps, so it is not yet the clean run of the release.
 
 Deliverables
 ------------
@@ -94,8 +94,8 @@ specification, so they are estimates.
      - run 13
    * - Hold slack, extracted
      - at least 0
-     - -0.4 ps at SS, -1.4 ps at FF, on 1 endpoint
-     - run 13
+     - +7.5 ps at SS, +0.05 ps at FF
+     - run 14
    * - Setup slack, ``shift`` at 100 MHz, SS
      - at least 0
      - +770 ps on the 833 ps bound of ``rst_n``, at least 4.7 ns on the output paths
@@ -156,14 +156,5 @@ specification, so they are estimates.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure and cause.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Open item
-   * - ``slack``
-     - Hold misses by 1.4 ps at FF (0.4 ps at SS) on the scan connection from ``bank_result[233]`` to slice 3's
-       ``read_data[35]``, between the branches of two clock gates 34 ps apart at FF (run 13). Setup passes, +11.9 ps
-       at SS.
+``signoff/pending`` is empty. What remains before the release is the clean ``make signoff`` of its commit. Hold at FF
+passes by 0.05 ps on ``cfg_out_ready`` to ``cfg_out_last``, so that run must show it again.

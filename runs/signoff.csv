@@ -13,10 +13,10 @@ nbr_table,core_area_um2,37959.3
 nbr_table,die_area_um2,39017.5
 nbr_table,excepted_endpoints,4
 nbr_table,exceptions,6
-nbr_table,hold_slack_ns,-0.001361
+nbr_table,hold_slack_ns,5e-05
 nbr_table,max_delays_ns,0.833
 nbr_table,period_ns,0.833
-nbr_table,power_mw,147.648
+nbr_table,power_mw,147.647
 nbr_table,setup_slack_ns,0.011946
 nbr_table,synth_cells,42467
 nbr_table,timed_endpoints,45238

@@ -7,11 +7,12 @@ configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 G
 
 ![Routed block, run 13](runs/images/final.png)
 
-The block is **not signed off**, by one hold path of 1.4 ps. The RTL is frozen and passes its testbench, coverage and
-mutants. Run 13 is the latest and best `make signoff` from a clean checkout (commit d203e61, 8 threads, with the lock
-compared): setup, slew, the port registers and clock pins, DRC, LVS, IR drop, the outline goal and every other check
-pass, and the own scripts pass. Sign-off leaves hold open: -1.4 ps at FF (-0.4 ps at SS) on one scan connection
-inside the block, as listed under "Status". The targets below are run 13's.
+Sign-off gives **SIGNOFF PASS** in run 14 (commit 6e95642, 8 threads, with the lock compared), and the own scripts
+pass. Run 14 is `make signoff` in the clone of run 13, the latest clean run: its content stamps kept run 13's
+databases from synthesis to extraction, and the ECO stage, the finish stage, the views, sign-off and the own checks
+ran again after the ECO hold step learned to swap a launching flip-flop. A `make signoff` of that commit from an
+empty build folder has not been run, so release 1.0 is not declared yet. The RTL is frozen and passes its testbench,
+coverage and mutants. The targets below are run 13's, with hold from run 14, the only figure that differs.
 
 ## Targets
 
@@ -27,7 +28,7 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 | Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 13 |
 | Latency spread over banks | 0 | 0 | bench `+test=latency`, run 13 |
 | Setup, func, SS, extracted | slack at least 0 | +11.9 ps | sign-off `slack`, run 13 |
-| Hold, SS and FF, extracted | slack at least 0 | -0.4 ps at SS, -1.4 ps at FF (1 endpoint) | sign-off `slack`, run 13 |
+| Hold, SS and FF, extracted | slack at least 0 | +7.5 ps at SS, +0.05 ps at FF (run 13: -1.4 ps at FF on 1 endpoint) | sign-off `slack`, run 14 |
 | Scan shift, 100 MHz | slack at least 0 | setup +770 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 13 |
 | Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +134.0 and +98.5 ps, response +80.3 and +23.1 ps; hold at FF +91.5 ps or more | `make latency-table` on the final database, run 13 |
 | Port registers from the mean clock arrival | 5% of the period (41.65 ps) | 31.5 ps at SS, 23.4 ps at TT, 19.6 ps at FF (0 of 839 over) | sign-off `clocks`, run 13 |
@@ -37,7 +38,7 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 | Power, workload | none set | 147.6 mW, about 109 mW of it in the macros, estimate | sign-off `power`, run 13 |
 | DRC | no class of error beyond a stock block's | none in the 80 of 400 windows that the deck ran on (33,421 markers in 15 rules that stock blocks break too) | sign-off `drc`, run 13 |
 | LVS, antennas, routing | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, `routing`, run 13 |
-| SLVT share | at most 25% of cells | 23 of 54,319 cells (0.04%), all from the ECO stage's setup swaps | `make cell-report`, run 13 |
+| SLVT share | at most 25% of cells | 23 of 54,319 cells (0.04%), all from the ECO stage's setup swaps | `make cell-report`, runs 13 and 14 |
 | Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 57.7% after routing | sign-off `goals`, `make check-floorplan`, run 13 |
 | Placed cells | about 51,000 | 42,467 after synthesis, 54,319 routed (6,114 of them hold delay cells), plus 5,546 taps, QUEUE_DEPTH 4 | run 13 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 13 |
@@ -50,26 +51,20 @@ is fixed from that synthesis. The specification (`doc/interface.rst`, `doc/plan.
 (`doc/design_review.rst`), the Murphi models (`doc/model_checking.rst`), the reference model, the RTL and the
 eleven-run testbench are complete. The hand-off views are built by `make views` and read back by `make
 view-readback` (`runs/views_readback.rst`); the integration notes, the floorplan record, the pin order and the latency
-table are in `doc/`, and the release note draft in `doc/release.rst`. Release 1.0 is not declared, since the block is
-not signed off.
+table are in `doc/`, and the release note draft in `doc/release.rst`. Release 1.0 is not declared, since the
+signed-off run reused run 13's databases instead of starting from an empty build folder.
 
-In run 13 sign-off found no failing item in size, design, bench, coverage, mutants, gate-level simulation,
-equivalence, structure, crossings, placement, macros, grid, routing, antennas (the kit has no antenna rules), power,
-IR drop, DRC, LVS (metal traced to the cells' pins, as the kit has no LVS deck), corners, parasitics, electrical,
-constraints, exceptions, goals and lock. Its clocks check failed only because its pending row had nothing left to
-cover, and that row is now removed. The record check wrote `runs/signoff.csv` from run 13.
+In run 14 every sign-off check passed or had nothing to judge (frozen, antenna, rebuilt, levels, faults and record),
+and `signoff/pending` is empty. The record check wrote `runs/signoff.csv` from run 14. Run 13, the clean run before
+it, missed only hold, by 1.4 ps at FF on the scan connection from `bank_result[233]` to slice 3's `read_data[35]`: a
+bare wire between the branches of two clock gates 34 ps apart, on which the ECO hold step had no cell to swap. The
+step now gives the launching flip-flop its slower twin where its setup allows (`runs/runs.rst`, "Run 14").
 
-Open, in `signoff/pending` with its figure and cause (`runs/runs.rst`, "Run 13"):
+The port register rule and the clock-pin slew limit, which runs 9, 10 and 11 missed, pass since run 13, after the
+tree stage was changed to balance at both corners (`runs/runs.rst`, "Tree stage changes judged at SS and FF").
 
-- Hold (-1.4 ps at FF, -0.4 ps at SS, -0.2 ps at TT, 1 endpoint in both modes): the scan connection from
-  `bank_result[233]` to slice 3's `read_data[35]`. The two registers hang below two clock gates whose branches stand
-  34 ps apart at FF, and the connection is a direct wire. On global routes it did not fall under the route stage's
-  10 ps hold margin, so no delay cell went on it; extraction read it 1.4 ps short, and the ECO stage's hold step swaps
-  only combinational cells, so it has nothing to swap on this path. Runs 9 (-4.5 ps), 11 (-31.5 ps) and 13 are three attempts at hold, each at a
-  different cause.
-
-The port register rule and the clock-pin slew limit, which runs 9, 10 and 11 missed, pass in run 13, after the tree stage
-was changed to balance at both corners (`runs/runs.rst`, "Tree stage changes judged at SS and FF").
+Open: a `make signoff` of the release commit from an empty build folder, and the release. Hold at FF passes by
+0.05 ps on `cfg_out_ready` to `cfg_out_last`, so the margin is thin, and a clean rebuild must show it again.
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -77,7 +72,7 @@ yields assumes that the configuration path to the ports has a fixed length, whic
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
 since its response also waits for the earlier ones.
 
-Own checks of run 13, on the final database: scan shift through all eight chains (1,260 and 1,261 flops, 1,517
+Own checks of run 14, on the final database (the same figures as run 13): scan shift through all eight chains (1,260 and 1,261 flops, 1,517
 cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7% utilization, and the
 floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps at FF for the
 registers. The read-back of the views, the pin order check and the latency table pass on run 13's final database.
