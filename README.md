@@ -72,10 +72,11 @@ yields assumes that the configuration path to the ports has a fixed length, whic
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
 since its response also waits for the earlier ones.
 
-Own checks of run 14, on the final database (the same figures as run 13): scan shift through all eight chains (1,260 and 1,261 flops, 1,517
-cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7% utilization, and the
-floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps at FF for the
-registers. The read-back of the views, the pin order check and the latency table pass on run 13's final database.
+Own checks of run 14, on the final database (the same figures as run 13): scan shift through all eight chains (1,260
+and 1,261 flops, 1,517 cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7%
+utilization, and the floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps
+at FF for the registers. The read-back of the views, the pin order check and the latency table pass on run 13's final
+database.
 
 ## Use
 
