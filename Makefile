@@ -160,7 +160,7 @@ views: finish
 	  -- env VIEW_MODE=$(mode) $(RUN_OPENROAD) flow/views.tcl &&) true
 
 # Read-back of the hand-off views at SS and FF, and the pin order file from the final database
-.PHONY: view-readback pin-order
+.PHONY: view-readback pin-order liberty-summary
 view-readback:
 	mkdir -p $(WORK_DIR)/readback
 	for corner in slow fast; do \
@@ -173,6 +173,10 @@ PIN_ORDER_RUN ?=
 pin-order:
 	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/pin_order.py $(DB_DIR)/final.odb --output $(PIN_ORDER) \
 	  $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
+
+# Port timing of the Liberty models by port group, for the integration notes
+liberty-summary:
+	$(PYTHON) scripts/liberty_summary.py $(VIEWS)
 
 # Layout pictures for the run records
 IMAGE_STAGES ?= floorplan place

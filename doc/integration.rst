@@ -7,9 +7,9 @@ against route lookup and its long south edge against egress rewrite. It has one 
 interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
 time and test the block.
 
-The figures below come from run 6, the first clean ``make signoff`` ("Run records", section "Run 6, first clean make
-signoff"), and will be replaced by those of the next clean run. The block is not signed off yet. What is still open
-is listed under Known limits.
+The figures below come from run 15, the ``make signoff`` of release 1.0 from an empty build folder ("Run records",
+section "Run 15, release 1.0"), which gave SIGNOFF PASS. What the sign-off does not cover is listed under Known
+limits.
 
 Instantiation
 -------------
@@ -170,10 +170,10 @@ Clock
 
 ``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin,
 through the clock gates, to every register and SRAM clock pin. The Liberty model carries the block's insertion delay
-as the clock tree path of the ``clk`` pin (284 to 394 ps at SS in run 6, given for every corner under Port timing)
+as the clock tree path of the ``clk`` pin (326 to 524 ps at SS in run 15, given for every corner under Port timing)
 and includes it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
-mean arrival at the registers, from which the port budgets count, was 364.8 ps at SS, 276.7 ps at TT and 227.2 ps at
-FF in run 6's sign-off. The ``clk`` pin presents 12.1 fF at SS.
+mean arrival at the registers, from which the port budgets count, was 431.5 ps at SS, 331.5 ps at TT and 274.4 ps at
+FF in run 15's sign-off. The ``clk`` pin presents 10.6 fF at SS.
 
 Reset
 -----
@@ -217,11 +217,11 @@ The budgets are the delays outside the block, counted from the mean clock arriva
 register that is clocked at that arrival has the budget for its wire and logic, and the minimum delay is 0 on every
 port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. Sign-off times both
 modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit within 5% of the
-period (41.65 ps) of the mean arrival, and in run 6 they were within 29.3 ps at SS, 23.1 ps at TT and 27.4 ps at FF.
+period (41.65 ps) of the mean arrival, and in run 15 they were within 31.5 ps at SS, 23.4 ps at TT and 19.6 ps at FF.
 
-The Liberty columns give what the models of run 6 carry, relative to a rising edge at the ``clk`` pin and with the
+The Liberty columns give what the models of run 15 carry, relative to a rising edge at the ``clk`` pin and with the
 insertion delay included. For inputs they give the largest setup and hold constraint of the group, and for outputs
-the range of clock-to-output delay at 5 fF.
+the range of clock-to-output delay at 5 fF. ``make liberty-summary`` prints them from the built models.
 
 .. list-table::
    :header-rows: 1
@@ -233,54 +233,54 @@ the range of clock-to-output delay at 5 fF.
      - Liberty FF
    * - ``clk``
      - 833 ps period, uncertainty 25 ps setup and 8 ps hold
-     - insertion 284 to 394 ps
-     - 216 to 310 ps
-     - 177 to 262 ps
+     - insertion 326 to 524 ps
+     - 249 to 438 ps
+     - 205 to 388 ps
    * - ``lookup_valid``, ``lookup_index``
      - input 375 ps
-     - setup 24 ps, hold 239 ps
-     - setup -11 ps, hold 193 ps
-     - setup -24 ps, hold 167 ps
+     - setup -66 ps, hold 326 ps
+     - setup -79 ps, hold 259 ps
+     - setup -83 ps, hold 221 ps
    * - ``lookup_ready``
      - output 375 ps
-     - 491 to 585 ps
-     - 372 to 434 ps
-     - 302 to 348 ps
+     - 571 to 640 ps
+     - 431 to 474 ps
+     - 349 to 379 ps
    * - ``resp_*``
      - output 333 ps
-     - 437 to 547 ps
-     - 328 to 410 ps
-     - 264 to 338 ps
+     - 501 to 618 ps
+     - 387 to 456 ps
+     - 314 to 365 ps
    * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
      - input 458 ps
-     - setup -68 ps, hold 225 ps
-     - setup -75 ps, hold 190 ps
-     - setup -74 ps, hold 170 ps
+     - setup -147 ps, hold 323 ps
+     - setup -122 ps, hold 255 ps
+     - setup -101 ps, hold 216 ps
    * - ``cfg_out_ready``
      - input 458 ps
-     - setup -48 ps, hold 247 ps
-     - setup -75 ps, hold 210 ps
-     - setup -86 ps, hold 188 ps
+     - setup -131 ps, hold 290 ps
+     - setup -128 ps, hold 247 ps
+     - setup -120 ps, hold 222 ps
    * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
      - output 458 ps
-     - 463 to 570 ps
-     - 355 to 428 ps
-     - 291 to 346 ps
+     - 507 to 601 ps
+     - 392 to 456 ps
+     - 324 to 371 ps
    * - ``scan_in``
      - input 417 ps
-     - setup -56 ps, hold 217 ps
-     - setup -77 ps, hold 180 ps
-     - setup -85 ps, hold 158 ps
+     - setup -119 ps, hold 298 ps
+     - setup -131 ps, hold 242 ps
+     - setup -134 ps, hold 208 ps
    * - ``scan_out``
      - output 417 ps
-     - 429 to 523 ps
-     - 323 to 390 ps
-     - 262 to 314 ps
+     - 514 to 594 ps
+     - 388 to 440 ps
+     - 314 to 352 ps
    * - ``rst_n``
      - 833 ps from the pin to the synchronizer, no hold
-     - setup -276 ps
-     - setup -228 ps
-     - setup -198 ps
+     - setup -336 ps
+     - setup -274 ps
+     - setup -236 ps
    * - ``scan_en``
      - static in both modes
      - no arc
@@ -301,7 +301,7 @@ The block has M1 and M2 rails, M5 straps and an M8 and M9 mesh, and it routes si
 its M9 straps, 18 for ``VDD`` and 18 for ``VSS``, and the chip grid connects to them. Since the abstract obstructs M8
 and M9 over the whole block, the chip reaches the pins from the layer above, or with M9 straps of its own on the same
 tracks, and runs no M8 across the block. The tracks are set in the flow with the widths, pitches and offsets below, and
-the centres are those of the run 6 database, in the block's coordinates (origin at the south-west corner of the die,
+the centres are those of the run 15 database, in the block's coordinates (origin at the south-west corner of the die,
 the core starting 1.08 um in from every edge).
 
 .. list-table::
@@ -335,13 +335,13 @@ offset, or on a multiple of it, lands on every pin or on a regular subset.
 
 The static IR-drop limit of 2.5% per rail (17.5 mV at 0.70 V) is this block's own share, from its M9 pins to its
 cells. Sign-off holds every M9 pin at the ideal supply and loads the block with the power of the workload bench
-(145.4 mW in run 6, 109.2 mW of it in the macros).
+(147.6 mW in run 15, 109.2 mW of it in the macros).
 
 =======  ==============  ===================  ===============================================
 Rail     Worst drop      Share of 2.5%        Where
 =======  ==============  ===================  ===============================================
 VDD      13.6 mV         1.94%                reorder SRAM of slice 7, x = 387.4 um, y = 15.0 um
-VSS      15.0 mV         2.15%                same place
+VSS      15.1 mV         2.15%                same place
 =======  ==============  ===================  ===============================================
 
 The worst point lies 11 um east of the last M9 pair, so the current covers that distance on M8. The drop of the chip
@@ -364,7 +364,7 @@ flops have only an inverted output, so a chain of odd length inverts the shifted
      - ``scan_out`` (east, y)
      - Flops
      - Polarity
-     - First and last flop in run 6
+     - First and last flop in run 15
    * - 0
      - 1.404 um
      - 4.476 um
@@ -419,9 +419,9 @@ the reference for every run.
 
 ``scan_en`` selects shift and is also the test enable of every clock gate, so all internal clocks run while it is
 high. Shift runs on ``clk`` at 100 MHz, with ``scan_en`` high and ``rst_n`` held high, and the ``shift`` constraints
-give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 6 every shift path met setup
-by at least 4.55 ns at SS, and the 833 ps bound on ``rst_n`` by 761 ps. Hold in shift misses by the same 10.2 ps at FF
-as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 6 every
+give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 15 every shift path met
+setup by at least 4.56 ns at SS, and the 833 ps bound on ``rst_n`` by 770 ps. Hold in shift has the same worst paths
+as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 15 every
 chain returned its pattern after its length and with its polarity.
 
 ``scan_en`` is under case analysis in both modes, so no path from it is timed. The tester must let it settle before
@@ -430,20 +430,17 @@ the next ``clk`` edge, and that time has not been measured.
 Known limits
 ------------
 
-Sign-off gives SIGNOFF PASS in run 14 (commit 6e95642), which reused run 13's databases from synthesis to extraction
-and ran the ECO stage and sign-off again; a run of the release commit from an empty build folder is still to come.
-Run 13, the latest clean ``make signoff`` (commit d203e61), missed only hold, by 1.4 ps at FF on one scan connection
-inside the block, which the ECO stage of run 14 met with a slower launching flip-flop. Hold at FF passes by 0.05 ps
-on ``cfg_out_ready`` to ``cfg_out_last``. The other figures of these notes are still run 6's, as each says; run 6
-and run 13 differ most in the clock tree.
+Sign-off gives SIGNOFF PASS in run 15. Hold at FF passes by 0.05 ps, on ``cfg_out_ready`` into ``cfg_out_last``, so
+the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the block's registers, the minimum
+delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps
+at FF), every register clock pin is within 22.1 ps of slew at TT, and setup passes by 11.9 ps at SS.
 
-In run 13 the port registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), and
-every register clock pin is within 22.1 ps of slew at TT. Setup (+11.9 ps at SS) and slew pass. A chip that times this
-block from its Liberty model should keep the hold margin of its own boundary paths, because the model of run 6 was
-found 20 to 26 ps optimistic against the block's own analysis on two ports ("Read-back of the hand-off views"). On run
-9's views, 12 ps of that gap is the slew of the ``clk`` driver that the model leaves to the chip, and about 14.5 ps is
-half of the 5% late derate, which the model holds only in part; allow about 2.5% of the block's clock-to-output delays
-and hold constraints at its ports.
+A chip that times this block from its Liberty model should keep a margin on its own boundary paths. The model of run 6
+was found 20 to 26 ps optimistic against the block's own analysis on two ports ("Read-back of the hand-off views"). On
+run 9's views, 12 ps of that gap is the slew of the ``clk`` driver that the model leaves to the chip, and about 14.5 ps
+is half of the 5% late derate, which the model holds only in part. Allow about 2.5% of the block's clock-to-output
+delays and hold constraints at its ports, or time the block flat with its netlist and SPEF. This comparison has not
+been repeated on run 15's models.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the
@@ -452,7 +449,3 @@ IR drop above are estimates too.
 
 The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins and no antenna check is made.
 The DRC deck ran on 80 of the die's 400 windows, where it judged no marker beyond those that stock blocks also have.
-
-The Liberty models have not been compared with sign-off's own boundary paths. On ``cfg_out_ready`` at FF the model asks
-for 188 ps of hold at the pin, while the failing sign-off path needs about 223 ps there, so the chip should time the
-boundary of this block with a margin, or with the netlist and SPEF, until the models are checked.
