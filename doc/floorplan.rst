@@ -7,11 +7,10 @@ reorder SRAM and response logic in the south band. This record describes the flo
 integrates the block or changes it. The plan and its reasons are given in "Neighbor table design plan", section
 "Floorplan", and what the chip sees at the block's boundary in "Neighbor table integration notes".
 
-The tables under Tables are generated from run 13's final database, its sign-off IR drop reports and its clock
+The tables under Tables are generated from run 15's final database, its sign-off IR drop reports and its clock
 reports by ``make floorplan-record``, which needs a finished ``make signoff`` and is run again after every clean run
-("Run records", section "Run 13, port registers and clock pins within their limits"). Figures in the text name their
-run, mostly run 6, the first clean ``make signoff``; the floorplan, the grid and the pins are the same in both runs,
-and the clock tree is not.
+("Run records", section "Run 15, release 1.0"). Figures in the text name their run, mostly run 6, the first clean
+``make signoff``. The floorplan, the grid and the pins are the same in both runs, and the clock tree is not.
 
 Outline and rows
 ----------------

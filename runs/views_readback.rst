@@ -141,3 +141,12 @@ read-back sessions passed with the same 673 signal pins in both views (150 input
 insertion on the rising edge is 326.0 to 524.5 ps at SS and 204.9 to 388.1 ps at FF, later than run 9's, since the
 tree stage now balances at both corners with BUFx24 on its wide nets, and the own clock report of the run gives 427
 to 580 ps at SS for the registers.
+
+Run 15
+------
+
+``make views`` ran on run 15's final database inside its ``make signoff``, and ``make view-readback`` after it. The
+LEF and the three Liberty models are identical to run 14's, byte for byte, and both read-back sessions passed with the
+same 673 signal pins in both views (150 inputs, 523 outputs) and the same clock insertion on the rising edge, 326.0 to
+524.5 ps at SS and 204.9 to 388.1 ps at FF. ``make liberty-summary`` gives the port timing of these models that
+"Neighbor table integration notes" lists under Port timing.

@@ -5,14 +5,12 @@ neighbor index and get back the destination MAC address and egress port, in requ
 protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight 64x64 reorder SRAMs, and takes
 configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps).
 
-![Routed block, run 13](runs/images/final.png)
+![Routed block, run 15](runs/images/final.png)
 
-Sign-off gives **SIGNOFF PASS** in run 14 (commit 6e95642, 8 threads, with the lock compared), and the own scripts
-pass. Run 14 is `make signoff` in the clone of run 13, the latest clean run: its content stamps kept run 13's
-databases from synthesis to extraction, and the ECO stage, the finish stage, the views, sign-off and the own checks
-ran again after the ECO hold step learned to swap a launching flip-flop. A `make signoff` of that commit from an
-empty build folder has not been run, so release 1.0 is not declared yet. The RTL is frozen and passes its testbench,
-coverage and mutants. The targets below are run 13's, with hold from run 14, the only figure that differs.
+This is release 1.0, commit f209fb9. Run 15, a `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty
+build folder in a clean clone (8 threads, with the lock compared), gives **SIGNOFF PASS**, and the own scripts pass.
+`signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its testbench, coverage
+and mutants. The targets below are run 15's, and `doc/release.rst` is the release note.
 
 ## Targets
 
@@ -21,28 +19,28 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 13, commit d203e61; `doc/latency.rst` |
-| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 13 |
-| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 13; `doc/latency.rst` |
-| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 13 |
-| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 13 |
-| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 13 |
-| Setup, func, SS, extracted | slack at least 0 | +11.9 ps | sign-off `slack`, run 13 |
-| Hold, SS and FF, extracted | slack at least 0 | +7.5 ps at SS, +0.05 ps at FF (run 13: -1.4 ps at FF on 1 endpoint) | sign-off `slack`, run 14 |
-| Scan shift, 100 MHz | slack at least 0 | setup +770 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 13 |
-| Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +134.0 and +98.5 ps, response +80.3 and +23.1 ps; hold at FF +91.5 ps or more | `make latency-table` on the final database, run 13 |
-| Port registers from the mean clock arrival | 5% of the period (41.65 ps) | 31.5 ps at SS, 23.4 ps at TT, 19.6 ps at FF (0 of 839 over) | sign-off `clocks`, run 13 |
-| Clock-pin slew at TT | 60 ps | 22.1 ps, no pin over | sign-off `clocks`, run 13 |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over (worst slew 261.5 ps at SS) | sign-off `electrical`, run 13 |
-| Static IR drop per rail | 2.5% | VDD 1.94%, VSS 2.15% (15.1 mV), estimate | sign-off `ir`, run 13 |
-| Power, workload | none set | 147.6 mW, about 109 mW of it in the macros, estimate | sign-off `power`, run 13 |
-| DRC | no class of error beyond a stock block's | none in the 80 of 400 windows that the deck ran on (33,421 markers in 15 rules that stock blocks break too) | sign-off `drc`, run 13 |
-| LVS, antennas, routing | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, `routing`, run 13 |
-| SLVT share | at most 25% of cells | 23 of 54,319 cells (0.04%), all from the ECO stage's setup swaps | `make cell-report`, runs 13 and 14 |
-| Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 57.7% after routing | sign-off `goals`, `make check-floorplan`, run 13 |
-| Placed cells | about 51,000 | 42,467 after synthesis, 54,319 routed (6,114 of them hold delay cells), plus 5,546 taps, QUEUE_DEPTH 4 | run 13 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 13 |
-| Coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off `coverage`, run 13 |
+| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 15, commit f209fb9; `doc/latency.rst` |
+| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 15 |
+| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 15; `doc/latency.rst` |
+| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 15 |
+| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 15 |
+| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 15 |
+| Setup, func, SS, extracted | slack at least 0 | +11.9 ps | sign-off `slack`, run 15 |
+| Hold, SS and FF, extracted | slack at least 0 | +7.5 ps at SS, +0.05 ps at FF | sign-off `slack`, run 15 |
+| Scan shift, 100 MHz | slack at least 0 | setup +770 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 15 |
+| Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +134.0 and +98.5 ps, response +80.3 and +23.1 ps; hold at FF +91.5 ps or more | `make latency-table` on the final database, run 15 |
+| Port registers from the mean clock arrival | 5% of the period (41.65 ps) | 31.5 ps at SS, 23.4 ps at TT, 19.6 ps at FF (0 of 839 over) | sign-off `clocks`, run 15 |
+| Clock-pin slew at TT | 60 ps | 22.1 ps, no pin over | sign-off `clocks`, run 15 |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over (worst slew 261.5 ps at SS) | sign-off `electrical`, run 15 |
+| Static IR drop per rail | 2.5% | VDD 1.94%, VSS 2.15% (15.1 mV), estimate | sign-off `ir`, run 15 |
+| Power, workload | none set | 147.6 mW, about 109 mW of it in the macros, estimate | sign-off `power`, run 15 |
+| DRC | no class of error beyond a stock block's | none in the 80 of 400 windows that the deck ran on (33,421 markers in 15 rules that stock blocks break too) | sign-off `drc`, run 15 |
+| LVS, antennas, routing | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, `routing`, run 15 |
+| SLVT share | at most 25% of cells | 23 of 54,319 cells (0.04%), all from the ECO stage's setup swaps | `make cell-report`, run 15 |
+| Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 57.7% after routing | sign-off `goals`, `make check-floorplan`, run 15 |
+| Placed cells | about 51,000 | 42,467 after synthesis, 54,319 routed (6,114 of them hold delay cells), plus 5,546 taps, QUEUE_DEPTH 4 | run 15 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 15 |
+| Coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off `coverage`, run 15 |
 
 ## Status
 
@@ -50,21 +48,21 @@ RTL freeze is declared at commit 1fb0035 with QUEUE_DEPTH 4 (`doc/plan.rst`, sec
 is fixed from that synthesis. The specification (`doc/interface.rst`, `doc/plan.rst`), the review table
 (`doc/design_review.rst`), the Murphi models (`doc/model_checking.rst`), the reference model, the RTL and the
 eleven-run testbench are complete. The hand-off views are built by `make views` and read back by `make
-view-readback` (`runs/views_readback.rst`); the integration notes, the floorplan record, the pin order and the latency
-table are in `doc/`, and the release note draft in `doc/release.rst`. Release 1.0 is not declared, since the
-signed-off run reused run 13's databases instead of starting from an empty build folder.
+view-readback` (`runs/views_readback.rst`). The integration notes, the floorplan record, the pin order and the latency
+table are in `doc/`, all written from run 15's final database.
 
-In run 14 every sign-off check passed or had nothing to judge (frozen, antenna, rebuilt, levels, faults and record),
-and `signoff/pending` is empty. The record check wrote `runs/signoff.csv` from run 14. Run 13, the clean run before
-it, missed only hold, by 1.4 ps at FF on the scan connection from `bank_result[233]` to slice 3's `read_data[35]`: a
-bare wire between the branches of two clock gates 34 ps apart, on which the ECO hold step had no cell to swap. The
-step now gives the launching flip-flop its slower twin where its setup allows (`runs/runs.rst`, "Run 14").
+Signed off in run 15: every sign-off check passed or had nothing to judge (frozen, antenna, rebuilt, levels, faults
+and record), and `signoff/pending` is empty. The record check wrote `runs/signoff.csv` from run 15. The clean runs
+before it are recorded in `runs/runs.rst`. Run 13 missed hold by 1.4 ps at FF on one scan connection, which the ECO
+stage's hold step now meets by giving the launching flip-flop its slower twin where its setup allows (run 14), and
+runs 9 to 11 missed the port register rule and the clock-pin slew limit, which pass since the tree stage balances at
+both corners.
 
-The port register rule and the clock-pin slew limit, which runs 9, 10 and 11 missed, pass since run 13, after the
-tree stage was changed to balance at both corners (`runs/runs.rst`, "Tree stage changes judged at SS and FF").
-
-Open: a `make signoff` of the release commit from an empty build folder, and the release. Hold at FF passes by
-0.05 ps on `cfg_out_ready` to `cfg_out_last`, so the margin is thin, and a clean rebuild must show it again.
+Limits that stay with the release: hold at FF passes by only 0.05 ps, on `cfg_out_ready` into `cfg_out_last`. The
+timing, power and IR figures rest on the typical-only SRAM Liberty with a 10% derate. The kit has no LVS deck and no
+antenna rules, and the DRC deck ran on 80 of the die's 400 windows. The Liberty models were found 20 to 26 ps
+optimistic against the block's own analysis on two ports of run 6, and that comparison has not been repeated on
+run 15 (`doc/integration.rst`, section "Known limits").
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -72,11 +70,10 @@ yields assumes that the configuration path to the ports has a fixed length, whic
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
 since its response also waits for the earlier ones.
 
-Own checks of run 14, on the final database (the same figures as run 13): scan shift through all eight chains (1,260
-and 1,261 flops, 1,517 cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7%
-utilization, and the floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps
-at FF for the registers. The read-back of the views, the pin order check and the latency table pass on run 13's final
-database.
+Own checks of run 15, on the final database: scan shift through all eight chains (1,260 and 1,261 flops, 1,517
+cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7% utilization, and the
+floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps at FF for the
+registers. The read-back of the views, the pin order check and the latency table pass on run 15's final database.
 
 ## Use
 
@@ -85,12 +82,13 @@ database.
 | `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early`, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `views` | the flow, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
 | `make eco` | extraction of the routed block, then threshold-voltage swaps, one corner a session: to slower cells on hold paths at FF and to faster cells on setup paths at SS; `finish` reads the result |
-| `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run signoff/nbr_table.toml`, then the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run signoff/nbr_table.toml`, then the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is then judged with `signoff run signoff/nbr_table.toml --release --out build/signoff/release` on the same build |
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
 | `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF, and the floorplan and scan targets |
 | `make hold-report` | the hold delay cells of a stage database, counted by the register pin that each chain delays |
 | `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top |
 | `make pin-order`, `floorplan-record` | `doc/pin_order.csv` and `doc/floorplan_tables.rst` from the final database, with a check of the pin order |
+| `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes |
 | `make latency-table LATENCY_RUN="run N"` | the latency table and the workload on the RTL and the final netlist, with the farthest crossbar paths at SS and FF, into `doc/latency.rst` |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make model-test`, `make model-schedule` | the reference model's self-test and the scheduling model |
