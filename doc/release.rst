@@ -3,7 +3,8 @@ Neighbor table release 1.0
 
 Release 1.0 delivers ``nbr_table``, the eight-port neighbor (ARP/ND) table of the router, as one flat hard block in
 ASAP7 at 1.2 GHz. It holds 4,096 SEC-DED protected entries in sixteen 256x64 bank SRAMs and restores request order per
-port in eight 64x64 reorder SRAMs. The release is commit ``f209fb9``.
+port in eight 64x64 reorder SRAMs. The release is commit ``f209fb9``. The commits after it change records, documents
+and the ``liberty-summary`` report target, and no design, flow or sign-off file.
 
 Run 15 built that commit with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, in a clean clone
 with the locked limits compared, on 8 threads. Sign-off gave SIGNOFF PASS, the project's own checks passed, and

@@ -9,8 +9,9 @@ configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 G
 
 This is release 1.0, commit f209fb9. Run 15, a `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty
 build folder in a clean clone (8 threads, with the lock compared), gives **SIGNOFF PASS**, and the own scripts pass.
-`signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its testbench, coverage
-and mutants. The targets below are run 15's, and `doc/release.rst` is the release note.
+`signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its testbench,
+coverage and mutants. The targets below are run 15's, and `doc/release.rst` is the release note. The commits after
+f209fb9 change records, documents and the `liberty-summary` report target, and no design, flow or sign-off file.
 
 ## Targets
 
