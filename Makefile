@@ -174,9 +174,21 @@ pin-order:
 	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/pin_order.py $(DB_DIR)/final.odb --output $(PIN_ORDER) \
 	  $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
-# Port timing of the Liberty models by port group, for the integration notes
+# Port timing of the Liberty models by port group, for the integration notes, and with MODEL_COMPARE=1 the gap
+# to the flat analysis of the final database at SS and FF, one corner a session
+MODEL_COMPARE ?=
+FLAT_DIR := $(WORK_DIR)/flat
 liberty-summary:
+ifneq ($(MODEL_COMPARE),)
+	mkdir -p $(FLAT_DIR)
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/flat_$$corner.tsv $(RUN_OPENROAD) scripts/flat_boundary.tcl \
+	    > $(FLAT_DIR)/$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/liberty_summary.py $(VIEWS) --flat $(FLAT_DIR)
+else
 	$(PYTHON) scripts/liberty_summary.py $(VIEWS)
+endif
 
 # Layout pictures for the run records
 IMAGE_STAGES ?= floorplan place

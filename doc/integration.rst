@@ -435,12 +435,33 @@ the chip must not let ``cfg_out_ready`` change before the mean clock arrival at 
 delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps
 at FF), every register clock pin is within 22.1 ps of slew at TT, and setup passes by 11.9 ps at SS.
 
-A chip that times this block from its Liberty model should keep a margin on its own boundary paths. The model of run 6
-was found 20 to 26 ps optimistic against the block's own analysis on two ports ("Read-back of the hand-off views"). On
-run 9's views, 12 ps of that gap is the slew of the ``clk`` driver that the model leaves to the chip, and about 14.5 ps
-is half of the 5% late derate, which the model holds only in part. Allow about 2.5% of the block's clock-to-output
-delays and hold constraints at its ports, or time the block flat with its netlist and SPEF. This comparison has not
-been repeated on run 15's models.
+A chip that times this block from its Liberty models must keep a margin at the block's ports, because the models
+are optimistic against the block's own flat analysis. ``make liberty-summary MODEL_COMPARE=1`` times the final
+database flat with the model's own constraints (ideal edge at ``clk``, no drivers, 5 fF loads, the sign-off derates)
+and compares every port with its arc. On run 15, the worst port of any group gives these gaps, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check at the chip
+     - SS
+     - FF
+   * - Setup of a path into an input (the model's setup constraint is too small)
+     - 35.7
+     - 21.2
+   * - Hold of a path into an input (the model's hold constraint is too small)
+     - 30.2
+     - 18.5
+   * - Setup of a path from an output (the model's clock-to-output delay is too early)
+     - 17.6
+     - 12.5
+   * - Hold of a path from an output (the model's delay is later than the earliest output change)
+     - 67.7
+     - 39.0
+
+The model holds one delay per arc, close to the latest path with part of the late derate, so the earliest change at
+an output is where it misleads most. A chip flow that applies its own early derate to the model's arcs recovers part
+of the last row. The chip should add these margins at the ports, or time the block flat with its netlist and SPEF.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the

@@ -4,7 +4,7 @@ Neighbor table release 1.0
 Release 1.0 delivers ``nbr_table``, the eight-port neighbor (ARP/ND) table of the router, as one flat hard block in
 ASAP7 at 1.2 GHz. It holds 4,096 SEC-DED protected entries in sixteen 256x64 bank SRAMs and restores request order per
 port in eight 64x64 reorder SRAMs. The release is commit ``f209fb9``. The commits after it change records, documents
-and the ``liberty-summary`` report target, and no design, flow or sign-off file.
+and the ``liberty-summary`` report target with its scripts, and no design, flow or sign-off file.
 
 Run 15 built that commit with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder, in a clean clone
 with the locked limits compared, on 8 threads. Sign-off gave SIGNOFF PASS, the project's own checks passed, and
@@ -162,6 +162,7 @@ Open items
 - Timing, power and IR drop rest on the typical-only SRAM Liberty with a 10% derate, so they are estimates.
 - The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins and no antenna check is
   made. The DRC deck ran on 80 of the die's 400 windows.
-- The Liberty models were found 20 to 26 ps optimistic on two ports of run 6, and the comparison has not been repeated
-  on run 15's models. "Neighbor table integration notes", section "Known limits", gives the margin to keep.
+- The Liberty models are optimistic against the block's flat analysis, by up to 35.7 ps at SS on input setup and
+  39.0 ps at FF on the earliest change of an output. "Neighbor table integration notes", section "Known limits",
+  gives the margin to keep at each port.
 - Two mutants survive, and the bench's known weaknesses are listed in the README.

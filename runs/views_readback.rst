@@ -150,3 +150,26 @@ LEF and the three Liberty models are identical to run 14's, byte for byte, and b
 same 673 signal pins in both views (150 inputs, 523 outputs) and the same clock insertion on the rising edge, 326.0 to
 524.5 ps at SS and 204.9 to 388.1 ps at FF. ``make liberty-summary`` gives the port timing of these models that
 "Neighbor table integration notes" lists under Port timing.
+
+The comparison of the model with the flat analysis, made on run 6 for two ports and split on run 9 for one, was
+repeated on run 15 for every port with ``make liberty-summary MODEL_COMPARE=1``. ``scripts/flat_boundary.tcl`` times
+the final database with the SPEF, one corner a session, under the model's own constraints (ideal edge at ``clk``, no
+drivers, 5 fF loads, the derates of the ``func`` SDC, every port delay 0), and ``scripts/liberty_summary.py`` takes
+each port's arc from the model of the same corner. Flat less model, worst port of each kind, in ps::
+
+    slow  setup                 35.7  lookup_valid[1]      lookup_valid, lookup_index
+    slow  hold                  30.2  lookup_index[70]     lookup_valid, lookup_index
+    slow  clock_to_output       17.6  lookup_ready[2]      lookup_ready
+    slow  clock_to_output_min   67.7  lookup_ready[7]      lookup_ready
+    fast  setup                 21.2  lookup_valid[1]      lookup_valid, lookup_index
+    fast  hold                  18.5  lookup_index[47]     lookup_valid, lookup_index
+    fast  clock_to_output       12.5  lookup_ready[2]      lookup_ready
+    fast  clock_to_output_min   39.0  cfg_out_last         cfg_in_ready, cfg_out_valid, cfg_out_data, cfg_out_last
+
+For ``clock_to_output_min`` the figure is the model's delay less the earliest flat change at the output, which is
+what a chip's hold check on that output would lose. Every gap is positive, so the model is optimistic on every kind
+of arc, most on the earliest output change, since it holds one delay per arc near the latest path. The figures for
+``lookup_ready[2]`` (17.6 ps at SS) and ``lookup_index`` hold (30.2 ps) are of the same size as run 6's 26 and 20 ps.
+The script fails on a port that has no arc in the model, and ``liberty_summary.py`` was seen to stop on a copy of the
+SS model with ``rst_n`` renamed. The margins that follow are in "Neighbor table integration notes", section "Known
+limits".

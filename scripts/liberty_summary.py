@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of the block's Liberty models, by port group, for the integration notes."""
+"""Port timing of the block's Liberty models by port group, and optionally the gap to the flat analysis."""
 
 import argparse
 import re
@@ -104,6 +104,50 @@ def summarize(path):
     return figures
 
 
+def per_pin(path):
+    """Each pin's largest setup and hold constraint and latest clock-to-output delay at the load."""
+    text = Path(path).read_text()
+    pins = {}
+    for pin, body in pin_blocks(text):
+        for block in timing_blocks(body):
+            kind = re.search(r"timing_type\s*:\s*(\w+)", block).group(1)
+            if kind in ("setup_rising", "hold_rising"):
+                value = max(table_values(block, "rise_constraint"), table_values(block, "fall_constraint"))
+                pins[(pin, kind.split("_")[0])] = value
+            elif kind == "rising_edge":
+                rise, fall = table_values(block, "cell_rise"), table_values(block, "cell_fall")
+                pins[(pin, "clock_to_output")] = max(rise, fall)
+                pins[(pin, "clock_to_output_min")] = min(rise, fall)
+    return pins
+
+
+def flat_gaps(views, flat_dir):
+    """Flat figure less the model's, per port group and kind, from scripts/flat_boundary.tcl's tables."""
+    print("Flat analysis less the model, ps (positive: the model is optimistic), worst port of each group")
+    for corner in ("slow", "fast"):
+        model = per_pin(Path(views) / f"nbr_table_{corner}.lib")
+        gaps = {}
+        with open(Path(flat_dir) / f"flat_{corner}.tsv") as handle:
+            next(handle)
+            for line in handle:
+                port, kind, flat = line.split("\t")
+                if (port, kind) not in model:
+                    raise ValueError(f"{corner}: {port} has no {kind} arc in the model")
+                group = next(label for label, ports in GROUPS if port.split("[")[0] in ports)
+                # The earliest output change is optimistic for the chip's hold when the model's is later.
+                if kind == "clock_to_output_min":
+                    gap = model[(port, kind)] - float(flat)
+                else:
+                    gap = float(flat) - model[(port, kind)]
+                if (group, kind) not in gaps or gap > gaps[(group, kind)][0]:
+                    gaps[(group, kind)] = (gap, port)
+        if not gaps:
+            raise ValueError(f"{corner}: the flat table is empty")
+        order = [label for label, _ in GROUPS]
+        for (group, kind), (gap, port) in sorted(gaps.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
+            print(f"  {corner:5s} {kind:19s} {gap:6.1f}  {port:20s} {group}")
+
+
 def describe(figures, ports):
     merged = {}
     for port in ports:
@@ -132,6 +176,7 @@ def describe(figures, ports):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", help="folder with nbr_table_slow.lib, nbr_table_typical.lib and nbr_table_fast.lib")
+    parser.add_argument("--flat", help="folder with flat_slow.tsv and flat_fast.tsv of scripts/flat_boundary.tcl")
     arguments = parser.parse_args()
 
     models = {corner: summarize(Path(arguments.views) / f"nbr_table_{corner}.lib") for corner in CORNERS}
@@ -146,6 +191,8 @@ def main():
         print(label)
         for corner in CORNERS:
             print(f"  {corner:8s} {describe(models[corner], ports)}")
+    if arguments.flat:
+        flat_gaps(arguments.views, arguments.flat)
 
 
 if __name__ == "__main__":

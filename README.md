@@ -11,7 +11,8 @@ This is release 1.0, commit f209fb9. Run 15, a `make signoff SIGNOFF_FLAGS=--rec
 build folder in a clean clone (8 threads, with the lock compared), gives **SIGNOFF PASS**, and the own scripts pass.
 `signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its testbench,
 coverage and mutants. The targets below are run 15's, and `doc/release.rst` is the release note. The commits after
-f209fb9 change records, documents and the `liberty-summary` report target, and no design, flow or sign-off file.
+f209fb9 change records, documents and the `liberty-summary` report target with its scripts, and no design, flow or
+sign-off file.
 
 ## Targets
 
@@ -61,9 +62,10 @@ both corners.
 
 Limits that stay with the release: hold at FF passes by only 0.05 ps, on `cfg_out_ready` into `cfg_out_last`. The
 timing, power and IR figures rest on the typical-only SRAM Liberty with a 10% derate. The kit has no LVS deck and no
-antenna rules, and the DRC deck ran on 80 of the die's 400 windows. The Liberty models were found 20 to 26 ps
-optimistic against the block's own analysis on two ports of run 6, and that comparison has not been repeated on
-run 15 (`doc/integration.rst`, section "Known limits").
+antenna rules, and the DRC deck ran on 80 of the die's 400 windows. The Liberty models are optimistic against the
+block's flat analysis by up to 35.7 ps at SS and 21.2 ps at FF at the inputs, and by up to 39.0 ps at FF on the
+earliest change of an output, so the chip must keep those margins at the ports (`doc/integration.rst`, section "Known
+limits").
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -89,7 +91,7 @@ registers. The read-back of the views, the pin order check and the latency table
 | `make hold-report` | the hold delay cells of a stage database, counted by the register pin that each chain delays |
 | `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top |
 | `make pin-order`, `floorplan-record` | `doc/pin_order.csv` and `doc/floorplan_tables.rst` from the final database, with a check of the pin order |
-| `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes |
+| `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes; with `MODEL_COMPARE=1`, the gap between each port's arc and the flat analysis of the final database at SS and FF |
 | `make latency-table LATENCY_RUN="run N"` | the latency table and the workload on the RTL and the final netlist, with the farthest crossbar paths at SS and FF, into `doc/latency.rst` |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make model-test`, `make model-schedule` | the reference model's self-test and the scheduling model |
