@@ -432,8 +432,9 @@ Known limits
 
 Sign-off gives SIGNOFF PASS in run 15. Hold at FF passes by 0.05 ps, on ``cfg_out_ready`` into ``cfg_out_last``, so
 the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the block's registers, the minimum
-delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps
-at FF), every register clock pin is within 22.1 ps of slew at TT, and setup passes by 11.9 ps at SS.
+delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port registers stand within 31.5
+ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), every register clock pin is within 22.1 ps of slew
+at TT, and setup passes by 11.9 ps at SS.
 
 A chip that times this block from its Liberty models must keep a margin at the block's ports, because the models
 are optimistic against the block's own flat analysis. ``make liberty-summary MODEL_COMPARE=1`` times the final
