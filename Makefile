@@ -135,7 +135,8 @@ finish: eco
 	$(MAKE) --no-print-directory images IMAGE_STAGES=final
 
 # Hand-off views: the GDS, one session per corner for the timing models and one per mode for the SDC
-# The slow session goes first, because it extracts the SPEF that the other sessions read.
+# The slow session goes first, because it extracts the SPEF that the other sessions read. Each corner's session
+# times the block flat for the model's tables, and scripts/timing_model.py writes its pair of Liberty files.
 VIEWS := $(DB_DIR)/views
 VIEW_MODES := func shift
 views: finish
@@ -144,27 +145,36 @@ views: finish
 	  --outputs $(VIEWS)/$(TOP).gds \
 	  -- install -D -m 644 $(DB_DIR)/final.gds $(VIEWS)/$(TOP).gds
 	$(STAMP) $(STAMPS)/views_slow --log $(LOGS)/views_slow.log \
-	  --inputs $(DB_DIR)/final.odb $(SESSION) flow/views.tcl \
+	  --inputs $(DB_DIR)/final.odb $(SESSION) flow/views.tcl flow/model_tables.tcl \
 	  --settings $(SETTINGS) "VIEW_CORNER=slow" \
-	  --outputs $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+	  --outputs $(WORK_DIR)/views/model_slow.tsv $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	  -- env VIEW_CORNER=slow $(RUN_OPENROAD) flow/views.tcl
 	$(foreach corner,typical fast,$(STAMP) $(STAMPS)/views_$(corner) --log $(LOGS)/views_$(corner).log \
-	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) flow/views.tcl \
+	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) flow/views.tcl flow/model_tables.tcl \
 	  --settings $(SETTINGS) "VIEW_CORNER=$(corner)" \
-	  --outputs $(VIEWS)/$(TOP)_$(corner).lib \
+	  --outputs $(WORK_DIR)/views/model_$(corner).tsv \
 	  -- env VIEW_CORNER=$(corner) $(RUN_OPENROAD) flow/views.tcl &&) true
+	$(foreach corner,slow typical fast,$(STAMP) $(STAMPS)/views_lib_$(corner) --log $(LOGS)/views_lib_$(corner).log \
+	  --inputs $(WORK_DIR)/views/model_$(corner).tsv scripts/timing_model.py \
+	  --outputs $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner)_early.lib \
+	  -- $(PYTHON) scripts/timing_model.py $(WORK_DIR)/views/model_$(corner).tsv $(corner) \
+	    --late $(VIEWS)/$(TOP)_$(corner).lib --early $(VIEWS)/$(TOP)_$(corner)_early.lib &&) true
 	$(foreach mode,$(VIEW_MODES),$(STAMP) $(STAMPS)/views_$(mode) --log $(LOGS)/views_$(mode).log \
 	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) flow/views.tcl \
 	  --settings $(SETTINGS) "VIEW_MODE=$(mode)" \
 	  --outputs $(VIEWS)/$(TOP)_$(mode).sdc \
 	  -- env VIEW_MODE=$(mode) $(RUN_OPENROAD) flow/views.tcl &&) true
 
-# Read-back of the hand-off views at SS and FF, and the pin order file from the final database
+# Read-back of the hand-off views at SS and FF, each followed by the flat analysis with the same budgets, and the pin
+# order file from the final database
 .PHONY: view-readback pin-order liberty-summary
 view-readback:
 	mkdir -p $(WORK_DIR)/readback
 	for corner in slow fast; do \
 	  READBACK_CORNER=$$corner $(RUN_OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(WORK_DIR)/readback/$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  READBACK_CORNER=$$corner READBACK_FLAT=1 $(RUN_OPENROAD) scripts/view_readback.tcl 2>&1 \
+	    | tee $(WORK_DIR)/readback/$${corner}_flat.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
@@ -174,14 +184,14 @@ pin-order:
 	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/pin_order.py $(DB_DIR)/final.odb --output $(PIN_ORDER) \
 	  $(if $(PIN_ORDER_RUN),--run "$(PIN_ORDER_RUN)")
 
-# Port timing of the Liberty models by port group, for the integration notes, and with MODEL_COMPARE=1 the gap
-# to the flat analysis of the final database at SS and FF, one corner a session
+# Port timing of the Liberty models by port group, for the integration notes, and with MODEL_COMPARE=1 their
+# comparison with the flat analysis of the final database at SS, TT and FF, one corner a session
 MODEL_COMPARE ?=
 FLAT_DIR := $(WORK_DIR)/flat
 liberty-summary:
 ifneq ($(MODEL_COMPARE),)
 	mkdir -p $(FLAT_DIR)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/flat_$$corner.tsv $(RUN_OPENROAD) scripts/flat_boundary.tcl \
 	    > $(FLAT_DIR)/$$corner.log 2>&1 || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
 	done

@@ -32,20 +32,9 @@ if {$corner eq "slow"} {
 }
 read_spef $view_dir/$top.spef
 
-# Timing model
-# The model is written without the SDC's port drivers, because write_timing_model counts the clock port's
-# driving cell into every arc and the chip's own clock buffer would then be counted twice.
+# Timing model tables
 set ::clock_tree_built 1
-set handle [open constraints/$top\_func.sdc]
-set text [read $handle]
-close $handle
-regsub -all -line {^set_driving_cell .*$} $text {} text
-set model_sdc $work_dir/$top\_model_$corner.sdc
-set handle [open $model_sdc w]
-puts $handle $text
-close $handle
-read_sdc $model_sdc
-write_timing_model -library_name $top\_$corner -cell_name $top $view_dir/$top\_$corner.lib
+source flow/model_tables.tcl
 
 # Abstract and netlist
 if {$corner eq "slow"} {

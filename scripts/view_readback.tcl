@@ -1,4 +1,5 @@
-# Read-back of the hand-off views: the block's abstract and one corner's timing model under an empty top
+# Read-back of the hand-off views: the block's abstract and one corner's timing models under an empty top, or with
+# READBACK_FLAT=1 the final database timed flat with the same budgets, compared with the top's slack
 source flow/kit.tcl
 set top $::env(TOP)
 set corner $::env(READBACK_CORNER)
@@ -8,6 +9,7 @@ if {[info exists ::env(READBACK_VIEWS)]} {
 }
 set work_dir $::env(WORK_DIR)/readback
 file mkdir $work_dir
+set flat [expr {[info exists ::env(READBACK_FLAT)] && $::env(READBACK_FLAT)}]
 set_thread_count $::env(THREADS)
 
 set failures 0
@@ -16,119 +18,139 @@ proc fail {message} {
     incr ::failures
 }
 
-# Physical and timing views
-read_lef $tech_lef
-foreach file $cell_lefs {
-    read_lef $file
-}
-read_lef $view_dir/$top.lef
-read_liberty $view_dir/$top\_$corner.lib
-set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-foreach file [kit_liberty $kit_corner] {
-    if {[string match *INVBUF* [file tail $file]]} {
-        read_liberty $file
+if {$flat} {
+    source flow/setup.tcl
+    read_corners $corner
+    open_stage final
+    read_spef $view_dir/$top.spef
+    set pin_prefix ""
+} else {
+    # Physical and timing views
+    read_lef $tech_lef
+    foreach file $cell_lefs {
+        read_lef $file
     }
-}
-set master [[ord::get_db] findMaster $top]
-if {$master eq "NULL"} {
-    error "readback: $view_dir/$top.lef holds no macro $top"
-}
-set library [get_libs $top\_$corner]
-if {$library eq ""} {
-    error "readback: $view_dir/$top\_$corner.lib holds no library $top\_$corner"
-}
-set cell [$library find_liberty_cell $top]
-if {$cell eq "NULL"} {
-    error "readback: the library $top\_$corner holds no cell $top"
-}
-
-# Pins of both views
-set lef_pins [dict create]
-foreach mterm [$master getMTerms] {
-    dict set lef_pins [$mterm getName] [list [string tolower [$mterm getIoType]] [$mterm getSigType]]
-}
-set liberty_pins [dict create]
-set ports [$cell liberty_port_iterator]
-while {[$ports has_next]} {
-    set port [$ports next]
-    if {[$port is_bus]} {
-        set bits [$port member_iterator]
-        while {[$bits has_next]} {
-            set bit [$bits next]
-            dict set liberty_pins [$bit bus_name] [get_property $bit direction]
+    read_lef $view_dir/$top.lef
+    # The late library is the corner's max library and the early one its min library.
+    read_liberty -max $view_dir/$top\_$corner.lib
+    read_liberty -min $view_dir/$top\_$corner\_early.lib
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+    foreach file [kit_liberty $kit_corner] {
+        if {[string match *INVBUF* [file tail $file]]} {
+            read_liberty $file
         }
-        $bits finish
-    } else {
-        dict set liberty_pins [$port bus_name] [get_property $port direction]
     }
-}
-$ports finish
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} {
+        error "readback: $view_dir/$top.lef holds no macro $top"
+    }
+    foreach name [list $top\_$corner $top\_$corner\_early] {
+        set library [get_libs $name]
+        if {$library eq ""} {
+            error "readback: $view_dir holds no library $name"
+        }
+        if {[$library find_liberty_cell $top] eq "NULL"} {
+            error "readback: the library $name holds no cell $top"
+        }
+    }
+    set cell [[get_libs $top\_$corner] find_liberty_cell $top]
 
-set counts [dict create]
-foreach name [lsort -dictionary [dict keys $lef_pins]] {
-    lassign [dict get $lef_pins $name] lef_direction use
-    if {![dict exists $liberty_pins $name]} {
-        fail "pin $name is in the LEF view but not in the Liberty view"
-        continue
+    # Pins of both views
+    set lef_pins [dict create]
+    foreach mterm [$master getMTerms] {
+        dict set lef_pins [$mterm getName] [list [string tolower [$mterm getIoType]] [$mterm getSigType]]
     }
-    set liberty_direction [dict get $liberty_pins $name]
-    if {$use in {POWER GROUND}} {
-        # write_timing_model lists the supply pins as plain inputs, without pg_pin groups.
-        puts "readback: supply pin $name, [string tolower $use] in the LEF view, $liberty_direction in the Liberty view"
-        continue
+    set liberty_pins [dict create]
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+        set port [$ports next]
+        if {[$port is_bus]} {
+            set bits [$port member_iterator]
+            while {[$bits has_next]} {
+                set bit [$bits next]
+                dict set liberty_pins [$bit bus_name] [get_property $bit direction]
+            }
+            $bits finish
+        } else {
+            dict set liberty_pins [$port bus_name] [get_property $port direction]
+        }
     }
-    if {$lef_direction ne $liberty_direction} {
-        fail "pin $name is $lef_direction in the LEF view and $liberty_direction in the Liberty view"
-        continue
-    }
-    dict incr counts $lef_direction
-}
-foreach name [lsort -dictionary [dict keys $liberty_pins]] {
-    if {![dict exists $lef_pins $name]} {
-        fail "pin $name is in the Liberty view but not in the LEF view"
-    }
-}
-if {![dict size $counts]} {
-    fail "no signal pin is in both views"
-}
-puts "readback: [tcl::mathop::+ {*}[dict values $counts]] signal pins agree in both views ([join [lmap {direction count} $counts {list $count $direction}] {, }])"
+    $ports finish
 
-# Empty top
-# Bus pins become bus ports of the same name, so the SDC's port patterns match the top as they match the block.
-set widths [dict create]
-set directions [dict create]
-foreach name [dict keys $lef_pins] {
-    lassign [dict get $lef_pins $name] direction use
-    if {$use in {POWER GROUND}} {
-        continue
+    set counts [dict create]
+    foreach name [lsort -dictionary [dict keys $lef_pins]] {
+        lassign [dict get $lef_pins $name] lef_direction use
+        if {![dict exists $liberty_pins $name]} {
+            fail "pin $name is in the LEF view but not in the Liberty view"
+            continue
+        }
+        set liberty_direction [dict get $liberty_pins $name]
+        if {$use in {POWER GROUND}} {
+            if {$liberty_direction ne [string tolower $use]} {
+                fail "supply pin $name is [string tolower $use] in the LEF view and $liberty_direction in the Liberty view"
+            } else {
+                puts "readback: supply pin $name is [string tolower $use] in both views"
+            }
+            continue
+        }
+        if {$lef_direction ne $liberty_direction} {
+            fail "pin $name is $lef_direction in the LEF view and $liberty_direction in the Liberty view"
+            continue
+        }
+        dict incr counts $lef_direction
     }
-    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-        dict set widths $base [expr {max($bit + 1, [dict exists $widths $base] ? [dict get $widths $base] : 0)}]
-    } else {
-        set base $name
-        dict set widths $base 0
+    foreach name [lsort -dictionary [dict keys $liberty_pins]] {
+        if {![dict exists $lef_pins $name]} {
+            fail "pin $name is in the Liberty view but not in the LEF view"
+        }
     }
-    dict set directions $base $direction
+    if {![dict size $counts] || [llength [lsearch -all -inline -regexp [dict values $liberty_pins] {^(power|ground)$}]] != 2} {
+        fail "the Liberty view needs one power and one ground pin and a signal pin in both views"
+    }
+    if {![dict size $counts]} {
+        fail "no signal pin is in both views"
+    }
+    puts "readback: [tcl::mathop::+ {*}[dict values $counts]] signal pins agree in both views ([join [lmap {direction count} $counts {list $count $direction}] {, }])"
+
+    # Empty top
+    # Bus pins become bus ports of the same name, so the SDC's port patterns match the top as they match the block.
+    set widths [dict create]
+    set directions [dict create]
+    foreach name [dict keys $lef_pins] {
+        lassign [dict get $lef_pins $name] direction use
+        if {$use in {POWER GROUND}} {
+            continue
+        }
+        if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
+            dict set widths $base [expr {max($bit + 1, [dict exists $widths $base] ? [dict get $widths $base] : 0)}]
+        } else {
+            set base $name
+            dict set widths $base 0
+        }
+        dict set directions $base $direction
+    }
+    set verilog $work_dir/readback_top_$corner.v
+    set handle [open $verilog w]
+    puts $handle "module readback_top ([join [lsort [dict keys $widths]] {, }]);"
+    foreach base [lsort [dict keys $widths]] {
+        set width [dict get $widths $base]
+        set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
+        puts $handle "  [dict get $directions $base] $range$base;"
+    }
+    set connections [lmap base [lsort [dict keys $widths]] {string cat ".$base" "($base)"}]
+    puts $handle "  $top u_block ([join $connections {, }]);"
+    puts $handle "endmodule"
+    close $handle
+    read_verilog $verilog
+    link_design readback_top
+    set pin_prefix u_block/
 }
-set verilog $work_dir/readback_top_$corner.v
-set handle [open $verilog w]
-puts $handle "module readback_top ([join [lsort [dict keys $widths]] {, }]);"
-foreach base [lsort [dict keys $widths]] {
-    set width [dict get $widths $base]
-    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-    puts $handle "  [dict get $directions $base] $range$base;"
-}
-set connections [lmap base [lsort [dict keys $widths]] {string cat ".$base" "($base)"}]
-puts $handle "  $top u_block ([join $connections {, }]);"
-puts $handle "endmodule"
-close $handle
-read_verilog $verilog
-link_design readback_top
 
 # Port budgets of the functional SDC
 # The SDC runs in a child interpreter whose commands only record their words, and the records are then applied
-# to the top. The block counts its budgets from the mean clock arrival at its registers, while the top counts them
-# from its clk pin, so the model's own clock insertion shows in every slack below.
+# to the design. The block counts its budgets from the mean clock arrival at its registers, while a top counts them
+# from its clk pin, so both sessions here count them from the clk pin, and the block's own clock insertion shows in
+# every slack below.
 set recorder [interp create]
 set records {}
 proc record {command args} {
@@ -171,19 +193,20 @@ set left_out [dict create]
 foreach entry $records {
     lassign $entry command words
     switch $command {
-        source - set_timing_derate {
+        source {
             dict incr left_out $command
             continue
         }
+        set_timing_derate {
+            # The SRAM derates name cells that only the flat design has.
+            set target [lindex $words end]
+            if {[llength $target] == 3 && [lindex $target 0] eq "OBJECT" && ![llength [resolve $target]]} {
+                dict incr left_out "$command on no cell"
+                continue
+            }
+        }
         create_clock {
             set clock_ports [concat $clock_ports [port_names [resolve [lindex $words end]]]]
-        }
-        set_driving_cell {
-            set inputs [lmap name [port_names [resolve [lindex $words end]]] {
-                if {$name in $clock_ports} continue
-                set name
-            }]
-            set words [lreplace $words end end [list OBJECT get_ports [list $inputs]]]
         }
         set_input_delay - set_output_delay {
             set key [lindex $words end]
@@ -205,7 +228,13 @@ foreach entry $records {
 }
 if {[dict size $left_out]} {
     set words [lmap {command count} $left_out {string cat "$count $command"}]
-    puts "readback: left out of $sdc: [join $words {, }], since the model holds the block's own delays"
+    puts "readback: left out of $sdc: [join $words {, }]"
+}
+
+# The model holds the block's derated delays, so the top's derates must leave the block's arcs as they are.
+if {!$flat} {
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
 }
 if {![llength $clock_ports]} {
     fail "$sdc creates no clock on a port"
@@ -238,7 +267,8 @@ proc worst_path {ports direction side} {
 }
 
 set budgeted {}
-puts "readback: port groups of $sdc at the $corner corner, times in ps"
+set slacks [dict create]
+puts "readback: port groups of $sdc at the $corner corner, [expr {$flat ? "flat" : "by the models"}], times in ps"
 puts [format "  %5s %6s %6s  %-20s  %-24s  %-24s  %s" ports max min arcs "setup slack" "hold slack" group]
 dict for {key group} $groups {
     set ports [resolve $key]
@@ -248,6 +278,9 @@ dict for {key group} $groups {
     set direction [dict get $group direction]
     set arcs [dict create]
     foreach name $names {
+        if {$flat} {
+            break
+        }
         set pin [get_pins -quiet u_block/$name]
         if {$pin eq ""} {
             fail "$name is no pin of the macro under the top"
@@ -275,6 +308,7 @@ dict for {key group} $groups {
         }
         lassign $worst slack end
         lappend results [format "%.1f %s" $slack $end]
+        dict set slacks $label $side $slack
     }
     set arc_text [join [lmap {role count} $arcs {string cat "$count $role"}] ", "]
     puts [format "  %5d %6s %6s  %-20s  %-24s  %-24s  %s" [llength $names] [dict get $group max] \
@@ -283,6 +317,59 @@ dict for {key group} $groups {
 if {![dict size $groups]} {
     fail "$sdc gives no port a budget"
 }
+set handle [open $work_dir/slack_$corner\_[expr {$flat ? "flat" : "model"}].tsv w]
+dict for {label sides} $slacks {
+    dict for {side slack} $sides {
+        puts $handle "$label\t$side\t$slack"
+    }
+}
+close $handle
+
+# Flat against the models
+# The models must never give a group more slack than the flat analysis, and at most 5 ps less.
+if {$flat} {
+    set handle [open $work_dir/slack_$corner\_model.tsv]
+    set model [dict create]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign [split $line \t] label side slack
+        dict set model $label $side $slack
+    }
+    close $handle
+    puts "readback: worst slack of each port group, the models less the flat analysis, ps"
+    dict for {label sides} $slacks {
+        dict for {side slack} $sides {
+            if {![dict exists $model $label $side]} {
+                fail "$label has a [dict get {max setup min hold} $side] path flat but none by the models"
+                continue
+            }
+            set gap [expr {[dict get $model $label $side] - $slack}]
+            set verdict ok
+            if {$gap > 0.005} {
+                set verdict "FAIL, the models are optimistic"
+                incr ::failures
+            } elseif {$gap < -5.0} {
+                set verdict "FAIL, the models are more than 5 ps pessimistic"
+                incr ::failures
+            }
+            puts [format "  %-5s %8.2f flat %8.2f models %6.2f  %s  %s" [dict get {max setup min hold} $side] \
+                $slack [dict get $model $label $side] $gap $label $verdict]
+        }
+    }
+    dict for {label sides} $model {
+        dict for {side slack} $sides {
+            if {![dict exists $slacks $label $side]} {
+                fail "$label has a [dict get {max setup min hold} $side] path by the models but none flat"
+            }
+        }
+    }
+    if {$failures} {
+        puts "readback: FAIL, $failures problems of the $corner models against the flat analysis"
+        exit 1
+    }
+    puts "readback: PASS, the $corner models against the flat analysis"
+    exit
+}
+
 foreach name [lsort -dictionary [dict keys $lef_pins]] {
     if {[lindex [dict get $lef_pins $name] 1] in {POWER GROUND} || $name in $budgeted || $name in $clock_ports} {
         continue
