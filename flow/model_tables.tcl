@@ -8,6 +8,9 @@
 set handle [open constraints/$top\_func.sdc]
 set text [read $handle]
 close $handle
+if {![regexp -line {^set_driving_cell .*$} $text driver_command]} {
+    error "model_tables: the func SDC gives the inputs no driver"
+}
 set removed [regsub -all -line {^(set_driving_cell|set_clock_uncertainty|set_input_delay|set_output_delay|source|set outside) .*$} $text {} text]
 if {[string match {*$outside*} $text] || $removed < 8} {
     error "model_tables: the func SDC's budgets were not all taken out ($removed lines)"
@@ -135,5 +138,46 @@ foreach clock_slew $clock_slews {
         }
     }
 }
+
+# Effective capacitance of the input nets
+# A chip's driver sees each input net through the wire's resistance, so the whole net as a lumped load makes its
+# delay too long. That is safe in the late library, but the early library needs less. We time the net's first loads
+# once driven by the budgets' driver and once from an ideal edge of each transition, without derates, and
+# scripts/timing_model.py finds the lumped load at which that driver gives the same arrival.
+unset_timing_derate
+set driven_inputs [concat [list $clock_port] $timed_inputs]
+proc first_loads {port} {
+    return [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
+}
+proc earliest {pins transition} {
+    set time 1e30
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_min_$transition]
+        if {[finite $arrival]} {
+            set time [expr {min($time, $arrival)}]
+        }
+    }
+    return $time
+}
+foreach slew $clock_slews {
+    set_input_transition $slew $driven_inputs
+    foreach port $driven_inputs {
+        foreach transition {rise fall} {
+            puts $table "wire\t[get_full_name $port]\t$transition\t$slew\t-\t[earliest [first_loads $port] $transition]"
+        }
+    }
+}
+eval $driver_command
+set driver [get_lib_cells -quiet */[lindex $driver_command [lsearch -exact $driver_command -lib_cell]+1]]
+if {[llength $driver] != 1} {
+    error "model_tables: the driver of $driver_command is not one library cell"
+}
+puts $table "driver\t[get_name $driver]\t-\t-\t-\t[get_property [get_property $driver library] filename]"
+foreach port $driven_inputs {
+    foreach transition {rise fall} {
+        puts $table "driven\t[get_full_name $port]\t$transition\t-\t-\t[earliest [first_loads $port] $transition]"
+    }
+}
+
 close $table
 puts "model_tables: $table_file"

@@ -14,13 +14,17 @@ CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 def read_tables(path):
     header = {}
-    pins = {"input": {}, "output": [], "clock": {}}
+    pins = {"input": {}, "output": [], "clock": {}, "driven": {}}
     grid = defaultdict(dict)
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             kind, pin, value = row["kind"], row["pin"], row["value"]
             if kind in ("period", "area", "library"):
                 header[kind] = value
+            elif kind == "driver":
+                header["driver"] = (pin, value)
+            elif kind == "driven":
+                pins["driven"][(pin, row["transition"])] = float(value)
             elif kind in ("input", "clock"):
                 pins[kind].setdefault(pin, {})[row["index"]] = float(value)
             elif kind == "output":
@@ -44,6 +48,69 @@ def conditions(library):
             raise ValueError(f"{library}: no {name}")
         values[name] = float(match.group(1))
     return values
+
+
+def linear(index, values, point):
+    """Linear interpolation, extended past either end as Liberty readers do."""
+    if len(index) == 1:
+        return values[0]
+    low = 0
+    while low < len(index) - 2 and point > index[low + 1]:
+        low += 1
+    share = (point - index[low]) / (index[low + 1] - index[low])
+    return values[low] + share * (values[low + 1] - values[low])
+
+
+def driver_tables(cell, library):
+    """The delay and transition tables of a one-input buffer or inverter, by output transition."""
+    opener = gzip.open if library.endswith(".gz") else open
+    with opener(library, "rt", errors="replace") as handle:
+        text = handle.read()
+    start = text.find(f"cell ({cell})")
+    if start < 0:
+        raise ValueError(f"{library}: no cell {cell}")
+    end = text.find("\n  cell (", start + 1)
+    body = text[start:end if end > 0 else len(text)]
+    tables = {}
+    for group in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+        match = re.search(group + r'\s*\(\w+\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);\s*'
+                          r"values\s*\((.*?)\);", body, re.DOTALL)
+        if not match:
+            raise ValueError(f"{library}: {cell} has no {group} table with its own index")
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match.group(3))]
+        tables[group] = ([float(value) for value in match.group(1).split(",")],
+                         [float(value) for value in match.group(2).split(",")], rows)
+    return tables
+
+
+def look_up(table, slew, load):
+    slews, loads, rows = table
+    return linear(slews, [linear(loads, row, load) for row in rows], slew)
+
+
+def effective_capacitance(name, transition, drive, wire, arrival):
+    """The lumped load at which the driver reaches the net's first loads as it does through the extracted net.
+
+    The driver's input is an ideal edge, and its delay counts from its delay into no load, as a driving cell's
+    delay does at a port."""
+    delay = drive[f"cell_{transition}"]
+    slew = drive[f"{transition}_transition"]
+    slews = sorted(wire)
+    times = [wire[point] for point in slews]
+
+    def lumped_arrival(load):
+        return look_up(delay, 0.0, load) - look_up(delay, 0.0, 0.0) + linear(slews, times, look_up(slew, 0.0, load))
+
+    low, high = 0.0, 1000.0
+    if lumped_arrival(low) > arrival or lumped_arrival(high) < arrival:
+        raise ValueError(f"{name}: no lumped load gives the driven arrival of {arrival:.2f} ps ({transition})")
+    for _ in range(60):
+        middle = (low + high) / 2.0
+        if lumped_arrival(middle) > arrival:
+            high = middle
+        else:
+            low = middle
+    return low
 
 
 def rounded(value, up):
@@ -245,13 +312,28 @@ def write_model(tables, corner, early, output):
                 arcs += timing("clk", "rising_edge", groups)
         return arcs
 
-    side = "early" if early else "late"
-    for name, capacitance in pins["clock"].items():
-        lines += pin_lines(name, "input", capacitance[side], pin_arcs(name, "clock"), clock=True)
+    # Pin capacitance: the whole net in the late library, and in the early one the effective load for the budgets'
+    # driver, held between the net's pins alone and the whole net
+    drive = driver_tables(*header["driver"])
+
+    def capacitance(name, figures):
+        if not early:
+            return figures["late"]
+        loads = []
+        for transition in ("rise", "fall"):
+            wire = {slew: value for (slew, _), value in grid.get(("wire", name, transition), {}).items()}
+            if (name, transition) in pins["driven"] and wire:
+                loads.append(effective_capacitance(name, transition, drive, wire, pins["driven"][(name, transition)]))
+        if not loads:
+            return figures["early"]
+        return min(max(min(loads), figures["early"]), figures["late"])
+
+    for name, figures in pins["clock"].items():
+        lines += pin_lines(name, "input", capacitance(name, figures), pin_arcs(name, "clock"), clock=True)
 
     def emit(name, direction):
         if direction == "input":
-            return pin_lines(name, "input", pins["input"][name][side], pin_arcs(name, "input"))
+            return pin_lines(name, "input", capacitance(name, pins["input"][name]), pin_arcs(name, "input"))
         return pin_lines(name, "output", None, pin_arcs(name, "output"))
 
     singles = [(name, "input") for name in pins["input"]] + [(name, "output") for name in pins["output"]]
