@@ -37,7 +37,7 @@ set timed_inputs [lmap port $data_inputs {
 # Table axes
 # The chip's clock and data transitions at the pins and its load on each output. Ideal edges and 5 fF, where the
 # models are compared with the flat analysis, are points of the grid.
-set clock_slews {0 10 20 40 80}
+set clock_slews {0 10 20 30 40 50 60 80 120}
 set data_slews {0 10 20 40 80}
 set output_loads {1 5 10 20 40}
 
@@ -141,12 +141,16 @@ foreach clock_slew $clock_slews {
 
 # Effective capacitance of the input nets
 # A chip's driver sees each input net through the wire's resistance, so the whole net as a lumped load makes its
-# delay too long. That is safe in the late library, but the early library needs less. We time the net's first loads
-# once driven by the budgets' driver and once from an ideal edge of each transition, without derates, and
-# scripts/timing_model.py finds the lumped load at which that driver gives the same arrival.
+# delay too long. That is safe in the late library, but the early library needs less. We time each input's loads,
+# the register clock pins for clk and the net's own pins for the others, once driven by the budgets' driver and
+# once from an ideal edge of each transition, without derates, and scripts/timing_model.py finds the lumped load
+# at which that driver gives the same earliest arrival.
 unset_timing_derate
 set driven_inputs [concat [list $clock_port] $timed_inputs]
 proc first_loads {port} {
+    if {$port eq $::clock_port} {
+        return $::clock_pins
+    }
     return [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
 }
 proc earliest {pins transition} {
