@@ -50,8 +50,8 @@ set table [open $table_file w]
 puts $table "kind\tpin\ttransition\tclock_slew\tindex\tvalue"
 
 # Pins and capacitance
-# The chip's driver sees the net inside the block, which the late library gives as its whole capacitance and the
-# early library as its pins alone, so that either side of an RC net errs toward the pessimistic delay.
+# The whole net inside the block, wire and pins, for the late library, and its pins alone as the least that the
+# early library may give
 proc port_capacitance {port} {
     set net [get_nets -quiet [get_full_name $port]]
     if {$net eq ""} {
