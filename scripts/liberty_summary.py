@@ -160,6 +160,7 @@ def compare(views, flat_dir):
         for port, kind, flat_text in rows:
             flat = float(flat_text)
             sources = {"clock_to_output": ["late"], "clock_to_output_min": ["early"]}.get(kind, ["late", "early"])
+            gaps = []
             for source in sources:
                 if (port, kind) not in model[source]:
                     print(f"  FAIL {corner}: {port} has no {kind} arc in the {source} model")
@@ -173,15 +174,18 @@ def compare(views, flat_dir):
                     optimistic += 1
                 if -gap > largest_pessimism[0]:
                     largest_pessimism = (-gap, f"{port} {kind}")
-                key = (group_of(port), kind)
-                binding = -flat if kind in LOW_KINDS else flat
-                if key not in worst or binding > worst[key][0]:
-                    worst[key] = (binding, port, flat, gap, source)
-                elif binding == worst[key][0] and gap < worst[key][3]:
-                    worst[key] = (binding, port, flat, gap, source)
+                gaps.append(gap)
+            if not gaps:
+                continue
+            # A port's gap is that of its more optimistic library, and a group's worst port the one that binds.
+            gap = max(gaps)
+            key = (group_of(port), kind)
+            binding = -flat if kind in LOW_KINDS else flat
+            if key not in worst or binding > worst[key][0] or (binding == worst[key][0] and gap > worst[key][3]):
+                worst[key] = (binding, port, flat, gap)
         failures += optimistic
         order = [label for label, _ in GROUPS]
-        for (group, kind), (_, port, flat, gap, source) in sorted(worst.items(),
+        for (group, kind), (_, port, flat, gap) in sorted(worst.items(),
                                                                  key=lambda item: (order.index(item[0][0]), item[0][1])):
             verdict = "ok"
             if -gap > PESSIMISM_LIMIT_PS:
