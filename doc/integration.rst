@@ -8,8 +8,9 @@ interface", and the design in "Neighbor table design plan". These notes give wha
 time and test the block.
 
 The figures below come from run 15, the ``make signoff`` of release 1.0 from an empty build folder ("Run records",
-section "Run 15, release 1.0"), which gave SIGNOFF PASS. What the sign-off does not cover is listed under Known
-limits.
+section "Run 15, release 1.0"), which gave SIGNOFF PASS. Run 16, the same for release 1.1, changed only the timing
+models and gave the same sign-off figures ("Run records", section "Run 16, release 1.1"), and the models' figures are
+run 16's. What the sign-off does not cover is listed under Known limits.
 
 Instantiation
 -------------
@@ -114,8 +115,10 @@ slow session goes first, because it extracts the SPEF and writes the abstract an
      - outline, signal pins on M4 and M5, supply pins on M9, and an obstruction of every layer from M1 to M9 over the
        whole outline
    * - Liberty
-     - ``nbr_table_slow.lib``, ``nbr_table_typical.lib``, ``nbr_table_fast.lib``
-     - timing model of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - ``nbr_table_slow.lib``, ``nbr_table_typical.lib``, ``nbr_table_fast.lib`` and the same names ending in
+       ``_early.lib``
+     - timing models of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), a max
+       library and a min library for each corner
    * - Netlist
      - ``nbr_table.v``
      - Verilog of the routed block, with scan chains, clock gates, SRAM macros, tap cells and fillers
@@ -129,16 +132,45 @@ slow session goes first, because it extracts the SPEF and writes the abstract an
 
 The block's own SDC counts the port delays from the mean clock arrival with a procedure of the sign-off command, which
 the chip team does not have. The SDC views are therefore written out resolved, with the port delays referred to the
-register whose clock arrives nearest the mean at every corner, chosen on the final layout as sign-off chooses it. The
-Liberty models are written from the ``func`` constraints without the input drivers, because the timing model would
-count the driver of ``clk`` into every arc and the chip's own clock buffer would then be counted twice. The chip's
-timing gives every input its real driver.
+register whose clock arrives nearest the mean at every corner, chosen on the final layout as sign-off chooses it.
 
 A gate-level simulation of the netlist needs the kit's cell models and the two SRAM models in ``sim/``. The kit's
 Verilog models cover the RVT cells only, so ``make scan-shift`` gives every LVT cell its RVT model, and it gives the
 flops a 10 ps clock-to-output delay so that a capturing flop behind a gated or buffered clock does not take the new
 value in the same time step. A chip-level gate simulation needs the same two steps. The tap cells and fillers have no
 signal pins.
+
+Timing models
+-------------
+
+Each corner has two Liberty files with the same cell, pins, checks and clock insertion. ``nbr_table_CORNER.lib``
+gives every output its latest clock-to-output delay and must be read as the corner's max library, and
+``nbr_table_CORNER_early.lib`` gives the earliest and must be read as its min library. In OpenSTA and OpenROAD that is
+``read_liberty -corner CORNER -max nbr_table_CORNER.lib`` and ``read_liberty -corner CORNER -min
+nbr_table_CORNER_early.lib``. A Liberty arc has one delay table, which the analysis uses for early and late paths
+alike, and the earliest change at an output comes from other paths than the latest, so one library cannot give both.
+A flow that reads only the max library will check hold at the outputs against the latest delay, which is optimistic.
+
+The models are written from the block's own flat analysis of the final database with the SPEF, in one session per
+corner (``flow/model_tables.tcl`` and ``scripts/timing_model.py``). That analysis uses the sign-off derates (5% on
+cells and wires, 10% on the SRAMs), so the arcs already hold the block's on-chip variation, and the chip must not
+derate the block's cell again: ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0`` on the
+instance. Every figure counts from the edge at the ``clk`` pin. Inputs have setup and hold tables over the
+transition at ``clk`` (0 to 120 ps) and at the input (0 to 80 ps), and outputs have delay and transition tables over
+the transition at ``clk`` and the load (1 to 40 fF). The clock insertion, the earliest and latest arrival at a register
+clock pin, is the clock tree path of ``clk``, over its transition. Ideal edges and 5 fF are points of every table, and
+there each arc equals the flat figure, rounded away from the optimistic side to 0.01 ps.
+
+An input's capacitance in the max library is its whole net inside the block, wire and pins, so a driver's delay into
+it is never shorter than into the real net. In the min library it is the effective load that the budgets' driver
+(``BUFx4_ASAP7_75t_R``) sees through the net's resistance, found from the flat analysis and held between the pins alone
+and the whole net. That matters only at ``clk``, whose pin reaches the root buffer of the tree about 70 um away
+(10.64 fF in all and 8.32 fF effective at SS). A stronger clock driver sees less of that wire, so with it the block's
+clock arrives a little earlier than the min library gives. With a ``BUFx16f_ASAP7_75t_R`` on ``clk``, hold at the
+outputs and setup at the inputs had up to 1.49 ps more slack by the models than flat at SS, and 0.52 ps at FF.
+
+``VDD`` and ``VSS`` are ``pg_pin`` groups, of primary power and primary ground, and every signal pin names them as
+its related power and ground pins, as the LEF abstract names them as the supply pins.
 
 Pins
 ----
@@ -169,11 +201,11 @@ Clock
 -----
 
 ``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin,
-through the clock gates, to every register and SRAM clock pin. The Liberty model carries the block's insertion delay
-as the clock tree path of the ``clk`` pin (326 to 524 ps at SS in run 15, given for every corner under Port timing)
+through the clock gates, to every register and SRAM clock pin. The Liberty models carry the block's insertion delay
+as the clock tree path of the ``clk`` pin (310 to 551 ps at SS in run 16, given for every corner under Port timing)
 and includes it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
 mean arrival at the registers, from which the port budgets count, was 431.5 ps at SS, 331.5 ps at TT and 274.4 ps at
-FF in run 15's sign-off. The ``clk`` pin presents 10.6 fF at SS.
+FF in run 15's sign-off. The ``clk`` pin presents 10.64 fF at SS in the max library and 8.32 fF in the min library.
 
 Reset
 -----
@@ -219,9 +251,10 @@ port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every o
 modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit within 5% of the
 period (41.65 ps) of the mean arrival, and in run 15 they were within 31.5 ps at SS, 23.4 ps at TT and 19.6 ps at FF.
 
-The Liberty columns give what the models of run 15 carry, relative to a rising edge at the ``clk`` pin and with the
-insertion delay included. For inputs they give the largest setup and hold constraint of the group, and for outputs
-the range of clock-to-output delay at 5 fF. ``make liberty-summary`` prints them from the built models.
+The Liberty columns give what the models of run 16 carry with ideal edges, relative to a rising edge at the ``clk``
+pin and with the insertion delay included. For inputs they give the largest setup and hold constraint of the group,
+and for outputs the earliest change (min library) to the latest delay (max library) at 5 fF. ``make
+liberty-summary`` prints them from the built models.
 
 .. list-table::
    :header-rows: 1
@@ -233,54 +266,54 @@ the range of clock-to-output delay at 5 fF. ``make liberty-summary`` prints them
      - Liberty FF
    * - ``clk``
      - 833 ps period, uncertainty 25 ps setup and 8 ps hold
-     - insertion 326 to 524 ps
-     - 249 to 438 ps
-     - 205 to 388 ps
+     - insertion 310 to 551 ps
+     - 237 to 460 ps
+     - 195 to 407 ps
    * - ``lookup_valid``, ``lookup_index``
      - input 375 ps
-     - setup -66 ps, hold 326 ps
-     - setup -79 ps, hold 259 ps
-     - setup -83 ps, hold 221 ps
+     - setup -32 ps, hold 352 ps
+     - setup -54 ps, hold 278 ps
+     - setup -63 ps, hold 237 ps
    * - ``lookup_ready``
      - output 375 ps
-     - 571 to 640 ps
-     - 431 to 474 ps
-     - 349 to 379 ps
+     - 509 to 657 ps
+     - 386 to 489 ps
+     - 313 to 392 ps
    * - ``resp_*``
      - output 333 ps
-     - 501 to 618 ps
-     - 387 to 456 ps
-     - 314 to 365 ps
+     - 448 to 634 ps
+     - 347 to 469 ps
+     - 283 to 377 ps
    * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
      - input 458 ps
-     - setup -147 ps, hold 323 ps
-     - setup -122 ps, hold 255 ps
-     - setup -101 ps, hold 216 ps
+     - setup -116 ps, hold 348 ps
+     - setup -98 ps, hold 274 ps
+     - setup -82 ps, hold 232 ps
    * - ``cfg_out_ready``
      - input 458 ps
-     - setup -131 ps, hold 290 ps
-     - setup -128 ps, hold 247 ps
-     - setup -120 ps, hold 222 ps
+     - setup -110 ps, hold 316 ps
+     - setup -112 ps, hold 267 ps
+     - setup -107 ps, hold 239 ps
    * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
      - output 458 ps
-     - 507 to 601 ps
-     - 392 to 456 ps
-     - 324 to 371 ps
+     - 453 to 619 ps
+     - 352 to 470 ps
+     - 292 to 383 ps
    * - ``scan_in``
      - input 417 ps
-     - setup -119 ps, hold 298 ps
-     - setup -131 ps, hold 242 ps
-     - setup -134 ps, hold 208 ps
+     - setup -89 ps, hold 324 ps
+     - setup -109 ps, hold 262 ps
+     - setup -116 ps, hold 224 ps
    * - ``scan_out``
      - output 417 ps
-     - 514 to 594 ps
-     - 388 to 440 ps
-     - 314 to 352 ps
+     - 463 to 608 ps
+     - 350 to 452 ps
+     - 285 to 363 ps
    * - ``rst_n``
      - 833 ps from the pin to the synchronizer, no hold
-     - setup -336 ps
-     - setup -274 ps
-     - setup -236 ps
+     - setup 58 ps
+     - setup 38 ps
+     - setup 29 ps
    * - ``scan_en``
      - static in both modes
      - no arc
@@ -430,39 +463,20 @@ the next ``clk`` edge, and that time has not been measured.
 Known limits
 ------------
 
-Sign-off gives SIGNOFF PASS in run 15. Hold at FF passes by 0.05 ps, on ``cfg_out_ready`` into ``cfg_out_last``, so
-the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the block's registers, the minimum
-delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port registers stand within 31.5
-ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), every register clock pin is within 22.1 ps of slew
-at TT, and setup passes by 11.9 ps at SS.
+Sign-off gives SIGNOFF PASS in runs 15 and 16. Hold at FF passes by 0.05 ps, on ``cfg_out_ready`` into
+``cfg_out_last``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the block's
+registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port
+registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), every register clock
+pin is within 22.1 ps of slew at TT, and setup passes by 11.9 ps at SS.
 
-A chip that times this block from its Liberty models must keep a margin at the block's ports, because the models
-are optimistic against the block's own flat analysis. ``make liberty-summary MODEL_COMPARE=1`` times the final
-database flat with the model's own constraints (ideal edge at ``clk``, no drivers, 5 fF loads, the sign-off derates)
-and compares every port with its arc. On run 15, the worst port of any group gives these gaps, in ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check at the chip
-     - SS
-     - FF
-   * - Setup of a path into an input (the model's setup constraint is too small)
-     - 35.7
-     - 21.2
-   * - Hold of a path into an input (the model's hold constraint is too small)
-     - 30.2
-     - 18.5
-   * - Setup of a path from an output (the model's clock-to-output delay is too early)
-     - 17.6
-     - 12.5
-   * - Hold of a path from an output (the model's delay is later than the earliest output change)
-     - 67.7
-     - 39.0
-
-The model holds one delay per arc, close to the latest path with part of the late derate, so the earliest change at
-an output is where it misleads most. A chip flow that applies its own early derate to the model's arcs recovers part
-of the last row. The chip should add these margins at the ports, or time the block flat with its netlist and SPEF.
+The timing models of run 16 were compared with the flat analysis of its final database on every port and kind of
+arc at SS, TT and FF (``make liberty-summary MODEL_COMPARE=1``), and none is optimistic. Under an empty top with the
+``func`` budgets they give every port group's worst setup and hold slack at SS and FF between 0.03 and 3.89 ps below
+the flat analysis of the same budgets (``make view-readback``). That holds for the budgets' driver on ``clk``. A
+stronger clock driver makes the checks that use the early clock up to 1.5 ps optimistic, as the Timing models
+section above says, so such a chip should keep that margin on hold at the outputs and setup at the inputs. Between
+the points of a table the analysis interpolates, which can err by a fraction of a picosecond either way. The models
+cover the ``func`` mode only.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the

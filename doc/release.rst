@@ -1,5 +1,54 @@
-Neighbor table release 1.0
-==========================
+Neighbor table releases
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the timing models of the hand-off views and nothing else. It is commit ``77819fb``. Release 1.0
+is commit ``f209fb9`` and still builds from it.
+
+Release 1.0's Liberty models, written by ``write_timing_model``, were optimistic against the block's own flat analysis
+on every kind of arc, because that command leaves out the SDC's derates and because one arc per output cannot give
+both the latest and the earliest change at it ("Read-back of the hand-off views", section "Release 1.1 models").
+Release 1.1 writes the models from the flat analysis of the final database with the sign-off derates
+(``flow/model_tables.tcl`` and ``scripts/timing_model.py``). Each corner has a max library with the latest output
+delays and a min library with the earliest, both with setup and hold tables over the clock and data transitions,
+output tables over the clock transition and the load, the clock insertion, and ``pg_pin`` groups for ``VDD`` and
+``VSS``. The chip reads the two as the corner's max and min library and gives the block's instance a cell derate of
+1.0 ("Neighbor table integration notes", section "Timing models").
+
+Run 16 built commit ``77819fb`` with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean
+clone beside the lock, on 8 threads. Sign-off gave SIGNOFF PASS with the same figures as run 15, the run of release
+1.0, and the project's own checks passed. Every database up to ``finish`` was the same, byte for byte, as that of a
+second build of the same flow files made before it ("Run records", section "Run 16, release 1.1"). ``make
+view-readback`` and ``make liberty-summary MODEL_COMPARE=1`` passed on its views and final database, and ``signoff run
+--release`` on the same build gave SIGNOFF PASS with the record compared. The figures under Main figures below are
+therefore release 1.1's as well.
+
+The models against the flat analysis at ideal edges and 5 fF, flat less model at the worst port of any group, in ps
+(positive where the model is optimistic). The release 1.0 columns are run 15's comparison, except ``rst_n``, which it
+did not compare and which release 1.0's writer gave on run 16's database:
+
+=====================================  ===========  ===========  =================
+Arc                                    1.0, SS      1.0, FF      1.1, SS, TT, FF
+=====================================  ===========  ===========  =================
+input setup                            35.7         21.2         -0.01 to 0.00
+input hold                             30.2         18.5         -0.01 to 0.00
+latest clock to output                 17.6         12.5         -0.01 to 0.00
+earliest output change                 67.7         39.0         -0.01 to 0.00
+``rst_n`` setup                        393.8        265.1        -0.01 to 0.00
+=====================================  ===========  ===========  =================
+
+Under an empty top with the ``func`` budgets, the release 1.1 models give every port group 0.05 to 3.89 ps less
+setup and hold slack than the flat analysis of the same budgets at SS, and 0.03 to 3.51 ps less at FF.
+
+These limits stay with the models. They fit the budgets' ``BUFx4_ASAP7_75t_R`` on ``clk``, and a stronger clock
+driver makes hold at the outputs and setup at the inputs up to 1.5 ps optimistic (1.49 ps with a
+``BUFx16f_ASAP7_75t_R`` at SS). They cover the ``func`` mode only. Between the points of a table the analysis
+interpolates. The other open items of release 1.0 below stay as they were, except its item on the models.
+
+Release 1.0
+-----------
 
 Release 1.0 delivers ``nbr_table``, the eight-port neighbor (ARP/ND) table of the router, as one flat hard block in
 ASAP7 at 1.2 GHz. It holds 4,096 SEC-DED protected entries in sixteen 256x64 bank SRAMs and restores request order per
@@ -12,7 +61,7 @@ with the locked limits compared, on 8 threads. Sign-off gave SIGNOFF PASS, the p
 are described in "Run records".
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 Every built file comes from the checkout. ``make signoff`` takes a clean checkout through synthesis, place and route,
 GDS and views, runs the sign-off command and then the project's own checks (2 h 20 min on 8 threads in run 15).
@@ -56,7 +105,7 @@ The views are built, not committed. "Neighbor table integration notes" describes
 reset, power grid and scan chains that the chip needs.
 
 Main figures
-------------
+~~~~~~~~~~~~
 
 Timing, power and IR drop rest on the typical-only SRAM Liberty with a 10% derate and on the SRAM powers of the
 specification, so they are estimates.
@@ -154,7 +203,7 @@ specification, so they are estimates.
      - run 15
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` is empty. These limits stay with the release:
 

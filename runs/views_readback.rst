@@ -2,12 +2,16 @@ Read-back of the hand-off views
 ===============================
 
 The hand-off views are read back the way the chip reads them. ``make view-readback`` runs
-``scripts/view_readback.tcl`` once at SS and once at FF. Each session reads the kit's technology and cell LEFs, the
-block's LEF abstract and the block's Liberty model of that corner, generates a Verilog top whose only instance is
+``scripts/view_readback.tcl`` twice at SS and twice at FF. The first session reads the kit's technology and cell LEFs,
+the block's LEF abstract and the block's Liberty models of that corner, generates a Verilog top whose only instance is
 ``nbr_table``, and applies the port budgets of the ``func`` SDC to the top's ports. It fails on a pin that is missing
 from either view, a direction that differs, a budgeted port without an arc or a path, and a missing clock insertion.
+Since release 1.1 it reads the corner's two models as min and max library and fails on supply pins that are not power
+and ground pins in both views, and the second session times the final database flat with the same budgets and fails
+where the models give a port group more slack than flat, or more than 5 ps less (section "Release 1.1 models").
 
-The views read here come from run 6's final database. ``make views`` wrote them again from that database, and the LEF,
+The sections up to run 15 describe the read-back of release 1.0, with one model per corner. The views read first
+come from run 6's final database. ``make views`` wrote them again from that database, and the LEF,
 the netlist and the three Liberty models are identical to run 6's own, byte for byte. The commands were as follows,
 where ``-o finish`` keeps make from building the flow again::
 
@@ -173,3 +177,139 @@ of arc, most on the earliest output change, since it holds one delay per arc nea
 The script fails on a port that has no arc in the model, and ``liberty_summary.py`` was seen to stop on a copy of the
 SS model with ``rst_n`` renamed. The margins that follow are in "Neighbor table integration notes", section "Known
 limits".
+
+Release 1.1 models
+------------------
+
+Release 1.0's models came from ``write_timing_model``, and run 15's comparison found them optimistic on every kind of
+arc. Two causes were found, one in how the tool times the block and one in what a Liberty arc can hold.
+
+``write_timing_model`` leaves out the SDC's timing derates. A test design of two flip-flops of the kit's SS library,
+written once with ``set_timing_derate -late -cell_delay 1.5`` and ``-early 0.5`` and once without, gave the same
+model, byte for byte. On run 16's final database, release 1.0's writer (``write_timing_model`` from the ``func`` SDC
+without drivers) was compared with the flat analysis of ``scripts/flat_boundary.tcl``, once without its derates and
+once with them. Flat less model over all ports, in ps, positive where the model is optimistic:
+
+=================================  ==============  ============  ==============  ============
+Arc                                SS, no derates  SS, derated   FF, no derates  FF, derated
+=================================  ==============  ============  ==============  ============
+input setup (all but ``rst_n``)    0.00            21.3 to 35.7  0.00            13.4 to 21.2
+input hold                         0.00            24.7 to 30.2  0.00            15.3 to 18.5
+clock insertion, earliest, latest  0.00, 0.00      16.3, 26.2    0.00, 0.00      10.3, 19.4
+latest clock to output             -14.7 to -10.9  11.0 to 17.6  -6.6 to -5.1    9.3 to 12.5
+earliest output change             24.5 to 39.3    50.2 to 67.7  14.3 to 21.6    29.5 to 39.0
+``rst_n`` setup                    391.8           393.8         264.0           265.1
+=================================  ==============  ============  ==============  ============
+
+The checks and the insertion equal the flat analysis without derates to the last digit, so the model holds the block's
+delays without its 5% OCV, and a chip's cell derate never reaches check arcs. The clock-to-output delays lie 5 to
+15 ps after the flat figures without derates, which was not traced further. The earliest output change is missed by
+more, because the one arc per output follows the latest path. ``rst_n`` was never compared in run 15, and its arc
+was wrong by about the clock insertion, since ``write_timing_model`` subtracts the capture clock's latency that the
+``rst_n`` bound ignores.
+
+A Liberty arc holds one delay table, and OpenSTA uses it for the early and the late path alike. A cell with two
+``rising_edge`` arcs from ``clk`` to one output, of 300 and 200 ps, gave 300 ps on both paths, since the second arc,
+having the same pins, type and condition, takes the first one's tables. A ``when`` condition keeps the second arc
+apart, but it turns the unconditional arc into a default arc that a constant can switch off, and it states a
+condition that the block does not have. OpenSTA takes early delays from a corner's min library and late ones from its
+max library (``read_liberty -min`` and ``-max``, or ``define_scene -liberty_min`` and ``-liberty_max``), and that is
+how the earliest output change now gets its own table.
+
+The project now writes the models itself. ``flow/model_tables.tcl`` times the final database flat in the views
+session of each corner, with the ``func`` SDC's clock, derates and ``rst_n`` exceptions, no uncertainty, and every
+port delay 0 from the edge at ``clk``. It reads each port's worst slack for each transition over a grid of clock
+transition, data transition and output load, and the earliest and latest arrival at the register clock pins.
+``scripts/timing_model.py`` writes the max and the min library of the corner from those tables. The supply pins are
+``pg_pin`` groups, and every signal pin names them::
+
+    pg_pin (VDD) {
+      voltage_name : VDD;
+      pg_type : primary_power;
+    }
+    pg_pin (VSS) {
+      voltage_name : VSS;
+      pg_type : primary_ground;
+    }
+    pin ("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 10.6382;
+      related_power_pin : VDD;
+      related_ground_pin : VSS;
+
+The first version gave every input its pins alone as capacitance in the min library. On the tree stage's database
+with placement parasitics, the chip-level trial below then gave 26 to 28 ps less slack than flat to the checks that
+use the early clock (hold at the outputs, setup at the inputs), because the ``clk`` pin reaches the root buffer of
+the tree, about 70 um away, through some 12 fF of wire that the budgets' ``BUFx4_ASAP7_75t_R`` drives slowly. With
+the whole net in both libraries the same checks were 3.9 ps optimistic, because the wire's resistance shields part of
+it from the driver. The min library now gives each input the lumped load at which the budgets' driver reaches the
+input's loads (the register clock pins, for ``clk``) as early as through the extracted net, found from a timing of
+those loads with and without the driver.
+
+Run 16
+------
+
+``make view-readback`` and ``make liberty-summary MODEL_COMPARE=1`` ran on run 16's views and final database after
+its ``make signoff`` (4 threads). They gave the same figures, to the last digit, as on this session's working build of
+the same files, whose databases equal run 16's ("Run records", section "Run 16, release 1.1"), and on which the
+failing inputs and the other clock driver below were tried. The comparison found no optimistic arc at any corner::
+
+    slow    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_min)
+    typical 1343 port figures, 0 optimistic, largest pessimism 0.01 ps (resp_mac[265] clock_to_output_min)
+    fast    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (cfg_in_data[15] setup)
+    liberty_summary: PASS, no model optimistic and every group's worst port within 5 ps
+
+Each port's figure is its worse transition at ideal edges and 5 fF, where the tables equal the flat analysis rounded
+away from the optimistic side. The models' figures at the same point are the Port timing table of "Neighbor table
+integration notes".
+
+The read-back found the 673 signal pins in both views (150 inputs, 523 outputs) and ``VDD`` and ``VSS`` as power and
+ground pins in both. Under the empty top the models were read as min and max library, with the ``func`` budgets,
+drivers, loads, uncertainty and derates, and the block's instance at a derate of 1.0. The flat session timed the
+final database with the same budgets counted from the ``clk`` pin. Worst slack of each port group, the models less
+the flat analysis, in ps:
+
+==============================================================  =========  =========  =========  =========
+Ports                                                           Setup, SS  Hold, SS   Setup, FF  Hold, FF
+==============================================================  =========  =========  =========  =========
+``lookup_valid``, ``lookup_index``                              -1.45      -3.13      -0.49      -3.43
+``lookup_ready``                                                -3.21      -1.36      -3.50      -0.43
+``resp_*``                                                      -3.89      -0.83      -3.13      -0.32
+``cfg_in_*`` and ``cfg_out_ready``                              -0.86      -3.18      -0.48      -3.49
+``cfg_in_ready`` and ``cfg_out_*``                              -3.20      -0.82      -3.51      -0.35
+``rst_n``                                                       -0.05      none       -0.03      none
+``scan_in``                                                     -0.89      -3.19      -0.38      -3.48
+``scan_out``                                                    -3.88      -0.77      -3.51      -0.32
+==============================================================  =========  =========  =========  =========
+
+Every group has less slack by the models than flat, and never more than 3.89 ps less. The checks that use the late
+clock (setup at the outputs, hold at the inputs) lose most, since the max library gives ``clk`` its whole net of
+10.64 fF against 8.32 fF effective for the driver at SS (11.18 and 7.33 fF at FF).
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+``scripts/liberty_summary.py`` was run on a copy of the views whose SS max library had the setup arc of
+``lookup_valid[1]`` lowered by 1 ps in every entry, with the flat tables above, and stopped with status 1::
+
+      FAIL slow: lookup_valid[1] setup in the late model is -46.37 against -45.37 flat, optimistic by 1.00
+    liberty_summary: FAIL, 1 problems against the flat analysis
+
+``make view-readback`` was run with ``READBACK_VIEWS`` on a copy whose SS max library had the setup arc of
+``lookup_valid[6]``, the group's worst port under the top, lowered by 5 ps, and stopped at SS::
+
+      setup   486.23 flat   489.78 models   3.55  lookup_valid[*] lookup_index[*]  FAIL, the models are optimistic
+    readback: FAIL, 1 problems of the slow models against the flat analysis
+
+Another clock driver
+~~~~~~~~~~~~~~~~~~~~
+
+The min library's ``clk`` capacitance fits the budgets' driver. The trial was repeated with a
+``BUFx16f_ASAP7_75t_R`` on ``clk`` in both sessions, from a copy of the ``func`` SDC. The stronger driver sees less of
+the pin's wire, so the checks that use the early clock came out optimistic, by up to 1.49 ps at SS (hold of the
+``scan_out`` group) and 0.52 ps at FF, while the others stayed pessimistic by 0.05 to 3.14 ps. A chip that drives
+``clk`` harder than the budgets assume should keep 1.5 ps of margin on those checks. No lumped capacitance removes
+this for every driver within the 5 ps bound. Matched to the ``BUFx16f_ASAP7_75t_R`` the min library's ``clk`` would
+hold 5.79 fF instead of 8.32, and with that library the trial with the budgets' driver gave 6.8 to 7.9 ps less slack
+than flat on the checks that use the early clock at SS, which ``make view-readback`` rejects.

@@ -7,17 +7,18 @@ configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 G
 
 ![Routed block, run 15](runs/images/final.png)
 
-This is release 1.0, commit f209fb9. Run 15, a `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty
-build folder in a clean clone (8 threads, with the lock compared), gives **SIGNOFF PASS**, and the own scripts pass.
-`signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its testbench,
-coverage and mutants. The targets below are run 15's, and `doc/release.rst` is the release note. The commits after
-f209fb9 change records, documents and the `liberty-summary` report target with its scripts, and no design, flow or
-sign-off file.
+This is release 1.1, commit 77819fb, which changes only the timing models of release 1.0 (commit f209fb9). Run 16,
+a `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder in a clean clone (8 threads, with
+the lock compared), gives **SIGNOFF PASS** with the same figures as run 15, the run of release 1.0, and the own
+scripts pass. `signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its
+testbench, coverage and mutants. `doc/release.rst` is the release note. The commits after 77819fb change records and
+documents only.
 
 ## Targets
 
-Figures name their run (records in `runs/runs.rst`) and commit. Timing, power and IR drop rest on the typical-only
-SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so they are estimates.
+Figures name their run (records in `runs/runs.rst`) and commit. Run 16 rebuilt the databases of run 15 and gave the
+same sign-off record, so every run 15 figure below is run 16's too. Timing, power and IR drop rest on the
+typical-only SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,6 +44,7 @@ SRAM Liberty with a 10% derate and on the SRAM powers of the specification, so t
 | Placed cells | about 51,000 | 42,467 after synthesis, 54,319 routed (6,114 of them hold delay cells), plus 5,546 taps, QUEUE_DEPTH 4 | run 15 |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 100% | sign-off `mutants`, run 15 |
 | Coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off `coverage`, run 15 |
+| Timing models against the flat analysis | never optimistic, the worst port of each group within 5 ps | no optimistic arc of 1,343 port figures at SS, TT and FF (largest pessimism 0.01 ps); under an empty top, every port group's worst slack 0.03 to 3.89 ps below flat at SS and FF | `make liberty-summary MODEL_COMPARE=1`, `make view-readback`, run 16, commit 77819fb |
 
 ## Status
 
@@ -51,10 +53,16 @@ is fixed from that synthesis. The specification (`doc/interface.rst`, `doc/plan.
 (`doc/design_review.rst`), the Murphi models (`doc/model_checking.rst`), the reference model, the RTL and the
 eleven-run testbench are complete. The hand-off views are built by `make views` and read back by `make
 view-readback` (`runs/views_readback.rst`). The integration notes, the floorplan record, the pin order and the latency
-table are in `doc/`, all written from run 15's final database.
+table are in `doc/`, written from run 15's final database, with the timing models' figures from run 16.
 
-Signed off in run 15: every sign-off check passed or had nothing to judge (frozen, antenna, rebuilt, levels, faults
-and record), and `signoff/pending` is empty. The record check wrote `runs/signoff.csv` from run 15. The clean runs
+Signed off in runs 15 and 16: every sign-off check passed or had nothing to judge (frozen, antenna, rebuilt, levels,
+faults and record), and `signoff/pending` is empty. Release 1.1 writes the timing models from the block's flat
+analysis, a max and a min library per corner with `pg_pin` groups, because release 1.0's models from
+`write_timing_model` left out the sign-off derates and gave one arc per output, and were optimistic by up to 35.7 ps
+on input setup and 67.7 ps on the earliest output change at SS. The sign-off command does not judge a block's
+Liberty against its layout, so `make liberty-summary MODEL_COMPARE=1` and `make view-readback` are the checks of the
+models, and both fail on a model made optimistic by 1 and 5 ps (`runs/views_readback.rst`, section "Release 1.1
+models"). The record check wrote `runs/signoff.csv` from run 15. The clean runs
 before it are recorded in `runs/runs.rst`. Run 13 missed hold by 1.4 ps at FF on one scan connection, which the ECO
 stage's hold step now meets by giving the launching flip-flop its slower twin where its setup allows (run 14), and
 runs 9 to 11 missed the port register rule and the clock-pin slew limit, which pass since the tree stage balances at
@@ -62,9 +70,9 @@ both corners.
 
 Limits that stay with the release: hold at FF passes by only 0.05 ps, on `cfg_out_ready` into `cfg_out_last`. The
 timing, power and IR figures rest on the typical-only SRAM Liberty with a 10% derate. The kit has no LVS deck and no
-antenna rules, and the DRC deck ran on 80 of the die's 400 windows. The Liberty models are optimistic against the
-block's flat analysis by up to 35.7 ps at SS and 21.2 ps at FF at the inputs, and by up to 39.0 ps at FF on the
-earliest change of an output, so the chip must keep those margins at the ports (`doc/integration.rst`, section "Known
+antenna rules, and the DRC deck ran on 80 of the die's 400 windows. The timing models fit the budgets'
+`BUFx4_ASAP7_75t_R` on `clk`; a stronger clock driver makes hold at the outputs and setup at the inputs up to 1.5 ps
+optimistic, and the models cover the `func` mode only (`doc/integration.rst`, sections "Timing models" and "Known
 limits").
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
@@ -73,10 +81,11 @@ yields assumes that the configuration path to the ports has a fixed length, whic
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
 since its response also waits for the earlier ones.
 
-Own checks of run 15, on the final database: scan shift through all eight chains (1,260 and 1,261 flops, 1,517
-cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7% utilization, and the
+Own checks of runs 15 and 16, on the final database: scan shift through all eight chains (1,260 and 1,261 flops,
+1,517 cycles) passes, the four-state reset simulation passes, the SLVT share is 0.04% at 57.7% utilization, and the
 floorplan check passes. The clock report gives 427 to 580 ps of insertion at SS and 266 to 418 ps at FF for the
-registers. The read-back of the views, the pin order check and the latency table pass on run 15's final database.
+registers. The pin order check and the latency table pass on run 15's final database, and the read-back of the views
+with its flat comparison and the model comparison on run 16's.
 
 ## Use
 
@@ -89,9 +98,9 @@ registers. The read-back of the views, the pin order check and the latency table
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
 | `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF, and the floorplan and scan targets |
 | `make hold-report` | the hold delay cells of a stage database, counted by the register pin that each chain delays |
-| `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top |
+| `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty max and min libraries at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top, compared with the flat analysis of the same budgets at SS and FF |
 | `make pin-order`, `floorplan-record` | `doc/pin_order.csv` and `doc/floorplan_tables.rst` from the final database, with a check of the pin order |
-| `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes; with `MODEL_COMPARE=1`, the gap between each port's arc and the flat analysis of the final database at SS and FF |
+| `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes; with `MODEL_COMPARE=1`, every port's arcs against the flat analysis of the final database at SS, TT and FF, failing on an optimistic arc |
 | `make latency-table LATENCY_RUN="run N"` | the latency table and the workload on the RTL and the final netlist, with the farthest crossbar paths at SS and FF, into `doc/latency.rst` |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make model-test`, `make model-schedule` | the reference model's self-test and the scheduling model |
