@@ -75,7 +75,7 @@ place: global_place
 # Clock tree and timing repair at both corners
 cts: place
 	$(STAMP) $(STAMPS)/cts --log $(LOGS)/cts.log \
-	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl flow/clock_balance.tcl \
+	  --inputs $(DB_DIR)/place.odb $(SESSION) flow/clock.tcl flow/clock_balance.tcl flow/scan.tcl \
 	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/cts.odb \
 	  -- $(RUN_OPENROAD) flow/clock.tcl
@@ -280,6 +280,18 @@ clock-report:
 hold-report:
 	mkdir -p build/own
 	HOLD_STAGE=$(REPORT_STAGE) $(RUN_OPENROAD) scripts/hold_cell_report.tcl | tee build/own/hold_cells_$(REPORT_STAGE).txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Error of the hold estimates at FF: placement estimates of the final database and global-route estimates of the
+# global_route database, each against the extraction of the final database that make clock-report writes
+.PHONY: hold-gap
+GAP_DIR := build/own/hold_gap
+hold-gap:
+	mkdir -p $(GAP_DIR)
+	GAP_STAGE=final GAP_SPEF=build/own/clock/final_fast.spef WORK_DIR=$(GAP_DIR) $(RUN_OPENROAD) scripts/hold_gap.tcl \
+	  | tee $(GAP_DIR)/placement.txt; test $${PIPESTATUS[0]} -eq 0
+	GAP_STAGE=global_route GAP_ESTIMATE=global_routing GAP_REFERENCE=$(GAP_DIR)/reports/hold_slack_final.txt \
+	  WORK_DIR=$(GAP_DIR) $(RUN_OPENROAD) scripts/hold_gap.tcl | tee $(GAP_DIR)/global_route.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # Gate-level simulations in Icarus Verilog: scan shift through every chain of a stitched stage (SCAN_STAGE, by

@@ -213,8 +213,11 @@ the port budgets below allow that offset and no more.
 The tree is built by OpenROAD's builder in one call through every clock gate, with repeaters about 100 um apart on
 the trunk. The builder balances the gated branches against the free ones on its own wire model only, and the port
 registers are a mix of both: the answer and response data registers sit behind their gates, the valid and ready
-registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at SS on placement estimates and 207 to
-560 ps once routed. Two steps follow the builder (``flow/clock.tcl`` and ``flow/clock_balance.tcl``):
+registers do not. On run 16's placement the builder's tree put the registers 330 to 490 ps after ``clk`` at SS on
+placement estimates, 68 ps before to 93 ps after their mean, and the port registers 52 ps before to 63 ps after it.
+The late end is the gated data registers (queue entries, ingress entries, response data), which see a clock gate and
+two more buffer levels than the free registers. Several steps follow the builder (``flow/clock.tcl`` and
+``flow/clock_balance.tcl``):
 
 - A leaf buffer more than 10 um from the centre of its registers is moved there. The builder had left some at the
   end of the branch above, 40 um from their registers, and those leaf nets reached 220 ps of slew when routed.
@@ -226,7 +229,14 @@ registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at 
 - The registers of a leaf net whose two L-shaped paths to their buffer both cross a macro get a copy of that buffer at
   their centre, on the same input net.
 - The first buffer below a clock gate that drives 12 or more buffers over more than 75 um is split with a copy of
-  itself, each at the centre of its half of the loads. The bank return trees hang up to 16 BUFx24 leaves on one net.
+  itself, each at the centre of its half of the loads. The bank return trees hang up to 16 leaves on one net.
+- Below each clock gate the builder uses the root's BUFx24 at every level, about 1,150 of them, most driving eight to
+  ten registers a few um apart. A BUFx24 takes about twice the internal power and input capacitance of a BUFx12, so
+  every buffer below a gate whose loads span at most 50 um (half perimeter) becomes a BUFx12, as the free leaves are.
+- Every clock buffer whose loads span more than 100 um (half perimeter) becomes a BUFx24, which shortens those
+  wire-heavy steps at both corners.
+- A BUFx24 beside the ``clk`` pin takes every load of the port net. The builder's root stands in the middle of the
+  block, and without it the port would drive about 70 um of wire and the root's input.
 - The tree is balanced by delay. The target is the arrival that 85% of the registers reach, and every branch whose
   registers all arrive earlier gets buffers ahead of it, enough to bring its latest register to the target. The
   branch is taken as high in the tree as possible, so that one insertion moves a whole group. A buffer cannot make a
@@ -234,17 +244,37 @@ registers do not. In run 5 the registers arrived 320 to 440 ps after ``clk`` at 
   lacks at both SS and FF, because a branch whose delay is mostly wire is early at SS and late at FF. The balance
   runs first on placement estimates and then for two rounds on global routes built for it and discarded, since
   placement estimates read the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps.
-  Before it, every clock buffer whose loads span more than 100 um (half perimeter) becomes a BUFx24, which shortens
-  those wire-heavy steps at both corners.
 
-On run 5's placement the balance took the registers to 396 to 433 ps with 488 buffers. The SRAM clock pins count for
-no statistic and are left ahead of the registers, which helps their read paths.
+Most of the balance is needed by the port-register rule. The builder's tree puts the gated port registers (ingress
+entries, response data) 60 ps or more after the mean arrival on global routes, and a buffer cannot make them earlier,
+so the mean has to rise to within 41.65 ps of them. A target computed as the lowest that puts every port register
+within 30 ps of the mean was tried on run 16's placement: it took 424 buffers instead of 560 on placement estimates,
+but the rounds on global routes added 594 more and still left port registers 44.5 ps before and 41.5 ps after the
+mean at SS. The percentile target, with 928 buffers on the same placement, is kept.
 
-Every flop except the synchronizer's first stage is a mux-D scan flop. The flops are stitched into eight chains by
-placement after global placement, with ``scan_in`` on the west edge and ``scan_out`` on the east edge. The internal
-reset is synchronous, so the scan flops need no asynchronous reset.
+The SRAM clock pins count for no statistic and are left ahead of the registers, which helps their read paths.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper in the RTL. Each gates the data registers of one register
+Every flop except the synchronizer's first stage is a mux-D scan flop. The flops are first stitched into eight chains
+by placement after global placement, and stitched again by clock leaf once the tree is built, before timing repair,
+with ``scan_in`` on the west edge and ``scan_out`` on the east edge. ASAP7's scan flops have only ``QN``, so every
+chain inverts, and a scan input hangs on its neighbour's functional output net. Stitched by location alone,
+neighbours in a chain hang on different leaves, the arrival difference between the leaves lands on the shift path,
+and most hold delay cells of release 1.1 sat on scan inputs (3,464 of 6,114 in run 16). The second stitch keeps the
+flops of one leaf net together, in nearest-neighbour order. Leaves are dealt to eight bands from south to north by the
+height of their centre, the bands are evened out to equal length (within one flop) by moving the flops nearest the
+next band, and each chain visits its band's leaves from west to east. Where a chain passes from one leaf to the next,
+it takes, of the next three leaves to the east, the first that is clocked no more than 5 ps later at FF than the leaf
+that it leaves, or else the earliest of them, so that few hops need a delay cell. No lockup latch is used: a hop
+that is still short of hold gets delay cells from the hold repair like any other path. The internal reset is
+synchronous, so the scan flops need no asynchronous reset.
+
+Hold is repaired with margins measured rather than assumed (``make hold-gap`` on the previous run's databases): at
+the tree stage 7 ps on placement estimates, and on global routes 10 ps at register inputs and 24 ps at SRAM inputs.
+Each covers the estimates' optimism at FF at the 95th percentile (register inputs) or the 99th (SRAM inputs). A
+threshold-voltage ECO on extracted parasitics then mends what is left where the path has a cell to swap.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind a wrapper in the RTL, built as ``ICGx4`` by the tree stage because
+an ICGx1 takes about 220 ps to drive an SRAM clock pin. Each gates the data registers of one register
 group and is enabled by that group's valid or load, and ``scan_en`` drives the test enable of every gate so that all clocks
 run in shift. Valid bits are never gated, only the data registers behind them. A gated valid register would hold its
 last value, and a lone response would repeat.

@@ -1,5 +1,6 @@
-# Clock tree and timing repair at the slow and fast corners
+# Clock tree, scan chains by clock leaf, and timing repair at the slow and fast corners
 source flow/setup.tcl
+source flow/scan.tcl
 read_corners {slow fast}
 open_stage place
 read_constraints func
@@ -469,6 +470,65 @@ foreach inst [$block getInsts] {
 puts "clock tree: split $heavy_splits heavy clock nets"
 detailed_placement
 
+# Gated buffers sized to their loads
+# Below each clock gate the builder uses the root's BUFx24 at every level, about 1,150 of them on run 16's placement,
+# most of them driving eight to ten registers a few um apart. A BUFx24 takes about twice the internal power of a BUFx12 and twice
+# its input capacitance, and in run 16's sign-off power the 1,209 BUFx24 of the tree took 8.0 mW of the clock
+# network's 15.9 mW. A buffer below a gate whose loads span at most 50 um (half perimeter), the builder's own cluster
+# diameter for the free leaves, becomes a BUFx12 as those leaves are.
+# Half perimeter of the box around a clock buffer's loads
+proc clock_load_span {loads} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc below_clock_gate {inst} {
+    for {set depth 0} {$depth < 30} {incr depth} {
+        set driver NULL
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+set gated_master [$db findMaster [lindex $clock_buffers 0]]
+set gated_sized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} {
+        continue
+    }
+    set loads [clock_tree_loads $inst]
+    if {[llength $loads] == 0 || ![below_clock_gate $inst]} {
+        continue
+    }
+    set span [clock_load_span $loads]
+    if {$span <= 50000} {
+        $inst swapMaster $gated_master
+        incr gated_sized
+    }
+}
+puts "clock tree: $gated_sized buffers below the clock gates sized to [lindex $clock_buffers 0]"
+
 # Wide clock nets on the root buffer
 # With the moves above, the BUFx8 of one second-level net of the gated tree, 204 um wide, read 333 ps of slew at SS
 # on the first global route (limit 320 ps), and no repair sizes clock nets. In run 11 another BUFx8 net, about
@@ -487,15 +547,7 @@ foreach inst [$block getInsts] {
     if {[llength $loads] < 2} {
         continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
-        [tcl::mathfunc::min {*}$ys]}]
+    set span [clock_load_span $loads]
     if {$span > 100000} {
         puts [format "clock tree: %s (%s) to %s for %.1f um of loads" [$inst getName] $master $clock_root_buffer \
             [expr {$span / 1000.0}]]
@@ -504,6 +556,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock tree: $wide_sized wide clock nets on the root buffer"
+detailed_placement
+
+# First clock buffer at the clk pin
+# The builder's root stood in the middle of the block, about 70 um from the pin, so the port drove that wire and the
+# root's BUFx24 itself. A BUFx24 beside the pin takes every load of the port net, which then ends within a few um.
+set clock_pin_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {min(max(([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000)}]
+set pin_y [expr {min(max(([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000)}]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $clock_root_buffer -net clk -location [list [expr {double($pin_x) / $dbu}] \
+    [expr {double($pin_y) / $dbu}]] -buffer_name clock_pin_buffer -net_name clock_pin_net
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+}
 detailed_placement
 
 # Arrival balance against the built tree, with port delays read again afterwards
@@ -530,15 +597,23 @@ balance_clock_arrivals cts_route clock_route_estimate 2 0
 detailed_placement
 read_constraints func
 estimate_parasitics -placement
+stitch_scan_chains_by_leaf
+
+# The stitch edits the netlist in odb after the estimate, which repair_timing then stops on (EST-0104), so the
+# estimate is taken again.
+estimate_parasitics -placement
 report_clock_skew > $report_dir/cts.clock.rpt
 report_clock_latency -include_internal_latency >> $report_dir/cts.clock.rpt
 
 # Repair
-# We keep a hold margin because the block's hold reads a few ps worse inside the chip than alone.
+# The hold margin is the error of placement estimates at FF, measured on run 16's final database against its
+# extraction (make hold-gap): at the endpoints under 40 ps of slack, 95% of the estimates were optimistic by at most
+# 5.9 ps on scan inputs and 6.5 ps on functional register inputs. The route stage repairs hold again on global routes,
+# so the rest of the tail is met there.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 allow_delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 7
 
 # Timing repair can leave a net over the slew limit, where it took a buffer out or sized a driver down, so the
 # electrical repair runs again at the end (run 5 kept 440 such pins through global routing). scan_en is taken out of

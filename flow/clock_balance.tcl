@@ -135,11 +135,17 @@ proc balance_clock_arrivals {stage estimate_command rounds {final_estimate 1}} {
                 lappend target [lindex [lsort -real $values] $share_index]
             }
         }
-        foreach corner {SS FF} values [list $slow_values $fast_values] goal $target {
+        if {$round == 1} {
+            set port_pins [port_register_clock_pins]
+        }
+        foreach corner {SS FF} index {0 1} values [list $slow_values $fast_values] goal $target {
             set values [lsort -real $values]
-            puts [format "clock balance, %s round %d, %s: %d registers, %.1f to %.1f ps, mean %.1f, target %.1f" \
-                $stage $round $corner $count [lindex $values 0] [lindex $values end] \
-                [expr {[tcl::mathop::+ {*}$values] / $count}] $goal]
+            set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+            set ports [lmap pin $port_pins {lindex [dict get $arrivals $pin] $index}]
+            puts [format "clock balance, %s round %d, %s: %d registers, %.1f to %.1f ps, mean %.1f, target %.1f,\
+                port registers %+.1f to %+.1f ps from the mean" $stage $round $corner $count [lindex $values 0] \
+                [lindex $values end] $mean $goal [expr {[tcl::mathfunc::min {*}$ports] - $mean}] \
+                [expr {[tcl::mathfunc::max {*}$ports] - $mean}]]
         }
         array unset stats
         set moved 0

@@ -58,17 +58,21 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
 # The slew margin of 25% covers the gap between global-route estimates and extraction measured in run 6, where
 # response crossbar nets repaired with a 10% margin came out up to 10% over the limit. scan_en leaves case analysis
 # for the electrical repair, as in flow/place.tcl. SLVT is allowed only in a second setup pass, after the RVT and
-# LVT cells have done what they can, so that it goes only to the paths that need it. The hold margin is 10 ps, since
-# sign-off found register paths up to 7 ps short at FF in run 6 after a repair that aimed at 5 ps on global routes.
+# LVT cells have done what they can, so that it goes only to the paths that need it.
+# The hold margins are the error of global-route estimates at FF against extraction, measured on run 16's databases
+# (make hold-gap): 10 ps for register inputs, where 95% of the functional inputs under 40 ps of slack read at most
+# 9.1 ps optimistic (scan inputs 5.5 ps), and 24 ps for the SRAM inputs below.
 # The port delays count from the register nearest the mean clock arrival, which the SDC picks when it is read, so it
 # is read again on the routed estimates. Read on the bare netlist, it picked a register 17 ps from sign-off's at FF
 # (run 6), and the configuration inputs' hold read that much worse than sign-off's.
 # SRAM input pins read worse once extracted than register inputs do: in run 9, sign-off's hold slack at FF on the
 # 1,760 timed SRAM input pins stood 4.2 ps below the global-route estimate on average, 16.2 ps below it at the 5th
 # percentile and 28.6 ps at worst, and the two pins that met 10.3 and 11.0 ps on global routes failed at -4.5 and
-# -2.6 ps. Their paths have setup slack to spare (the write data paths about 430 ps at SS), so the SRAM inputs get
-# delay cells up to a margin of 25 ps, after the repair has brought everything to 10 ps.
-set sram_hold_margin 25
+# -2.6 ps. In run 16 the estimate was optimistic by 17.4 ps at the 95th percentile and 23.6 ps at the 99th. Their paths
+# have setup slack to spare (the write data paths about 430 ps at SS), so the SRAM inputs get delay cells up to a
+# margin of 24 ps, after the repair has brought everything to the register margin.
+set register_hold_margin 10
+set sram_hold_margin 24
 set sram_input_pins {}
 foreach inst [get_cells -hierarchical *u_macro] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
@@ -91,8 +95,8 @@ foreach round {1 2} {
     repair_timing -setup -setup_margin 10 -repair_tns 100
     set_cell_choices
     allow_delay_cells
-    repair_timing -hold -hold_margin 10
-    add_hold_delay 10 HB1xp67_ASAP7_75t_R hold_delay_$round
+    repair_timing -hold -hold_margin $register_hold_margin
+    add_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R hold_delay_$round
     add_hold_delay $sram_hold_margin HB1xp67_ASAP7_75t_R sram_hold_delay_$round $sram_input_pins
     set_cell_choices
     unset_case_analysis [get_ports scan_en]
