@@ -207,8 +207,8 @@ Clocking, scan and clock gating
 ``clk`` enters at the middle of the north edge, between the pins of ports 3 and 4, and drives one clock tree. The SRAM
 clock pins hang on the register tree rather than on a separate macro tree, because each SRAM sits in one-cycle paths
 with the bank input register before it and the read data register after it. The tree must place every port register
-within 30 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges, because
-the port budgets below allow that offset and no more.
+within 30 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges. Sign-off
+allows 41.65 ps (5% of the period), and the other 11.65 ps are kept for the error of the flow's estimates.
 
 The tree is built by OpenROAD's builder in one call through every clock gate, with repeaters about 100 um apart on
 the trunk. The builder balances the gated branches against the free ones on its own wire model only, and the port
@@ -342,14 +342,16 @@ Every functional input goes straight into a register and every functional output
 exception, ``cfg_out_ready``, is described in "Neighbor table interface", section "Configuration". After the input and
 output delays given in "Neighbor table integration notes", scan-flop setup or clock to output, OCV and the allowed
 offset of the port register's clock (see Clocking, scan and clock gating), the wire between pin and register keeps the
-following budget.
+following budget, with 25 ps of setup, 25 ps of uncertainty, 20 ps of OCV, 90 ps of clock to output and the 30 ps
+clock offset.
 
 ========================  =====================
 Ports                     Pin-side budget, ps
 ========================  =====================
-Lookup inputs             about 340
-Configuration ports       260 to 300
-Responses                 about 380
+Lookup inputs             about 355
+Configuration inputs      about 275
+Configuration outputs     about 210
+Responses                 about 335
 ========================  =====================
 
 Wire capacity

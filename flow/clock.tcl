@@ -595,6 +595,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 balance_clock_arrivals cts_route clock_route_estimate 2 0
 detailed_placement
+balance_trim clock_route_estimate 35 25
+detailed_placement
 read_constraints func
 estimate_parasitics -placement
 stitch_scan_chains_by_leaf

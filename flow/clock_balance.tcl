@@ -105,6 +105,20 @@ proc balance_insert {pin target stats_name stage counter_name} {
     return $moved
 }
 
+# Arrivals of the registers alone, at SS and at FF
+proc register_arrivals {arrivals} {
+    set slow_values {}
+    set fast_values {}
+    dict for {pin entry} $arrivals {
+        lassign $entry slow fast sram
+        if {!$sram} {
+            lappend slow_values $slow
+            lappend fast_values $fast
+        }
+    }
+    return [list $slow_values $fast_values]
+}
+
 # Rounds of balancing with the parasitics that estimate_command gives; the target is set once, in the first round.
 # The estimate is taken once more at the end unless final_estimate is 0.
 proc balance_clock_arrivals {stage estimate_command rounds {final_estimate 1}} {
@@ -118,15 +132,7 @@ proc balance_clock_arrivals {stage estimate_command rounds {final_estimate 1}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         {*}$estimate_command
         set arrivals [balance_arrivals]
-        set slow_values {}
-        set fast_values {}
-        dict for {pin entry} $arrivals {
-            lassign $entry slow fast sram
-            if {!$sram} {
-                lappend slow_values $slow
-                lappend fast_values $fast
-            }
-        }
+        lassign [register_arrivals $arrivals] slow_values fast_values
         set count [llength $slow_values]
         set share_index [expr {int($clock_balance_share * ($count - 1))}]
         if {$round == 1} {
@@ -162,4 +168,127 @@ proc balance_clock_arrivals {stage estimate_command rounds {final_estimate 1}} {
         {*}$estimate_command
     }
     return $counter
+}
+
+# The pin that clocks a clock tree node: a buffer's input, a gate's clock input
+proc balance_parent {pin} {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net eq ""} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master]} {
+        return [get_full_name $cell]/A
+    } elseif {[string match ICG* $master]} {
+        return [get_full_name $cell]/CLK
+    }
+    return ""
+}
+
+# Register clock pins below a clock tree node
+proc balance_leaves {pin arrivals} {
+    if {[dict exists $arrivals $pin]} {
+        return [list $pin]
+    }
+    set leaves {}
+    foreach child [balance_children $pin] {
+        lappend leaves {*}[balance_leaves $child $arrivals]
+    }
+    return $leaves
+}
+
+# Balance buffers taken out above late port registers
+# The last round on global routes inserts buffers that nothing measures before repair, and every round routes the
+# block afresh, so a branch that read early in that round's route can end late. In run 17 the second round raised
+# slice 3's response valid, hit and uncorrectable registers to 57 ps after the mean at SS (a new global route of its
+# tree stage read +56.8 ps, sign-off +56.6 ps against 41.65). So the tree is estimated once more, and each port
+# register that stands more than late ps after the mean at SS or FF loses balance buffers on its clock path, from the
+# register up, until it is back under that, as long as no port register below a buffer falls more than early ps before
+# the mean. Both bounds stay inside the 41.65 ps rule by at least the 7 ps (one standard deviation) by which
+# global-route estimates read the routed arrivals off.
+proc balance_trim {estimate_command late early} {
+    {*}$estimate_command
+    set arrivals [balance_arrivals]
+    lassign [register_arrivals $arrivals] slow_values fast_values
+    set mean_slow [expr {[tcl::mathop::+ {*}$slow_values] / [llength $slow_values]}]
+    set mean_fast [expr {[tcl::mathop::+ {*}$fast_values] / [llength $fast_values]}]
+    set port_pins [port_register_clock_pins]
+    set offsets [dict create]
+    foreach pin $port_pins {
+        lassign [dict get $arrivals $pin] slow fast
+        dict set offsets $pin [list [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+    }
+    set late_pins {}
+    dict for {pin offset} $offsets {
+        if {[tcl::mathfunc::max {*}$offset] > $late} {
+            lappend late_pins [list $pin [tcl::mathfunc::max {*}$offset]]
+        }
+    }
+    set taken [dict create]
+    foreach entry [lsort -real -decreasing -index 1 $late_pins] {
+        set pin [lindex $entry 0]
+        set node [balance_parent $pin]
+        while {$node ne "" && [tcl::mathfunc::max {*}[dict get $offsets $pin]] > $late} {
+            set cell [get_cells -of_objects [get_pins $node]]
+            set name [get_full_name $cell]
+            set parent [balance_parent $node]
+            if {![string match clock_delay_* $name] || [dict exists $taken $name]} {
+                set node $parent
+                continue
+            }
+            set output $name/Y
+            set delay_slow [expr {[get_property [get_pins $output] arrival_max_rise] - \
+                [get_property [get_pins $node] arrival_max_rise]}]
+            set delay_fast [expr {[get_property [get_pins $output] arrival_min_rise] - \
+                [get_property [get_pins $node] arrival_min_rise]}]
+            set below [balance_leaves $output $arrivals]
+            set allowed 1
+            foreach leaf $below {
+                if {[dict exists $offsets $leaf]} {
+                    lassign [dict get $offsets $leaf] slow fast
+                    if {$slow - $delay_slow < -$early || $fast - $delay_fast < -$early} {
+                        set allowed 0
+                    }
+                }
+            }
+            if {!$allowed} {
+                break
+            }
+            foreach leaf $below {
+                if {[dict exists $offsets $leaf]} {
+                    lassign [dict get $offsets $leaf] slow fast
+                    dict set offsets $leaf [list [expr {$slow - $delay_slow}] [expr {$fast - $delay_fast}]]
+                }
+            }
+            dict set taken $name [list $delay_slow $delay_fast $pin]
+            set node $parent
+        }
+    }
+
+    # The netlist changes only once every decision is made, on the timing of one estimate. Each buffer's loads go to
+    # its input net, and the buffer and its output net go.
+    set block [ord::get_db_block]
+    dict for {name entry} $taken {
+        lassign $entry delay_slow delay_fast pin
+        set inst [$block findInst $name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        puts [format "clock balance trim: %s out (%.1f ps at SS, %.1f at FF), for %s" $name $delay_slow $delay_fast $pin]
+    }
+    set removed [dict size $taken]
+    puts "clock balance trim: [llength $late_pins] port registers over $late ps after the mean, $removed buffers taken out"
+    return $removed
 }

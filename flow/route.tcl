@@ -20,11 +20,15 @@ global_route -congestion_iterations 30 -congestion_report_file $report_dir/route
 # -10 ps at FF once extracted), because a delay cell costs about twice as much setup at SS as it gives hold at FF.
 # Each endpoint still under the margin at FF gets a chain of delay cells in front of it, as many as its hold
 # deficit asks for and its setup slack at SS allows with 10 ps to spare. HB1xp67 gives about 16 ps at FF and 36 ps
-# at SS with the 5% derates, driving one register.
+# at SS with the 5% derates, driving one register. The setup slack on global routes is read with a credit of 20 ps,
+# because extraction reads more: in run 17 cfg_out_ready into u_agent.state[0] needed 6.7 ps of hold with 20.4 to
+# 39.3 ps of setup slack on global routes, got no cell, and missed hold at FF by 4.9 ps in sign-off with 50.0 ps of
+# setup slack extracted. The ECO stage's setup swaps, on extracted parasitics, stand behind it.
 # The SRAM input pins get a margin of their own (see below), passed as a list of pins in to_pins.
 proc add_hold_delay {margin cell prefix {to_pins {}}} {
     set hold_step 15.0
     set setup_step 36.0
+    set setup_credit 20.0
     set added 0
     set to [expr {[llength $to_pins] > 0 ? [list -to $to_pins] : {}}]
     # The path objects go stale at the next timing update, which the setup query below makes, so their endpoints
@@ -39,7 +43,7 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
         set deficit [expr {$margin - $slack}]
         set setup [get_property $pin slack_max]
         set wanted [expr {int(ceil($deficit / $hold_step))}]
-        set allowed [expr {int(floor(($setup - 10.0) / $setup_step))}]
+        set allowed [expr {int(floor(($setup + $setup_credit - 10.0) / $setup_step))}]
         set cells [expr {min($wanted, $allowed)}]
         puts [format "hold delay: %s needs %.1f ps, setup slack %.1f ps, %d of %d cells" [get_full_name $pin] \
             $deficit $setup [expr {max($cells, 0)}] $wanted]
