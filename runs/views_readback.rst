@@ -313,3 +313,26 @@ the pin's wire, so the checks that use the early clock came out optimistic, by u
 this for every driver within the 5 ps bound. Matched to the ``BUFx16f_ASAP7_75t_R`` the min library's ``clk`` would
 hold 5.79 fF instead of 8.32, and with that library the trial with the budgets' driver gave 6.8 to 7.9 ps less slack
 than flat on the checks that use the early clock at SS, which ``make view-readback`` rejects.
+
+Run 17
+------
+
+``make view-readback`` and ``make liberty-summary MODEL_COMPARE=1`` ran on run 17's views and final database (the
+release 1.2 candidate, "Run records", section "Run 17, release 1.2 candidate"), 8 threads. Both passed::
+
+    slow    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_min)
+    typical 1343 port figures, 0 optimistic, largest pessimism 0.01 ps (cfg_in_data[29] setup)
+    fast    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (cfg_in_data[16] setup)
+    liberty_summary: PASS, no model optimistic and every group's worst port within 5 ps
+
+Under the empty top every port group has 0.00 to 0.29 ps less slack by the models than flat at SS, and 0.03 to 0.18 ps
+less at FF, against up to 3.89 ps in run 16. Run 17 puts a BUFx24 beside the ``clk`` pin, so the pin drives a few um
+of wire and one buffer input, and the max and min libraries' capacitances of ``clk`` nearly agree.
+
+The trial with a ``BUFx16f_ASAP7_75t_R`` on ``clk`` in both sessions, from a copy of the ``func`` SDC, was run again on
+run 17's views. The checks that use the early clock are now at most 0.08 ps optimistic at SS (hold of the
+``lookup_valid`` and ``lookup_index`` group) and 0.02 ps at FF, against 1.49 and 0.52 ps in run 16, and the read-back
+still fails on them, since it allows no optimistic figure::
+
+      hold   -384.90 flat  -384.81 models   0.08  lookup_valid[*] lookup_index[*]  FAIL, the models are optimistic
+      hold    325.65 flat   325.67 models   0.02  lookup_ready[*]  FAIL, the models are optimistic

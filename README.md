@@ -11,8 +11,15 @@ This is release 1.1, commit 77819fb, which changes only the timing models of rel
 a `make signoff SIGNOFF_FLAGS=--record` of that commit from an empty build folder in a clean clone (8 threads, with
 the lock compared), gives **SIGNOFF PASS** with the same figures as run 15, the run of release 1.0, and the own
 scripts pass. `signoff run --release` on the same build gives SIGNOFF PASS too. The RTL is frozen and passes its
-testbench, coverage and mutants. `doc/release.rst` is the release note. The commits after 77819fb change records and
-documents only.
+testbench, coverage and mutants. `doc/release.rst` is the release note.
+
+Release 1.2, which takes area and power back from the scan chains and the clock tree, is not declared yet. Its first
+full run (run 17, commit 008dae2) cut the hold delay cells from 6,114 to 3,328, the clock network power from 15.9 to
+13.3 mW and the placed cells from 54,319 to 51,419, but failed sign-off on two items: hold at FF by 4.9 ps on one
+configuration input path, and four port registers 56.6 ps after the mean clock arrival at SS (limit 41.65 ps). Both
+stand in `signoff/pending` with their cause, and the flow at the head of `main` carries the fixes, whose full run is
+not recorded yet (`runs/runs.rst`, sections "Release 1.2 trials on the tree stage" and "Run 17, release 1.2
+candidate"). The hold cells stay over the release's target of 3,000.
 
 ## Targets
 
@@ -56,9 +63,9 @@ view-readback` (`runs/views_readback.rst`). The integration notes, the floorplan
 table are in `doc/`, written from run 15's final database, with the timing models' figures from run 16.
 
 Signed off in runs 15 and 16: every sign-off check passed or had nothing to judge (frozen, antenna, rebuilt, levels,
-faults and record), and `signoff/pending` is empty. Release 1.1 writes the timing models from the block's flat
-analysis, a max and a min library per corner with `pg_pin` groups, because release 1.0's models from
-`write_timing_model` left out the sign-off derates and gave one arc per output, and were optimistic by up to 35.7 ps
+faults and record), and `signoff/pending` was empty at release 1.1. It now holds the open items of release 1.2.
+Release 1.1 writes the timing models from the block's flat analysis, a max and a min library per corner with
+`pg_pin` groups, because release 1.0's models from `write_timing_model` left out the sign-off derates and gave one arc per output, and were optimistic by up to 35.7 ps
 on input setup and 67.7 ps on the earliest output change at SS. The sign-off command does not judge a block's
 Liberty against its layout, so `make liberty-summary MODEL_COMPARE=1` and `make view-readback` are the checks of the
 models, and both fail on a model made optimistic by 1 and 5 ps (`runs/views_readback.rst`, section "Release 1.1
@@ -96,8 +103,9 @@ with its flat comparison and the model comparison on run 16's.
 | `make eco` | extraction of the routed block, then threshold-voltage swaps, one corner a session: to slower cells on hold paths at FF and to faster cells on setup paths at SS; `finish` reads the result |
 | `make signoff` | the whole flow from a clean checkout to GDS and views, `signoff run signoff/nbr_table.toml`, then the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is then judged with `signoff run signoff/nbr_table.toml --release --out build/signoff/release` on the same build |
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
-| `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF, and the floorplan and scan targets |
-| `make hold-report` | the hold delay cells of a stage database, counted by the register pin that each chain delays |
+| `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF with the buffer levels and balance buffers of each register group, and the floorplan and scan targets |
+| `make hold-report` | the hold delay cells of a stage database, split by the class of the pins behind them (scan, functional register, SRAM, port) and counted by the pin that each chain delays |
+| `make hold-gap` | how far the placement and global-route estimates of hold slack at FF stand from the extraction of the final database, by endpoint class (run after `make clock-report`) |
 | `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty max and min libraries at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top, compared with the flat analysis of the same budgets at SS and FF |
 | `make pin-order`, `floorplan-record` | `doc/pin_order.csv` and `doc/floorplan_tables.rst` from the final database, with a check of the pin order |
 | `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes; with `MODEL_COMPARE=1`, every port's arcs against the flat analysis of the final database at SS, TT and FF, failing on an optimistic arc |
