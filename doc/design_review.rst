@@ -139,56 +139,59 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
        the FF target is met first, no branch is delayed and the SS port registers stay up to 63 ps after the mean.
      - serious
      - The target computed from the port-register rule is not used (it also took as many buffers on global routes).
-       The percentile target stays, and every balance round prints the port registers' offsets from the mean at SS
-       and FF.
-     - Sign-off port skew at SS, TT and FF (run 17); the tree stage's balance lines
+       The percentile target stays, every balance round prints the port registers' offsets from the mean at SS and
+       FF, and after the last round balance buffers are taken out above port registers more than 35 ps late.
+     - Sign-off port skew at SS, TT and FF (run 18); the tree stage's balance lines
    * - 21
      - The 11.65 ps left of the 41.65 ps rule is 1.66 standard deviations of the global-route estimates' error, and the
        last balance round inserts buffers that nothing measures before repair.
-     - minor
-     - None in the flow. Sign-off measures every port register on extracted parasitics at each corner.
-     - Sign-off port skew (run 17)
+     - serious
+     - Run 17 met this case: the last round left four port registers 56.6 ps after the mean at SS. The tree is now
+       estimated once more after that round, and balance buffers above port registers more than 35 ps late are taken
+       out.
+     - Sign-off port skew (run 18: 41.0 ps at SS)
    * - 22
      - The plan's pin-side budgets left out uncertainty and OCV (responses 335 ps, not 380; configuration outputs
        210 ps), and gave them as the reason for the 30 ps clock offset.
      - minor
      - Table recomputed, and the offset now given as sign-off's 41.65 ps less a margin for the estimates.
-     - Sign-off slack in ``func`` (run 17)
+     - Sign-off slack in ``func`` (run 18)
    * - 23
      - Hold from ``scan_in`` to a chain's first flop in shift, if the flow timed only ``func`` and the first leaf
        were late.
      - serious
      - None needed. Both SDC files give ``scan_in`` a minimum input delay of 0 from the mean arrival, so the flow's
        hold repair in ``func`` times the same path.
-     - Sign-off hold in ``shift`` at SS and FF (run 17)
+     - Sign-off hold in ``shift`` at SS and FF (run 18)
    * - 24
      - A hop between leaves is judged safe on early arrivals from placement estimates, within 5 ps, while hold sets
        the late capture clock with OCV against the early launch clock, so a hop judged safe can still miss.
      - minor
      - None. A hop that misses hold gets delay cells from the repair like any other path.
-     - Hold report, cells on scan inputs (run 17)
+     - Hold report, cells on scan inputs (run 18)
    * - 25
      - A leaf that fails the hop test stays at the head of the window, can be taken last from the east end, and adds
        a hop of up to 370 um back west and a long net to ``scan_out``.
      - minor
      - None in this release, listed as a weakness. The scan wire length is logged before and after the stitch.
-     - Tree stage log, scan wire length (run 17)
+     - Tree stage log, scan wire length (run 18)
    * - 26
      - A margin set at a percentile leaves 5% (registers) or 1% (SRAM inputs) of the estimates' error uncovered, the
        worst SRAM gaps were 28.6 ps (run 9) and 46.3 ps (run 16), and a threshold-voltage ECO cannot delay a bare
        scan hop.
      - serious
      - The register margin on global routes is 10 ps, above the 95th percentile (9.1 ps). The hold ECO also swaps the
-       launching flop of a bare scan hop to RVT (since run 13). A miss that is left fails sign-off hold.
-     - Sign-off hold at FF in both modes (run 17)
+       launching flop of a bare scan hop to RVT (since run 13). Run 17 missed hold by 4.9 ps on a configuration input
+       whose delay cell the route stage held back on its global-route setup slack, which now gets a 20 ps credit.
+     - Sign-off hold at FF in both modes (run 18: +3.7 ps)
    * - 27
      - The delay-cell step after the hold repair takes at most 500 endpoints per call.
      - minor
      - None needed while fewer endpoints are under the margin; the route log gives the count of each call.
-     - Route log, "endpoints under the margin" (run 17)
+     - Route log, "endpoints under the margin" (run 18)
    * - 28
      - The plan called the gates ``ICGx1`` while the flow builds them as ``ICGx4``, and the count of gated BUFx24
        differed between the plan and the script.
      - minor
      - Plan and script comment corrected.
-     - Tree stage log, buffers sized below the gates (run 17)
+     - Tree stage log, buffers sized below the gates (run 18)

@@ -7,9 +7,9 @@ reorder SRAM and response logic in the south band. This record describes the flo
 integrates the block or changes it. The plan and its reasons are given in "Neighbor table design plan", section
 "Floorplan", and what the chip sees at the block's boundary in "Neighbor table integration notes".
 
-The tables under Tables are generated from run 15's final database, its sign-off IR drop reports and its clock
+The tables under Tables are generated from run 18's final database, its sign-off IR drop reports and its clock
 reports by ``make floorplan-record``, which needs a finished ``make signoff`` and is run again after every clean run
-("Run records", section "Run 15, release 1.0"). Figures in the text name their run, mostly run 6, the first clean
+("Run records", section "Run 18, release 1.2"). Figures in the text name their run, mostly run 6, the first clean
 ``make signoff``. The floorplan, the grid and the pins are the same in both runs, and the clock tree is not.
 
 Outline and rows
@@ -110,37 +110,43 @@ models and the specification's macro power, so it is an estimate. How the chip g
 Clock
 -----
 
-``clk`` enters on the north edge and drives two BUFx24 cells, from which one tree reaches every register and every
-SRAM clock pin. The tree has 171 clock gates, all ``ICGx4_ASAP7_75t_L``. The RTL instantiates ICGx1, and the clock
-tree stage swaps every gate to ICGx4, because an ICGx1 takes about 220 ps to drive an SRAM clock pin. Of the gates, 32
-drive one SRAM clock pin each (one per bank SRAM, and a read and a write clock per reorder SRAM). The other 139 gate
-register groups of 15 to 77 registers, 7,946 registers in all, and 2,137 registers hang on the free tree.
+``clk`` enters on the north edge and drives one BUFx24 beside the pin. That buffer drives the root of the gated tree
+and a chain of three BUFx24 delay buffers that the builder puts ahead of the free tree's root, and together they reach
+every register and every SRAM clock pin. The tree has 171 clock gates, all ``ICGx4_ASAP7_75t_L``. The RTL
+instantiates ICGx1, and the clock tree stage swaps every gate to ICGx4, because an ICGx1 takes about 220 ps to drive an
+SRAM clock pin. Of the gates, 32 drive one SRAM clock pin each (one per bank SRAM, and a read and a write clock per
+reorder SRAM). The other 139 gate register groups of 15 to 77 registers, 7,946 registers in all, and 2,137 registers
+hang on the free tree.
 
-The tree builder used BUFx24, BUFx12 and BUFx8 repeaters, and the balance step that follows it added 488 BUFx4 delay
-buffers ahead of the early branches ("Neighbor table design plan", section "Clocking, scan and clock gating"). The
-builder also left 973 dummy loads, buffers and inverters without an output net that only add load to their branch. A
-register sits 7 to 11 cells below the ``clk`` pin, and an SRAM clock pin 6 to 10.
+The tree builder used BUFx24, BUFx12 and BUFx8 repeaters. Below the gates, 1,154 of its BUFx24 that drive loads within
+50 um become BUFx12. The balance step that follows added 928 BUFx4 delay buffers ahead of the early branches, and
+the step after its last round took 2 of them out again ("Neighbor table design plan", section "Clocking, scan and
+clock gating"). In run 18 a register sits 7 to 16 buffers below the ``clk`` pin, 0 to 7 of them balance buffers, and
+an SRAM clock pin 7 to 13 (``make clock-report`` gives the figures of every register group).
 
-The clock report of the final database, extracted, gives the registers an insertion delay of 352.4 to 447.8 ps at SS
-(mean 390.6 ps) and 220.3 to 287.3 ps at FF (mean 242.9 ps). The SRAM clock pins arrive earlier, which helps their
-read paths. The report's SRAM group counts 24 of the 32 SRAM clock pins that the netlist has, and which ones it leaves
-out has not been checked. The 645 port registers that the report finds arrive from 363.3 to 411.1 ps at SS and from
-221.3 to 273.3 ps at FF. Sign-off judges the port registers on its own set of registers and its own mean, and its
-result is given in "Neighbor table integration notes", section "Port timing".
+The clock report of run 18's final database, extracted, gives the registers an insertion delay of 436.0 to 567.4 ps
+at SS (mean 476.3 ps) and 267.2 to 419.8 ps at FF (mean 307.6 ps). The SRAM clock pins arrive earlier, which helps
+their read paths. The report's SRAM group counts 24 of the 32 SRAM clock pins that the netlist has, and which ones it
+leaves out has not been checked. The 645 port registers that the report finds arrive from 450.3 to 518.2 ps at SS and
+from 279.8 to 340.7 ps at FF. Sign-off judges the port registers on its own set of registers and its own mean, and
+its result is given in "Neighbor table integration notes", section "Port timing".
 
 Scan chains
 -----------
 
 Every flop except the reset synchronizer's first stage (``u_reset_sync.stage1``) is a scan flop on one of eight
-chains. After global placement the flops are split by height into eight groups of equal count, chain 0 in the south,
-and each chain runs from west to east through its group, from ``scan_in[k]`` to ``scan_out[k]``. In run 6 each chain
-has 1,260 or 1,261 flops, and every chain flop takes its scan enable from ``scan_en``. Chains 2 and 3 cover the height
-of the SRAM row, so they pass through all eight channels.
+chains. After global placement the flops are first split by height into eight groups of equal count and stitched
+from west to east, so that placement and repair see a chain. Once the tree is balanced the chains are stitched again
+by clock leaf: the flops of one leaf net follow each other, the leaves are dealt to eight bands by height (chain 0 in
+the south) and evened out to one flop, and each chain visits its band's leaves from west to east, from
+``scan_in[k]`` to ``scan_out[k]``. In run 18 each chain has 1,260 or 1,261 flops on 1,564 leaf nets, and 149 of the
+1,567 hops between leaves go to a leaf clocked more than 5 ps later at FF. The scan wire, counted from each flop to
+the one ahead of it, is 25.8 mm, against 39.4 mm stitched by location on the same placement.
 
-Between flops the chains pass through repeaters, from 227 on chain 7 to 638 on chain 3. Nearly all of them are
-``HB4xp67`` hold delay cells that the hold repair added. Because the chains are stitched by placement, their members
-and lengths can change from run to run. "Neighbor table integration notes", section "Scan", gives the pin positions
-and the polarity of each chain.
+Between flops the chains pass through the hold delay cells that the repair added on scan inputs, 558 of them in run
+18 against 3,464 in run 16. Because the chains are stitched by placement and by the tree, their members and lengths
+can change from run to run. "Neighbor table integration notes", section "Scan", gives the pin positions and the
+polarity of each chain.
 
 Changing the floorplan
 ----------------------

@@ -7,10 +7,9 @@ against route lookup and its long south edge against egress rewrite. It has one 
 interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
 time and test the block.
 
-The figures below come from run 15, the ``make signoff`` of release 1.0 from an empty build folder ("Run records",
-section "Run 15, release 1.0"), which gave SIGNOFF PASS. Run 16, the same for release 1.1, changed only the timing
-models and gave the same sign-off figures ("Run records", section "Run 16, release 1.1"), and the models' figures are
-run 16's. What the sign-off does not cover is listed under Known limits.
+The figures below come from run 18, the ``make signoff`` of release 1.2 from an empty build folder ("Run records",
+section "Run 18, release 1.2"), which gave SIGNOFF PASS. Release 1.2 changed the clock tree, the scan chains and the
+hold repair, and no pin, outline or power grid. What the sign-off does not cover is listed under Known limits.
 
 Instantiation
 -------------
@@ -164,10 +163,11 @@ there each arc equals the flat figure, rounded away from the optimistic side to 
 An input's capacitance in the max library is its whole net inside the block, wire and pins, so a driver's delay into
 it is never shorter than into the real net. In the min library it is the effective load that the budgets' driver
 (``BUFx4_ASAP7_75t_R``) sees through the net's resistance, found from the flat analysis and held between the pins alone
-and the whole net. That matters only at ``clk``, whose pin reaches the root buffer of the tree about 70 um away
-(10.64 fF in all and 8.32 fF effective at SS). A stronger clock driver sees less of that wire, so with it the block's
-clock arrives a little earlier than the min library gives. With a ``BUFx16f_ASAP7_75t_R`` on ``clk``, hold at the
-outputs and setup at the inputs had up to 1.49 ps more slack by the models than flat at SS, and 0.52 ps at FF.
+and the whole net. That matters most at ``clk``, whose pin drives a BUFx24 a few um inside the edge (2.48 fF in all and 1.81 fF
+effective at SS). A stronger clock driver sees less of that wire, so with it the block's clock arrives a little earlier
+than the min library gives. With a ``BUFx16f_ASAP7_75t_R`` on ``clk``, no check had more slack by the models than
+flat at SS, and hold at the outputs had up to 0.02 ps more at FF (release 1.1, whose pin drove about 70 um of wire:
+1.49 ps at SS and 0.52 ps at FF).
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups, of primary power and primary ground, and every signal pin names them as
 its related power and ground pins, as the LEF abstract names them as the supply pins.
@@ -202,10 +202,10 @@ Clock
 
 ``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin,
 through the clock gates, to every register and SRAM clock pin. The Liberty models carry the block's insertion delay
-as the clock tree path of the ``clk`` pin (310 to 551 ps at SS in run 16, given for every corner under Port timing)
+as the clock tree path of the ``clk`` pin (333 to 556 ps at SS in run 18, given for every corner under Port timing)
 and includes it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
-mean arrival at the registers, from which the port budgets count, was 431.5 ps at SS, 331.5 ps at TT and 274.4 ps at
-FF in run 15's sign-off. The ``clk`` pin presents 10.64 fF at SS in the max library and 8.32 fF in the min library.
+mean arrival at the registers, from which the port budgets count, was 445.9 ps at SS, 346.1 ps at TT and 288.4 ps at
+FF in run 18's sign-off. The ``clk`` pin presents 2.48 fF at SS in the max library and 1.81 fF in the min library.
 
 Reset
 -----
@@ -249,9 +249,9 @@ The budgets are the delays outside the block, counted from the mean clock arriva
 register that is clocked at that arrival has the budget for its wire and logic, and the minimum delay is 0 on every
 port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. Sign-off times both
 modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit within 5% of the
-period (41.65 ps) of the mean arrival, and in run 15 they were within 31.5 ps at SS, 23.4 ps at TT and 19.6 ps at FF.
+period (41.65 ps) of the mean arrival, and in run 18 they were within 41.0 ps at SS, 33.0 ps at TT and 29.8 ps at FF.
 
-The Liberty columns give what the models of run 16 carry with ideal edges, relative to a rising edge at the ``clk``
+The Liberty columns give what the models of run 18 carry with ideal edges, relative to a rising edge at the ``clk``
 pin and with the insertion delay included. For inputs they give the largest setup and hold constraint of the group,
 and for outputs the earliest change (min library) to the latest delay (max library) at 5 fF. ``make
 liberty-summary`` prints them from the built models.
@@ -266,54 +266,54 @@ liberty-summary`` prints them from the built models.
      - Liberty FF
    * - ``clk``
      - 833 ps period, uncertainty 25 ps setup and 8 ps hold
-     - insertion 310 to 551 ps
-     - 237 to 460 ps
-     - 195 to 407 ps
+     - insertion 333 to 556 ps
+     - 253 to 468 ps
+     - 208 to 415 ps
    * - ``lookup_valid``, ``lookup_index``
      - input 375 ps
-     - setup -32 ps, hold 352 ps
-     - setup -54 ps, hold 278 ps
-     - setup -63 ps, hold 237 ps
+     - setup -68 ps, hold 373 ps
+     - setup -80 ps, hold 296 ps
+     - setup -79 ps, hold 253 ps
    * - ``lookup_ready``
      - output 375 ps
-     - 509 to 657 ps
-     - 386 to 489 ps
-     - 313 to 392 ps
+     - 537 to 680 ps
+     - 407 to 505 ps
+     - 331 to 405 ps
    * - ``resp_*``
      - output 333 ps
-     - 448 to 634 ps
-     - 347 to 469 ps
-     - 283 to 377 ps
+     - 484 to 668 ps
+     - 363 to 505 ps
+     - 293 to 414 ps
    * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
      - input 458 ps
-     - setup -116 ps, hold 348 ps
-     - setup -98 ps, hold 274 ps
-     - setup -82 ps, hold 232 ps
+     - setup -144 ps, hold 353 ps
+     - setup -122 ps, hold 286 ps
+     - setup -104 ps, hold 249 ps
    * - ``cfg_out_ready``
      - input 458 ps
-     - setup -110 ps, hold 316 ps
-     - setup -112 ps, hold 267 ps
-     - setup -107 ps, hold 239 ps
+     - setup -141 ps, hold 350 ps
+     - setup -137 ps, hold 290 ps
+     - setup -132 ps, hold 255 ps
    * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
      - output 458 ps
-     - 453 to 619 ps
-     - 352 to 470 ps
-     - 292 to 383 ps
+     - 498 to 677 ps
+     - 384 to 511 ps
+     - 317 to 416 ps
    * - ``scan_in``
      - input 417 ps
-     - setup -89 ps, hold 324 ps
-     - setup -109 ps, hold 262 ps
-     - setup -116 ps, hold 224 ps
+     - setup -113 ps, hold 354 ps
+     - setup -124 ps, hold 284 ps
+     - setup -127 ps, hold 243 ps
    * - ``scan_out``
      - output 417 ps
-     - 463 to 608 ps
-     - 350 to 452 ps
-     - 285 to 363 ps
+     - 514 to 718 ps
+     - 391 to 530 ps
+     - 320 to 422 ps
    * - ``rst_n``
      - 833 ps from the pin to the synchronizer, no hold
-     - setup 58 ps
-     - setup 38 ps
-     - setup 29 ps
+     - setup 82 ps
+     - setup 60 ps
+     - setup 47 ps
    * - ``scan_en``
      - static in both modes
      - no arc
@@ -334,7 +334,7 @@ The block has M1 and M2 rails, M5 straps and an M8 and M9 mesh, and it routes si
 its M9 straps, 18 for ``VDD`` and 18 for ``VSS``, and the chip grid connects to them. Since the abstract obstructs M8
 and M9 over the whole block, the chip reaches the pins from the layer above, or with M9 straps of its own on the same
 tracks, and runs no M8 across the block. The tracks are set in the flow with the widths, pitches and offsets below, and
-the centres are those of the run 15 database, in the block's coordinates (origin at the south-west corner of the die,
+the centres are those of the run 18 database, in the block's coordinates (origin at the south-west corner of the die,
 the core starting 1.08 um in from every edge).
 
 .. list-table::
@@ -368,7 +368,7 @@ offset, or on a multiple of it, lands on every pin or on a regular subset.
 
 The static IR-drop limit of 2.5% per rail (17.5 mV at 0.70 V) is this block's own share, from its M9 pins to its
 cells. Sign-off holds every M9 pin at the ideal supply and loads the block with the power of the workload bench
-(147.6 mW in run 15, 109.2 mW of it in the macros).
+(144.7 mW in run 18, 109.2 mW of it in the macros).
 
 =======  ==============  ===================  ===============================================
 Rail     Worst drop      Share of 2.5%        Where
@@ -385,9 +385,10 @@ Scan
 ----
 
 Every flop except the first stage of the reset synchronizer is a mux-D scan flop on one of eight chains, 10,082 flops
-in all. The flops are split by height into eight bands of equal count, chain 0 in the south, and each chain runs
-from its ``scan_in`` pin on the west edge to its ``scan_out`` pin on the east edge through its band. The ASAP7 scan
-flops have only an inverted output, so a chain of odd length inverts the shifted pattern.
+in all. Once the clock tree is built, the flops of one clock leaf net are stitched one after another, the leaves
+are dealt to eight bands of equal count by height, chain 0 in the south, and each chain runs from its ``scan_in`` pin
+on the west edge to its ``scan_out`` pin on the east edge through the leaves of its band. The ASAP7 scan flops have
+only an inverted output, so a chain of odd length inverts the shifted pattern.
 
 .. list-table::
    :header-rows: 1
@@ -397,64 +398,64 @@ flops have only an inverted output, so a chain of odd length inverts the shifted
      - ``scan_out`` (east, y)
      - Flops
      - Polarity
-     - First and last flop in run 15
+     - First and last flop in run 18
    * - 0
      - 1.404 um
      - 4.476 um
      - 1,260
      - non-inverting
-     - ``gen_slice[0].u_reorder.resp_valid``, ``resp_egress[63]``
+     - ``gen_slice[0].u_reorder.resp_valid``, ``gen_slice[7].u_reorder.ready[20]``
    * - 1
      - 2.076 um
      - 11.244 um
      - 1,260
      - non-inverting
-     - ``cfg_out_data[19]``, ``gen_slice[7].u_reorder.head[2]``
+     - ``cfg_out_data[26]``, ``gen_slice[7].u_reorder.head[2]``
    * - 2
      - 2.748 um
      - 18.012 um
      - 1,260
      - non-inverting
-     - ``cfg_out_data[9]``, ``gen_slice[7].u_tag_delay.tag_line[0][19]``
+     - ``u_agent.result_high[26]``, ``gen_slice[7].u_reorder.u_sram.write_address[2]``
    * - 3
      - 3.372 um
      - 24.732 um
      - 1,261
      - inverting
-     - ``u_agent.low_word[22]``, ``gen_slice[7].u_tag_delay.tag_line[0][18]``
+     - ``u_agent.low_word[22]``, ``gen_slice[7].u_tag_delay.tag_line[0][15]``
    * - 4
      - 72.492 um
      - 75.420 um
      - 1,260
      - non-inverting
-     - ``gen_slice[0].u_front.gen_queue[7].entries[1][7]``, ``gen_slice[7].u_tag_delay.tag_line[0][9]``
+     - ``gen_slice[0].u_front.gen_queue[7].entries[1][15]``, ``gen_slice[6].u_front.outstanding[3]``
    * - 5
      - 73.164 um
      - 81.948 um
      - 1,260
      - non-inverting
-     - ``gen_slice[0].u_front.outstanding[0]``, ``gen_slice[7].u_front.gen_queue[2].entries[3][12]``
+     - ``gen_slice[0].u_front.outstanding[0]``, ``gen_slice[7].u_front.gen_queue[2].entries[1][1]``
    * - 6
      - 73.788 um
      - 88.476 um
      - 1,260
      - non-inverting
-     - ``gen_slice[0].u_front.newest_valid``, ``gen_slice[7].u_front.outstanding[3]``
+     - ``gen_slice[0].u_front.entry[35]``, ``gen_slice[7].u_front.gen_queue[6].count[1]``
    * - 7
      - 74.460 um
      - 95.004 um
      - 1,261
      - inverting
-     - ``gen_slice[0].u_front.entry[10]``, ``gen_slice[7].u_front.entry[17]``
+     - ``gen_slice[0].u_front.entry[6]``, ``gen_slice[7].u_front.gen_queue[6].count[2]``
 
-The chains are stitched by placement, so their members and lengths can change from run to run. The netlist view is
-the reference for every run.
+The chains are stitched by placement and by the clock tree, so their members and lengths can change from run to run.
+The netlist view is the reference for every run.
 
 ``scan_en`` selects shift and is also the test enable of every clock gate, so all internal clocks run while it is
 high. Shift runs on ``clk`` at 100 MHz, with ``scan_en`` high and ``rst_n`` held high, and the ``shift`` constraints
-give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 15 every shift path met
-setup by at least 4.56 ns at SS, and the 833 ps bound on ``rst_n`` by 770 ps. Hold in shift has the same worst paths
-as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 15 every
+give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 18 every shift path met
+setup by at least 4.72 ns at SS, and the 833 ps bound on ``rst_n`` by 745 ps. Hold in shift has the same worst paths
+as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 18 every
 chain returned its pattern after its length and with its polarity.
 
 ``scan_en`` is under case analysis in both modes, so no path from it is timed. The tester must let it settle before
@@ -463,20 +464,19 @@ the next ``clk`` edge, and that time has not been measured.
 Known limits
 ------------
 
-Sign-off gives SIGNOFF PASS in runs 15 and 16. Hold at FF passes by 0.05 ps, on ``cfg_out_ready`` into
-``cfg_out_last``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the block's
-registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 15 the port
-registers stand within 31.5 ps of the mean clock arrival at SS (23.4 ps at TT, 19.6 ps at FF), every register clock
-pin is within 22.1 ps of slew at TT, and setup passes by 11.9 ps at SS.
+Sign-off gives SIGNOFF PASS in run 18, as in runs 15 and 16. Hold at FF passes by 3.7 ps, on ``cfg_out_ready`` into
+``u_agent.pointer[0]``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the
+block's registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 18 the
+port registers stand within 41.0 ps of the mean clock arrival at SS (33.0 ps at TT, 29.8 ps at FF), 0.6 ps inside the
+41.65 ps allowed, every register clock pin is within 23.3 ps of slew at TT, and setup passes by 12.6 ps at SS.
 
-The timing models of run 16 were compared with the flat analysis of its final database on every port and kind of
+The timing models of run 18 were compared with the flat analysis of its final database on every port and kind of
 arc at SS, TT and FF (``make liberty-summary MODEL_COMPARE=1``), and none is optimistic. Under an empty top with the
-``func`` budgets they give every port group's worst setup and hold slack at SS and FF between 0.03 and 3.89 ps below
-the flat analysis of the same budgets (``make view-readback``). That holds for the budgets' driver on ``clk``. A
-stronger clock driver makes the checks that use the early clock up to 1.5 ps optimistic, as the Timing models
-section above says, so such a chip should keep that margin on hold at the outputs and setup at the inputs. Between
-the points of a table the analysis interpolates, which can err by a fraction of a picosecond either way. The models
-cover the ``func`` mode only.
+``func`` budgets they give every port group's worst setup and hold slack at SS and FF between 0.02 and 0.28 ps below
+the flat analysis of the same budgets (``make view-readback``). That holds for the budgets' driver on ``clk``. With a
+``BUFx16f_ASAP7_75t_R`` on ``clk`` the hold checks at the outputs came out up to 0.02 ps optimistic at FF, as the
+Timing models section above says. Between the points of a table the analysis interpolates, which can err by a
+fraction of a picosecond either way. The models cover the ``func`` mode only.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
 10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the

@@ -244,6 +244,11 @@ two more buffer levels than the free registers. Several steps follow the builder
   lacks at both SS and FF, because a branch whose delay is mostly wire is early at SS and late at FF. The balance
   runs first on placement estimates and then for two rounds on global routes built for it and discarded, since
   placement estimates read the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps.
+- After the last round the tree is estimated on a new global route, and every port register that stands more than
+  35 ps after the mean at SS or FF loses balance buffers on its clock path, from the register up, as long as no port
+  register below the buffer falls more than 25 ps before the mean. The last round inserts on a route built for it
+  alone, and in run 17 it left slice 3's and 4's reorder output registers 57 ps after the mean, which sign-off found
+  too. In run 18 this step took out two buffers.
 
 Most of the balance is needed by the port-register rule. The builder's tree puts the gated port registers (ingress
 entries, response data) 60 ps or more after the mean arrival on global routes, and a buffer cannot make them earlier,

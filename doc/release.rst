@@ -1,6 +1,69 @@
 Neighbor table releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 takes area and power back from the scan chains and the clock tree of release 1.1. It changes no RTL, no
+function, no pin, no outline and no power grid, only the flow's tree, scan and route stages, and it is commit
+``853f7ef``. The commits after it change records and documents only. Release 1.1 is commit ``77819fb`` and still
+builds from it.
+
+Release 1.1 stitched the scan chains by location before the tree was built, so neighbours in a chain hung on
+different clock leaves and most of its 6,114 hold delay cells sat on scan inputs (3,464). Release 1.2 stitches the
+chains again by clock leaf once the tree is balanced. The tree builder had used BUFx24 at every level below the clock
+gates, and those buffers now become BUFx12 where their loads span at most 50 um. A BUFx24 beside the ``clk`` pin takes
+the port net's loads, so the pin drives a few um of wire instead of about 70 um. The hold margins come from the
+measured error of the stage estimates against extraction (``make hold-gap``) instead of a blanket 10 ps. Run 17, the
+first full run of these changes, missed sign-off on one hold path and four port registers, and two further changes
+mend that: balance buffers are taken out above port registers that the last balance round left late, and the route
+stage's delay cells read the global-route setup slack with a 20 ps credit ("Run records", sections "Release 1.2 trials
+on the tree stage", "Run 17, release 1.2 candidate" and "Run 18, release 1.2").
+
+Run 18 built commit ``853f7ef`` with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean
+clone beside the lock, on 8 threads. Sign-off gave SIGNOFF PASS, the project's own checks passed, and ``signoff run
+--release`` on the same build gave SIGNOFF PASS with the renewed record. ``make view-readback``, ``make
+liberty-summary MODEL_COMPARE=1`` and ``make latency-table`` passed on its final database.
+
+=============================================  =======================  =======================  ====================
+Figure                                         Release 1.1 (run 16)     Release 1.2 (run 18)     Target
+=============================================  =======================  =======================  ====================
+Hold delay cells                               6,114                    3,476                    at most 3,000, missed
+of them on scan inputs, functional inputs      3,464, 865               558, 1,165
+on SRAM inputs, on several classes             949, 836                 1,054, 699
+Clock network power, workload                  15.87 mW                 13.28 mW (-16.3%)        10% lower, met
+Power outside the macros, total                38.4 mW, 147.6 mW        35.5 mW, 144.7 mW        lower, met
+of it clock, hold cells, the rest              15.9, 0.86, 21.7 mW      13.3, 0.66, 21.6 mW
+Placed cells (taps aside)                      54,319                   51,678
+Cell area, wire length                         8,616.4 um2, 482,958 um  8,117.4 um2, 468,009 um
+Register clock arrival at SS, mean             427 to 580 ps, 461 ps    436 to 567 ps, 476 ps    no later, see below
+Register clock arrival at FF, mean             266 to 418 ps, 293 ps    267 to 420 ps, 308 ps    no later, see below
+Port registers from the mean, SS               31.5 ps                  41.0 ps                  at most 41.65 ps
+Setup at SS, hold at FF                        +11.9 ps, +0.05 ps       +12.6 ps, +3.7 ps        at least 0
+Models against flat, every group, SS and FF    0.03 to 3.89 ps less     0.02 to 0.28 ps less     0 to 5 ps less
+=============================================  =======================  =======================  ====================
+
+Every other figure of the specification holds as in release 1.1, with the latency table and the workload equal on
+the RTL and the final netlist: the goals of the bench (6.36 lookups per cycle, 11 cycles of latency, 7 of slot wait,
+18 under load), the static IR drop (2.15% on ``VSS``), no SLVT cell, and the outline.
+
+What stays open, each item also in ``signoff/pending``:
+
+- The hold delay cells are 3,476 against the target of 3,000, after three attempts: chains by clock leaf with
+  measured margins (run 17, 3,328), a 6 ps margin for scan inputs on global routes (3,336 in a trial on run 17's tree
+  stage), and a balance target computed from the port-register rule (no fewer cells at the tree stage, and more
+  buffers). The functional register and SRAM inputs need 2,219 of the cells whatever the chains do.
+- The balance buffers were not reduced (926 against 851), since the gated port registers stand about 60 ps after the
+  mean on global routes and the mean has to rise to within 41.65 ps of them. The port registers stand 0.6 ps inside
+  that rule at SS.
+- The registers' clock arrives about 15 ps later on average than in release 1.1 at SS and FF, and the latest register
+  at FF 2 ps later, while the latest at SS is 13 ps earlier and the spread at SS 22 ps smaller.
+
+Release 1.1's limit on the timing models with a stronger clock driver is nearly closed: with a ``BUFx16f_ASAP7_75t_R``
+on ``clk`` no check was optimistic at SS and the checks that use the early clock were at most 0.02 ps optimistic at FF
+on run 18's views, against 1.49 and 0.52 ps ("Read-back of the hand-off views", section "Run 18"). The other open items of release
+1.1 stay, except that hold at FF now passes by 3.7 ps instead of 0.05 ps.
+
 Release 1.1
 -----------
 

@@ -336,3 +336,25 @@ still fails on them, since it allows no optimistic figure::
 
       hold   -384.90 flat  -384.81 models   0.08  lookup_valid[*] lookup_index[*]  FAIL, the models are optimistic
       hold    325.65 flat   325.67 models   0.02  lookup_ready[*]  FAIL, the models are optimistic
+
+Run 18
+------
+
+``make view-readback`` and ``make liberty-summary MODEL_COMPARE=1`` ran on run 18's views and final database, the
+release 1.2 build ("Run records", section "Run 18, release 1.2"), 4 threads. Both passed::
+
+    slow    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (lookup_index[93] setup)
+    typical 1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_min)
+    fast    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_min)
+    liberty_summary: PASS, no model optimistic and every group's worst port within 5 ps
+
+Under the empty top every port group has 0.04 to 0.28 ps less slack by the models than flat at SS, and 0.02 to 0.18 ps
+less at FF. With a ``BUFx16f_ASAP7_75t_R`` on ``clk`` in both sessions, the read-back passed at SS, with no group
+optimistic, and failed at FF on four groups that were 0.01 to 0.02 ps optimistic::
+
+      hold    324.61 flat   324.63 models   0.02  lookup_ready[*]  FAIL, the models are optimistic
+      hold    286.33 flat   286.34 models   0.02  resp_valid[*] resp_hit[*] resp_uncorrectable[*] resp_mac[*]
+                                                  resp_egress[*]  FAIL, the models are optimistic
+      hold    310.87 flat   310.88 models   0.02  cfg_in_ready cfg_out_valid cfg_out_data[*] cfg_out_last  FAIL, the
+                                                  models are optimistic
+      hold    313.84 flat   313.85 models   0.01  scan_out[*]  FAIL, the models are optimistic
