@@ -59,7 +59,7 @@ floorplan: synth
 # Global placement and scan chains
 global_place: floorplan
 	$(STAMP) $(STAMPS)/global_place --log $(LOGS)/global_place.log \
-	  --inputs $(DB_DIR)/floorplan.odb $(SESSION) flow/global_place.tcl flow/scan.tcl \
+	  --inputs $(DB_DIR)/floorplan.odb $(SESSION) flow/global_place.tcl flow/spares.tcl flow/scan.tcl \
 	  --settings $(SETTINGS) "PLACE_DENSITY=$(PLACE_DENSITY)" \
 	  --outputs $(DB_DIR)/global_place.odb \
 	  -- $(RUN_OPENROAD) flow/global_place.tcl
@@ -238,6 +238,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory reset-four-state || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final || status=1; \
 	exit $$status
@@ -264,10 +265,14 @@ run-images:
 	convert build/checks/images/congestion_place_global_route.png -resize 1200x -colors 64 runs/images/congestion_place.png
 
 # Threshold-voltage mix and utilization, and clock arrival at the slow and fast corners, of a stage database
-.PHONY: cell-report clock-report
+.PHONY: cell-report clock-report spare-report
 REPORT_STAGE ?= final
 cell-report:
 	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/cell_report.py $(DB_DIR)/$(REPORT_STAGE).odb
+
+# Spare cells by kind and cluster, their tied inputs and clocks, and their reach from every standard cell
+spare-report:
+	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/spare_report.py $(DB_DIR)/$(REPORT_STAGE).odb
 
 clock-report:
 	for corner in slow fast; do \
@@ -312,6 +317,8 @@ floorplan-record:
 	  --ir build/signoff/full/ir/VDD.log build/signoff/full/ir/VSS.log \
 	  --clock build/own/clock/clock_final_slow.rpt build/own/clock/clock_final_fast.rpt \
 	  --output doc/floorplan_tables.rst
+	$(OPENROAD) -python -no_splash -exit -threads 1 scripts/spare_report.py $(DB_DIR)/final.odb \
+	  --table doc/spare_tables.rst
 
 # Latency table and throughput on RTL and on the final netlist, beside the farthest crossbar paths at SS and FF
 # LATENCY_RUN names the run that built $(DB_DIR), for example LATENCY_RUN="run 6".

@@ -461,6 +461,43 @@ chain returned its pattern after its length and with its polarity.
 ``scan_en`` is under case analysis in both modes, so no path from it is timed. The tester must let it settle before
 the next ``clk`` edge, and that time has not been measured.
 
+Metal-only changes
+------------------
+
+The block carries 1,000 spare cells in 50 clusters (see "Neighbor table design plan", section "Spare cells"), so
+that a functional fix found after the base layers are made can be taken in metal. Every spare's name starts with
+``spare_``, followed by its cluster, kind and index (``spare_12_nand2_1``), and its tie nets are
+``spare_NN_tie_high`` and ``spare_NN_tie_low``. The floorplan record lists the clusters with their places and cells,
+and ``make spare-report`` lists them on any stage database with their reach from the standard cells.
+
+A metal-only change keeps every cell, its place and its M1, the power grid (the M1 and M2 rails, the M5 straps and
+the M8 and M9 mesh) and the pins. It may change signal routing on M2 to M7 and the vias V1 to V6 that reach the
+cells' M1 pins. In ASAP7 a cell's threshold voltage is in its implant layers, so a fix cannot swap a cell's flavour.
+
+The change is written as an ECO script on the release's final database. The spare gates, their tie cells and tie
+nets are ``dont_touch``, and OpenROAD refuses to reconnect a pin of such a cell or net (ODB-0370, ODB-0372), so the
+script clears the flag on the spare and on its tie net, makes the edit and sets the flag again. A spare gate's input
+is freed by disconnecting it from the tie net and connecting it to its new net. The tie cell keeps driving the
+cluster's other tied pins, and the inputs that the fix does not use stay tied at the value that leaves the used
+inputs in control. The spare's output has no net until the fix gives it one.
+
+A spare flop is used where it stands in its chain. Its data input leaves the tie-low net for the new logic, and its
+``QN`` gains the functional loads beside the scan input of the next flop in the chain, so the chain keeps its length
+and polarity and the tree keeps its loads. The flop has only an inverted output and no reset. The internal reset is
+synchronous, so a register that must clear with the block takes a spare gate on its data input (an AND of the new
+data with the reset, for example). If a flop must leave its chain, the next flop's scan input is joined to the net
+that feeds the spare's scan input. It should then come from a chain of 1,269 flops, so that the chains stay within
+one flop of each other, and that chain changes polarity, which the pattern generator must be told.
+
+After a change, the routed database is extracted again and the block is signed off again as a whole, with a
+configuration of its own that carries the same limits and a ``[frozen]`` table whose start is the release's final
+database and which keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. That proves the change metal-only.
+Sign-off then covers timing at SS and FF in both modes, slew and capacitance, the power grid and IR drop, DRC and
+LVS, the testbench on the new netlist, and equivalence against the RTL with the fix. ``make scan-shift`` checks the
+chains, ``make reset-four-state`` the reset of the new netlist, and ``make spare-report`` shows which spares are left.
+The hand-off views (netlist, SPEF, timing models, LEF and GDS) are written again. The pin order and the abstract stay
+the same.
+
 Known limits
 ------------
 

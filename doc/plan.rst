@@ -400,6 +400,100 @@ With gating at 6 lookups per cycle a bank SRAM is clocked in 6 of 16 cycles and 
 static drop budget is 2.5% per rail, 17.5 mV at the typical corner. The reorder SRAMs are the densest load, near 35
 W/mm\ :sup:`2` with free-running clocks, so each gets at least two M5 straps per net and a finer M8 pitch above it.
 
+Spare cells
+-----------
+
+A fault found after the base layers are made can be fixed in metal alone only if gates and flops already stand where
+the fix is needed. The block therefore carries spare cells in clusters over the standard-cell area. They are added
+by ``flow/spares.tcl`` after global placement, so the placer spreads the logic as it would without them, and they are
+named ``spare_NN_KIND_I`` (cluster, kind, index) so that scripts find them by query.
+
+The kinds follow the changes that a metal fix makes in this design. A missed inversion takes an inverter. A wrong term
+in a command decode, a slot select or the slot policy takes a NAND2, a NOR2 or an AND-OR inverting gate. A missing
+enable or clear takes an AOI21 or OAI21 in front of the register. A changed select takes an AO22, which with an
+inverter is a 2:1 select, because the kit's library has no multiplexer. An exclusive OR inverts a signal under
+control or adds a parity term, a buffer drives a fix across a longer wire, and a spare scan flop adds a register to a
+control pipeline. Drive strengths are those of the netlist's own logic. Most of its gates are x1 (run 18: 6,604
+INVx1, 2,618 AO21x1, 2,113 OAI21x1, 1,353 NOR2x1, 751 NAND2x1), its exclusive ORs are XOR2x2 and XNOR2x2, its buffers
+BUFx2, and every flop is an SDFHx1. The flow bars the kit's ``xp`` sizes, and the spares keep to the same choice.
+
+===========  ===========  ===================  ==================  ===================  =====
+Kind         Cell         Full mix (18)        South mix (16)      Mouth mix (16)       Total
+===========  ===========  ===================  ==================  ===================  =====
+inv          INVx1        4                    3                   1                    136
+buf          BUFx2        2                    2                   1                    84
+nand2        NAND2x1      4                    3                   1                    136
+nor2         NOR2x1       4                    3                   1                    136
+aoi21        AOI21x1      3                    2                   1                    102
+oai21        OAI21x1      3                    2                   1                    102
+ao22         AO22x1       2                    1                   1                    68
+xor2         XOR2x2       2                    1                   1                    68
+flop         SDFHx1       2                    1                   1                    68
+tiehi        TIEHIx1      1                    1                   1                    50
+tielo        TIELOx1      1                    1                   1                    50
+cells                     28                   20                  11                   1,000
+===========  ===========  ===================  ==================  ===================  =====
+
+The count in brackets is the number of clusters with that mix. The 1,000 cells are about 2% of the 51,678 placed
+cells of release 1.2 (run 18) and take about 108 um\ :sup:`2`, 1.3% of its cell area. A typical metal fix takes one to five
+gates, so a full cluster serves two or three fixes before a fix has to reach to the next one.
+
+Every input is tied through the cluster's own tie cells, never straight to a rail, so that a pin is freed by cutting
+metal alone. Each input sits at the value that leaves the gate's other inputs in control: NAND2 inputs and the AND
+inputs of AOI21 high, NOR2 inputs and the OR inputs of OAI21 low, the single inputs of AOI21 low and OAI21 high. A fix
+that needs fewer inputs than the gate has then rewires only the pins that it uses, so a NAND2 with one input tied
+serves as an inverter and an AOI21 as a NAND2 or a NOR2. Inverters, buffers and exclusive ORs are tied low, and AO22
+is tied low throughout, which makes it an AND2 or, with an inverter, a select. The spare flop has its data input on
+the cluster's tie-low net, its scan input and output in a chain, ``scan_en`` on its scan enable, and its clock on the
+``clk`` net before the tree is built, so that the builder hangs it on a free (ungated) leaf near it. A fix that uses
+it rewires only its data input and output. A gated leaf would tie the fix to that leaf's enable. The spare flops are
+balanced with the other registers and count in the mean clock arrival.
+
+Spare gates and tie cells and the tie nets are ``dont_touch``, so that timing and electrical repair neither use nor
+remove them. The flops stay free of ``dont_touch``, which the tree builder cannot handle (ODB-0370). Each cell is put
+on the legal site nearest its cluster's centre, one of every kind first so that every kind stands near the centre,
+and left FIRM, so that the detailed placer moves the logic around the spares and never the spares.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+The figure that matters for a fix is the wire that it adds to a path. A fix that puts a spare gate into a path moves
+the path through the spare and back, so a spare ``d`` um away adds about ``d`` um of wire on the old driver's output and
+``d`` um on the spare's. The kit's M2 and M3 wire is about 0.17 fF per um (M2 0.185, M3 0.154) and 36 to 46 ohm per um,
+and an x1 gate at SS takes about 5 ps per fF (NAND2x1 in LVT, rising; an RVT driver about 6.4). At ``d`` = 30 um each
+side carries 5.2 fF. Timed in OpenSTA at SS, an INVx1 driving 5.2 fF into a spare NAND2x1 that drives 5.2 fF into a
+flop adds 71 to 78 ps over the direct path, rising, with an LVT or an RVT driver, and with the wire's resistance (about
+6 ps) and the 5% derate a fix costs about 85 ps. In run 18, 85% of the register inputs had more than 85 ps of setup
+slack at SS, so most fixes can take any spare within the reach. The configuration agent is the exception, with a
+median slack of 36 ps, and 170 of its 246 named registers stand in the westmost bank channel, so two full clusters
+stand inside that channel, at a third and two thirds of its height, which brings its cells within about 10 um of a
+spare of each kind. A spare flop adds a cycle, so it splits the path that it joins, and each half keeps a whole period
+less the flop. 50 um of wire on each side costs about 115 ps at SS, which the halves of a control path can afford. The
+reach limits are therefore 30 um from every standard cell to the nearest spare of each logic kind and 50 um to the
+nearest spare flop, measured between cell centres in Manhattan distance by ``make spare-report``.
+
+The places follow the floorplan and the congestion of release 1.2. A global route of run 18's tree stage put the
+fullest gcells (80% to over 100% of capacity) over the SRAM row, where M6 and M7 carry the response buses, over the
+reorder SRAMs, and along the lowest 10 um of the north band above slices 2 to 5, where the request buses and bank
+inputs run east and west. The bank channels used 40% to 60%, and the upper north band and the south band's gaps
+between the reorder SRAMs 40% to 60%. The channels hold the bank controllers and their SEC-DED path, the tightest
+logic of the block, so the spares stay out of them, except in the westmost channel, which holds most of the
+configuration agent and carries the least crossbar traffic (33% to 41% on M4 to M7). The clusters stand as follows.
+
+- North band, two per slice at a quarter of the slice pitch (12.2 um) either side of the channel's centre line, at the
+  band's centre height (84.7 um). A north band cell is then at most 12.2 um across and 13.6 um up or down from one.
+  These clusters take the full mix, because the port front ends hold most of the control logic.
+- At both mouths of every channel, on its centre line in the first row outside it. A channel is 15.4 um wide and
+  42 um tall, so a cell halfway down its wall is 7.7 um across and about 21.7 um along from a mouth cluster, 29.4 um
+  in all. Only one of each kind fits that close, so these clusters take the mouth mix.
+- In the south band, two in each gap between reorder SRAMs, at a quarter of the gap's width from either end and at the
+  band's centre height (15.1 um). A gap is 40.5 um wide and 28 um tall, so no cell is more than 10.1 um across and
+  14 um up or down from one.
+- Two full clusters inside the configuration agent's channel, the channel nearest the centre of the agent's cells.
+
+A north band cluster stands at the band's centre rather than in its congested lowest strip, and only the mouth
+clusters, of 11 cells each, stand in that strip.
+
 Modes
 -----
 

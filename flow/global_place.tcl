@@ -10,6 +10,9 @@ set_cell_choices
 # together than an even spread would.
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# Spare cells go in after global placement, so the placer spreads the logic as it would without them, and the
+# spare flops join the chains.
+source flow/spares.tcl
 source flow/scan.tcl
 stitch_scan_chains
 

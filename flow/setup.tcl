@@ -1,6 +1,9 @@
 # OpenROAD session setup shared by every stage
 source flow/kit.tcl
 suppress_message STA 1212
+# The spare cells are dont_touch and were joined to the supplies when they were made, and every later global_connect
+# names each of them.
+suppress_message ODB 383
 
 set top $::env(TOP)
 set db_dir $::env(DB_DIR)

@@ -16,9 +16,12 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 # Cells by flavour
-# ASAP7 names end in _R, _L and _SL. Taps and decap count in the area but not in the mix, fill in neither.
+# ASAP7 names end in _R, _L and _SL. Taps, decap and spare cells count in the area but not in the mix, fill in
+# neither.
 counts = {"RVT": 0, "LVT": 0, "SLVT": 0}
 physical = 0
+spares = 0
+spare_area = 0.0
 cell_area = 0.0
 macro_area = 0.0
 for inst in block.getInsts():
@@ -33,6 +36,10 @@ for inst in block.getInsts():
     cell_area += area
     if name.startswith(("TAPCELL", "DECAP")):
         physical += 1
+        continue
+    if inst.getName().startswith("spare_"):
+        spares += 1
+        spare_area += area
         continue
     if name.endswith("_SL"):
         counts["SLVT"] += 1
@@ -52,7 +59,8 @@ utilization = 100 * (cell_area + macro_area) / core_area
 slvt_share = 100 * counts["SLVT"] / cells
 
 print(f"cell_report: {cells} cells, LVT {counts['LVT']}, RVT {counts['RVT']}, SLVT {counts['SLVT']} "
-      f"({slvt_share:.1f}% SLVT, limit {args.slvt_limit:.0f}%), and {physical} taps and decap")
+      f"({slvt_share:.1f}% SLVT, limit {args.slvt_limit:.0f}%), {spares} spare cells ({spare_area:.1f} um2) and "
+      f"{physical} taps and decap")
 print(f"cell_report: standard cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 in a core of "
       f"{core_area:.1f} um2, utilization {utilization:.1f}%")
 if slvt_share > args.slvt_limit:
