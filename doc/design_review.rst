@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. Each worked concrete cases through it and reported faults with a failing case. A second reading of the plan
 added four cases (rows 16 to 19). For release 1.2 the changed clock and scan plan (chains stitched by clock leaf,
 smaller buffers below the clock gates, a buffer at the ``clk`` pin, measured hold margins, and the balance target
-then proposed) was read again in the same way by one reviewer, which gave rows 20 to 28. The table keeps each case, its severity, the fix now in the design or the reason for
+then proposed) was read again in the same way by one reviewer, which gave rows 20 to 28. For release 1.3 the spare
+cells, the metal-only change procedure and the tighter port-register rule were read by one more reviewer, which gave
+rows 29 to 34. The table keeps each case, its severity, the fix now in the design or the reason for
 none, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -195,3 +197,47 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - Plan and script comment corrected.
      - Tree stage log, buffers sized below the gates (run 18)
+   * - 29
+     - The spare gates and tie cells were marked ``dont_touch`` before the supplies were joined, and
+       ``global_connect`` skips such cells (ODB-0383). On the first trial's databases 1,876 of 2,012 spare supply pins
+       were on no net, which the CI supply check and sign-off's grid check would fail.
+     - serious
+     - ``flow/spares.tcl`` joins the supplies before it sets ``dont_touch``. ``make spare-report`` fails on a spare
+       supply pin without a net, as it did on that trial.
+     - ``make spare-report`` and sign-off ``grid`` (run 19)
+   * - 30
+     - The port-register rule of 35 ps was neither met nor checked. On the first trial's tree the trim took out no
+       buffer with 56 port registers over its bound, because the balance's second and later global routes left about a
+       thousand pins without routes (EST-0026). A fresh route of the same tree put port registers from -35.5 to
+       +50 ps at SS, and nothing raised an early register whose branch was on time at FF. The flow also counted 645 port
+       registers against sign-off's 843.
+     - serious
+     - Later global routes of the balance are incremental. The port-register step also gives early port registers a
+       buffer chain of their own, counts every register that a port reaches or that reaches a port, and the tree stage
+       logs the range after it. The sign-off configuration holds ``port_skew_ns`` to 35 ps.
+     - Sign-off ``clocks`` and goal ``port_skew_ns`` (run 19)
+   * - 31
+     - The configuration agent's registers stand mostly inside the westmost bank channel, and the agent cluster sat in
+       the south band: 95 of its 246 named register inputs had less setup slack than a one-gate fix from the nearest
+       spare would cost.
+     - serious
+     - Two full clusters stand inside that channel, which carries the least crossbar traffic.
+     - ``make spare-report`` cluster table (run 19)
+   * - 32
+     - The plan's cost of a fix at 30 um (70 ps) used an LVT driver and the average wire resistance. Timed with an RVT
+       driver and M2 and M3 resistance it is about 85 ps, and 50 um for a flop about 115 ps.
+     - minor
+     - Plan corrected (85% of register inputs had more than 85 ps in run 18). The limits stay.
+     - None, a derivation
+   * - 33
+     - The metal-only procedure left out that an ECO script must clear ``dont_touch`` to reconnect a spare, that a
+       flop taken out of a chain of 1,268 breaks the within-one-flop rule, that a spare flop has no reset, and the
+       ECO sign-off's ``[frozen]`` table.
+     - minor
+     - Integration notes completed.
+     - None, a procedure
+   * - 34
+     - ``make spare-report`` passed a database whose spare flops were on no chain.
+     - minor
+     - It fails unless every spare flop is on a chain and its scan enable comes from ``scan_en``.
+     - ``make spare-report`` on the first test database, which failed (run 19 passes)

@@ -207,8 +207,10 @@ Clocking, scan and clock gating
 ``clk`` enters at the middle of the north edge, between the pins of ports 3 and 4, and drives one clock tree. The SRAM
 clock pins hang on the register tree rather than on a separate macro tree, because each SRAM sits in one-cycle paths
 with the bank input register before it and the read data register after it. The tree must place every port register
-within 30 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges. Sign-off
-allows 41.65 ps (5% of the period), and the other 11.65 ps are kept for the error of the flow's estimates.
+within 35 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges. Sign-off
+allows 41.65 ps (5% of the period). The tighter figure keeps 6.65 ps for a later metal-only change, which cannot
+balance the tree again, and the project's sign-off configuration holds the figure to it. Releases up to 1.2 planned
+30 ps and reached 41.0 ps at SS (run 18).
 
 The tree is built by OpenROAD's builder in one call through every clock gate, with repeaters about 100 um apart on
 the trunk. The builder balances the gated branches against the free ones on its own wire model only, and the port
@@ -244,11 +246,18 @@ two more buffer levels than the free registers. Several steps follow the builder
   lacks at both SS and FF, because a branch whose delay is mostly wire is early at SS and late at FF. The balance
   runs first on placement estimates and then for two rounds on global routes built for it and discarded, since
   placement estimates read the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps.
-- After the last round the tree is estimated on a new global route, and every port register that stands more than
-  35 ps after the mean at SS or FF loses balance buffers on its clock path, from the register up, as long as no port
-  register below the buffer falls more than 25 ps before the mean. The last round inserts on a route built for it
-  alone, and in run 17 it left slice 3's and 4's reorder output registers 57 ps after the mean, which sign-off found
-  too. In run 18 this step took out two buffers.
+  The first global route is full and each later one routes incrementally what changed. A second full
+  ``global_route`` in one session leaves the changed nets without routes, and up to release 1.2 every round after the
+  first was estimated with about a thousand pins off their routes, the new balance buffers' nets among them.
+- After the last round the tree is estimated again, and every port register that stands more than 28 ps after the
+  mean at SS or FF loses balance buffers on its clock path, from the register up, as long as no port register below
+  the buffer falls more than 28 ps before the mean. The port registers of one clock net that stand more than 28 ps
+  before the mean get a chain of buffers of their own, as many as bring the earliest up without taking the latest of
+  them over 28 ps after it. These are mostly lone free registers on short wires, such as the reorder buffer's
+  ``resp_valid`` register, which the balance leaves alone because the branch above them is on time at the other
+  corner. Both bounds are the 35 ps rule less the 7 ps error of the estimate. The step counts every register that a
+  port reaches or that reaches a port, as sign-off does, where up to release 1.2 it counted only the register at the
+  end of each port's worst path (645 registers against 843).
 
 Most of the balance is needed by the port-register rule. The builder's tree puts the gated port registers (ingress
 entries, response data) 60 ps or more after the mean arrival on global routes, and a buffer cannot make them earlier,
@@ -347,16 +356,16 @@ Every functional input goes straight into a register and every functional output
 exception, ``cfg_out_ready``, is described in "Neighbor table interface", section "Configuration". After the input and
 output delays given in "Neighbor table integration notes", scan-flop setup or clock to output, OCV and the allowed
 offset of the port register's clock (see Clocking, scan and clock gating), the wire between pin and register keeps the
-following budget, with 25 ps of setup, 25 ps of uncertainty, 20 ps of OCV, 90 ps of clock to output and the 30 ps
+following budget, with 25 ps of setup, 25 ps of uncertainty, 20 ps of OCV, 90 ps of clock to output and the 35 ps
 clock offset.
 
 ========================  =====================
 Ports                     Pin-side budget, ps
 ========================  =====================
-Lookup inputs             about 355
-Configuration inputs      about 275
-Configuration outputs     about 210
-Responses                 about 335
+Lookup inputs             about 350
+Configuration inputs      about 270
+Configuration outputs     about 205
+Responses                 about 330
 ========================  =====================
 
 Wire capacity

@@ -584,19 +584,34 @@ detailed_placement
 # Placement estimates read run 9's register arrivals 17 ps (one standard deviation) from their extracted values and
 # global-route estimates 7 ps. On run 10's tree the first global route put slice 5's response registers 82 ps ahead
 # of the mean arrival, on a branch that the balance above had left alone, and sign-off found the same registers
-# early. So the balance runs again on global routes, which are built from scratch for each round and discarded: the
-# route stage routes the repaired netlist anew.
+# early. So the balance runs again on global routes, which are discarded afterwards: the route stage routes the
+# repaired netlist anew.
+# A second global_route in one session does not route the nets that changed since the first. Up to release 1.2 each
+# round after the first was estimated with about a thousand pins off their routes (EST-0026), the new balance
+# buffers' nets among them, and the decisions taken on it put port registers up to 50 ps from the mean that a fresh
+# route of the same tree showed. So the first route is full and each later one routes, incrementally, what the
+# balance and the detailed placer changed.
+set clock_route_open 0
 proc clock_route_estimate {} {
+    global clock_route_open
     detailed_placement
-    global_route -congestion_iterations 30
+    if {$clock_route_open} {
+        global_route -end_incremental -congestion_iterations 30
+    } else {
+        global_route -congestion_iterations 30
+    }
     estimate_parasitics -global_routing
+    global_route -start_incremental
+    set clock_route_open 1
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 balance_clock_arrivals cts_route clock_route_estimate 2 0
+balance_port_registers clock_route_estimate 28 28
 detailed_placement
-balance_trim clock_route_estimate 35 25
-detailed_placement
+global_route -end_incremental -congestion_iterations 30
+estimate_parasitics -global_routing
+report_port_registers cts_route
 read_constraints func
 estimate_parasitics -placement
 stitch_scan_chains_by_leaf

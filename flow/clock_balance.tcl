@@ -202,21 +202,28 @@ proc balance_leaves {pin arrivals} {
     return $leaves
 }
 
-# Balance buffers taken out above late port registers
-# The last round on global routes inserts buffers that nothing measures before repair, and every round routes the
-# block afresh, so a branch that read early in that round's route can end late. In run 17 the second round raised
-# slice 3's response valid, hit and uncorrectable registers to 57 ps after the mean at SS (a new global route of its
-# tree stage read +56.8 ps, sign-off +56.6 ps against 41.65). So the tree is estimated once more, and each port
-# register that stands more than late ps after the mean at SS or FF loses balance buffers on its clock path, from the
-# register up, until it is back under that, as long as no port register below a buffer falls more than early ps before
-# the mean. Both bounds stay inside the 41.65 ps rule by at least the 7 ps (one standard deviation) by which
-# global-route estimates read the routed arrivals off.
-proc balance_trim {estimate_command late early} {
+# Port registers brought within the rule's bounds
+# The last round on global routes inserts buffers that nothing measures before repair, so a branch that read early in
+# that round's route can end late. In run 17 the second round raised slice 3's response valid, hit and uncorrectable
+# registers to 57 ps after the mean at SS (sign-off +56.6 ps against 41.65). So the tree is estimated once more, and
+# each port register that stands more than late ps after the mean at SS or FF loses balance buffers on its clock
+# path, from the register up, as long as no port register below a buffer falls more than early ps before the mean.
+# The early side gets the opposite step. A port register more than early ps before the mean at SS or FF is mostly a
+# lone free register on a short wire, which the balance leaves alone because the branch above it is on time at the
+# other corner (on run 18's placement with spare cells, slice 3's resp_valid read -49.0 ps at SS and -20.1 ps at FF).
+# The early port registers of one clock net are moved behind a chain of buffers of their own, as many as bring the
+# earliest up without taking the latest over late ps, at the balance's step per buffer and the FF step scaled by the
+# ratio of the two means. Both bounds stay inside the release's 35 ps rule by the 7 ps (one standard deviation) by
+# which global-route estimates read the routed arrivals off.
+proc balance_port_registers {estimate_command late early} {
+    global clock_balance_step clock_balance_cell
     {*}$estimate_command
     set arrivals [balance_arrivals]
     lassign [register_arrivals $arrivals] slow_values fast_values
     set mean_slow [expr {[tcl::mathop::+ {*}$slow_values] / [llength $slow_values]}]
     set mean_fast [expr {[tcl::mathop::+ {*}$fast_values] / [llength $fast_values]}]
+    set step_slow $clock_balance_step
+    set step_fast [expr {$clock_balance_step * $mean_fast / $mean_slow}]
     set port_pins [port_register_clock_pins]
     set offsets [dict create]
     foreach pin $port_pins {
@@ -270,8 +277,39 @@ proc balance_trim {estimate_command late early} {
         }
     }
 
-    # The netlist changes only once every decision is made, on the timing of one estimate. Each buffer's loads go to
-    # its input net, and the buffer and its output net go.
+    # Early port registers by the clock net that drives them
+    set early_groups [dict create]
+    dict for {pin offset} $offsets {
+        lassign $offset slow fast
+        if {$slow < -$early || $fast < -$early} {
+            dict lappend early_groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        }
+    }
+    set chains [dict create]
+    dict for {net pins} $early_groups {
+        set earliest_slow 1e9
+        set earliest_fast 1e9
+        set latest_slow -1e9
+        set latest_fast -1e9
+        foreach pin $pins {
+            lassign [dict get $offsets $pin] slow fast
+            set earliest_slow [expr {min($earliest_slow, $slow)}]
+            set earliest_fast [expr {min($earliest_fast, $fast)}]
+            set latest_slow [expr {max($latest_slow, $slow)}]
+            set latest_fast [expr {max($latest_fast, $fast)}]
+        }
+        set wanted [expr {int(ceil(max((-$early - $earliest_slow) / $step_slow, (-$early - $earliest_fast) / $step_fast)))}]
+        set allowed [expr {int(floor(min(($late - $latest_slow) / $step_slow, ($late - $latest_fast) / $step_fast)))}]
+        set buffers [expr {min($wanted, $allowed)}]
+        puts [format "clock port registers: %d early on %s, %.1f ps at SS and %.1f at FF from the mean, %d buffers" \
+            [llength $pins] $net $earliest_slow $earliest_fast [expr {max($buffers, 0)}]]
+        if {$buffers > 0} {
+            dict set chains $net [list $buffers $pins]
+        }
+    }
+
+    # The netlist changes only once every decision is made, on the timing of one estimate. A trimmed buffer's loads go
+    # to its input net, and the buffer and its output net go.
     set block [ord::get_db_block]
     dict for {name entry} $taken {
         lassign $entry delay_slow delay_fast pin
@@ -286,9 +324,35 @@ proc balance_trim {estimate_command late early} {
         }
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
-        puts [format "clock balance trim: %s out (%.1f ps at SS, %.1f at FF), for %s" $name $delay_slow $delay_fast $pin]
+        puts [format "clock port registers: %s out (%.1f ps at SS, %.1f at FF), for %s" $name $delay_slow $delay_fast $pin]
     }
-    set removed [dict size $taken]
-    puts "clock balance trim: [llength $late_pins] port registers over $late ps after the mean, $removed buffers taken out"
-    return $removed
+    set counter 0
+    dict for {net entry} $chains {
+        lassign $entry buffers pins
+        for {set i 0} {$i < $buffers} {incr i} {
+            incr counter
+            insert_buffer -buffer_cell $clock_balance_cell -load_pins [get_pins $pins] \
+                -buffer_name clock_delay_port_$counter -net_name clock_delay_port_net_$counter
+        }
+    }
+    puts "clock port registers: [llength $late_pins] over $late ps after the mean, [dict size $taken] buffers taken out;\
+        [dict size $early_groups] clock nets with port registers over $early ps before it, $counter buffers put in"
+}
+
+# Port registers against the mean clock arrival, printed for the log
+proc report_port_registers {stage} {
+    set arrivals [balance_arrivals]
+    lassign [register_arrivals $arrivals] slow_values fast_values
+    set mean_slow [expr {[tcl::mathop::+ {*}$slow_values] / [llength $slow_values]}]
+    set mean_fast [expr {[tcl::mathop::+ {*}$fast_values] / [llength $fast_values]}]
+    set slow_offsets {}
+    set fast_offsets {}
+    foreach pin [port_register_clock_pins] {
+        lassign [dict get $arrivals $pin] slow fast
+        lappend slow_offsets [expr {$slow - $mean_slow}]
+        lappend fast_offsets [expr {$fast - $mean_fast}]
+    }
+    puts [format "clock port registers, %s: %d registers, %+.1f to %+.1f ps from the mean at SS, %+.1f to %+.1f at FF" \
+        $stage [llength $slow_offsets] [tcl::mathfunc::min {*}$slow_offsets] [tcl::mathfunc::max {*}$slow_offsets] \
+        [tcl::mathfunc::min {*}$fast_offsets] [tcl::mathfunc::max {*}$fast_offsets]]
 }

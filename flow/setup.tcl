@@ -71,20 +71,28 @@ proc allow_slvt {} {
     set_dont_use $::dont_use_cells
 }
 
-# Clock pins of the registers on port paths: the register at the end of each functional input's worst path and
-# at the start of each functional output's
+# Clock pins of the registers on port paths: every flop that a functional input reaches without passing another
+# register, and every flop that starts a path to a functional output, as sign-off counts them
+# Up to release 1.2 only the register at the end of each port's worst path counted, 645 against sign-off's 843.
 proc port_register_clock_pins {} {
+    set flops [dict create]
+    foreach cell [all_registers -edge_triggered -cells] {
+        if {![string match fake* [get_property $cell ref_name]]} {
+            dict set flops [get_full_name $cell] 1
+        }
+    }
     set pins {}
     foreach port [get_ports {lookup_* resp_* cfg_*}] {
         if {[get_property $port direction] eq "input"} {
-            set paths [find_timing_paths -from $port -path_delay max]
-            set end endpoint
+            set ends [get_fanout -from $port -endpoints_only -flat]
         } else {
-            set paths [find_timing_paths -to $port -path_delay max]
-            set end startpoint
+            set ends [get_fanin -to $port -startpoints_only -flat]
         }
-        foreach path $paths {
-            lappend pins [get_full_name [get_cells -of_objects [get_property $path $end]]]/CLK
+        foreach pin $ends {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $flops $cell]} {
+                lappend pins $cell/CLK
+            }
         }
     }
     return [lsort -unique $pins]

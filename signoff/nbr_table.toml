@@ -59,3 +59,9 @@ mode = "func"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Port registers within 35 ps of the mean clock arrival at every corner, tighter than the 5% of the period that the
+# clocks check allows, because a metal-only change cannot balance the tree again
+[[goal]]
+figure = "port_skew_ns"
+max = 0.035
