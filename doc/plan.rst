@@ -248,7 +248,11 @@ two more buffer levels than the free registers. Several steps follow the builder
   placement estimates read the routed arrivals 17 ps (one standard deviation) off and global-route estimates 7 ps.
   The first global route is full and each later one routes incrementally what changed. A second full
   ``global_route`` in one session leaves the changed nets without routes, and up to release 1.2 every round after the
-  first was estimated with about a thousand pins off their routes, the new balance buffers' nets among them.
+  first was estimated with about a thousand pins off their routes, the new balance buffers' nets among them. The
+  global routes of the tree and route stages are resistance-aware. The default router detoured clock trunks while it
+  removed overflow, differently from one route to the next, so a tree balanced on one route stood up to 68 ps off at
+  a port register on the next (first release 1.3 trial). Resistance-aware routes keep the trunks direct, and a fresh
+  route of the balanced tree then read the port registers as the balance had left them.
 - After the last round the tree is estimated again, and every port register that stands more than 28 ps after the
   mean at SS or FF loses balance buffers on its clock path, from the register up, as long as no port register below
   the buffer falls more than 28 ps before the mean. The port registers of one clock net that stand more than 28 ps

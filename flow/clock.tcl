@@ -591,14 +591,20 @@ detailed_placement
 # buffers' nets among them, and the decisions taken on it put port registers up to 50 ps from the mean that a fresh
 # route of the same tree showed. So the first route is full and each later one routes, incrementally, what the
 # balance and the detailed placer changed.
+# The routes are resistance-aware. The default router detoured clock trunks in its overflow passes: on the first
+# trial of release 1.3 a fresh route of the finished tree gave one four-load trunk net 56 ps at SS against 13 ps on
+# placement, the registers spread 444 to 601 ps at SS, and port registers stood up to 68 ps after the mean, although
+# the balance's own routes had read them within 28 ps. With resistance-aware routes on the same placement the
+# registers spread 413 to 468 ps, and a fresh route of the finished tree read the port registers within -20.2 to
+# +22.3 ps at SS and -8.4 to +10.0 ps at FF, as the balance's last route did. The route stage routes the same way.
 set clock_route_open 0
 proc clock_route_estimate {} {
     global clock_route_open
     detailed_placement
     if {$clock_route_open} {
-        global_route -end_incremental -congestion_iterations 30
+        global_route -end_incremental -congestion_iterations 30 -resistance_aware
     } else {
-        global_route -congestion_iterations 30
+        global_route -congestion_iterations 30 -resistance_aware
     }
     estimate_parasitics -global_routing
     global_route -start_incremental
@@ -609,7 +615,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 balance_clock_arrivals cts_route clock_route_estimate 2 0
 balance_port_registers clock_route_estimate 28 28
 detailed_placement
-global_route -end_incremental -congestion_iterations 30
+global_route -end_incremental -congestion_iterations 30 -resistance_aware
 estimate_parasitics -global_routing
 report_port_registers cts_route
 read_constraints func

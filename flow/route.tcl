@@ -11,9 +11,12 @@ set_cell_choices
 detailed_placement
 
 # Signals on M2 to M7, clocks from M4 up
+# The routes are resistance-aware, as in the tree stage, so the clock nets follow the routes that the balance was
+# measured on (see flow/clock.tcl).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/route.congestion.rpt -verbose
+global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $report_dir/route.congestion.rpt \
+    -verbose
 
 # Hold delay where the repair stops
 # repair_timing -hold leaves some input paths at RSZ-0064 (run 6: cfg_out_ready into cfg_out_last and the agent,
@@ -107,7 +110,8 @@ foreach round {1 2} {
     repair_design -slew_margin 25 -cap_margin 25
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair_$round.rpt
+    global_route -end_incremental -resistance_aware \
+        -congestion_report_file $report_dir/route.congestion_repair_$round.rpt
     estimate_parasitics -global_routing
     report_stage_timing global_route_$round
 }
