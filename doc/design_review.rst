@@ -204,7 +204,7 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - serious
      - ``flow/spares.tcl`` joins the supplies before it sets ``dont_touch``. ``make spare-report`` fails on a spare
        supply pin without a net, as it did on that trial.
-     - ``make spare-report`` and sign-off ``grid`` (run 19)
+     - ``make spare-report`` and sign-off ``grid`` (run 20)
    * - 30
      - The port-register rule of 35 ps was neither met nor checked. On the first trial's tree the trim took out no
        buffer with 56 port registers over its bound, because the balance's second and later global routes left about a
@@ -212,17 +212,19 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
        +50 ps at SS, and nothing raised an early register whose branch was on time at FF. The flow also counted 645 port
        registers against sign-off's 843.
      - serious
-     - Later global routes of the balance are incremental. The port-register step also gives early port registers a
-       buffer chain of their own, counts every register that a port reaches or that reaches a port, and the tree stage
-       logs the range after it. The sign-off configuration holds ``port_skew_ns`` to 35 ps.
-     - Sign-off ``clocks`` and goal ``port_skew_ns`` (run 19)
+     - Later global routes of the balance are incremental, and every global route of the tree and route stages is
+       resistance-aware, since the default router detoured clock trunks differently from one route to the next
+       ("Run records", section "Release 1.3 trials on the tree stage"). The port-register step also gives early port
+       registers a buffer chain of their own, counts every register that a port reaches or that reaches a port, and
+       the tree stage logs the range after it. The sign-off configuration holds ``port_skew_ns`` to 35 ps.
+     - Sign-off ``clocks`` and goal ``port_skew_ns`` (run 20)
    * - 31
      - The configuration agent's registers stand mostly inside the westmost bank channel, and the agent cluster sat in
        the south band: 95 of its 246 named register inputs had less setup slack than a one-gate fix from the nearest
        spare would cost.
      - serious
      - Two full clusters stand inside that channel, which carries the least crossbar traffic.
-     - ``make spare-report`` cluster table (run 19)
+     - ``make spare-report`` cluster table (run 20)
    * - 32
      - The plan's cost of a fix at 30 um (70 ps) used an LVT driver and the average wire resistance. Timed with an RVT
        driver and M2 and M3 resistance it is about 85 ps, and 50 um for a flop about 115 ps.
@@ -240,4 +242,4 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - ``make spare-report`` passed a database whose spare flops were on no chain.
      - minor
      - It fails unless every spare flop is on a chain and its scan enable comes from ``scan_en``.
-     - ``make spare-report`` on the first test database, which failed (run 19 passes)
+     - ``make spare-report`` on the first test database, which failed (run 20)

@@ -7,9 +7,9 @@ reorder SRAM and response logic in the south band. This record describes the flo
 integrates the block or changes it. The plan and its reasons are given in "Neighbor table design plan", section
 "Floorplan", and what the chip sees at the block's boundary in "Neighbor table integration notes".
 
-The tables under Tables are generated from run 18's final database, its sign-off IR drop reports and its clock
+The tables under Tables are generated from run 20's final database, its sign-off IR drop reports and its clock
 reports by ``make floorplan-record``, which needs a finished ``make signoff`` and is run again after every clean run
-("Run records", section "Run 18, release 1.2"). Figures in the text name their run, mostly run 6, the first clean
+("Run records", section "Run 20, release 1.3"). Figures in the text name their run, mostly run 6, the first clean
 ``make signoff``. The floorplan, the grid and the pins are the same in both runs, and the clock tree is not.
 
 Outline and rows
@@ -115,20 +115,21 @@ and a chain of three BUFx24 delay buffers that the builder puts ahead of the fre
 every register and every SRAM clock pin. The tree has 171 clock gates, all ``ICGx4_ASAP7_75t_L``. The RTL
 instantiates ICGx1, and the clock tree stage swaps every gate to ICGx4, because an ICGx1 takes about 220 ps to drive an
 SRAM clock pin. Of the gates, 32 drive one SRAM clock pin each (one per bank SRAM, and a read and a write clock per
-reorder SRAM). The other 139 gate register groups of 15 to 77 registers, 7,946 registers in all, and 2,137 registers
-hang on the free tree.
+reorder SRAM). The other 139 gate register groups of 15 to 77 registers, 7,946 registers in all, and 2,205 registers
+hang on the free tree, the 68 spare flops among them.
 
-The tree builder used BUFx24, BUFx12 and BUFx8 repeaters. Below the gates, 1,154 of its BUFx24 that drive loads within
-50 um become BUFx12. The balance step that follows added 928 BUFx4 delay buffers ahead of the early branches, and
-the step after its last round took 2 of them out again ("Neighbor table design plan", section "Clocking, scan and
-clock gating"). In run 18 a register sits 7 to 16 buffers below the ``clk`` pin, 0 to 7 of them balance buffers, and
-an SRAM clock pin 7 to 13 (``make clock-report`` gives the figures of every register group).
+The tree builder used BUFx24, BUFx12 and BUFx8 repeaters. Below the gates, 1,160 of its BUFx24 that drive loads within
+50 um become BUFx12. The balance step that follows added 1,177 BUFx4 delay buffers ahead of the early branches, 730
+on placement estimates and 447 on resistance-aware global routes, and the port-register step after its last round
+found nothing to take out or put in ("Neighbor table design plan", section "Clocking, scan and clock gating"). In run
+20 a register sits 7 to 14 buffers below the ``clk`` pin, 0 to 5 of them balance buffers, and an SRAM clock pin 7 to
+12 (``make clock-report`` gives the figures of every register group).
 
-The clock report of run 18's final database, extracted, gives the registers an insertion delay of 436.0 to 567.4 ps
-at SS (mean 476.3 ps) and 267.2 to 419.8 ps at FF (mean 307.6 ps). The SRAM clock pins arrive earlier, which helps
+The clock report of run 20's final database, extracted, gives the registers an insertion delay of 396.9 to 456.7 ps
+at SS (mean 420.8 ps) and 250.5 to 292.3 ps at FF (mean 266.8 ps). The SRAM clock pins arrive earlier, which helps
 their read paths. The report's SRAM group counts 24 of the 32 SRAM clock pins that the netlist has, and which ones it
-leaves out has not been checked. The 645 port registers that the report finds arrive from 450.3 to 518.2 ps at SS and
-from 279.8 to 340.7 ps at FF. Sign-off judges the port registers on its own set of registers and its own mean, and
+leaves out has not been checked. The 833 port registers that the report finds arrive from 396.9 to 446.5 ps at SS and
+from 254.9 to 282.4 ps at FF. Sign-off judges the port registers on its own set of registers and its own mean, and
 its result is given in "Neighbor table integration notes", section "Port timing".
 
 Scan chains
@@ -139,14 +140,28 @@ chains. After global placement the flops are first split by height into eight gr
 from west to east, so that placement and repair see a chain. Once the tree is balanced the chains are stitched again
 by clock leaf: the flops of one leaf net follow each other, the leaves are dealt to eight bands by height (chain 0 in
 the south) and evened out to one flop, and each chain visits its band's leaves from west to east, from
-``scan_in[k]`` to ``scan_out[k]``. In run 18 each chain has 1,260 or 1,261 flops on 1,564 leaf nets, and 149 of the
-1,567 hops between leaves go to a leaf clocked more than 5 ps later at FF. The scan wire, counted from each flop to
-the one ahead of it, is 25.8 mm, against 39.4 mm stitched by location on the same placement.
+``scan_in[k]`` to ``scan_out[k]``. In run 20 each chain has 1,268 or 1,269 flops, the 68 spare flops among them, on
+1,792 leaf nets, and 176 of the 1,803 hops between leaves go to a leaf clocked more than 5 ps later at FF. The scan
+wire, counted from each flop to the one ahead of it, is 27.2 mm, against 39.9 mm stitched by location on the same
+placement.
 
-Between flops the chains pass through the hold delay cells that the repair added on scan inputs, 558 of them in run
-18 against 3,464 in run 16. Because the chains are stitched by placement and by the tree, their members and lengths
+Between flops the chains pass through the hold delay cells that the repair added on scan inputs, 547 of them in run
+20 against 3,464 in run 16. Because the chains are stitched by placement and by the tree, their members and lengths
 can change from run to run. "Neighbor table integration notes", section "Scan", gives the pin positions and the
 polarity of each chain.
+
+Spare cells
+-----------
+
+1,000 spare cells stand in 50 clusters for later metal-only changes ("Neighbor table design plan", section "Spare
+cells"). The global placement stage adds them (``flow/spares.tcl``) after the placer has run, each on the legal site
+nearest its cluster's centre, and leaves them FIRM. Per slice there are two full clusters in the north band at the
+band's centre height, a quarter of the slice pitch either side of the channel's centre line, and a small cluster at
+each mouth of the bank channel, in the first row outside it. The south band has two clusters in each gap between the
+reorder SRAMs, at the band's centre height, and the westmost channel, which holds most of the configuration agent,
+two full clusters inside it. The spare flops are on the free clock tree and in the chains. The tables at the end list
+the clusters, their cells and the farthest distance from a standard cell to a spare of each kind, generated by
+``scripts/spare_report.py`` from the same final database.
 
 Changing the floorplan
 ----------------------
@@ -166,3 +181,5 @@ Tables
 ------
 
 .. include:: floorplan_tables.rst
+
+.. include:: spare_tables.rst

@@ -7,9 +7,9 @@ against route lookup and its long south edge against egress rewrite. It has one 
 interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
 time and test the block.
 
-The figures below come from run 18, the ``make signoff`` of release 1.2 from an empty build folder ("Run records",
-section "Run 18, release 1.2"), which gave SIGNOFF PASS. Release 1.2 changed the clock tree, the scan chains and the
-hold repair, and no pin, outline or power grid. What the sign-off does not cover is listed under Known limits.
+The figures below come from run 20, the ``make signoff`` of release 1.3 from an empty build folder ("Run records",
+section "Run 20, release 1.3"), which gave SIGNOFF PASS. Release 1.3 added the spare cells and changed the routes of
+the clock tree, and no pin, outline or power grid. What the sign-off does not cover is listed under Known limits.
 
 Instantiation
 -------------
@@ -202,10 +202,10 @@ Clock
 
 ``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin,
 through the clock gates, to every register and SRAM clock pin. The Liberty models carry the block's insertion delay
-as the clock tree path of the ``clk`` pin (333 to 556 ps at SS in run 18, given for every corner under Port timing)
+as the clock tree path of the ``clk`` pin (308 to 446 ps at SS in run 20, given for every corner under Port timing)
 and includes it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
-mean arrival at the registers, from which the port budgets count, was 445.9 ps at SS, 346.1 ps at TT and 288.4 ps at
-FF in run 18's sign-off. The ``clk`` pin presents 2.48 fF at SS in the max library and 1.81 fF in the min library.
+mean arrival at the registers, from which the port budgets count, was 393.8 ps at SS, 302.5 ps at TT and 250.1 ps at
+FF in run 20's sign-off. The ``clk`` pin presents 2.48 fF at SS in the max library and 1.81 fF in the min library.
 
 Reset
 -----
@@ -249,9 +249,10 @@ The budgets are the delays outside the block, counted from the mean clock arriva
 register that is clocked at that arrival has the budget for its wire and logic, and the minimum delay is 0 on every
 port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. Sign-off times both
 modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit within 5% of the
-period (41.65 ps) of the mean arrival, and in run 18 they were within 41.0 ps at SS, 33.0 ps at TT and 29.8 ps at FF.
+period (41.65 ps) of the mean arrival, and the block holds them within 35 ps, so that a metal-only change leaves
+room. In run 20 they were within 24.5 ps at SS, 15.6 ps at TT and 19.2 ps at FF.
 
-The Liberty columns give what the models of run 18 carry with ideal edges, relative to a rising edge at the ``clk``
+The Liberty columns give what the models of run 20 carry with ideal edges, relative to a rising edge at the ``clk``
 pin and with the insertion delay included. For inputs they give the largest setup and hold constraint of the group,
 and for outputs the earliest change (min library) to the latest delay (max library) at 5 fF. ``make
 liberty-summary`` prints them from the built models.
@@ -266,54 +267,54 @@ liberty-summary`` prints them from the built models.
      - Liberty FF
    * - ``clk``
      - 833 ps period, uncertainty 25 ps setup and 8 ps hold
-     - insertion 333 to 556 ps
-     - 253 to 468 ps
-     - 208 to 415 ps
+     - insertion 308 to 446 ps
+     - 234 to 348 ps
+     - 192 to 293 ps
    * - ``lookup_valid``, ``lookup_index``
      - input 375 ps
-     - setup -68 ps, hold 373 ps
-     - setup -80 ps, hold 296 ps
-     - setup -79 ps, hold 253 ps
+     - setup -9 ps, hold 330 ps
+     - setup -39 ps, hold 257 ps
+     - setup -48 ps, hold 215 ps
    * - ``lookup_ready``
      - output 375 ps
-     - 537 to 680 ps
-     - 407 to 505 ps
-     - 331 to 405 ps
+     - 497 to 634 ps
+     - 374 to 468 ps
+     - 302 to 374 ps
    * - ``resp_*``
      - output 333 ps
-     - 484 to 668 ps
-     - 363 to 505 ps
-     - 293 to 414 ps
+     - 455 to 640 ps
+     - 345 to 473 ps
+     - 279 to 375 ps
    * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
      - input 458 ps
-     - setup -144 ps, hold 353 ps
-     - setup -122 ps, hold 286 ps
-     - setup -104 ps, hold 249 ps
+     - setup -92 ps, hold 299 ps
+     - setup -89 ps, hold 240 ps
+     - setup -82 ps, hold 207 ps
    * - ``cfg_out_ready``
      - input 458 ps
-     - setup -141 ps, hold 350 ps
-     - setup -137 ps, hold 290 ps
-     - setup -132 ps, hold 255 ps
+     - setup -114 ps, hold 310 ps
+     - setup -106 ps, hold 249 ps
+     - setup -98 ps, hold 216 ps
    * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
      - output 458 ps
-     - 498 to 677 ps
-     - 384 to 511 ps
-     - 317 to 416 ps
+     - 446 to 616 ps
+     - 340 to 460 ps
+     - 277 to 370 ps
    * - ``scan_in``
      - input 417 ps
-     - setup -113 ps, hold 354 ps
-     - setup -124 ps, hold 284 ps
-     - setup -127 ps, hold 243 ps
+     - setup -75 ps, hold 316 ps
+     - setup -93 ps, hold 250 ps
+     - setup -99 ps, hold 214 ps
    * - ``scan_out``
      - output 417 ps
-     - 514 to 718 ps
-     - 391 to 530 ps
-     - 320 to 422 ps
+     - 472 to 729 ps
+     - 354 to 556 ps
+     - 287 to 454 ps
    * - ``rst_n``
      - 833 ps from the pin to the synchronizer, no hold
-     - setup 82 ps
-     - setup 60 ps
-     - setup 47 ps
+     - setup 58 ps
+     - setup 38 ps
+     - setup 30 ps
    * - ``scan_en``
      - static in both modes
      - no arc
@@ -334,7 +335,7 @@ The block has M1 and M2 rails, M5 straps and an M8 and M9 mesh, and it routes si
 its M9 straps, 18 for ``VDD`` and 18 for ``VSS``, and the chip grid connects to them. Since the abstract obstructs M8
 and M9 over the whole block, the chip reaches the pins from the layer above, or with M9 straps of its own on the same
 tracks, and runs no M8 across the block. The tracks are set in the flow with the widths, pitches and offsets below, and
-the centres are those of the run 18 database, in the block's coordinates (origin at the south-west corner of the die,
+the centres are those of the run 20 database, in the block's coordinates (origin at the south-west corner of the die,
 the core starting 1.08 um in from every edge).
 
 .. list-table::
@@ -368,13 +369,13 @@ offset, or on a multiple of it, lands on every pin or on a regular subset.
 
 The static IR-drop limit of 2.5% per rail (17.5 mV at 0.70 V) is this block's own share, from its M9 pins to its
 cells. Sign-off holds every M9 pin at the ideal supply and loads the block with the power of the workload bench
-(144.7 mW in run 18, 109.2 mW of it in the macros).
+(144.2 mW in run 20, 109.2 mW of it in the macros).
 
 =======  ==============  ===================  ===============================================
 Rail     Worst drop      Share of 2.5%        Where
 =======  ==============  ===================  ===============================================
 VDD      13.6 mV         1.94%                reorder SRAM of slice 7, x = 387.4 um, y = 15.0 um
-VSS      15.1 mV         2.15%                same place
+VSS      15.0 mV         2.15%                same place
 =======  ==============  ===================  ===============================================
 
 The worst point lies 11 um east of the last M9 pair, so the current covers that distance on M8. The drop of the chip
@@ -384,8 +385,8 @@ in "Neighbor table design plan", section "Power grid".
 Scan
 ----
 
-Every flop except the first stage of the reset synchronizer is a mux-D scan flop on one of eight chains, 10,082 flops
-in all. Once the clock tree is built, the flops of one clock leaf net are stitched one after another, the leaves
+Every flop except the first stage of the reset synchronizer is a mux-D scan flop on one of eight chains, 10,150 flops
+in all, 68 of them the spare flops (``spare_NN_flop_I``, see Metal-only changes). Once the clock tree is built, the flops of one clock leaf net are stitched one after another, the leaves
 are dealt to eight bands of equal count by height, chain 0 in the south, and each chain runs from its ``scan_in`` pin
 on the west edge to its ``scan_out`` pin on the east edge through the leaves of its band. The ASAP7 scan flops have
 only an inverted output, so a chain of odd length inverts the shifted pattern.
@@ -398,64 +399,64 @@ only an inverted output, so a chain of odd length inverts the shifted pattern.
      - ``scan_out`` (east, y)
      - Flops
      - Polarity
-     - First and last flop in run 18
+     - First and last flop in run 20
    * - 0
      - 1.404 um
      - 4.476 um
-     - 1,260
+     - 1,268
      - non-inverting
-     - ``gen_slice[0].u_reorder.resp_valid``, ``gen_slice[7].u_reorder.ready[20]``
+     - ``resp_mac[7]``, ``gen_slice[7].u_reorder.ready[17]``
    * - 1
      - 2.076 um
      - 11.244 um
-     - 1,260
-     - non-inverting
-     - ``cfg_out_data[26]``, ``gen_slice[7].u_reorder.head[2]``
+     - 1,269
+     - inverting
+     - ``cfg_out_data[26]``, ``gen_slice[2].u_bank.return_in[40]``
    * - 2
      - 2.748 um
      - 18.012 um
-     - 1,260
-     - non-inverting
-     - ``u_agent.result_high[26]``, ``gen_slice[7].u_reorder.u_sram.write_address[2]``
+     - 1,269
+     - inverting
+     - ``u_agent.header[26]``, ``gen_slice[4].u_bank.return_in[34]``
    * - 3
      - 3.372 um
      - 24.732 um
-     - 1,261
+     - 1,269
      - inverting
-     - ``u_agent.low_word[22]``, ``gen_slice[7].u_tag_delay.tag_line[0][15]``
+     - ``u_agent.low_word[31]``, ``gen_slice[7].u_bank.sram_upper``
    * - 4
      - 72.492 um
      - 75.420 um
-     - 1,260
+     - 1,268
      - non-inverting
-     - ``gen_slice[0].u_front.gen_queue[7].entries[1][15]``, ``gen_slice[6].u_front.outstanding[3]``
+     - ``gen_slice[0].u_front.gen_queue[7].entries[1][15]``, ``gen_slice[0].u_front.launch_row[8]``
    * - 5
      - 73.164 um
      - 81.948 um
-     - 1,260
-     - non-inverting
-     - ``gen_slice[0].u_front.outstanding[0]``, ``gen_slice[7].u_front.gen_queue[2].entries[1][1]``
+     - 1,269
+     - inverting
+     - ``gen_slice[0].u_front.outstanding[0]``, ``gen_slice[2].u_front.gen_queue[2].entries[3][10]``
    * - 6
      - 73.788 um
      - 88.476 um
-     - 1,260
-     - non-inverting
-     - ``gen_slice[0].u_front.entry[35]``, ``gen_slice[7].u_front.gen_queue[6].count[1]``
+     - 1,269
+     - inverting
+     - ``spare_01_flop_0``, ``spare_43_flop_0``
    * - 7
      - 74.460 um
      - 95.004 um
-     - 1,261
+     - 1,269
      - inverting
-     - ``gen_slice[0].u_front.entry[6]``, ``gen_slice[7].u_front.gen_queue[6].count[2]``
+     - ``gen_slice[0].u_front.entry[6]``, ``gen_slice[7].u_front.entry[11]``
 
 The chains are stitched by placement and by the clock tree, so their members and lengths can change from run to run.
 The netlist view is the reference for every run.
 
 ``scan_en`` selects shift and is also the test enable of every clock gate, so all internal clocks run while it is
 high. Shift runs on ``clk`` at 100 MHz, with ``scan_en`` high and ``rst_n`` held high, and the ``shift`` constraints
-give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 18 every shift path met
-setup by at least 4.72 ns at SS, and the 833 ps bound on ``rst_n`` by 745 ps. Hold in shift has the same worst paths
-as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 18 every
+give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 20 every shift path met
+setup by at least 4.66 ns at SS, and the 833 ps bound on ``rst_n`` by 770 ps. Hold in shift has the same worst paths
+as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 20 every
 chain returned its pattern after its length and with its polarity.
 
 ``scan_en`` is under case analysis in both modes, so no path from it is timed. The tester must let it settle before
@@ -501,18 +502,19 @@ the same.
 Known limits
 ------------
 
-Sign-off gives SIGNOFF PASS in run 18, as in runs 15 and 16. Hold at FF passes by 3.7 ps, on ``cfg_out_ready`` into
-``u_agent.pointer[0]``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the
-block's registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 18 the
-port registers stand within 41.0 ps of the mean clock arrival at SS (33.0 ps at TT, 29.8 ps at FF), 0.6 ps inside the
-41.65 ps allowed, every register clock pin is within 23.3 ps of slew at TT, and setup passes by 12.6 ps at SS.
+Sign-off gives SIGNOFF PASS in run 20, as in runs 15, 16 and 18. Hold at FF passes by 6.5 ps, on ``cfg_out_ready``
+into ``u_agent.state[4]``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the
+block's registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 20 the
+port registers stand within 24.5 ps of the mean clock arrival at SS (15.6 ps at TT, 19.2 ps at FF), inside the block's
+35 ps and the 41.65 ps allowed, every register clock pin is within 21.9 ps of slew at TT, and setup passes by 18.9 ps
+at SS.
 
-The timing models of run 18 were compared with the flat analysis of its final database on every port and kind of
+The timing models of run 20 were compared with the flat analysis of its final database on every port and kind of
 arc at SS, TT and FF (``make liberty-summary MODEL_COMPARE=1``), and none is optimistic. Under an empty top with the
-``func`` budgets they give every port group's worst setup and hold slack at SS and FF between 0.02 and 0.28 ps below
+``func`` budgets they give every port group's worst setup and hold slack at SS and FF between 0.02 and 0.29 ps below
 the flat analysis of the same budgets (``make view-readback``). That holds for the budgets' driver on ``clk``. With a
-``BUFx16f_ASAP7_75t_R`` on ``clk`` the hold checks at the outputs came out up to 0.02 ps optimistic at FF, as the
-Timing models section above says. Between the points of a table the analysis interpolates, which can err by a
+``BUFx16f_ASAP7_75t_R`` on ``clk`` the hold checks at the outputs came out up to 0.02 ps optimistic at FF on run 18's
+views, as the Timing models section above says. That case was not read back on run 20's views. Between the points of a table the analysis interpolates, which can err by a
 fraction of a picosecond either way. The models cover the ``func`` mode only.
 
 Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by

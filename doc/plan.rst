@@ -479,8 +479,8 @@ flop adds 71 to 78 ps over the direct path, rising, with an LVT or an RVT driver
 6 ps) and the 5% derate a fix costs about 85 ps. In run 18, 85% of the register inputs had more than 85 ps of setup
 slack at SS, so most fixes can take any spare within the reach. The configuration agent is the exception, with a
 median slack of 36 ps, and 170 of its 246 named registers stand in the westmost bank channel, so two full clusters
-stand inside that channel, at a third and two thirds of its height, which brings its cells within about 10 um of a
-spare of each kind. A spare flop adds a cycle, so it splits the path that it joins, and each half keeps a whole period
+stand inside that channel, at a third and two thirds of its height. In run 20 that put nine in ten of the agent's
+249 named cells within 11 um of a spare of each kind (median 6.6 um, farthest 23 um). A spare flop adds a cycle, so it splits the path that it joins, and each half keeps a whole period
 less the flop. 50 um of wire on each side costs about 115 ps at SS, which the halves of a control path can afford. The
 reach limits are therefore 30 um from every standard cell to the nearest spare of each logic kind and 50 um to the
 nearest spare flop, measured between cell centres in Manhattan distance by ``make spare-report``.

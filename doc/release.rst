@@ -1,6 +1,72 @@
 Neighbor table releases
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers, so that a functional fix found after the base layers are made can
+be taken in metal, and tightens the port-register rule to 35 ps, since a metal-only change cannot balance the tree
+again. It changes no RTL, no function, no pin, no outline and no power grid. It is commit ``bf92d39``; the commits
+after it change records and documents only. Release 1.2 is commit ``853f7ef`` and still builds from it.
+
+The global placement stage adds 1,000 spare cells in 50 clusters (``flow/spares.tcl``): inverters, buffers, NAND2,
+NOR2, AOI21, OAI21, AO22 (the kit has no multiplexer), XOR2 and scan flops, with a tie-high and a tie-low cell per
+cluster. The gates' inputs are tied through the cluster's tie cells, and gates, tie cells and tie nets are
+``dont_touch``. The spare flops are clocked from free leaves of the tree and stitched into the eight chains. The
+plan derives the mix, count and places ("Neighbor table design plan", section "Spare cells"), and ``make
+spare-report`` lists the spares and measures their reach. Three changes to the tree stage bring the port registers in:
+the balance's later global routes are incremental, since a second full route in one session left the changed nets
+unrouted; a last step takes balance buffers out above late port registers and puts a buffer chain in front of early
+ones, against 28 ps; and every global route of the tree and route stages is resistance-aware, since the default
+router detoured clock trunks differently from one route to the next. Run 19, the first full candidate without the
+last change, was stopped in detailed routing when a fresh route of its tree put port registers 68 ps after the mean
+("Run records", sections "Release 1.3 trials on the tree stage", "Run 19" and "Run 20").
+
+Run 20 built commit ``bf92d39`` with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean
+clone beside the lock, on 8 threads. Sign-off gave SIGNOFF PASS with the project's 35 ps goal on the port registers,
+the project's own checks passed, and ``signoff run --release`` on the same build gave SIGNOFF PASS.
+``make view-readback``, ``make liberty-summary MODEL_COMPARE=1``, ``make latency-table``, ``make hold-report``,
+``make clock-report``, ``make cell-report`` and ``make spare-report`` passed on its final database.
+
+=============================================  =======================  =======================  ====================
+Figure                                         Release 1.2 (run 18)     Release 1.3 (run 20)     Target
+=============================================  =======================  =======================  ====================
+Spare cells, clusters, share of placed cells   none                     1,000, 50, 1.98%         about 2%, met
+Farthest cell from a spare, logic, flop        \-                       28.4 um, 28.6 um         30 um, 50 um, met
+Port registers from the mean, SS, TT, FF       41.0, 33.0, 29.8 ps      24.5, 15.6, 19.2 ps      at most 35 ps, met
+Hold delay cells                               3,476                    2,500                    no more, met
+of them on scan inputs, functional inputs      558, 1,165               547, 477
+on SRAM inputs, on several classes             1,054, 699               1,033, 443
+Clock network power, workload                  13.28 mW                 13.65 mW                 reported
+Power outside the macros, total                35.5 mW, 144.7 mW        35.0 mW, 144.2 mW        reported
+of it spares                                   \-                       0.10 mW                  named
+Placed cells (taps and spares aside)           51,678                   50,395                   reported
+Cell area, wire length, utilization            8,117.4 um2, 468,009 um  8,056.9 um2, 443,766 um  reported
+                                               56.3%                    56.2%
+Register clock arrival at SS, mean             436 to 567 ps, 476 ps    397 to 457 ps, 421 ps
+Register clock arrival at FF, mean             267 to 420 ps, 308 ps    251 to 292 ps, 267 ps
+Balance buffers                                926                      1,177
+Setup at SS, hold at SS and FF                 +12.6, +15.0, +3.7 ps    +18.9, +14.7, +6.5 ps    at least 0, met
+Models against flat, every group, SS and FF    0.02 to 0.28 ps less     0.02 to 0.29 ps less      0 to 5 ps less
+=============================================  =======================  =======================  ====================
+
+The worst paths in run 20 are ``gen_slice[6].u_bank.read_data[20]`` to ``bank_result[65]`` for setup at SS,
+``cfg_out_ready`` into ``u_agent.state[4]`` for hold at FF, and a scan hop from slice 3's queue into slice 4's for
+hold at SS, in both modes. Every other figure of the specification holds as in release 1.2, with the latency table
+and the workload equal on the RTL and the final netlist: the goals of the bench (6.36 lookups per cycle, 11 cycles of
+latency, 7 of slot wait, 18 under load), the static IR drop (2.15% on ``VSS``), no SLVT cell, and the outline.
+
+Release 1.2's open items are closed: the hold delay cells (3,476 against its target of 3,000) are now 2,500, and the
+registers' clock, 15 ps later on average than in release 1.1, is now 40 ps earlier than in release 1.1 at SS and
+26 ps earlier at FF. What stays open: the balance puts in more buffers than before (1,177 against 926), and the clock
+network takes 0.37 mW more, because it raises the early branches to its percentile target on routes that are now
+nearly even. The route stage's hold margins were set from run 16, and run 20's resistance-aware global routes read
+the SRAM inputs' hold at FF 42 ps too optimistic at the 95th percentile against the 24 ps margin (``make hold-gap``),
+so hold, which passes by 6.5 ps, has less in hand there than the margins assume. A spare flop has no reset, so a fix
+that needs one spends a spare gate on it. The other limits of
+release 1.2 stay (typical-only SRAM Liberty, no LVS deck or antenna rules, DRC on 80 of 400 windows, models for the
+``func`` mode only, and the ``BUFx16f_ASAP7_75t_R`` case read back on run 18's views only).
+
 Release 1.2
 -----------
 

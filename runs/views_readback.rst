@@ -358,3 +358,17 @@ optimistic, and failed at FF on four groups that were 0.01 to 0.02 ps optimistic
       hold    310.87 flat   310.88 models   0.02  cfg_in_ready cfg_out_valid cfg_out_data[*] cfg_out_last  FAIL, the
                                                   models are optimistic
       hold    313.84 flat   313.85 models   0.01  scan_out[*]  FAIL, the models are optimistic
+
+Run 20
+------
+
+``make view-readback`` and ``make liberty-summary MODEL_COMPARE=1`` ran on run 20's views and final database, the
+release 1.3 build ("Run records", section "Run 20, release 1.3"), 4 threads. Both passed::
+
+    slow    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (cfg_in_last setup)
+    typical 1343 port figures, 0 optimistic, largest pessimism 0.01 ps (cfg_in_data[13] setup)
+    fast    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_max)
+    liberty_summary: PASS, no model optimistic and every group's worst port within 5 ps
+
+Under the empty top every port group has 0.03 to 0.29 ps less slack by the models than flat at SS, and 0.02 to 0.18 ps
+less at FF. The case with a ``BUFx16f_ASAP7_75t_R`` on ``clk`` was not read back on these views.
