@@ -43,6 +43,7 @@
       "+test=workload",
       "+test=latency",
       "+test=config",
+      "+test=counters",
       "+test=race",
       "+test=saturate",
       "+test=protocol",

@@ -351,14 +351,27 @@ status ``OK``.
 Error counters
 ~~~~~~~~~~~~~~
 
-Two 32-bit counters count the SRAM reads that decoded with a corrected error and with an uncorrectable error. Every
-read counts, a lookup's and a ``READ`` command's alike. Several reads can report in one cycle, and each is counted.
-The counters saturate at ``FFFF_FFFF`` and never wrap. They are zero after reset.
+Two 32-bit counters count the SRAM reads of lookups that decoded with a corrected error and with an uncorrectable
+error. They give the error rate that lookup traffic sees. A ``READ`` command is counted in neither counter, whatever
+its outcome, and reports that outcome in its own status word (``CORRECTED``, ``UNCORRECTABLE``). Diagnostic software
+tests the check and correct path by writing corrupted codewords with ``WRITE_RAW`` and reading them back with
+``READ``, and those reads must not show up as errors of the traffic. Several lookups can report in one cycle, and
+each is counted. The counters saturate at ``FFFF_FFFF`` and never wrap. They are zero after reset.
 
-``CLEAR_COUNTERS`` returns the counts and clears them in one step. Every event is counted exactly once, either in the
-values that it returns or in the counters after it. ``READ_COUNTERS`` returns a value that includes every event of a
-read that was answered before the command's header was accepted. ``SET_COUNTERS`` loads both counters, and events
-after it add to the loaded values.
+An event is a lookup's read that decoded with a corrected or an uncorrectable error. ``CLEAR_COUNTERS`` returns the
+counts and clears them in one step, and ``SET_COUNTERS`` loads both counters. All three counter commands act at one
+moment between the acceptance of the packet's last word and the appearance of its answer header on ``cfg_out``, and
+every event is counted exactly once against that moment:
+
+- The event of a lookup answered before the packet's last word is accepted comes before it. ``READ_COUNTERS`` and
+  ``CLEAR_COUNTERS`` return it, and ``SET_COUNTERS`` overwrites it.
+- The event of a lookup accepted after the answer header first appears comes after it, and adds to the counters that
+  the command leaves (zero after ``CLEAR_COUNTERS``, the loaded values after ``SET_COUNTERS``).
+- The event of a lookup in between falls on either side, once.
+
+For example, after ``WRITE_RAW`` stores a codeword with one flipped bit at entry 5, a ``READ`` of entry 5 is answered
+with ``CORRECTED`` and leaves both counters as they were, and three lookups of entry 5 then add 3 to the corrected
+count. Up to release 1.3 the ``READ`` also added 1.
 
 Reset notice
 ~~~~~~~~~~~~
@@ -391,6 +404,11 @@ The configuration access against lookups
 
 Counter reads and clears against error events
   Given above under error counters. No event is lost or counted twice.
+
+``READ`` commands and lookups on one corrupted entry
+  Each lookup's read is counted once and the ``READ`` is never counted, in whatever order they reach the bank and
+  however close together. The ``READ``'s status word and each lookup's ``resp_uncorrectable`` give the outcome of
+  their own read.
 
 Back-pressure on the answer stream
   While ``cfg_out_ready`` is low, the answer waits, and no further packet is accepted. Lookups are not affected.

@@ -172,7 +172,6 @@ class NeighborTable:
         if command == READ:
             word = self.table[index]
             data, outcome = decode(word)
-            self.count(outcome)
             status = {"ok": OK, "corrected": CORRECTED, "uncorrectable": UNCORRECTABLE}[outcome]
             return [header, status, data & 0xFFFF_FFFF, data >> 32]
 

@@ -74,7 +74,20 @@ class Configuration(unittest.TestCase):
             self.assertEqual(answer[2:], [low, high & 0x1FF_FFFF])
             self.assertEqual(self.table.lookup(0x010), m.Response(False, True, (1 << 48) - 1 if low else 0,
                                                                   0xFF if low else 0))
-        self.assertEqual(self.table.counters, [0, 4])
+        self.assertEqual(self.table.counters, [0, 2])
+
+    def test_read_commands_are_not_counted(self):
+        single = m.encode(m.entry(0x5, 1, True)) ^ 1 << 40
+        double = m.encode(m.entry(0x6, 2, True)) ^ 1 << 3 ^ 1 << 50
+        self.table.execute([header(m.WRITE_RAW, 0x005), single & 0xFFFF_FFFF, single >> 32])
+        self.table.execute([header(m.WRITE_RAW, 0x006), double & 0xFFFF_FFFF, double >> 32])
+        self.assertEqual(self.table.execute([header(m.READ, 0x005)])[1], m.CORRECTED)
+        self.assertEqual(self.table.execute([header(m.READ, 0x006)])[1], m.UNCORRECTABLE)
+        self.assertEqual(self.table.counters, [0, 0])
+        for _ in range(3):
+            self.table.lookup(0x005)
+        self.table.lookup(0x006)
+        self.assertEqual(self.table.counters, [3, 1])
 
     def test_counters_saturate_and_clear(self):
         word = m.encode(m.entry(1, 2, True)) ^ 1 << 9

@@ -222,6 +222,8 @@ module nbr_bank
     result_corrected <= decoded.corrected;
   end
 
+  // Only lookup reads are counted, since a READ command reports its outcome in its answer. A read that is not the
+  // agent's is a lookup's, and this form uses only registers that release 1.3 holds, so it could be made in metal.
   always_ff @(posedge clk) begin
     if (reset) begin
       result_valid <= 1'b0;
@@ -231,8 +233,8 @@ module nbr_bank
     end else begin
       result_valid <= read_lookup;
       result_config <= read_config;
-      event_corrected <= read_valid && decoded.corrected;
-      event_uncorrectable <= read_valid && decoded.uncorrectable;
+      event_corrected <= read_valid && !read_config && decoded.corrected;
+      event_uncorrectable <= read_valid && !read_config && decoded.uncorrectable;
     end
   end
 

@@ -360,6 +360,7 @@ module nbr_table_tb;
   logic    last_uncorrectable[8];
   logic [47:0] last_mac[8];
   logic [7:0]  last_egress[8];
+  longint      entry_lookups[4096];
 
   // Statistics
   longint responses_total;
@@ -396,6 +397,7 @@ module nbr_table_tb;
       error($sformatf("port %0d accepted a lookup with %0d already outstanding", p, pending[p].size()));
     pending[p].push_back(item);
     pending_bank[p][bank]++;
+    entry_lookups[index]++;
     if (pending[p].size() > max_outstanding[p])
       max_outstanding[p] = pending[p].size();
     lookups_accepted++;
@@ -552,12 +554,17 @@ module nbr_table_tb;
     longint          header_seen;
     longint          counts_seen;
     logic [31:0]     value[2];
+    logic [31:0]     seen[5];
   } answer_t;
 
   word_t       transmit[$];
   logic [31:0] packet[$];
   answer_t     answers[$];
+  answer_t     last_answer;
   int          packets_answered;
+  int          clears_answered;
+  longint      clear_returned[2];
+  int          corrupted_reads_answered;
   longint      answer_wait_max;
   longint      last_answer_wait;
   bit          out_hold;
@@ -571,6 +578,8 @@ module nbr_table_tb;
     answer.data[0] = header;
     answer.data[1] = 32'(status);
     answer.exact = 5'b11111;
+    for (int i = 0; i < 5; i++)
+      answer.seen[i] = '0;
     answer.command = 0;
     answer.version = -1;
     answer.last_word = cycle;
@@ -614,9 +623,6 @@ module nbr_table_tb;
                            (version.outcome == OUT_UNCORRECTABLE) ? ST_UNCORRECTABLE : ST_OK;
           answer.data[2] = version.data[31:0];
           answer.data[3] = {7'b0, version.data[56:32]};
-          if (version.outcome != OUT_CLEAN)
-            add_event(cycle, cycle, version.outcome == OUT_CORRECTED, version.outcome == OUT_CORRECTED,
-                      version.outcome == OUT_UNCORRECTABLE, version.outcome == OUT_UNCORRECTABLE);
         end
         CMD_WRITE: begin
           answer.version = add_version(index, encode({packet[2][24:0], packet[1]}), cycle);
@@ -677,6 +683,7 @@ module nbr_table_tb;
                       i == answers[0].words - 1));
     if (answers[0].shown <= i) begin
       answers[0].shown = i + 1;
+      answers[0].seen[i] = s_cfg_out_data;
       if (i == 0) begin
         answers[0].header_seen = cycle;
         if (answers[0].version >= 0)
@@ -700,8 +707,16 @@ module nbr_table_tb;
     if (answers[0].taken < answers[0].words)
       return;
     answer = answers.pop_front();
+    last_answer = answer;
     if (answer.command >= 0)
       packets_answered++;
+    if (answer.command == CMD_CLEAR_COUNTERS) begin
+      clears_answered++;
+      for (int k = 0; k < 2; k++)
+        clear_returned[k] += longint'(answer.value[k]);
+    end
+    if (answer.command == CMD_READ && answer.seen[1] inside {ST_CORRECTED, ST_UNCORRECTABLE})
+      corrupted_reads_answered++;
     if (answer.command == CMD_READ_COUNTERS || answer.command == CMD_CLEAR_COUNTERS ||
         answer.command == CMD_SET_COUNTERS) begin
       counter_check_t check;
@@ -2254,6 +2269,220 @@ module nbr_table_tb;
              packets_answered, counter_checks_done);
   endtask
 
+  // ------------------------------------------------------------------
+  // Error counters against READ commands
+
+  // Counter values read back when nothing else is in flight
+  task automatic expect_counters(string where, longint corrected, longint uncorrectable);
+    drain(2000);
+    send_counter_command(CMD_READ_COUNTERS);
+    wait_configuration(500);
+    if (longint'(last_answer.seen[2]) != corrected || longint'(last_answer.seen[3]) != uncorrectable)
+      error($sformatf("%s: counters %0d and %0d, expected %0d and %0d", where, last_answer.seen[2],
+                      last_answer.seen[3], corrected, uncorrectable));
+  endtask
+
+  task automatic expect_read_status(int index, int status);
+    send_read(index);
+    wait_configuration(500);
+    if (last_answer.seen[1] != 32'(status))
+      error($sformatf("READ of %03h: status %0d, expected %0d", index, last_answer.seen[1], status));
+  endtask
+
+  function automatic longint lookups_of(int indices[$]);
+    longint total = 0;
+    foreach (indices[i])
+      total += entry_lookups[indices[i]];
+    return total;
+  endfunction
+
+  // A READ of an entry and lookups of it, the lookups offered this many cycles after the READ's header is
+  // accepted, or before it when negative. read_first tells whether the READ's answer came before the response of
+  // the lookup on the offset's port.
+  task automatic read_beside_lookups(int index, int offset, bit all_ports, output bit read_first);
+    int port = (offset + 64) % 8;
+    wait_lookups(200);
+    wait_configuration(500);
+    if (offset < 0) begin
+      if (all_ports)
+        lookup_all_ports(index);
+      else
+        lookup_at_phase(port, index, -1);
+      run_cycles(-offset - 1);
+      send_read(index);
+    end else begin
+      send_read(index);
+      while (transmit.size() > 0)
+        step();
+      run_cycles(offset);
+      if (all_ports)
+        lookup_all_ports(index);
+      else
+        lookup_at_phase(port, index, -1);
+    end
+    wait_configuration(500);
+    wait_lookups(200);
+    read_first = last_answer.header_seen < last_response[port];
+  endtask
+
+  task automatic test_counters();
+    int single_entries[$];
+    int double_entries[$];
+    int single_hot[$];
+    int double_hot[$];
+    longint corrected;
+    longint uncorrectable;
+    int read_first_count = 0;
+    int lookup_first_count = 0;
+    logic [56:0] entry;
+
+    // A corrupted entry of each kind in every bank
+    for (int b = 0; b < 8; b++) begin
+      single_entries.push_back(make_index(b, 40 + b, b % 2));
+      double_entries.push_back(make_index(b, 80 + b, (b + 1) % 2));
+      entry = random_entry();
+      entry[56] = 1'b1;
+      send_write_raw(single_entries[b], flip_bits(encode(entry), 1));
+      send_write_raw(double_entries[b], flip_bits(encode(random_entry()), 2));
+    end
+    wait_configuration(2000);
+
+    // READs leave the loaded counts as they are
+    send_set_counters(32'd1000, 32'd2000);
+    wait_configuration(500);
+    expect_counters("counters loaded", 1000, 2000);
+    for (int b = 0; b < 8; b++) begin
+      expect_read_status(single_entries[b], ST_CORRECTED);
+      expect_read_status(double_entries[b], ST_UNCORRECTABLE);
+    end
+    expect_counters("READs of corrupted entries", 1000, 2000);
+
+    // Lookups of the same entries, one at a time and on every port at once
+    for (int b = 0; b < 8; b++) begin
+      lookup_at_phase(b, single_entries[b], -1);
+      lookup_at_phase((b + 3) % 8, single_entries[b], -1);
+      lookup_at_phase((b + 5) % 8, double_entries[b], -1);
+    end
+    expect_counters("lookups of corrupted entries", 1016, 2008);
+    lookup_all_ports(single_entries[2]);
+    lookup_all_ports(double_entries[6]);
+    expect_counters("lookups on every port", 1024, 2016);
+
+    // Every port on another bank in the same cycle, with a READ in flight
+    wait_lookups(200);
+    manual_lookups = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      lookup_valid[p] = 1'b1;
+      lookup_index[p*12 +: 12] = 12'(p < 5 ? single_entries[(p + 3) % 8] : double_entries[(p + 3) % 8]);
+    end
+    if (s_lookup_ready !== 8'hFF)
+      error($sformatf("counters: lookup_ready %b on idle ports", s_lookup_ready));
+    send_read(single_entries[3]);
+    step();
+    lookup_valid = '0;
+    manual_lookups = 1'b0;
+    expect_counters("lookups of every bank", 1029, 2019);
+
+    // Near the limit a READ adds nothing, and lookups stop at FFFF_FFFF
+    send_set_counters(32'hFFFF_FFFE, 32'hFFFF_FFFE);
+    wait_configuration(500);
+    expect_read_status(single_entries[0], ST_CORRECTED);
+    expect_read_status(double_entries[0], ST_UNCORRECTABLE);
+    expect_counters("READs near the limit", 64'hFFFF_FFFE, 64'hFFFF_FFFE);
+    lookup_at_phase(1, single_entries[0], -1);
+    lookup_at_phase(2, double_entries[0], -1);
+    expect_counters("lookups to the limit", COUNT_MAX, COUNT_MAX);
+    lookup_all_ports(single_entries[1]);
+    lookup_all_ports(double_entries[1]);
+    expect_read_status(single_entries[1], ST_CORRECTED);
+    expect_counters("lookups at the limit", COUNT_MAX, COUNT_MAX);
+
+    // Loads at the limit while lookup events arrive
+    uniform_traffic(100);
+    hot_entries = {single_entries, double_entries};
+    hot_share = 100;
+    for (int i = 0; i < 16; i++) begin
+      send_set_counters(32'hFFFF_FFFF - random_below(3), 32'hFFFF_FFFF - random_below(3));
+      send_counter_command(CMD_READ_COUNTERS);
+      wait_configuration(1000);
+    end
+    run_cycles(100);
+    expect_counters("loads at the limit", COUNT_MAX, COUNT_MAX);
+
+    // Clear at the limit
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    wait_configuration(500);
+    if (last_answer.seen[2] != 32'hFFFF_FFFF || last_answer.seen[3] != 32'hFFFF_FFFF)
+      error($sformatf("clear at the limit returned %0d and %0d", last_answer.seen[2], last_answer.seen[3]));
+    expect_counters("cleared", 0, 0);
+
+    // READ and lookups of one entry at every offset between them, in both orders
+    corrected = lookups_of(single_entries);
+    uncorrectable = lookups_of(double_entries);
+    for (int round = 0; round < 2; round++) begin
+      int bank = (round == 0) ? 0 : 7;
+      for (int offset = -16; offset <= 16; offset++) begin
+        bit read_first;
+        int index = (offset % 2 == 0) ? single_entries[bank] : double_entries[bank];
+        read_beside_lookups(index, offset, offset % 3 == 0, read_first);
+        if (read_first)
+          read_first_count++;
+        else
+          lookup_first_count++;
+      end
+    end
+    expect_counters("READs beside lookups", lookups_of(single_entries) - corrected,
+                    lookups_of(double_entries) - uncorrectable);
+    $display("counters: READ answered first %0d times, lookup first %0d times", read_first_count,
+             lookup_first_count);
+    if (read_first_count == 0 || lookup_first_count == 0)
+      error("counters: READ and lookups were not answered in both orders");
+
+    // Clears and reads among lookups and READs of the corrupted entries of one bank. Each event is counted once,
+    // in a clear's answer or in the counters left at the end.
+    send_counter_command(CMD_CLEAR_COUNTERS);
+    wait_configuration(500);
+    clears_answered = 0;
+    clear_returned[0] = 0;
+    clear_returned[1] = 0;
+    corrupted_reads_answered = 0;
+    corrected = lookups_of(single_entries);
+    uncorrectable = lookups_of(double_entries);
+    for (int round = 0; round < 2; round++) begin
+      int bank = (round == 0) ? 3 : 6;
+      single_hot = '{single_entries[bank]};
+      double_hot = '{double_entries[bank]};
+      for (int p = 0; p < 8; p++) begin
+        port_rate[p] = 60;
+        port_banks[p] = (p < 4) ? 8'(1 << bank) : 8'hFF;
+      end
+      hot_entries = {single_hot, double_hot};
+      hot_share = 60;
+      cfg_rate = 100;
+      cfg_entries = {single_hot, double_hot};
+      cfg_weight[KIND_READ] = 6;
+      cfg_weight[KIND_READ_COUNTERS] = 2;
+      cfg_weight[KIND_CLEAR_COUNTERS] = 2;
+      run_cycles(1200);
+      drain(2000);
+    end
+    corrected = lookups_of(single_entries) - corrected;
+    uncorrectable = lookups_of(double_entries) - uncorrectable;
+    send_counter_command(CMD_READ_COUNTERS);
+    wait_configuration(500);
+    $display("counters: %0d clears returned %0d and %0d, %0d and %0d left, for %0d and %0d lookup events and %0d READs of corrupted entries",
+             clears_answered, clear_returned[0], clear_returned[1], last_answer.seen[2], last_answer.seen[3],
+             corrected, uncorrectable, corrupted_reads_answered);
+    if (clear_returned[0] + longint'(last_answer.seen[2]) != corrected ||
+        clear_returned[1] + longint'(last_answer.seen[3]) != uncorrectable)
+      error($sformatf("counters: cleared and left %0d and %0d, lookup events %0d and %0d",
+                      clear_returned[0] + longint'(last_answer.seen[2]),
+                      clear_returned[1] + longint'(last_answer.seen[3]), corrected, uncorrectable));
+    if (clears_answered < 10 || corrupted_reads_answered < 20 || corrected == 0 || uncorrectable == 0)
+      error("counters: too few clears, READs or lookup events under mixed traffic");
+    $display("counters: %0d counter answers checked", counter_checks_done);
+  endtask
+
   // One process per test keeps each generated function small
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -2339,6 +2568,14 @@ module nbr_table_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "counters") begin
+      test_counters();
+      test_finished = 1'b1;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2394,6 +2631,13 @@ module nbr_table_tb;
     answer_wait_max = 0;
     last_answer_wait = 0;
     counter_checks_done = 0;
+    last_answer = new_answer('0, ST_OK);
+    clears_answered = 0;
+    clear_returned[0] = 0;
+    clear_returned[1] = 0;
+    corrupted_reads_answered = 0;
+    for (int i = 0; i < 4096; i++)
+      entry_lookups[i] = 0;
     out_hold = 1'b0;
     in_holding = 1'b0;
     in_gap = 0;
@@ -2445,7 +2689,7 @@ module nbr_table_tb;
     wait_configuration(100);
 
     test_known = test_name inside {"smoke", "workload", "latency", "config", "race", "saturate", "protocol", "reset",
-                                   "hotbank", "random"};
+                                   "hotbank", "random", "counters"};
     if (!test_known)
       error($sformatf("unknown test %s", test_name));
     test_started = 1'b1;
