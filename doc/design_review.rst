@@ -7,7 +7,8 @@ added four cases (rows 16 to 19). For release 1.2 the changed clock and scan pla
 smaller buffers below the clock gates, a buffer at the ``clk`` pin, measured hold margins, and the balance target
 then proposed) was read again in the same way by one reviewer, which gave rows 20 to 28. For release 1.3 the spare
 cells, the metal-only change procedure and the tighter port-register rule were read by one more reviewer, which gave
-rows 29 to 34. The table keeps each case, its severity, the fix now in the design or the reason for
+rows 29 to 34. For release 1.4 the change request (error counters count lookup reads only), the specification change,
+the RTL change and the plan for making it in metal were read by one more reviewer, which gave rows 35 to 42. The table keeps each case, its severity, the fix now in the design or the reason for
 none, and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -243,3 +244,64 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - It fails unless every spare flop is on a chain and its scan enable comes from ``scan_en``.
      - ``make spare-report`` on the first test database, which failed (run 20)
+   * - 35
+     - The change stage ended with an intermediate database and wrote no final database, DEF or netlist, so the GDS,
+       the views, sign-off and the own checks of the released block had no input.
+     - serious
+     - The change is three sessions: the edit (``flow/change.tcl``), the routing of the changed nets
+       (``flow/change_route.py``) and the final database, DEF and netlist, written as the finish stage writes them
+       (``flow/change_final.tcl``).
+     - ``make change`` in run 21
+   * - 36
+     - The ``[frozen]`` table kept M1, but every changed net reaches its pins through new V1 vias, whose landings are
+       M1 shapes, so the check fails on a correct edit.
+     - serious
+     - M1 stays kept, with the changed nets as its only exceptions, so that no other net's M1 may change. The
+       integration notes state the rule. A trial on run 20's database failed ``layer/M1`` with 31 new VIA12 landings
+       before the exceptions.
+     - Sign-off ``frozen`` (run 21)
+   * - 37
+     - The requirements keep a frozen design's RTL and scripts as they are and ask for any RTL or test change of an ECO
+       as a patch in ``eco/`` that make applies to a copy, with its own sign-off configuration. The checkout's RTL and
+       bench were edited in place.
+     - serious
+     - Release 1.3's RTL, scripts and configuration stay in its commit, from which ``make base`` rebuilds the base. The
+       checkout holds release 1.4's RTL, because the all-layer flow of the new RTL stays runnable and CI takes it
+       through global placement. ``eco/counters.patch`` holds the change's RTL and bench against release 1.3, and
+       ``make eco-check`` applies it to a copy of release 1.3's sources and requires the checkout's. The sign-off
+       configuration of the released block carries the same limits, the ``[frozen]`` table and its own goals.
+     - ``make eco-check`` in run 21
+   * - 38
+     - Nothing held the router to the changed nets. On a routed block the detailed router also moves neighbours and
+       clock trunks, and ``nets_rerouted`` had no bound.
+     - minor
+     - The changed nets are routed in a scratch session in which every other net's wires are held as special wires,
+       and only their new wires are copied back. A goal holds ``nets_rerouted`` to 32. A trial with a plain detailed
+       route on run 20's database was still in its first pass over the whole die at 22 GB after 8 minutes, and was
+       stopped.
+     - Sign-off ``frozen`` and goal ``nets_rerouted`` (run 21)
+   * - 39
+     - Nothing checked that the rebuilt base is the released database. A tool update that placed one cell differently
+       would give a base whose layers differ from the masks made for release 1.3, and ``[frozen]`` would still pass
+       against it.
+     - minor
+     - ``make base`` stops unless the rebuilt netlist and DEF have the digests of run 20's.
+     - ``make base`` in run 21
+   * - 40
+     - The counter commands had a window only for ``READ_COUNTERS``. For ``SET_COUNTERS`` a bank-0 event of a lookup
+       answered just after the last word reaches the counters before the load and is overwritten, which "events after
+       it add to the loaded values" forbids.
+     - minor
+     - The interface specification states one window for all three commands, with the events in between falling on
+       either side, once.
+     - ``+test=counters`` and the bench's counter checks
+   * - 41
+     - The bench's run list did not hold the new counters run, so sign-off's bench, coverage and mutants left it out.
+     - minor
+     - ``+test=counters`` is in the run list.
+     - Sign-off ``bench`` (run 21)
+   * - 42
+     - The README and the release note described release 1.3 while the block behaved as release 1.4.
+     - minor
+     - Both renewed from run 21.
+     - None, documents

@@ -11,6 +11,18 @@ The figures below come from run 20, the ``make signoff`` of release 1.3 from an 
 section "Run 20, release 1.3"), which gave SIGNOFF PASS. Release 1.3 added the spare cells and changed the routes of
 the clock tree, and no pin, outline or power grid. What the sign-off does not cover is listed under Known limits.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 changes one rule that software sees. The error counters count the reads of lookups only, and a ``READ``
+command is counted in neither counter, whatever its outcome (see "Neighbor table interface", section "Error
+counters"). Up to release 1.3 every read counted. A monitor that estimates the error rate of lookup traffic from the
+counters therefore no longer sees the errors that diagnostic ``READ`` commands find, and diagnostic software takes a
+``READ``'s outcome from its status word, as before. Nothing else changes at the ports.
+
+Release 1.4 is release 1.3's base layers with the change made in metal (see Metal-only changes), so the outline, the
+pins and their order, the power grid and the abstract are those of release 1.3.
+
 Instantiation
 -------------
 
@@ -471,9 +483,10 @@ that a functional fix found after the base layers are made can be taken in metal
 ``spare_NN_tie_high`` and ``spare_NN_tie_low``. The floorplan record lists the clusters with their places and cells,
 and ``make spare-report`` lists them on any stage database with their reach from the standard cells.
 
-A metal-only change keeps every cell, its place and its M1, the power grid (the M1 and M2 rails, the M5 straps and
-the M8 and M9 mesh) and the pins. It may change signal routing on M2 to M7 and the vias V1 to V6 that reach the
-cells' M1 pins. In ASAP7 a cell's threshold voltage is in its implant layers, so a fix cannot swap a cell's flavour.
+A metal-only change keeps every cell and its place, the power grid (the M1 and M2 rails, the M5 straps and the M8 and
+M9 mesh) and the pins. It may change signal routing on M2 to M7 and the vias V1 to V6. A changed net reaches a cell's
+M1 pin through a V1 via whose landing is new M1, and no other M1 changes. In ASAP7 a cell's threshold voltage is in
+its implant layers, so a fix cannot swap a cell's flavour.
 
 The change is written as an ECO script on the release's final database. The spare gates, their tie cells and tie
 nets are ``dont_touch``, and OpenROAD refuses to reconnect a pin of such a cell or net (ODB-0370, ODB-0372), so the
@@ -490,9 +503,19 @@ data with the reset, for example). If a flop must leave its chain, the next flop
 that feeds the spare's scan input. It should then come from a chain of 1,269 flops, so that the chains stay within
 one flop of each other, and that chain changes polarity, which the pattern generator must be told.
 
+The detailed router moves the wires of neighbouring nets and clock trunks when it routes a few nets on a routed
+block, and neither fixed wires nor ``dont_touch`` stop it. The changed nets are therefore routed in a scratch session
+that reads the edited block from DEF and holds every other net's wires as special wires, and their new wires are
+copied into the edited database (``flow/change_route.py``). The router does not hold new wires to the corner spacing
+and end-of-line rules against such held wires, so its checker then looks around the new wires with every wire in
+place, and a held net that it names beside a new wire is routed again in the next round (``flow/change_rounds.py``).
+``change_routed_nets.txt`` beside the final database lists every net routed again, changed or neighbour.
+
 After a change, the routed database is extracted again and the block is signed off again as a whole, with a
 configuration of its own that carries the same limits and a ``[frozen]`` table whose start is the release's final
-database and which keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. That proves the change metal-only.
+database and which keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline`` and the layers above M7. That proves
+the change metal-only. M1 is not judged, because every net routed again gains V1 landings, and its figure
+``nets_rerouted`` names the nets whose wires changed.
 Sign-off then covers timing at SS and FF in both modes, slew and capacitance, the power grid and IR drop, DRC and
 LVS, the testbench on the new netlist, and equivalence against the RTL with the fix. ``make scan-shift`` checks the
 chains, ``make reset-four-state`` the reset of the new netlist, and ``make spare-report`` shows which spares are left.

@@ -163,9 +163,11 @@ so either the lookup or the access is lost, and a displaced lookup from an empty
 Error counters and code
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank reports a corrected or an uncorrectable event with its read, and the events travel west on the return chain.
-A configuration read takes a bank slot like a lookup, so at most eight reads report in one cycle. The counters add
-all of them in that cycle and saturate.
+Each bank reports a corrected or an uncorrectable event with a lookup's read, and the events travel west on the
+return chain. A ``READ`` command's read reports its outcome only in its answer, so that software which injects errors
+with ``WRITE_RAW`` and reads them back does not raise the counts that estimate the traffic's error rate (release 1.3
+counted every read). At most eight lookup reads report in one cycle. The counters add all of them in that cycle and
+saturate.
 Single-bit errors are corrected on the read path but not written back, so one weak bit in a hot entry counts at every
 read and can fill a counter within seconds.
 
@@ -506,6 +508,44 @@ configuration agent and carries the least crossbar traffic (33% to 41% on M4 to 
 
 A north band cluster stands at the band's centre rather than in its congested lowest strip, and only the mouth
 clusters, of 11 cells each, stand in that strip.
+
+Release 1.4: lookup reads only, in metal
+----------------------------------------
+
+Release 1.4 changes what the error counters count (see "Error counters and code") and is made as a metal-only change
+on release 1.3's final database, so that release 1.3's base layers stay as they are. The flow rebuilds that database
+from release 1.3's commit (``make base``), and ``flow/change.tcl`` edits it, routes the changed nets again and writes
+the released block.
+
+In RTL each bank's event registers took ``read_valid && decoded.corrected`` (and ``decoded.uncorrectable``), and now
+take ``read_valid && !read_config && decoded.corrected``. A read that is not the agent's is a lookup's, because a bank
+input register holds either a lookup or a configuration access. The bank also has ``read_lookup``, which marks the same
+reads, but nothing in release 1.3 reads ``result_valid``, the register after it (the response valid comes from the tag
+delay line), so synthesis removed ``sram_lookup``, ``read_lookup`` and ``result_valid``. Using them would take two
+spare flops and their reset gates a bank. ``read_valid`` and ``read_config`` are in the netlist.
+
+The change in each bank is found by query from these register names:
+
+- the two AND3 gates that drive the data inputs of ``event_corrected`` and ``event_uncorrectable``, and the pin of each
+  that takes ``read_valid`` through the inverter on its flop's ``QN``,
+- the ``QN`` net of ``read_config``, which is ``!read_config``,
+- the nearest free AO22 spare to the two gates. Tied low throughout, it is an AND of ``A1`` and ``A2``. ``A1`` takes
+  ``read_valid``, ``A2`` takes ``!read_config``, and its output, the new net ``lookup_read``, replaces ``read_valid``
+  on the two gates' pins.
+
+One spare a bank is the fewest that can do it. A NOR2 would need ``read_config`` uninverted, which no net carries, and
+a NAND2 with an inverter takes two cells. The nets that the edit changes are, in each bank, ``read_valid`` (two loads fewer,
+one more), ``!read_config`` (one load more), ``lookup_read``, and the tie-low net of the spare's cluster, which leaves
+``A1`` and ``A2``: 32 nets in all. No cell is added, removed, moved or resized.
+
+Each bank takes the free AO22 nearest to its two event gates, in bank order. Bank 5's nearest,
+``spare_30_ao22_0`` in the south band, is left out, because release 1.3's M2 wire of ``net7217`` runs over its
+``A1`` pin and the router found no way onto it with that wire held. The path from ``read_valid`` to an event register gains the AO22
+and about twice the distance to it (see "Reach and pitch" for the cost). The path starts and ends in one bank and has
+a whole period. The changed nets are routed on M2 to M7 with every other net held as release 1.3 routed it, in rounds that also
+route again the few neighbours that the router's checker names beside a new wire (see "Neighbor table integration
+notes", section "Metal-only changes"), and ``signoff/nbr_table.toml`` judges the result with a ``[frozen]`` table
+against release 1.3's database.
 
 Modes
 -----

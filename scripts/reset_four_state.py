@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of the synthesized netlist."""
+"""Four-state reset simulation of a netlist of the block."""
 import argparse
 import os
 import time
@@ -9,7 +9,7 @@ from scan_shift import compile_bench, fail, prepare_netlist, run_bench
 
 def main():
     parser = argparse.ArgumentParser(description="Reset the synthesized netlist from an unknown state.")
-    parser.add_argument("--netlist", default="build/nbr_table/synth.v", help="synthesized netlist")
+    parser.add_argument("--netlist", default="build/nbr_table/synth.v", help="netlist: the synthesized one, or a final one with its chains stitched")
     parser.add_argument("--build", default="build/own/reset_four_state", help="work folder")
     parser.add_argument("--reset-edges", type=int, nargs="+", default=[3, 16],
                         help="rising edges with rst_n low, one run each")

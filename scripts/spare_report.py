@@ -24,6 +24,7 @@ parser.add_argument("--logic-reach", type=float, default=30.0,
                     help="largest distance from a cell to the nearest spare gate of each kind, um")
 parser.add_argument("--flop-reach", type=float, default=50.0,
                     help="largest distance from a cell to the nearest spare flop, um")
+parser.add_argument("--edits", help="a metal-only change's record of its edits: instance, pin and net a line")
 args = parser.parse_args()
 
 if not os.path.isfile(args.database):
@@ -74,6 +75,22 @@ def source_through_repeaters(net):
     return None
 
 
+# Edits of a metal-only change
+# A spare that the record names is used. Its recorded pins must be on the recorded nets, and the rest of its inputs
+# stay on its cluster's tie cells.
+edits = collections.defaultdict(dict)
+if args.edits:
+    if not os.path.isfile(args.edits):
+        sys.exit(f"spare_report: FAIL, change record {args.edits} is missing")
+    with open(args.edits) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                sys.exit(f"spare_report: FAIL, {args.edits} line {number} is not instance, pin and net")
+            edits[fields[0]][fields[1]] = fields[2]
+
 # Spares, placed cells and SRAM macros
 spares = {}
 placed = []
@@ -104,6 +121,8 @@ if not spares:
     failures.append(f"no spare cells in {args.database}")
     stop()
 
+used = {name for name in edits if name in spares}
+
 # Kinds
 by_kind = collections.defaultdict(list)
 clusters = collections.defaultdict(list)
@@ -112,19 +131,25 @@ for name, (cluster, kind, inst) in sorted(spares.items()):
     clusters[cluster].append((kind, inst))
 
 kind_rows = []
+used_kinds = collections.Counter(spares[name][1] for name in used)
 for kind in KINDS:
     masters = collections.Counter(inst.getMaster().getName() for inst in by_kind[kind])
     if len(masters) > 1:
         master_text = ", ".join(f"{master} ({count})" for master, count in sorted(masters.items()))
     else:
         master_text = next(iter(masters), "none")
-    kind_rows.append([kind, master_text, f"{len(by_kind[kind]):,}"])
-    print(f"spare_report: {kind:6} {len(by_kind[kind]):5,}  {master_text}")
+    kind_rows.append([kind, master_text, f"{len(by_kind[kind]):,}", f"{used_kinds[kind]:,}",
+                      f"{len(by_kind[kind]) - used_kinds[kind]:,}"])
+    print(f"spare_report: {kind:6} {len(by_kind[kind]):5,}  {master_text}, {used_kinds[kind]} used")
     if not by_kind[kind] and kind not in TIE_KINDS:
         failures.append(f"no spare {kind}")
-kind_rows.append(["all", "", f"{len(spares):,}"])
+kind_rows.append(["all", "", f"{len(spares):,}", f"{len(used):,}", f"{len(spares) - len(used):,}"])
 print(f"spare_report: {len(spares):,} spares in {len(clusters)} clusters, {100 * len(spares) / len(placed):.2f}% "
-      f"of the {len(placed):,} placed cells")
+      f"of the {len(placed):,} placed cells, {len(used)} used")
+for name in sorted(used):
+    cluster, kind, inst = spares[name]
+    pins = ", ".join(f"{pin} {net.replace(chr(92), '')}" for pin, net in sorted(edits[name].items()))
+    print(f"spare_report: used {name_of(inst)} ({inst.getMaster().getName()}), cluster {cluster}: {pins}")
 
 # Clusters by band
 # A cluster is north or south when its centre is beyond the highest or lowest edge of all the SRAM macros.
@@ -138,15 +163,37 @@ for cluster, members in sorted(clusters.items()):
     x, y = centres.mean(axis=0)
     band = "north" if y > sram_top else "south" if y < sram_bottom else "SRAM row"
     counts = collections.Counter(kind for kind, _ in members)
-    cluster_rows.append([cluster, band, f"{x:.1f}", f"{y:.1f}"] + [counts[kind] for kind in KINDS])
-cluster_headers = ["cluster", "band", "x (um)", "y (um)"] + list(KINDS)
+    taken = ", ".join(sorted(kind for kind, inst in members if inst.getName() in used))
+    cluster_rows.append([cluster, band, f"{x:.1f}", f"{y:.1f}"] + [counts[kind] for kind in KINDS] + [taken])
+cluster_headers = ["cluster", "band", "x (um)", "y (um)"] + list(KINDS) + ["used"]
 for line in simple_table(cluster_headers, cluster_rows):
     print(f"spare_report: {line}")
+
+# Recorded edits against the database
+for name, pins in sorted(edits.items()):
+    inst = block.findInst(name)
+    if inst is None:
+        failures.append(f"the change record names {name}, which is not in the database")
+        continue
+    for pin, net_name in sorted(pins.items()):
+        iterm = inst.findITerm(pin)
+        net = iterm.getNet() if iterm is not None else None
+        if iterm is None:
+            failures.append(f"the change record names {name}/{pin}, which does not exist")
+        elif net is None or net.getName() != net_name:
+            failures.append(f"{name_of(inst)}/{pin} is on {name_of(net) if net else 'no net'}, the change record "
+                            f"says {net_name.replace(chr(92), '')}")
 
 # Placement, do-not-touch and ties
 scan_flops = 0
 for name, (cluster, kind, inst) in sorted(spares.items()):
     master_name = inst.getMaster().getName()
+    recorded = edits.get(name, {})
+    if name not in used:
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None and kind in LOGIC_KINDS:
+                failures.append(f"{name_of(inst)}/{iterm.getMTerm().getName()} drives {name_of(iterm.getNet())}, "
+                                "and no change record names it")
     if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
         failures.append(f"{name} is not placed")
     if kind in LOGIC_KINDS and not inst.isDoNotTouch():
@@ -165,6 +212,8 @@ for name, (cluster, kind, inst) in sorted(spares.items()):
         continue
     ties = [(cluster, tie) for tie in TIE_KINDS]
     for iterm in inputs:
+        if iterm.getMTerm().getName() in recorded:
+            continue
         pin = f"{name}/{iterm.getMTerm().getName()}"
         net = iterm.getNet()
         if net is None:
@@ -222,26 +271,37 @@ print(f"spare_report: {scan_flops} of {flops} spare flops in a scan chain")
 # Reach from the standard cells
 # The distance is Manhattan between bounding-box centres. Cells go in slices to bound the size of the arrays.
 cell_centres = numpy.array([centre(inst) for inst in placed])
-reach_rows = []
-for kind in LOGIC_KINDS + FLOP_KINDS:
-    targets = numpy.array([centre(inst) for inst in by_kind[kind]
-                           if inst.getPlacementStatus() not in ("NONE", "UNPLACED")])
-    limit = args.flop_reach if kind in FLOP_KINDS else args.logic_reach
-    if len(targets) == 0:
-        reach_rows.append([kind, "", f"{limit:g}", "", "no spare placed"])
-        continue
+
+
+def farthest_from(targets):
     nearest = numpy.empty(len(cell_centres))
     for start in range(0, len(cell_centres), 1024):
         part = cell_centres[start:start + 1024]
         nearest[start:start + 1024] = numpy.abs(part[:, None, :] - targets[None, :, :]).sum(axis=2).min(axis=1)
+    return nearest
+
+
+# The limit holds for the spares as placed. The reach of those left after a change is reported beside it.
+reach_rows = []
+for kind in LOGIC_KINDS + FLOP_KINDS:
+    targets = numpy.array([centre(inst) for inst in by_kind[kind]
+                           if inst.getPlacementStatus() not in ("NONE", "UNPLACED")])
+    left = numpy.array([centre(inst) for inst in by_kind[kind] if inst.getName() not in used
+                        and inst.getPlacementStatus() not in ("NONE", "UNPLACED")])
+    limit = args.flop_reach if kind in FLOP_KINDS else args.logic_reach
+    if len(targets) == 0:
+        reach_rows.append([kind, "", f"{limit:g}", "", "no spare placed", ""])
+        continue
+    nearest = farthest_from(targets)
+    left_text = f"{farthest_from(left).max():.1f}" if len(left) else "none left"
     farthest = int(nearest.argmax())
     cell = name_of(placed[farthest])
     x, y = cell_centres[farthest]
     percentile = numpy.percentile(nearest, 99)
     print(f"spare_report: reach {kind:6} farthest {nearest[farthest]:6.1f} um (limit {limit:g}), 99th percentile "
-          f"{percentile:5.1f} um, at {cell} ({x:.1f}, {y:.1f})")
+          f"{percentile:5.1f} um, at {cell} ({x:.1f}, {y:.1f}), spares left {left_text} um")
     reach_rows.append([kind, f"{nearest[farthest]:.1f}", f"{limit:g}", f"{percentile:.1f}",
-                       f"``{cell}`` ({x:.1f}, {y:.1f})"])
+                       f"``{cell}`` ({x:.1f}, {y:.1f})", left_text])
     if nearest[farthest] > limit:
         failures.append(f"{kind} reach {nearest[farthest]:.1f} um over the {limit:g} um limit, at {cell} "
                         f"({x:.1f}, {y:.1f})")
@@ -250,10 +310,11 @@ for kind in LOGIC_KINDS + FLOP_KINDS:
 # The tables are written when checks fail too, so the record shows what failed.
 if args.table:
     sections = []
-    for caption, headers, rows in (("Spare cells by kind", ["kind", "master", "count"], kind_rows),
+    for caption, headers, rows in (("Spare cells by kind", ["kind", "master", "count", "used", "left"], kind_rows),
                                    ("Spare clusters", cluster_headers, cluster_rows),
                                    ("Reach from the standard cells", ["kind", "farthest (um)", "limit (um)",
-                                                                      "99th percentile (um)", "farthest cell"],
+                                                                      "99th percentile (um)", "farthest cell",
+                                                                      "farthest, spares left (um)"],
                                     reach_rows)):
         lines = [f".. table:: {caption}", ""] + [f"   {line}" for line in simple_table(headers, rows)]
         sections.append("\n".join(lines))

@@ -1,4 +1,4 @@
-// Four-state reset testbench for the synthesized netlist
+// Four-state reset testbench for a netlist of the block
 `timescale 1ns/1ps
 module reset_four_state_tb;
 
@@ -13,8 +13,10 @@ module reset_four_state_tb;
   wire cfg_out_valid;
   wire cfg_out_last;
   wire [31:0] cfg_out_data;
-  wire [44:0] control = {lookup_ready, resp_valid, resp_hit, resp_uncorrectable, cfg_in_ready, cfg_out_valid,
-                         cfg_out_last, scan_out};
+  // In a stitched netlist scan_out is the last flop of each chain, which in functional mode can be a data register
+  // that no reset clears, so it is not among the control outputs.
+  wire [36:0] control = {lookup_ready, resp_valid, resp_hit, resp_uncorrectable, cfg_in_ready, cfg_out_valid,
+                         cfg_out_last};
   int reset_edges;
   int released;
   int ready_cycle = -1;
@@ -58,11 +60,11 @@ module reset_four_state_tb;
   // Names and values of the unknown control outputs
   function automatic string unknown_names();
     string names = "";
-    string labels [8] = '{"lookup_ready", "resp_valid", "resp_hit", "resp_uncorrectable", "cfg_in_ready",
-                          "cfg_out_valid", "cfg_out_last", "scan_out"};
-    logic [7:0] values [8] = '{lookup_ready, resp_valid, resp_hit, resp_uncorrectable, {7'b0, cfg_in_ready},
-                               {7'b0, cfg_out_valid}, {7'b0, cfg_out_last}, scan_out};
-    for (int i = 0; i < 8; i++) begin
+    string labels [7] = '{"lookup_ready", "resp_valid", "resp_hit", "resp_uncorrectable", "cfg_in_ready",
+                          "cfg_out_valid", "cfg_out_last"};
+    logic [7:0] values [7] = '{lookup_ready, resp_valid, resp_hit, resp_uncorrectable, {7'b0, cfg_in_ready},
+                               {7'b0, cfg_out_valid}, {7'b0, cfg_out_last}};
+    for (int i = 0; i < 7; i++) begin
       if ($isunknown(values[i])) begin
         names = {names, " ", labels[i], " ", $sformatf("%b", values[i])};
       end
