@@ -507,9 +507,12 @@ The detailed router moves the wires of neighbouring nets and clock trunks when i
 block, and neither fixed wires nor ``dont_touch`` stop it. The changed nets are therefore routed in a scratch session
 that reads the edited block from DEF and holds every other net's wires as special wires, and their new wires are
 copied into the edited database (``flow/change_route.py``). The router does not hold new wires to the corner spacing
-and end-of-line rules against such held wires, so its checker then looks around the new wires with every wire in
-place, and a held net that it names beside a new wire is routed again in the next round (``flow/change_rounds.py``).
-``change_routed_nets.txt`` beside the final database lists every net routed again, changed or neighbour.
+rule against such held wires, so its checker then looks around the new wires with every wire in place and lists the
+markers on the changed nets (``flow/change_rounds.py``). Release 1.4's change leaves 12 corner spacing markers, where
+a new wire end stands 18 nm diagonally from the corner of a held wire (20 nm required). Routing the named neighbours
+again and obstructions at the markers did not clear them (see "Run records", section "Release 1.4 trials on release
+1.3's database"), so they stand in the sign-off's pending list and the block is not signed off. A later change should
+let the router see the held wires' corners, or route the few neighbours that such a marker names by hand.
 
 After a change, the routed database is extracted again and the block is signed off again as a whole, with a
 configuration of its own that carries the same limits and a ``[frozen]`` table whose start is the release's final

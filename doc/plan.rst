@@ -534,18 +534,17 @@ The change in each bank is found by query from these register names:
   on the two gates' pins.
 
 One spare a bank is the fewest that can do it. A NOR2 would need ``read_config`` uninverted, which no net carries, and
-a NAND2 with an inverter takes two cells. The nets that the edit changes are, in each bank, ``read_valid`` (two loads fewer,
-one more), ``!read_config`` (one load more), ``lookup_read``, and the tie-low net of the spare's cluster, which leaves
-``A1`` and ``A2``: 32 nets in all. No cell is added, removed, moved or resized.
+a NAND2 with an inverter takes two cells. The nets that the edit changes are, in each bank, ``read_valid`` (two loads
+fewer, one more), ``!read_config`` (one load more), ``lookup_read``, and the tie-low net of the spare's cluster, which
+leaves ``A1`` and ``A2``: 32 nets in all. No cell is added, removed, moved or resized.
 
-Each bank takes the free AO22 nearest to its two event gates, in bank order. Bank 5's nearest,
-``spare_30_ao22_0`` in the south band, is left out, because release 1.3's M2 wire of ``net7217`` runs over its
-``A1`` pin and the router found no way onto it with that wire held. The path from ``read_valid`` to an event register gains the AO22
-and about twice the distance to it (see "Reach and pitch" for the cost). The path starts and ends in one bank and has
-a whole period. The changed nets are routed on M2 to M7 with every other net held as release 1.3 routed it, in rounds that also
-route again the few neighbours that the router's checker names beside a new wire (see "Neighbor table integration
-notes", section "Metal-only changes"), and ``signoff/nbr_table.toml`` judges the result with a ``[frozen]`` table
-against release 1.3's database.
+Each bank takes the free AO22 nearest to its two event gates, in bank order. Bank 5's nearest, ``spare_30_ao22_0`` in
+the south band, is left out, because release 1.3's M2 wire of ``net7217`` runs over its ``A1`` pin and the router
+found no way onto it with that wire held. The path from ``read_valid`` to an event register gains the AO22 and about
+twice the distance to it (see "Reach and pitch" for the cost). The path starts and ends in one bank and has a whole
+period. The changed nets are routed on M2 to M7 with every other net held as release 1.3 routed it (see "Neighbor
+table integration notes", section "Metal-only changes"), and ``signoff/nbr_table.toml`` judges the result with a
+``[frozen]`` table against release 1.3's database.
 
 Modes
 -----

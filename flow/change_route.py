@@ -1,10 +1,8 @@
-# One round of routing for a metal-only change: the changed nets, and the neighbours that an earlier round's check
-# named, with every other net held as release 1.3 routed it
+# Routing of the nets that a metal-only change touched, with every other net held as release 1.3 routed it
 # The detailed router also moves neighbours and clock trunks of a routed block, and neither FIXED wires nor
 # dont_touch stop it. So a scratch session reads the edited block from DEF, turns every other net's wires into special
-# wires, which the routers take as fixed shapes, and routes the listed nets alone. Their new wires are then copied into
-# the edited database, which keeps everything else of release 1.3's database. Each round is a session of its own,
-# since a second global route in one session gave the newly listed nets guides apart from their pins (DRT-0218).
+# wires, which the routers take as fixed shapes, and routes the changed nets alone. Their new wires are then copied
+# into the edited database, which keeps everything else of release 1.3's database.
 import os
 import sys
 
@@ -16,12 +14,6 @@ report_dir = os.path.join(os.environ["WORK_DIR"], "reports")
 os.makedirs(report_dir, exist_ok=True)
 with open(os.path.join(db_dir, "change_nets.txt")) as handle:
     touched = set(handle.read().split())
-with open(os.environ["ROUND_NETS"]) as handle:
-    routed = set(handle.read().split())
-obstructions = []
-if os.path.isfile(os.environ["ROUND_OBSTRUCTIONS"]):
-    with open(os.environ["ROUND_OBSTRUCTIONS"]) as handle:
-        obstructions = [line.split() for line in handle if line.strip()]
 
 tech = Tech()
 design = Design(tech)
@@ -53,7 +45,7 @@ held = {}
 
 def hold():
     for net in block.getNets():
-        if net.isSpecial() or net.getName() in routed or net.getWire() is None:
+        if net.isSpecial() or net.getName() in touched or net.getWire() is None:
             continue
         wire = net.getWire()
         special = odb.dbSWire.create(net, "ROUTED")
@@ -142,16 +134,14 @@ def copy_routes():
     edited = odb.dbDatabase.create()
     odb.read_db(edited, os.path.join(db_dir, "change_edit.odb"))
     target = edited.getChip().getBlock()
-    routes = def_routes(os.path.join(db_dir, "change_routed.def"), routed)
-    for name in sorted(routed):
+    routes = def_routes(os.path.join(db_dir, "change_routed.def"), touched)
+    for name in sorted(touched):
         source = block.findNet(name).getWire()
         net = target.findNet(name)
         if source is None or name not in routes:
             sys.exit(f"change_route: {name} was not routed")
-        if name in touched and net.getWire() is not None:
+        if net.getWire() is not None:
             sys.exit(f"change_route: {name} still has a wire in the edited database")
-        if name not in touched:
-            odb.dbWire.destroy(net.getWire())
         if net.getNonDefaultRule() is not None:
             sys.exit(f"change_route: {name} has a non-default rule, which the copy does not carry")
         wire = encode_route(routes[name], net)
@@ -162,38 +152,27 @@ def copy_routes():
     odb.dbDatabase.destroy(edited)
 
 
-# Routing
-# The neighbours' old wires go, and each obstruction is a routing blockage on its layer.
+# Global and detailed routing, with the route stage's layers and adjustment
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
-tech_db = block.getDb().getTech()
-for name in sorted(routed - touched):
-    odb.dbWire.destroy(block.findNet(name).getWire())
-for layer, x1, y1, x2, y2 in obstructions:
-    odb.dbObstruction.create(block, tech_db.findLayer(layer), int(x1), int(y1), int(x2), int(y2))
 hold()
-print(f"change_route: {len(held)} nets held, {len(routed)} to route, {len(obstructions)} obstructions")
+print(f"change_route: {len(held)} nets held, {len(touched)} to route")
 design.evalTclString(f"global_route -resistance_aware -congestion_report_file {report_dir}/change.congestion.rpt")
 design.evalTclString(f"detailed_route -output_drc {report_dir}/change.drc.rpt -droute_end_iter 64 -verbose 1")
 violations = int(design.evalTclString("detailed_route_num_drvs"))
 print(f"change_route: {violations} violations after detailed routing")
-unrouted = sorted(name for name in routed if block.findNet(name).getWire() is None)
+unrouted = sorted(name for name in touched if block.findNet(name).getWire() is None)
 if unrouted:
     sys.exit(f"change_route: the router left {', '.join(unrouted)} without a wire")
 if violations:
-    sys.exit(f"change_route: the routed nets leave {violations} routing violations, see {report_dir}/change.drc.rpt")
+    sys.exit(f"change_route: the changed nets leave {violations} routing violations, see {report_dir}/change.drc.rpt")
 release()
 copy_routes()
 
-# Boxes around the routed nets for the check, and the nets that a later round may not route again: supply nets,
-# nets with a non-default rule, and the spare clusters' tie nets
-with open(os.environ["ROUND_BOXES"], "w") as handle:
-    for name in sorted(routed):
+# Boxes around the changed nets for the check
+with open(os.environ["CHANGE_BOXES"], "w") as handle:
+    for name in sorted(touched):
         points = [shape[1:] for shape in wire_shapes(block.findNet(name).getWire())]
         xs = [value for point in points for value in point[0::2]]
         ys = [value for point in points for value in point[1::2]]
         handle.write(f"{min(xs) - 2000} {min(ys) - 2000} {max(xs) + 2000} {max(ys) + 2000}\n")
-with open(os.environ["ROUND_FIXED"], "w") as handle:
-    for net in block.getNets():
-        if net.isSpecial() or net.getNonDefaultRule() is not None or net.getName().startswith("spare_"):
-            handle.write(net.getName() + "\n")
