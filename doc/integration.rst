@@ -7,9 +7,11 @@ against route lookup and its long south edge against egress rewrite. It has one 
 interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
 time and test the block.
 
-The figures below come from run 20, the ``make signoff`` of release 1.3 from an empty build folder ("Run records",
-section "Run 20, release 1.3"), which gave SIGNOFF PASS. Release 1.3 added the spare cells and changed the routes of
-the clock tree, and no pin, outline or power grid. What the sign-off does not cover is listed under Known limits.
+The figures below come from run 21, the ``make signoff`` of release 1.4 from an empty build folder ("Run records",
+section "Run 21, release 1.4"), where they are not marked as run 20's. Release 1.4 is release 1.3's base layers with a
+metal-only change, so every cell, place, pin, the outline and the power grid are those of run 20, which gave SIGNOFF
+PASS for release 1.3. Release 1.4 is not signed off, because the change leaves 12 corner spacing markers (see Known
+limits).
 
 Changes in release 1.4
 ----------------------
@@ -517,9 +519,9 @@ let the router see the held wires' corners, or route the few neighbours that suc
 After a change, the routed database is extracted again and the block is signed off again as a whole, with a
 configuration of its own that carries the same limits and a ``[frozen]`` table whose start is the release's final
 database and which keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline`` and the layers above M7. That proves
-the change metal-only. M1 is not judged, because every net routed again gains V1 landings, and its figure
-``nets_rerouted`` names the nets whose wires changed.
-Sign-off then covers timing at SS and FF in both modes, slew and capacitance, the power grid and IR drop, DRC and
+the change metal-only. M1 is not judged, because every net routed again gains V1 landings. The figure
+``nets_rerouted`` counts the nets whose wires changed, and ``change_routed_nets.txt`` beside the final database names
+them (32 in release 1.4). Sign-off then covers timing at SS and FF in both modes, slew and capacitance, the power grid and IR drop, DRC and
 LVS, the testbench on the new netlist, and equivalence against the RTL with the fix. ``make scan-shift`` checks the
 chains, ``make reset-four-state`` the reset of the new netlist, and ``make spare-report`` shows which spares are left.
 The hand-off views (netlist, SPEF, timing models, LEF and GDS) are written again. The pin order and the abstract stay
@@ -528,7 +530,12 @@ the same.
 Known limits
 ------------
 
-Sign-off gives SIGNOFF PASS in run 20, as in runs 15, 16 and 18. Hold at FF passes by 6.5 ps, on ``cfg_out_ready``
+Release 1.4 is not signed off. Its change leaves 12 corner spacing markers on M2 and M3 where a new wire end stands
+18 nm diagonally from the corner of a wire of release 1.3 (20 nm required), 4 of which the DRC deck also finds in its
+windows. They lie in the bank channels and the south band, away from the block's edge, and stand in the sign-off's
+pending list ("Neighbor table design plan", section "Release 1.4: lookup reads only, in metal"; "Run records",
+section "Run 21, release 1.4"). Release 1.3 gave SIGNOFF PASS in run 20, as releases 1.0 to 1.2 did in runs 15, 16 and
+18. Every other check passes in run 21, with the figures of run 20. Hold at FF passes by 6.5 ps, on ``cfg_out_ready``
 into ``u_agent.state[4]``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the
 block's registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 20 the
 port registers stand within 24.5 ps of the mean clock arrival at SS (15.6 ps at TT, 19.2 ps at FF), inside the block's

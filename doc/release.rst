@@ -1,6 +1,90 @@
 Neighbor table releases
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 changes what the error counters count, and is made in metal on release 1.3's base layers. The error-rate
+monitor of the chip's management software reads the two counters to estimate the soft-error rate that lookup traffic
+sees, and diagnostic software tests the check and correct path by writing corrupted codewords with ``WRITE_RAW`` and
+reading them back with ``READ``. Up to release 1.3 those reads added to the same counters, so the monitor reported
+errors that the traffic never saw. From release 1.4 the counters count the SRAM reads of lookups only. A ``READ``
+reports its outcome in its own status word (``CORRECTED``, ``UNCORRECTABLE``) and is counted in neither counter.
+Saturation, the three counter commands, reset and the ordering rules stay as they were, and the interface
+specification now gives the three counter commands one window ("Neighbor table interface", section "Error
+counters").
+
+The base is release 1.3's final database, which ``make base`` rebuilds from commit ``bf92d39`` with that commit's own
+Makefile and scripts. The change is commit ``6e79514``; the commits after it change records and documents only. In RTL each bank's event registers now take ``read_valid &&
+!read_config`` in place of ``read_valid``, which uses only registers that release 1.3's netlist holds.
+``flow/change.tcl`` finds the netlist points by query and wires one AO22 spare a bank, tied low and so an AND, in front
+of the two event gates. The changed nets are routed with every other net held as release 1.3 routed it, in rounds
+that also route again the neighbours that the router's checker names beside a new wire ("Neighbor table design
+plan", section "Release 1.4: lookup reads only, in metal"; "Run records", section "Release 1.4 trials on release 1.3's
+database").
+
+Tests changed. No existing test asserted the old rule by name, but the bench's scoreboard counted a ``READ``'s read as
+an event, and the ``config`` and ``random`` (seed 1) runs failed on the new RTL until it stopped doing so. The sentence
+behind the change is "A ``READ`` command is counted in neither counter, whatever its outcome, and reports that outcome
+in its own status word". The new run ``+test=counters`` checks ``READ`` commands of single- and double-bit errors
+against unchanged counters, exact lookup counts, ``READ`` commands and lookups of one corrupted entry in flight together
+on banks 0 and 7 at every offset from -16 to +16 cycles, saturation, and the exactly-once sum of ``CLEAR_COUNTERS``
+under mixed traffic. On release 1.3's bank RTL it fails (``corrected count 1008, expected 1000 to 1000``), as do
+``config`` and ``random`` (seed 1). The bench also catches the old rule as a deliberate fault of the sign-off
+configuration (``tests/faults/count_read_commands.patch``). The four-state reset now runs on the final netlist, where
+``scan_out`` is the last flop of each chain and no longer a control output.
+
+Run 21 built the release with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone
+beside the lock, on 8 threads. It was started at commit ``90f5d25`` and moved to ``6e79514`` while it rebuilt the
+base, before its change stage; the two commits differ only in the change stage's routing scripts, the pending list and
+documents ("Run records", section "Run 21, release 1.4"). The rebuilt base has run 20's netlist, DEF and database,
+byte for byte. Sign-off passed every check but two, ``frozen``, ``equiv`` and ``rtl`` among them. Release 1.4 is not
+signed off: the change's new wires leave 12 corner spacing markers against release 1.3's wires, where a new wire end
+stands 18 nm diagonally from a held wire's corner (20 nm required). Sign-off's routing check finds all 12 and the DRC
+deck 4 of them in its 80 windows. The detailed router does not check corner spacing against the wires that it must
+hold to route the changed nets alone, and three attempts did not clear the markers: routing the named neighbours again
+(12, 8, 7 and 11 markers over four rounds), obstructions at the markers, and a double-spacing rule on the changed
+nets. They stand in ``signoff/pending`` with that reason, and ``signoff run --release`` on the same build gives
+SIGNOFF FAIL (29 passed; failed: routing, drc), since the release bars allow nothing open. ``make view-readback``,
+``make liberty-summary MODEL_COMPARE=1``, ``make latency-table``, ``make hold-report``, ``make clock-report``, ``make
+cell-report``, ``make spare-report``, ``make scan-shift`` and ``make reset-four-state`` ran on its final database,
+with the results below.
+
+=============================================  =======================  =========================================
+Figure                                         Release 1.3 (run 20)     Release 1.4 (run 21)
+=============================================  =======================  =========================================
+Counting rule                                  every read               lookup reads only; the new run passes on
+                                                                        the RTL and the final netlist and fails
+                                                                        on release 1.3's RTL
+``[frozen]``: cells added, removed, resized,   \-                       0, 0, 0, 0; 32 nets (listed below)
+moved; nets routed again
+Spare cells used; left                         0 of 1,000               8 AO22; 992 (60 AO22)
+Wire length                                    443,766 um               444,256 um, of it +489 um in the change
+Setup at SS, hold at SS and FF, both modes     +18.9, +14.7, +6.5 ps    +18.9, +14.7, +6.5 ps, on the same paths
+Changed paths: setup at SS, hold at FF         \-                       at least +354.3 ps, at least +22.5 ps
+Port registers from the mean, SS, TT, FF       24.5, 15.6, 19.2 ps      24.5, 15.6, 19.2 ps
+Power outside the macros, total                35.0, 144.2 mW           35.0, 144.3 mW
+Static IR drop (VSS)                           2.15%                    2.15%
+Clock-pin slew at TT                           21.9 ps                  21.9 ps
+Coverage, lines and branches                   100%, 98.6%              100%, 100%
+Mutants caught, all and control logic          28 of 30, 20 of 20       28 of 30, 20 of 20
+Routing and DRC markers                        none                     12 corner spacing (routing), 4 of them in
+                                                                        the DRC windows; pending
+=============================================  =======================  =========================================
+
+The worst paths are those of release 1.3: setup at SS from ``gen_slice[6].u_bank.read_data[20]`` to
+``bank_result[65]``, hold at SS from a queue entry of slice 3 into the scan input of one of slice 4, and hold at FF
+from ``cfg_out_ready`` into ``u_agent.state[4]``. The nets routed again are, in every bank, ``read_valid``
+(``gen_slice[b].u_bank.read_valid$_SDFF_PP0_.Q``), the inverted output of ``read_config`` (``_10589_``, ``_10506_``,
+``_10413_``, ``_10326_``, ``_10281_``, ``_00848_``, ``_10399_`` and ``_01144_`` for banks 0 to 7) and
+``gen_slice[b].u_bank.lookup_read``, and the tie-low nets of clusters 11, 17, 18, 23, 26, 28, 29 and 31, whose AO22
+the change takes (banks 0, 1, 2, 3, 7, 5, 4 and 6 in that order). With eight AO22 cells used, the farthest standard
+cell stands 43.1 um from a free AO22, over the plan's reach of 30 um. The other kinds keep their reach.
+
+The hand-off views were written again from the changed database. The pin order and the outline are release 1.3's.
+The all-layer flow of release 1.4's RTL stays runnable and CI takes it through global placement; it was not taken to
+GDS or signed off.
+
 Release 1.3
 -----------
 
