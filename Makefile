@@ -191,9 +191,9 @@ change: base
 	  -- env $(RELEASE) BASE_DB=$(BASE_DB)/final.odb $(RUN_OPENROAD) flow/change.tcl
 	$(STAMP) $(STAMPS)/change_route --log $(LOGS)/change_route.log \
 	  --inputs $(CHANGE_DIR)/change_edit.odb $(CHANGE_DIR)/change_edit.def $(CHANGE_DIR)/change_nets.txt $(SESSION) \
-	    flow/change_rounds.py flow/change_route.py flow/change_check.tcl \
+	    flow/change_rounds.py flow/change_route.py flow/change_wires.py flow/change_patch.py flow/change_check.tcl \
 	  --settings $(SETTINGS) \
-	  --outputs $(CHANGE_DIR)/change_routed.odb $(CHANGE_DIR)/change_routed_nets.txt \
+	  --outputs $(CHANGE_DIR)/change_routed.odb $(CHANGE_DIR)/change_routed_nets.txt $(CHANGE_DIR)/change_patches.tsv \
 	  -- env $(RELEASE) OPENROAD=$(OPENROAD) $(PYTHON) flow/change_rounds.py
 	$(STAMP) $(STAMPS)/change_final --log $(LOGS)/change_final.log \
 	  --inputs $(CHANGE_DIR)/change_routed.odb $(CHANGE_DIR)/change_nets.txt $(SESSION) flow/change_final.tcl \

@@ -9,6 +9,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, "flow")
+from change_wires import def_routes, encode_route, wire_paths, wire_shapes  # noqa: E402
+
 db_dir = os.environ["DB_DIR"]
 report_dir = os.path.join(os.environ["WORK_DIR"], "reports")
 os.makedirs(report_dir, exist_ok=True)
@@ -22,28 +25,39 @@ design.evalTclString("read_kit_lefs")
 design.evalTclString(f"read_def {db_dir}/change_edit.def")
 block = design.getBlock()
 
-def wire_shapes(wire):
-    """Shapes of a wire: (via, x, y) for a via at its place, else (layer, box)."""
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                yield shape.getTechVia() or shape.getVia(), item.point.x(), item.point.y()
-            else:
-                yield shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-
-
 # Held nets
 # Each wire shape becomes a special box on its layer, and each via a special via at the same place. The wire itself is
-# detached and kept, so that it can be put back exactly.
+# detached and kept, so that it can be put back exactly. The routers keep only the layer's own spacing from special
+# wires, so a wire under a non-default rule (the clock nets) also gets its boxes grown by the rule's extra spacing.
+# Taper paths carry no rule and are held as drawn.
+def rule_margins(wire):
+    for rule, item in wire_paths(wire):
+        if rule is None:
+            continue
+        shape = item.shape
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            boxes = [(box.getTechLayer(), box.xMin() + item.point.x(), box.yMin() + item.point.y(),
+                      box.xMax() + item.point.x(), box.yMax() + item.point.y()) for box in via.getBoxes()]
+        else:
+            boxes = [(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
+        for layer, x_min, y_min, x_max, y_max in boxes:
+            if layer is None or layer.getType() != "ROUTING":
+                continue
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is None:
+                continue
+            extra = layer_rule.getSpacing() - layer.getSpacing()
+            if extra > 0:
+                yield layer, x_min - extra, y_min - extra, x_max + extra, y_max + extra
+
+
 held = {}
+grown = 0
 
 
 def hold():
+    global grown
     for net in block.getNets():
         if net.isSpecial() or net.getName() in touched or net.getWire() is None:
             continue
@@ -51,6 +65,9 @@ def hold():
         special = odb.dbSWire.create(net, "ROUTED")
         for shape in wire_shapes(wire):
             odb.dbSBox.create(special, *shape, "NONE")
+        for box in rule_margins(wire):
+            odb.dbSBox.create(special, *box, "NONE")
+            grown += 1
         wire.detach()
         net.setSpecial()
         held[net.getName()] = wire
@@ -69,62 +86,7 @@ missing = sorted(name for name in touched if block.findNet(name) is None)
 if missing:
     sys.exit(f"change_route: nets {', '.join(missing)} are not in the edited block")
 
-# Copy of each new wire into the edited database
-# The wires go through the scratch session's DEF, because the database's wire decoder gives no patch rectangles to
-# Python. Each routing statement becomes a path of the wire encoder, as the DEF reader builds it.
-def def_routes(path, names):
-    routes = {}
-    with open(path) as handle:
-        text = handle.read()
-    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
-    for entry in nets.split("\n    - ")[1:]:
-        tokens = entry.replace("(", " ( ").replace(")", " ) ").split()
-        if tokens[0] in names and "ROUTED" in tokens:
-            routes[tokens[0]] = tokens[tokens.index("ROUTED"):]
-    return routes
-
-
-def encode_route(tokens, net):
-    target_block = net.getBlock()
-    target_tech = target_block.getDb().getTech()
-    wire = odb.dbWire.create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    x = y = None
-    position = 0
-    while position < len(tokens):
-        token = tokens[position]
-        if token in ("ROUTED", "NEW"):
-            encoder.newPath(target_tech.findLayer(tokens[position + 1]), "ROUTED")
-            position += 2
-        elif token == "(":
-            close = tokens.index(")", position)
-            values = tokens[position + 1:close]
-            x = x if values[0] == "*" else int(values[0])
-            y = y if values[1] == "*" else int(values[1])
-            if len(values) == 3:
-                encoder.addPoint(x, y, int(values[2]))
-            else:
-                encoder.addPoint(x, y)
-            position = close + 1
-        elif token == "RECT":
-            encoder.addRect(*(int(value) for value in tokens[position + 2:position + 6]))
-            position += 7
-        elif token in (";", "+"):
-            break
-        else:
-            via = target_tech.findVia(token)
-            if via is not None:
-                encoder.addTechVia(via)
-            elif target_block.findVia(token) is not None:
-                encoder.addVia(target_block.findVia(token))
-            else:
-                sys.exit(f"change_route: {net.getName()} uses {token}, which the edited database does not have")
-            position += 1
-    encoder.end()
-    return wire
-
-
+# Copy of each new wire into the edited database, through the routing session's DEF
 def shape_names(wire):
     return sorted((shape[0].getName(),) + tuple(shape[1:]) for shape in wire_shapes(wire))
 
@@ -156,7 +118,7 @@ def copy_routes():
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
 hold()
-print(f"change_route: {len(held)} nets held, {len(touched)} to route")
+print(f"change_route: {len(held)} nets held ({grown} boxes grown by their rule's spacing), {len(touched)} to route")
 design.evalTclString(f"global_route -resistance_aware -congestion_report_file {report_dir}/change.congestion.rpt")
 design.evalTclString(f"detailed_route -output_drc {report_dir}/change.drc.rpt -droute_end_iter 64 -verbose 1")
 violations = int(design.evalTclString("detailed_route_num_drvs"))
