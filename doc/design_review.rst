@@ -278,9 +278,10 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - The changed nets are routed in a scratch session in which every other net's wires are held as special wires,
        and only their new wires are copied back, so that exactly the 32 changed nets are routed again. A trial with a
        plain detailed route on run 20's database was still in its first pass over the whole die at 22 GB after 8
-       minutes, and was stopped. The router does not check corner spacing against the held wires, which leaves 12
-       markers that stand in the pending list.
-     - Sign-off ``frozen`` figure ``nets_rerouted`` and ``routing`` (run 21)
+       minutes, and was stopped. The router keeps neither corner spacing nor a non-default rule's spacing against
+       the held wires, which left 12 markers in run 21. The held boxes of a wire under a rule are now grown by its
+       extra spacing, and a new end that stops short of a held end on the next track is drawn past it by a patch.
+     - Sign-off ``frozen`` figure ``nets_rerouted`` and ``routing`` (runs 21 and 22)
    * - 39
      - Nothing checked that the rebuilt base is the released database. A tool update that placed one cell differently
        would give a base whose layers differ from the masks made for release 1.3, and ``[frozen]`` would still pass
@@ -304,5 +305,5 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
    * - 42
      - The README and the release note described release 1.3 while the block behaved as release 1.4.
      - minor
-     - Both renewed from run 21.
+     - Both renewed from run 21, and again from run 22.
      - None, documents

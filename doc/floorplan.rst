@@ -7,9 +7,9 @@ reorder SRAM and response logic in the south band. This record describes the flo
 integrates the block or changes it. The plan and its reasons are given in "Neighbor table design plan", section
 "Floorplan", and what the chip sees at the block's boundary in "Neighbor table integration notes".
 
-The tables under Tables are generated from run 21's final database, the released block of release 1.4, its sign-off
+The tables under Tables are generated from run 22's final database, the released block of release 1.4, its sign-off
 IR drop reports and its clock reports by ``make floorplan-record``, which needs a finished ``make signoff`` and is run
-again after every clean run ("Run records", section "Run 21, release 1.4"). Release 1.4 is release 1.3's base layers
+again after every clean run ("Run records", section "Run 22, release 1.4"). Release 1.4 is release 1.3's base layers
 with a metal-only change, so the places, the grid and the tree are run 20's. Figures in the text name their run, mostly run 6, the first clean
 ``make signoff``. The floorplan, the grid and the pins are the same in both runs, and the clock tree is not.
 

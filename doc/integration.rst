@@ -7,11 +7,10 @@ against route lookup and its long south edge against egress rewrite. It has one 
 interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
 time and test the block.
 
-The figures below come from run 21, the ``make signoff`` of release 1.4 from an empty build folder ("Run records",
-section "Run 21, release 1.4"), where they are not marked as run 20's. Release 1.4 is release 1.3's base layers with a
-metal-only change, so every cell, place, pin, the outline and the power grid are those of run 20, which gave SIGNOFF
-PASS for release 1.3. Release 1.4 is not signed off, because the change leaves 12 corner spacing markers (see Known
-limits).
+The figures below come from run 22, the ``make signoff`` of release 1.4 from an empty build folder ("Run records",
+section "Run 22, release 1.4"), which gave SIGNOFF PASS, where they are not marked as run 20's. Release 1.4 is release
+1.3's base layers with a metal-only change, so every cell, place, pin, the outline and the power grid are those of
+run 20, which gave SIGNOFF PASS for release 1.3.
 
 Changes in release 1.4
 ----------------------
@@ -508,13 +507,14 @@ one flop of each other, and that chain changes polarity, which the pattern gener
 The detailed router moves the wires of neighbouring nets and clock trunks when it routes a few nets on a routed
 block, and neither fixed wires nor ``dont_touch`` stop it. The changed nets are therefore routed in a scratch session
 that reads the edited block from DEF and holds every other net's wires as special wires, and their new wires are
-copied into the edited database (``flow/change_route.py``). The router does not hold new wires to the corner spacing
-rule against such held wires, so its checker then looks around the new wires with every wire in place and lists the
-markers on the changed nets (``flow/change_rounds.py``). Release 1.4's change leaves 12 corner spacing markers, where
-a new wire end stands 18 nm diagonally from the corner of a held wire (20 nm required). Routing the named neighbours
-again and obstructions at the markers did not clear them (see "Run records", section "Release 1.4 trials on release
-1.3's database"), so they stand in the sign-off's pending list and the block is not signed off. A later change should
-let the router see the held wires' corners, or route the few neighbours that such a marker names by hand.
+copied into the edited database (``flow/change_route.py``). The router keeps only the layer's own spacing from
+special wires, so a held wire under a non-default rule (the clock nets, 36 nm on M2 and M3) is held with its boxes
+grown by the rule's extra spacing. Nor does it check corner spacing against them, so a new wire can end on the track
+beside a held wire's end and a few nm short of it, 19.7 nm corner to corner where 20 nm is required. The router's
+checker therefore looks around the new wires with every wire in place, each such end is drawn on 9 nm past the held
+end with a patch rectangle (``flow/change_patch.py``), and the checker runs again and lists what remains
+(``flow/change_rounds.py``). The two ends then run side by side at the layer's 18 nm spacing. Release 1.4's change
+takes 12 patches on 9 of its nets, listed in ``change_patches.tsv`` beside the final database, and leaves no marker.
 
 After a change, the routed database is extracted again and the block is signed off again as a whole, with a
 configuration of its own that carries the same limits and a ``[frozen]`` table whose start is the release's final
@@ -530,17 +530,13 @@ the same.
 Known limits
 ------------
 
-Release 1.4 is not signed off. Its change leaves 12 corner spacing markers on M2 and M3 where a new wire end stands
-18 nm diagonally from the corner of a wire of release 1.3 (20 nm required), 4 of which the DRC deck also finds in its
-windows. They lie in the bank channels and the south band, away from the block's edge, and stand in the sign-off's
-pending list ("Neighbor table design plan", section "Release 1.4: lookup reads only, in metal"; "Run records",
-section "Run 21, release 1.4"). Release 1.3 gave SIGNOFF PASS in run 20, as releases 1.0 to 1.2 did in runs 15, 16 and
-18. Every other check passes in run 21, with the figures of run 20. Hold at FF passes by 6.5 ps, on ``cfg_out_ready``
-into ``u_agent.state[4]``, so the chip must not let ``cfg_out_ready`` change before the mean clock arrival at the
-block's registers, the minimum delay of 0 ps that the budget allows, with its own clock skew counted. In run 20 the
-port registers stand within 24.5 ps of the mean clock arrival at SS (15.6 ps at TT, 19.2 ps at FF), inside the block's
-35 ps and the 41.65 ps allowed, every register clock pin is within 21.9 ps of slew at TT, and setup passes by 18.9 ps
-at SS.
+Release 1.4 gave SIGNOFF PASS in run 22 ("Run records", section "Run 22, release 1.4"), with the figures of run 20 where
+the change cannot move them. Release 1.3 gave SIGNOFF PASS in run 20, as releases 1.0 to 1.2 did in runs 15, 16 and 18.
+Hold at FF passes by 6.5 ps, on ``cfg_out_ready`` into ``u_agent.state[4]``, so the chip must not let ``cfg_out_ready``
+change before the mean clock arrival at the block's registers, the minimum delay of 0 ps that the budget allows, with
+its own clock skew counted. In run 20 the port registers stand within 24.5 ps of the mean clock arrival at SS (15.6 ps
+at TT, 19.2 ps at FF), inside the block's 35 ps and the 41.65 ps allowed, every register clock pin is within 21.9 ps of
+slew at TT, and setup passes by 18.9 ps at SS.
 
 The timing models of run 20 were compared with the flat analysis of its final database on every port and kind of
 arc at SS, TT and FF (``make liberty-summary MODEL_COMPARE=1``), and none is optimistic. Under an empty top with the

@@ -15,13 +15,14 @@ specification now gives the three counter commands one window ("Neighbor table i
 counters").
 
 The base is release 1.3's final database, which ``make base`` rebuilds from commit ``bf92d39`` with that commit's own
-Makefile and scripts. The change is commit ``6e79514``; the commits after it change records and documents only. In RTL each bank's event registers now take ``read_valid &&
+Makefile and scripts. The change is commit ``af2cce5``; the commits after it change records and documents only. In RTL each bank's event registers now take ``read_valid &&
 !read_config`` in place of ``read_valid``, which uses only registers that release 1.3's netlist holds.
 ``flow/change.tcl`` finds the netlist points by query and wires one AO22 spare a bank, tied low and so an AND, in front
-of the two event gates. The changed nets are routed with every other net held as release 1.3 routed it, in rounds
-that also route again the neighbours that the router's checker names beside a new wire ("Neighbor table design
-plan", section "Release 1.4: lookup reads only, in metal"; "Run records", section "Release 1.4 trials on release 1.3's
-database").
+of the two event gates. The changed nets are routed with every other net held as release 1.3 routed it, the clock
+wires with their rule's spacing. Where a new wire end stops on the track beside a held wire's end, a few nm short of
+it, a patch rectangle draws it on past the held end, so that no corners face each other ("Neighbor table design
+plan", section "Release 1.4: lookup reads only, in metal"; "Run records", sections "Release 1.4 trials on release
+1.3's database" and "Release 1.4 corner spacing of the change").
 
 Tests changed. No existing test asserted the old rule by name, but the bench's scoreboard counted a ``READ``'s read as
 an event, and the ``config`` and ``random`` (seed 1) runs failed on the new RTL until it stopped doing so. The sentence
@@ -34,24 +35,19 @@ under mixed traffic. On release 1.3's bank RTL it fails (``corrected count 1008,
 configuration (``tests/faults/count_read_commands.patch``). The four-state reset now runs on the final netlist, where
 ``scan_out`` is the last flop of each chain and no longer a control output.
 
-Run 21 built the release with ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clean clone
-beside the lock, on 8 threads. It was started at commit ``90f5d25`` and moved to ``6e79514`` while it rebuilt the
-base, before its change stage; the two commits differ only in the change stage's routing scripts, the pending list and
-documents ("Run records", section "Run 21, release 1.4"). The rebuilt base has run 20's netlist, DEF and database,
-byte for byte. Sign-off passed every check but two, ``frozen``, ``equiv`` and ``rtl`` among them. Release 1.4 is not
-signed off: the change's new wires leave 12 corner spacing markers against release 1.3's wires, where a new wire end
-stands 18 nm diagonally from a held wire's corner (20 nm required). Sign-off's routing check finds all 12 and the DRC
-deck 4 of them in its 80 windows. The detailed router does not check corner spacing against the wires that it must
-hold to route the changed nets alone, and three attempts did not clear the markers: routing the named neighbours again
-(12, 8, 7 and 11 markers over four rounds), obstructions at the markers, and a double-spacing rule on the changed
-nets. They stand in ``signoff/pending`` with that reason, and ``signoff run --release`` on the same build gives
-SIGNOFF FAIL (29 passed; failed: routing, drc), since the release bars allow nothing open. ``make view-readback``,
-``make liberty-summary MODEL_COMPARE=1``, ``make latency-table``, ``make hold-report``, ``make clock-report``, ``make
-cell-report``, ``make spare-report``, ``make scan-shift`` and ``make reset-four-state`` ran on its final database,
-with the results below.
+Run 22 built the release with ``make signoff SIGNOFF_FLAGS=--record`` of commit ``af2cce5`` from an empty build
+folder in a clean clone beside the lock, on 8 threads ("Run records", section "Run 22, release 1.4"). The rebuilt base
+has run 20's netlist, DEF and database, byte for byte. Sign-off gave SIGNOFF PASS with 30 checks passed, ``frozen``,
+``equiv``, ``rtl``, ``routing`` and ``drc`` among them, and ``signoff run --release`` on the same build gives SIGNOFF PASS too (31 passed).
+The change stage found 12 corner spacing markers after routing, where a new wire end stopped 3 to 8 nm short of a held
+wire's end on the next track, and none after its 12 patches on 9 nets. Run 21, of commit ``6e79514``, had no patches
+and left those 12 markers, so it was not signed off. ``make view-readback``, ``make liberty-summary
+MODEL_COMPARE=1``, ``make latency-table``, ``make hold-report``, ``make clock-report``, ``make cell-report``, ``make
+spare-report``, ``make scan-shift`` and ``make reset-four-state`` ran on run 22's final database, with the results
+below.
 
 =============================================  =======================  =========================================
-Figure                                         Release 1.3 (run 20)     Release 1.4 (run 21)
+Figure                                         Release 1.3 (run 20)     Release 1.4 (run 22)
 =============================================  =======================  =========================================
 Counting rule                                  every read               lookup reads only; the new run passes on
                                                                         the RTL and the final netlist and fails
@@ -59,7 +55,7 @@ Counting rule                                  every read               lookup r
 ``[frozen]``: cells added, removed, resized,   \-                       0, 0, 0, 0; 32 nets (listed below)
 moved; nets routed again
 Spare cells used; left                         0 of 1,000               8 AO22; 992 (60 AO22)
-Wire length                                    443,766 um               444,256 um, of it +489 um in the change
+Wire length                                    443,766 um               444,258 um, of it +491 um in the change
 Setup at SS, hold at SS and FF, both modes     +18.9, +14.7, +6.5 ps    +18.9, +14.7, +6.5 ps, on the same paths
 Changed paths: setup at SS, hold at FF         \-                       at least +354.3 ps, at least +22.5 ps
 Port registers from the mean, SS, TT, FF       24.5, 15.6, 19.2 ps      24.5, 15.6, 19.2 ps
@@ -68,8 +64,7 @@ Static IR drop (VSS)                           2.15%                    2.15%
 Clock-pin slew at TT                           21.9 ps                  21.9 ps
 Coverage, lines and branches                   100%, 98.6%              100%, 100%
 Mutants caught, all and control logic          28 of 30, 20 of 20       28 of 30, 20 of 20
-Routing and DRC markers                        none                     12 corner spacing (routing), 4 of them in
-                                                                        the DRC windows; pending
+Routing and DRC markers                        none                     none (12 corner spacing ends patched)
 =============================================  =======================  =========================================
 
 The worst paths are those of release 1.3: setup at SS from ``gen_slice[6].u_bank.read_data[20]`` to

@@ -388,3 +388,18 @@ release 1.4 build, whose views were written again from the changed database ("Ru
 Under the empty top every port group has 0.03 to 0.29 ps less slack by the models than flat at SS, and 0.02 to 0.18 ps
 less at FF, as in run 20, since the change touches no path to a port. The case with a ``BUFx16f_ASAP7_75t_R`` on
 ``clk`` was not read back on these views.
+
+Run 22
+------
+
+``make view-readback`` and ``make liberty-summary MODEL_COMPARE=1`` ran on run 22's views and final database, the
+release 1.4 build that gave SIGNOFF PASS ("Run records", section "Run 22, release 1.4"), 4 threads. Both passed::
+
+    slow    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_max)
+    typical 1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_min)
+    fast    1343 port figures, 0 optimistic, largest pessimism 0.01 ps (clk insertion_min)
+    liberty_summary: PASS, no model optimistic and every group's worst port within 5 ps
+
+Under the empty top every port group has 0.03 to 0.29 ps less slack by the models than flat at SS, and 0.02 to 0.18 ps
+less at FF, as in runs 20 and 21. The case with a ``BUFx16f_ASAP7_75t_R`` on ``clk`` was not read back on these
+views.

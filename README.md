@@ -5,60 +5,59 @@ neighbor index and get back the destination MAC address and egress port, in requ
 protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight 64x64 reorder SRAMs, and takes
 configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps).
 
-![Routed block, run 21](runs/images/final.png)
+![Routed block, run 22](runs/images/final.png)
 
-This is release 1.4, commit 6e79514: the error counters count the SRAM reads of lookups only, and a `READ` command
-reports its outcome in its status word alone ("Neighbor table interface", section "Error counters"). Release 1.4 is
-made as a metal-only change on release 1.3's base layers: `make base` rebuilds release 1.3's final database from its
-commit bf92d39 in this checkout's history, and `make change` edits it (eight spare AO22 cells wired in, no cell added,
-removed, moved or resized) and routes the changed nets again. The released block is `build/change/final.odb` with its
-GDS and views. Run 21, a `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone (8 threads,
-with the lock compared), rebuilt the base bit for bit and gave every check but two a pass, `frozen`, `equiv` and
-`rtl` among them, with no cell added, removed, resized or moved. Release 1.4 is **not signed off**: the change's new
-wires leave 12 corner spacing markers against release 1.3's wires (sign-off `routing`, and 4 of them in the windows
-of `drc`), which stand in `signoff/pending` with three attempts (section Status). Release 1.3 (commit bf92d39), 1.2
-(853f7ef) and 1.1 (77819fb) still build from their commits. `doc/release.rst` is the release note.
+This is release 1.4, commit af2cce5: the error counters count the SRAM reads of lookups only, and a `READ` command
+reports its outcome in its status word alone ("Neighbor table interface", section "Error counters"). Release 1.4 is made
+as a metal-only change on release 1.3's base layers: `make base` rebuilds release 1.3's final database from its commit
+bf92d39 in this checkout's history, and `make change` edits it (eight spare AO22 cells wired in, no cell added, removed,
+moved or resized) and routes the changed nets again. The released block is `build/change/final.odb` with its GDS and
+views. Run 22, a `make signoff SIGNOFF_FLAGS=--record` of commit af2cce5 from an empty build folder in a clean clone (8
+threads, with the lock compared), rebuilt the base bit for bit and gave **SIGNOFF PASS** with 30 checks passed,
+`frozen`, `equiv` and `rtl` among them, and no cell added, removed, resized or moved. `signoff run --release` on the
+same build gives SIGNOFF PASS too (31 passed). Release 1.3 (commit bf92d39), 1.2 (853f7ef) and 1.1 (77819fb) still build
+from their commits. `doc/release.rst` is the release note.
 
 ## Targets
 
-Figures name their run (records in `runs/runs.rst`) and commit. Run 21 built release 1.4: the base from commit bf92d39,
-the change from 6e79514. The base is release 1.3's database byte for byte, so the figures that the change cannot move
+Figures name their run (records in `runs/runs.rst`) and commit. Run 22 built release 1.4: the base from commit bf92d39,
+the change from af2cce5. The base is release 1.3's database byte for byte, so the figures that the change cannot move
 equal run 20's. Timing, power and IR drop rest on the typical-only SRAM Liberty with a 10% derate and on the SRAM
 powers of the specification, so they are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Counting rule (release 1.4) | lookup reads only | the bench's `counters` run passes on the RTL and on the synthesized and final netlists, and fails on release 1.3's RTL | sign-off `bench`, `gatesim`, `faults`, run 21 |
-| Metal-only change (release 1.4) | no cell added, removed, resized or moved; base layers, pins, pin order and outline kept | 0, 0, 0, 0; 32 nets routed again, the changed ones; 8 spare AO22 used, 992 spares left | sign-off `frozen`, `make spare-report`, run 21 |
-| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 21; `doc/latency.rst` |
-| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 21 |
-| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 21; `doc/latency.rst` |
-| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 21 |
-| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 21 |
-| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 21 |
-| Setup, func, SS, extracted | slack at least 0 | +18.9 ps | sign-off `slack`, run 21 |
-| Hold, SS and FF, extracted | slack at least 0 | +14.7 ps at SS, +6.5 ps at FF | sign-off `slack`, run 21 |
-| Paths through the changed nets (release 1.4) | slack at least 0 | setup at SS at least +354.3 ps, hold at FF at least +22.5 ps, both modes | `make change-paths`, run 21 |
-| Scan shift, 100 MHz | slack at least 0 | setup +770 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 21 |
-| Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +112.3 and +127.3 ps, response +51.8 and +116.3 ps; hold at FF +88.4 ps or more | `make latency-table` on the final database, run 21 |
-| Port registers from the mean clock arrival | 5% of the period (41.65 ps); 35 ps at every corner | 24.5 ps at SS, 15.6 ps at TT, 19.2 ps at FF (0 of 842 over) | sign-off `clocks` and goal `port_skew_ns`, run 21 |
-| Clock-pin slew at TT | 60 ps | 21.9 ps, no pin over | sign-off `clocks`, run 21 |
-| Slew, capacitance and fanout | Liberty and SDC limits | no pin over (worst slew 273 ps at SS) | sign-off `electrical`, run 21 |
-| Static IR drop per rail | 2.5% | VDD 1.94%, VSS 2.15% (15.0 mV), estimate | sign-off `ir`, run 21 |
-| Power, workload | none set | 144.3 mW, 109.2 mW of it in the macros and 35.0 mW outside them (clock network 13.7 mW, hold delay cells 0.4 mW, spare cells 0.1 mW), estimate | sign-off `power`, run 21 |
-| Wire length (release 1.4) | reported | 444,256 um, of it +489 um in the 32 changed nets (run 20: 443,766 um) | sign-off `routing`, run 21 |
-| Routing | clean | **not met**: 12 corner spacing markers where the change's new wires meet release 1.3's wires (pending) | sign-off `routing`, run 21 |
-| DRC | no class of error beyond a stock block's | **not met**: 4 of the same corner-to-corner markers (M2.S.6, M3.S.6) in the 80 of 400 windows that the deck ran on (pending); 38,164 markers in 14 rules that stock blocks break too | sign-off `drc`, run 21 |
-| LVS, antennas | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, run 21 |
-| SLVT share | at most 25% of cells | none of 50,395 cells | `make cell-report`, run 21 |
-| Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 56.2% after routing | sign-off `goals`, `make check-floorplan`, run 21 |
-| Placed cells | about 51,000 | 50,395 routed, plus 1,000 spare cells and 5,546 taps, QUEUE_DEPTH 4 (release 1.3's base) | `make cell-report`, run 21 |
-| Spare cells | about 2% of placed cells; every cell within 30 um of a spare of each logic kind and 50 um of a spare flop | 1,000 in 50 clusters (1.98%), 8 AO22 used by release 1.4; farthest cell 28.4 um (logic), 28.6 um (flop) from the spares as placed, and 43.1 um from a free AO22 | `make spare-report`, run 21 |
-| Hold delay cells | no more than release 1.2's 3,476 | 2,500, those of release 1.3: 547 on scan inputs, 477 on functional register inputs, 1,033 on SRAM inputs, 443 on chains that reach several | `make hold-report`, run 21 |
-| Register clock arrival | reported | 397 to 457 ps at SS (mean 421), 251 to 292 ps at FF (mean 267) | `make clock-report`, run 21 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 20 of 20 | sign-off `mutants`, run 21 |
-| Coverage | 90% of lines and branches | 100% of lines and of branches | sign-off `coverage`, run 21 |
-| Timing models against the flat analysis | never optimistic, the worst port of each group within 5 ps | no optimistic arc of 1,343 port figures at SS, TT and FF (largest pessimism 0.01 ps); under an empty top, every port group's worst slack 0.03 to 0.29 ps below flat at SS and 0.02 to 0.18 ps at FF | `make liberty-summary MODEL_COMPARE=1`, `make view-readback`, run 21 |
+| Counting rule (release 1.4) | lookup reads only | the bench's `counters` run passes on the RTL and on the synthesized and final netlists, and fails on release 1.3's RTL | sign-off `bench`, `gatesim`, `faults`, run 22 |
+| Metal-only change (release 1.4) | no cell added, removed, resized or moved; base layers, pins, pin order and outline kept | 0, 0, 0, 0; 32 nets routed again, the changed ones; 8 spare AO22 used, 992 spares left | sign-off `frozen`, `make spare-report`, run 22 |
+| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 22; `doc/latency.rst` |
+| Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 22 |
+| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 22; `doc/latency.rst` |
+| Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 22 |
+| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 22 |
+| Latency spread over banks | 0 | 0 | bench `+test=latency`, run 22 |
+| Setup, func, SS, extracted | slack at least 0 | +18.9 ps | sign-off `slack`, run 22 |
+| Hold, SS and FF, extracted | slack at least 0 | +14.7 ps at SS, +6.5 ps at FF | sign-off `slack`, run 22 |
+| Paths through the changed nets (release 1.4) | slack at least 0 | setup at SS at least +354.3 ps, hold at FF at least +22.5 ps, both modes | `make change-paths`, run 22 |
+| Scan shift, 100 MHz | slack at least 0 | setup +770 ps (the worst is the `rst_n` bound; the shift paths have more), hold as in func | sign-off `slack`, run 22 |
+| Farthest crossbar paths, slice 0 to slice 7 | close in one cycle | setup at SS: request +112.0 and +127.3 ps, response +51.8 and +116.3 ps; hold at FF +88.4 ps or more | `make latency-table` on the final database, run 22 |
+| Port registers from the mean clock arrival | 5% of the period (41.65 ps); 35 ps at every corner | 24.5 ps at SS, 15.6 ps at TT, 19.2 ps at FF (0 of 842 over) | sign-off `clocks` and goal `port_skew_ns`, run 22 |
+| Clock-pin slew at TT | 60 ps | 21.9 ps, no pin over | sign-off `clocks`, run 22 |
+| Slew, capacitance and fanout | Liberty and SDC limits | no pin over (worst slew 273 ps at SS) | sign-off `electrical`, run 22 |
+| Static IR drop per rail | 2.5% | VDD 1.94%, VSS 2.15% (15.0 mV), estimate | sign-off `ir`, run 22 |
+| Power, workload | none set | 144.3 mW, 109.2 mW of it in the macros and 35.0 mW outside them (clock network 13.7 mW, hold delay cells 0.4 mW, spare cells 0.1 mW), estimate | sign-off `power`, run 22 |
+| Wire length (release 1.4) | reported | 444,258 um, of it +491 um in the 32 changed nets (run 20: 443,766 um) | sign-off `routing`, run 22 |
+| Routing | clean | pass: 0 violations, opens and shorts; the change stage drew 12 of the changed nets' ends past the held ends that they stopped short of (corner spacing) | sign-off `routing`, run 22 |
+| DRC | no class of error beyond a stock block's | pass in the 80 of 400 windows that the deck ran on (38,164 markers in 14 rules that stock blocks break too); two other draws of 80 windows (`--seed 2`, `--seed 3`) on the same final DEF pass as well | sign-off `drc`, run 22 |
+| LVS, antennas | clean | pass (metal traced to the cells' pins; the kit has no LVS deck and no antenna rules) | sign-off `lvs`, `antenna`, run 22 |
+| SLVT share | at most 25% of cells | none of 50,395 cells | `make cell-report`, run 22 |
+| Outline | 4:1 at 50% starting utilization, die at most 39,020 um2 | die 392.688 x 99.36 um (39,017.5 um2), core 390.528 x 97.2 um, 49.8%, 56.2% after routing | sign-off `goals`, `make check-floorplan`, run 22 |
+| Placed cells | about 51,000 | 50,395 routed, plus 1,000 spare cells and 5,546 taps, QUEUE_DEPTH 4 (release 1.3's base) | `make cell-report`, run 22 |
+| Spare cells | about 2% of placed cells; every cell within 30 um of a spare of each logic kind and 50 um of a spare flop | 1,000 in 50 clusters (1.98%), 8 AO22 used by release 1.4; farthest cell 28.4 um (logic), 28.6 um (flop) from the spares as placed, and 43.1 um from a free AO22 | `make spare-report`, run 22 |
+| Hold delay cells | no more than release 1.2's 3,476 | 2,500, those of release 1.3: 547 on scan inputs, 477 on functional register inputs, 1,033 on SRAM inputs, 443 on chains that reach several | `make hold-report`, run 22 |
+| Register clock arrival | reported | 397 to 457 ps at SS (mean 421), 251 to 292 ps at FF (mean 267) | `make clock-report`, run 22 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30; control logic 20 of 20 | sign-off `mutants`, run 22 |
+| Coverage | 90% of lines and branches | 100% of lines and of branches | sign-off `coverage`, run 22 |
+| Timing models against the flat analysis | never optimistic, the worst port of each group within 5 ps | no optimistic arc of 1,343 port figures at SS, TT and FF (largest pessimism 0.01 ps); under an empty top, every port group's worst slack 0.03 to 0.29 ps below flat at SS and 0.02 to 0.18 ps at FF | `make liberty-summary MODEL_COMPARE=1`, `make view-readback`, run 22 |
 
 ## Status
 
@@ -68,7 +67,7 @@ specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/desi
 (`doc/model_checking.rst`, which do not cover the counters), the reference model, the RTL and the twelve-run
 testbench are complete. The hand-off views are written from the released block by `make signoff` and read back by
 `make view-readback` (`runs/views_readback.rst`). The integration notes, the floorplan record, the spare tables, the
-pin order and the latency table are in `doc/`, written from run 21's final database.
+pin order and the latency table are in `doc/`, written from run 22's final database.
 
 Release 1.4 is built as an ECO on release 1.3's final database, which `make base` rebuilds from commit bf92d39 and
 checks against run 20's digests. `flow/change.tcl` finds each bank's event gates and registers by query and wires one
@@ -78,27 +77,24 @@ it, because the detailed router otherwise reworks the whole die (`doc/integratio
 changes"). `signoff/nbr_table.toml` judges the released block with a `[frozen]` table against the base and with the
 synthesis of the new RTL as `files.synth`.
 
-Not signed off. Run 21 (commit 6e79514, started at 90f5d25 and moved to 6e79514 before its change stage; the two
-differ only in the change stage's routing scripts, the pending list and documents) passed every sign-off check but
-routing and DRC, `frozen`, `equiv`, `rtl`, `faults` and the goals among them. The detailed router does not hold
-new wires to the corner spacing rule against the wires that it holds, and 12 corner spacing markers remain where a new
-wire end stands 18 nm diagonally from a held wire's corner (20 nm required); the DRC deck found 4 of them in its 80
-windows. Three attempts did not clear them: routing the named neighbours again cascaded (12, 8, 7 and 11 markers over
-four rounds), obstructions at the markers brought the same corners back, and a double-spacing rule on the changed
-nets did not converge (`runs/runs.rst`, sections "Release 1.4 trials on release 1.3's database" and "Run 21"). They
-stand in `signoff/pending`, and with them listed the build gives SIGNOFF OPEN (29 passed; open: routing, drc). The all-layer flow of release 1.4's
-RTL stays runnable and CI takes it through global placement; it was not taken to GDS or signed off. Release 1.3 (run
-20) stays signed off at its commit.
+Signed off. Run 22 (commit af2cce5) gave SIGNOFF PASS on the released block with every check that applies, `frozen`,
+`equiv`, `rtl`, `faults`, `routing`, `drc` and the goals among them. The change stage routes the changed nets with every
+other net held, and the router keeps neither corner spacing nor a non-default rule's spacing against held wires. It now
+holds clock wires with their rule's spacing and draws a new wire end past a held end that it stopped short of, on the
+track beside it, by a patch rectangle; the router's checker runs before and after (12 markers, then none). Run 21
+(commit 6e79514) had left those 12 corner spacing markers (`runs/runs.rst`, sections "Release 1.4 corner spacing of the
+change" and "Run 22"). The all-layer flow of release 1.4's RTL stays runnable and CI takes it through global placement;
+it was not taken to GDS or signed off. Release 1.3 (run 20) stays signed off at its commit.
 
-Limits that stay from release 1.3: the balance puts in 1,177 buffers (926 in release 1.2), and the clock network
-takes 0.37 mW more. The timing, power and IR figures rest on the typical-only SRAM Liberty with a 10% derate. The kit
-has no LVS deck and no antenna rules, and the DRC deck ran on 80 of the die's 400 windows. The models cover the
-`func` mode only, and their case with a `BUFx16f_ASAP7_75t_R` on `clk` was read back on run 18's views only
-(`doc/integration.rst`, sections "Timing models" and "Known limits"). The hold margins of the tree and route stages
-were set from run 16's measurement; run 20's resistance-aware global routes read the SRAM inputs' hold 42 ps too
-optimistic at the 95th percentile, against the 24 ps margin, and hold at FF still passes by 6.5 ps (`runs/runs.rst`,
-section "Run 20"). With eight AO22 spares used, the farthest cell stands 43.1 um from a free AO22, over the plan's
-30 um reach.
+Limits that stay from release 1.3: the balance puts in 1,177 buffers (926 in release 1.2), and the clock network takes
+0.37 mW more. The timing, power and IR figures rest on the typical-only SRAM Liberty with a 10% derate. The kit has no
+LVS deck and no antenna rules, and the DRC deck ran on 80 of the die's 400 windows (two other draws of 80 passed on the
+same final DEF). The models cover the `func` mode only, and their case with a `BUFx16f_ASAP7_75t_R` on `clk` was read
+back on run 18's views only (`doc/integration.rst`, sections "Timing models" and "Known limits"). The hold margins of
+the tree and route stages were set from run 16's measurement; run 20's resistance-aware global routes read the SRAM
+inputs' hold 42 ps too optimistic at the 95th percentile, against the 24 ps margin, and hold at FF still passes by 6.5
+ps (`runs/runs.rst`, section "Run 20"). With eight AO22 spares used, the farthest cell stands 43.1 um from a free AO22,
+over the plan's 30 um reach.
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -111,10 +107,10 @@ traffic it holds the counters to the scoreboard's ranges and to the exactly-once
 of a `READ` and a lookup at the bank cannot be seen at the ports, so its sweep judges the order by which is answered
 first.
 
-Own checks of run 21, on the released block: scan shift through all eight chains (1,268 and 1,269 flops, 1,525
+Own checks of run 22, on the released block: scan shift through all eight chains (1,268 and 1,269 flops, 1,525
 cycles) passes, the four-state reset simulation of the final netlist passes, the SLVT share is 0 at 56.2%
 utilization, the spare report with the change's record and the floorplan check pass, and `make eco-check` passes.
-The clock report gives 397 to 457 ps of insertion at SS and 251 to 292 ps at FF for the registers. The pin order check, the latency table (11 + 7 cycles, 6.36 lookups per cycle on the new RTL and the final netlist), the read-back of the views with its flat comparison and the model comparison pass on run 21's final database, and the hold report counts the 2,500 delay cells of release 1.3.
+The clock report gives 397 to 457 ps of insertion at SS and 251 to 292 ps at FF for the registers. The pin order check, the latency table (11 + 7 cycles, 6.36 lookups per cycle on the new RTL and the final netlist), the read-back of the views with its flat comparison and the model comparison pass on run 22's final database, and the hold report counts the 2,500 delay cells of release 1.3.
 
 ## Use
 
@@ -123,7 +119,7 @@ The clock report gives 397 to 457 ps of insertion at SS and 251 to 292 ps at FF 
 | `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early`, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `views` | the all-layer flow of the RTL in this checkout, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
 | `make base` | release 1.3's final database, rebuilt from commit bf92d39 in this checkout's history by that commit's own Makefile in `build/base/`; it stops unless the netlist and DEF have run 20's digests |
-| `make change` | the metal-only change of release 1.4 on the base: the edit (`flow/change.tcl`), the routing of the changed nets in rounds (`flow/change_rounds.py`), and the final database, DEF, netlist and GDS in `build/change/`, with the record of the edits (`change_edits.tsv`) and of every net routed again (`change_routed_nets.txt`) |
+| `make change` | the metal-only change of release 1.4 on the base: the edit (`flow/change.tcl`), the routing of the changed nets with every other net held, the patches at corner spacing markers and the router's check (`flow/change_rounds.py`), and the final database, DEF, netlist and GDS in `build/change/`, with the record of the edits (`change_edits.tsv`) and of every net routed again (`change_routed_nets.txt`) |
 | `make eco-check`, `make eco-patch` | the check that `eco/counters.patch` applied to release 1.3's RTL and bench gives this checkout's, and the patch written again from the history |
 | `make change-paths` | the worst setup slack at SS and hold slack at FF, in both modes, through every net that the change routed again, on the sign-off parasitics |
 | `make eco` | extraction of the routed block, then threshold-voltage swaps, one corner a session: to slower cells on hold paths at FF and to faster cells on setup paths at SS; `finish` reads the result |
