@@ -5,7 +5,7 @@
 # from the flat analysis instead, derated as in sign-off, and scripts/timing_model.py writes it from these tables.
 # The func SDC's drivers, uncertainty and budgets are the chip's, so they are left out, and every port delay counts
 # from the edge at clk.
-set handle [open constraints/$top\_func.sdc]
+set handle [open $sdc_stem\_func.sdc]
 set text [read $handle]
 close $handle
 if {![regexp -line {^set_driving_cell .*$} $text driver_command]} {

@@ -41,10 +41,11 @@ proc save_stage {stage} {
     write_db $::db_dir/$stage.odb
 }
 
-# Constraints of one mode
+# Constraints of one mode, of the grade that the flow builds (SDC_STEM)
 # After the clock tree is built the SDC sets propagated clocks and counts port delays from the tree.
+set sdc_stem $::env(SDC_STEM)
 proc read_constraints {mode} {
-    read_sdc constraints/$::top\_$mode.sdc
+    read_sdc $::sdc_stem\_$mode.sdc
 }
 
 # Parasitic estimates

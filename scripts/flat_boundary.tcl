@@ -9,7 +9,10 @@ read_spef $db_dir/views/$top.spef
 # Model boundary
 # The sign-off clock, loads, derates and rst_n exceptions, without drivers or uncertainty, and every port delay 0
 # from the edge at the clk pin, so that a path's slack gives the model's arc directly.
-create_clock -name clk -period 833 [get_ports clk]
+set handle [open $sdc_stem\_func.sdc]
+regexp {create_clock -name clk -period (\S+)} [read $handle] line period
+close $handle
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay 0.95
@@ -23,7 +26,7 @@ set data_inputs [get_ports -regexp {(lookup_valid|lookup_index|cfg_in_valid|cfg_
 set data_outputs [all_outputs]
 set_input_delay 0 -clock clk $data_inputs
 set_output_delay 0 -clock clk $data_outputs
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # One line per port and arc
@@ -32,7 +35,7 @@ proc flat_figure {port kind} {
         clock_to_output {set path [find_timing_paths -to $port -path_delay max]}
         clock_to_output_min {set path [find_timing_paths -to $port -path_delay min]}
         hold {return [expr {-[get_property [find_timing_paths -from $port -path_delay min] slack]}]}
-        setup {return [expr {833 - [get_property [find_timing_paths -from $port -path_delay max] slack]}]}
+        setup {return [expr {$::period - [get_property [find_timing_paths -from $port -path_delay max] slack]}]}
     }
     return [get_property [lindex [get_property $path points] end] arrival]
 }

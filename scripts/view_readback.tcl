@@ -169,7 +169,7 @@ foreach command {get_ports get_clocks get_lib_cells all_inputs all_outputs} {
 }
 interp alias $recorder at_mean_arrival {} list -clock
 $recorder eval {set ::clock_tree_built 1}
-set sdc constraints/$top\_func.sdc
+set sdc $::env(SDC_STEM)_func.sdc
 set handle [open $sdc]
 $recorder eval [read $handle]
 close $handle

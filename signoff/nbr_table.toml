@@ -2,22 +2,11 @@ include = "signoff/nbr_table.limits.toml"
 design = "design.json"
 patience = 4
 
-# The released block: release 1.3's final database with the counters' change made in metal, against the synthesis
-# of the changed RTL
+# The released block, built for the 1.33 GHz grade, judged here at the specification's 1.2 GHz with its budgets
 [files]
 synth = "build/nbr_table/synth.v"
-odb = "build/change/final.odb"
-gds = "build/change/final.gds"
-
-# Metal-only change
-# The cells and their places, the pins and the layers above M7 stay as release 1.3 built them. Signal routing on M2 to
-# M7, the vias up to V6 and the M1 landings of new V1 vias may change. M1 holds no signal wire in this block, but every
-# net routed again reaches its pins through new V1 vias, so M1 is not kept here.
-[frozen]
-start = "build/base/src/build/nbr_table/final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the counters' change reuses release 1.3's base layers and changes signal routing only"
+odb = "build/nbr_table/final.odb"
+gds = "build/nbr_table/final.gds"
 
 # Modes
 [[mode]]

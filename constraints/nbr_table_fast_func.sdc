@@ -1,0 +1,68 @@
+# nbr_table functional mode of the 1.33 GHz grade, times in ps and loads in fF
+
+# Clock
+create_clock -name clk -period 750 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# Mode
+# scan_en is low in operation, which also holds the clock gates' test enables low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM Liberty files hold only the typical corner, so their own delays get a wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Lookup interface, north edge
+# The lookup and response budgets keep their share of the period, 45% and 40%, because their neighbours run on the
+# same clock.
+set_input_delay {*}$outside -max 337.7 [get_ports {lookup_valid[*] lookup_index[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {lookup_valid[*] lookup_index[*]}]
+set_output_delay {*}$outside -max 337.7 [get_ports {lookup_ready[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {lookup_ready[*]}]
+
+# Response interface, south edge
+set responses [get_ports {resp_valid[*] resp_hit[*] resp_uncorrectable[*] resp_mac[*] resp_egress[*]}]
+set_output_delay {*}$outside -max 300 $responses
+set_output_delay {*}$outside -min 0 $responses
+
+# Configuration streams, west edge
+# The budget is the wire to the far management ring, so it stays 458 ps at this grade.
+# cfg_out_ready loads the answer registers directly, so it has a short path from the pin to a register.
+set configuration_inputs [get_ports {cfg_in_valid cfg_in_data[*] cfg_in_last cfg_out_ready}]
+set configuration_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*] cfg_out_last}]
+set_input_delay {*}$outside -max 458 $configuration_inputs
+set_input_delay {*}$outside -min 0 $configuration_inputs
+set_output_delay {*}$outside -max 458 $configuration_outputs
+set_output_delay {*}$outside -min 0 $configuration_outputs
+
+# Reset
+# rst_n is asynchronous at the pin and only feeds the first stage of the reset synchronizer, so we bound its
+# wire and buffer delay to one period without counting the clock, and check no hold on it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Scan ports
+# They carry no data in operation, so they get half the period, which any stitched chain meets.
+set_input_delay {*}$outside -max 375 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 375 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
