@@ -232,6 +232,7 @@ check-floorplan:
 # Continuous integration on every landing
 ci:
 	$(SIGNOFF) run signoff/$(TOP)_fast.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory lockstep lockstep-fault
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/$(TOP)_fast.toml -j $(THREADS) --early $(DB_DIR)/global_place.odb --out build/signoff/ci-early
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=global_place
@@ -319,6 +320,42 @@ scan-shift:
 RESET_NETLIST ?= $(DB_DIR)/synth.v
 reset-four-state:
 	$(PYTHON) scripts/reset_four_state.py --netlist $(RESET_NETLIST) --build build/own/reset_four_state
+
+# Lockstep with release 1.4
+# The locked bench drives tests/lockstep/nbr_table_lockstep.sv in place of the block, and it compares the current RTL
+# with release 1.4's in every cycle.
+.PHONY: lockstep lockstep-fault
+VERILATOR ?= verilator
+LOCKSTEP_RELEASE ?= af2cce5
+LOCKSTEP_PERIOD ?= 0.75
+LOCKSTEP_PATCH ?=
+LOCKSTEP_DIR := build/lockstep
+lockstep:
+	rm -rf $(LOCKSTEP_DIR)
+	$(PYTHON) scripts/lockstep_prepare.py --release $(LOCKSTEP_RELEASE) --build $(LOCKSTEP_DIR) \
+	  $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH))
+	$(VERILATOR) --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique --top-module $(TOP)_tb --Mdir $(LOCKSTEP_DIR)/obj -o bench \
+	  -f $(LOCKSTEP_DIR)/sources.f > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -20 $(LOCKSTEP_DIR)/build.log; exit 1; }
+	while read -r name plusargs; do \
+	  log=$(LOCKSTEP_DIR)/$$name.log; \
+	  $(LOCKSTEP_DIR)/obj/bench $$plusargs +period_ns=$(LOCKSTEP_PERIOD) < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  echo "$$name: $$(grep -h '^BENCH \|lockstep: ' $$log | paste -sd ' ')"; \
+	  test $$status -eq 0 && grep -qx 'BENCH PASS' $$log \
+	    && grep -Eqx 'lockstep: [1-9][0-9]* cycles compared, 0 differences' $$log \
+	    || { echo "lockstep: $$name failed, log $$log"; exit 1; }; \
+	done < $(LOCKSTEP_DIR)/runs.txt
+
+# Lockstep on a fault
+LOCKSTEP_FAULT := tests/faults/lockstep_response_delay.patch
+lockstep-fault:
+	if $(MAKE) --no-print-directory lockstep LOCKSTEP_PATCH=$(LOCKSTEP_FAULT); then \
+	  echo "lockstep-fault: the lockstep passed with $(LOCKSTEP_FAULT)"; exit 1; \
+	fi
+	grep -q 'lockstep: .* differs in cycle' $(LOCKSTEP_DIR)/*.log || \
+	  { echo "lockstep-fault: the lockstep failed with $(LOCKSTEP_FAULT), but on no difference"; exit 1; }
+	@echo "lockstep-fault: PASS, the lockstep caught $(LOCKSTEP_FAULT)"
 
 # Floorplan record tables from the final database, the sign-off IR reports and the clock report
 .PHONY: floorplan-record

@@ -273,36 +273,46 @@ module nbr_config_agent
   logic                     set_counts;
   logic [COUNTER_WIDTH-1:0] corrected_count;
   logic [COUNTER_WIDTH-1:0] uncorrectable_count;
-  logic [COUNTER_WIDTH:0]   corrected_sum;
-  logic [COUNTER_WIDTH:0]   uncorrectable_sum;
-  logic [COUNTER_WIDTH:0]   corrected_set_sum;
-  logic [COUNTER_WIDTH:0]   uncorrectable_set_sum;
 
   assign snapshot = state == DRAIN && drain_done;
   assign clear_counts = snapshot && command == COMMAND_CLEAR_COUNTERS;
   assign set_counts = snapshot && command == COMMAND_SET_COUNTERS;
 
-  // The sums start straight from the counters and the loaded words, and the command picks among them after the
-  // adders, so the command decode stays off the carry path.
-  assign corrected_sum = {1'b0, corrected_count} + (COUNTER_WIDTH+1)'(events.corrected);
-  assign uncorrectable_sum = {1'b0, uncorrectable_count} + (COUNTER_WIDTH+1)'(events.uncorrectable);
-  assign corrected_set_sum = {1'b0, low_word} + (COUNTER_WIDTH+1)'(events.corrected);
-  assign uncorrectable_set_sum = {1'b0, high_word} + (COUNTER_WIDTH+1)'(events.uncorrectable);
+  // Saturating add of up to 15 events
+  // The events only reach the low bits' adder. Its carry selects between the upper bits and their increment, which
+  // come straight from the registers, so the increment's carry chain is off the path from the events.
+  function automatic logic [COUNTER_WIDTH-1:0] add_events(
+    input logic [COUNTER_WIDTH-1:0] count,
+    input logic [EVENT_WIDTH-1:0]   events
+  );
+    logic [EVENT_WIDTH:0]               low_sum;
+    logic [COUNTER_WIDTH-EVENT_WIDTH-1:0] upper;
+    logic [COUNTER_WIDTH-EVENT_WIDTH-1:0] upper_next;
+    low_sum = {1'b0, count[EVENT_WIDTH-1:0]} + {1'b0, events};
+    upper = count[COUNTER_WIDTH-1:EVENT_WIDTH];
+    upper_next = upper + 1'b1;
+    if (!low_sum[EVENT_WIDTH]) begin
+      return {upper, low_sum[EVENT_WIDTH-1:0]};
+    end
+    if (&upper) begin
+      return '1;
+    end
+    return {upper_next, low_sum[EVENT_WIDTH-1:0]};
+  endfunction
 
-  // Saturate at all ones
   always_ff @(posedge clk) begin
     if (reset) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
     end else if (set_counts) begin
-      corrected_count <= corrected_set_sum[COUNTER_WIDTH] ? '1 : corrected_set_sum[COUNTER_WIDTH-1:0];
-      uncorrectable_count <= uncorrectable_set_sum[COUNTER_WIDTH] ? '1 : uncorrectable_set_sum[COUNTER_WIDTH-1:0];
+      corrected_count <= add_events(low_word, events.corrected);
+      uncorrectable_count <= add_events(high_word, events.uncorrectable);
     end else if (clear_counts) begin
       corrected_count <= COUNTER_WIDTH'(events.corrected);
       uncorrectable_count <= COUNTER_WIDTH'(events.uncorrectable);
     end else begin
-      corrected_count <= corrected_sum[COUNTER_WIDTH] ? '1 : corrected_sum[COUNTER_WIDTH-1:0];
-      uncorrectable_count <= uncorrectable_sum[COUNTER_WIDTH] ? '1 : uncorrectable_sum[COUNTER_WIDTH-1:0];
+      corrected_count <= add_events(corrected_count, events.corrected);
+      uncorrectable_count <= add_events(uncorrectable_count, events.uncorrectable);
     end
   end
 
