@@ -46,8 +46,12 @@ module nbr_config_agent
   agent_state_t state_next;
 
   // Packet words
+  // The word registers load on cfg_in_valid, whose pin leaves little of the period at 1.33 GHz, so the word count
+  // is also kept decoded in word_is, one flag per word register, and the load is a single AND behind the pin.
   logic                        accept;
   logic [WORD_COUNT_WIDTH-1:0] word_count;
+  logic [WORD_COUNT_WIDTH-1:0] word_count_next;
+  logic [2:0]                  word_is;
   logic [WORD_WIDTH-1:0]       header;
   logic [WORD_WIDTH-1:0]       low_word;
   logic [WORD_WIDTH-1:0]       high_word;
@@ -55,23 +59,31 @@ module nbr_config_agent
   assign accept = cfg_in_valid && cfg_in_ready;
 
   always_ff @(posedge clk) begin
-    if (accept && word_count == 3'd0) begin
+    if (accept && word_is[0]) begin
       header <= cfg_in_data;
     end
-    if (accept && word_count == 3'd1) begin
+    if (accept && word_is[1]) begin
       low_word <= cfg_in_data;
     end
-    if (accept && word_count == 3'd2) begin
+    if (accept && word_is[2]) begin
       high_word <= cfg_in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    word_count_next = word_count;
     if (reset || state == FINISH) begin
-      word_count <= '0;
+      word_count_next = '0;
     end else if (accept && word_count != 3'd4) begin
-      word_count <= word_count + 1'b1;
+      word_count_next = word_count + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word_count <= word_count_next;
+    word_is[0] <= word_count_next == 3'd0;
+    word_is[1] <= word_count_next == 3'd1;
+    word_is[2] <= word_count_next == 3'd2;
   end
 
   // Packet checks, in the order of the status codes
