@@ -136,11 +136,13 @@ finish: eco
 	  -- $(KLAYOUT) -zz -r scripts/flow_gds.py -rd def_file=$(DB_DIR)/final.def -rd gds_file=$(DB_DIR)/final.gds -rd "vt=$(VT)"
 	$(MAKE) --no-print-directory images IMAGE_STAGES=final
 
-# Hand-off views: the GDS, one session per corner for the timing models and one per mode for the SDC
+# Hand-off views: the GDS, one session per corner for the timing models and one per mode and grade for the SDC
 # The slow session goes first, because it extracts the SPEF that the other sessions read. Each corner's session
 # times the block flat for the model's tables, and scripts/timing_model.py writes its pair of Liberty files.
 VIEWS := $(DB_DIR)/views
 VIEW_MODES := func shift
+# The SDC of each mode is written for both grades, 1.33 GHz (nbr_table_fast_*.sdc) and 1.2 GHz (nbr_table_*.sdc).
+VIEW_GRADES := constraints/$(TOP)_fast constraints/$(TOP)
 views: finish
 	$(MAKE) --no-print-directory write-views
 
@@ -165,11 +167,12 @@ write-views:
 	  --outputs $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner)_early.lib \
 	  -- $(PYTHON) scripts/timing_model.py $(WORK_DIR)/views/model_$(corner).tsv $(corner) \
 	    --late $(VIEWS)/$(TOP)_$(corner).lib --early $(VIEWS)/$(TOP)_$(corner)_early.lib &&) true
-	$(foreach mode,$(VIEW_MODES),$(STAMP) $(STAMPS)/views_$(mode) --log $(LOGS)/views_$(mode).log \
-	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) flow/views.tcl \
+	$(foreach stem,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(STAMP) $(STAMPS)/views_$(notdir $(stem))_$(mode) \
+	  --log $(LOGS)/views_$(notdir $(stem))_$(mode).log \
+	  --inputs $(DB_DIR)/final.odb $(VIEWS)/$(TOP).spef $(SESSION) $(stem)_$(mode).sdc flow/views.tcl \
 	  --settings $(SETTINGS) "VIEW_MODE=$(mode)" \
-	  --outputs $(VIEWS)/$(TOP)_$(mode).sdc \
-	  -- env VIEW_MODE=$(mode) $(RUN_OPENROAD) flow/views.tcl &&) true
+	  --outputs $(VIEWS)/$(notdir $(stem))_$(mode).sdc \
+	  -- env SDC_STEM=$(stem) VIEW_MODE=$(mode) $(RUN_OPENROAD) flow/views.tcl &&)) true
 
 # Read-back of the hand-off views at SS and FF, each followed by the flat analysis with the same budgets, and the pin
 # order file from the final database

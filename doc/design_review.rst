@@ -8,8 +8,10 @@ smaller buffers below the clock gates, a buffer at the ``clk`` pin, measured hol
 then proposed) was read again in the same way by one reviewer, which gave rows 20 to 28. For release 1.3 the spare
 cells, the metal-only change procedure and the tighter port-register rule were read by one more reviewer, which gave
 rows 29 to 34. For release 1.4 the change request (error counters count lookup reads only), the specification change,
-the RTL change and the plan for making it in metal were read by one more reviewer, which gave rows 35 to 42. The table keeps each case, its severity, the fix now in the design or the reason for
-none, and the bench run (``+test=NAME``) or flow run that covers it.
+the RTL change and the plan for making it in metal were read by one more reviewer, which gave rows 35 to 42. For
+release 1.5 the limits and job of the 1.33 GHz grade were read by one reviewer before they were fixed, which gave rows
+43 to 47. The table keeps each case, its severity, the fix now in the design or the reason for none, and the bench run
+(``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,40 @@ none, and the bench run (``+test=NAME``) or flow run that covers it.
      - minor
      - Both renewed from run 21, and again from run 22.
      - None, documents
+   * - 43
+     - A configuration budget scaled with the clock to 412.5 ps would let a ring path that takes 458 ps arrive at
+       458 + 337.5 = 795.5 ps, 45.5 ps past the 750 ps period, on all 70 configuration ports, and only chip timing
+       would show it.
+     - serious
+     - The configuration ports keep 458 ps in and out at the 1.33 GHz grade (61% of the period), which leaves about
+       191 ps on the pin side for inputs and 126 ps for outputs. The lookup budget is 337.7 ps, the same share of the
+       period as 375 of 833 ps.
+     - Sign-off ``slack`` under the fast configuration, and the worst configuration port paths in the run record
+   * - 44
+     - The bench checks latency and counters within ranges, so a response moved by one rotation, or ready raised a few
+       cycles later after reset, passes it, and "the same behavior at the ports cycle for cycle" is not shown by it.
+     - serious
+     - Any RTL change of the grade is checked by a lockstep run of release 1.4's RTL beside the new RTL on the bench's
+       stimuli, every output port in every cycle, seen to fail once on a copy with one response delayed by a cycle.
+     - The lockstep run in CI, if the RTL changes
+   * - 45
+     - The 35 ps port-register goal kept 6.65 ps of the 41.65 ps bar at 833 ps. At 750 ps the bar is 37.5 ps, and
+       35 ps leaves 2.5 ps, so a metal-only change that moves a port register by 3 ps would fail ``clocks`` with no
+       repair.
+     - serious
+     - The fast configuration's own goal is 31 ps at every corner.
+     - Sign-off ``clocks`` and the goal ``port_skew_ns`` under the fast configuration
+   * - 46
+     - Sign-off under both configurations was required, and a target missed after three attempts could keep its best
+       figure. ``--release`` allows nothing open, so a fast-grade miss of a few ps would block the release for good.
+     - serious
+     - If the fast grade still misses after three attempts, release 1.5 is declared with the 1.2 GHz configuration
+       passing with ``--release`` on the new database, the fast configuration open with each miss in
+       ``signoff/pending``, and the README saying that the 1.33 GHz grade is not signed off.
+     - The release run's two verdicts in the run record
+   * - 47
+     - With the design description at 0.833 ns, the fast configuration's power check would run the workload 11% off the
+       SDC's period, and the IR check would then fail.
+     - minor
+     - The fast configuration has its own design description at 0.750 ns (``design_fast.json``).
+     - Sign-off ``power`` and ``ir`` under the fast configuration

@@ -546,13 +546,108 @@ period. The changed nets are routed on M2 to M7 with every other net held as rel
 table integration notes", section "Metal-only changes"), and ``signoff/nbr_table.toml`` judges the result with a
 ``[frozen]`` table against release 1.3's database.
 
+Release 1.5: the 1.33 GHz grade
+-------------------------------
+
+The specification has a second grade, at 750 ps (1.33 GHz). It is the same block with the same function, the same
+behavior at its ports cycle for cycle, the same outline and the same pin order, so that the chip's floorplan takes
+either grade unchanged. Release 1.5 is built on all layers from the RTL for this grade, and its one final database is
+signed off at both grades. Its base layers are new, and release 1.4, which was made in metal on release 1.3's base,
+stays buildable from its own commit.
+
+The grade keeps the specification's targets with the functional clock at 750 ps. The lookup and response budgets keep
+their share of the period, because the block's neighbours run on the same clock. The configuration budget is the wire
+to the far management ring, which does not get shorter, so it stays at 458 ps.
+
+=========================================  ==============  ==============
+Figure                                     1.2 GHz grade   1.33 GHz grade
+=========================================  ==============  ==============
+Period                                     833 ps          750 ps
+Lookup requests and ready, in and out      375 ps          337.7 ps
+Responses, out                             333 ps          300 ps
+Configuration streams, in and out          458 ps          458 ps
+Scan ports in func (half the period)       417 ps          375 ps
+Bank SRAM power added by sign-off          2.0 mW          2.23 mW
+Reorder SRAM power added by sign-off       1.5 mW          1.67 mW
+Port registers from the mean arrival       35 ps           31 ps
+=========================================  ==============  ==============
+
+Uncertainty (25 ps setup, 8 ps hold), scan shift at 100 MHz, the 2.5% static drop per rail, signals on M1 to M7, the
+25% SLVT cap, the bench goals and the die area are the same at both grades. The port-register figure is ours, 6.5 ps
+inside the 37.5 ps (5% of the period) that sign-off allows, the margin that metal-only changes kept at 1.2 GHz.
+
+With the same allowances as in "Timing budgets" (25 ps setup, 25 ps uncertainty, 20 ps of OCV, 90 ps of clock to
+output) and 31 ps of clock offset, the wire between pin and register keeps about 311 ps on lookup inputs, 246 ps on
+``lookup_ready``, 284 ps on responses, 191 ps on configuration inputs and 126 ps on configuration outputs. The
+configuration ports lose the most, because their budget did not scale.
+
+Paths at 750 ps
+~~~~~~~~~~~~~~~
+
+Before any change, release 1.4's final database (run 22) was timed flat at SS in func mode with the grade's
+constraints and its own extracted parasitics (``scripts/path_groups.tcl``, which counts each failing endpoint once by
+its worst path and groups it by the registers that it joins). The farthest crossbar paths come from
+``scripts/report_crossbar.tcl`` on the same database.
+
+===================  =========  ========  ============================================================================
+Group                Failing    Worst ps  Cause of the worst path
+===================  =========  ========  ============================================================================
+Check and correct    459        -64.1     cell delay: ten levels of RVT XNOR2 at 50 to 80 ps each after a read data
+                                          register with 92 ps of output slew, 635 ps of logic, and the corrected
+                                          register's clock 61 ps before the read data register's
+SRAM to read data    0          \-        the SRAM's 218 ps clock to output (240 ps derated) still fits
+Request crossbar     5          -35.7     a weak launch flop (125 ps clock to output at 162 ps slew) into a chain of
+                                          small buffers; farthest paths port 0 to bank 7 +29.0 ps and port 7 to
+                                          bank 0 +44.3 ps
+Response crossbar    6          -43.4     the same at the corrected register (124 ps at 160 ps slew); farthest paths
+                                          bank 0 to port 7 -31.2 ps and bank 7 to port 0 +33.3 ps
+Front end            534        -54.3     cell delay: queue count to dispatch decode to ingress entry, 16 cells, and a
+                                          gated capture register 58 ps before the launch register
+Reorder buffer       105        -53.8     clock skew: the head pointer decodes into the read clock gate's enable, and
+                                          that gate's clock is 174 ps before the head register's
+Configuration agent  68         -57.5     cell delay: a ripple of seven OR5 cells in the saturating error counters
+Lookup ports         13         -23.1     two hold delay cells (217 ps at SS) from the 1.2 GHz hold repair on
+                                          ``lookup_valid`` to the tag allocator
+Response ports       0          \-
+Configuration ports  114        -65.4     five gates from ``cfg_in_valid`` to the agent's word registers, whose
+                                          clock is 60 ps before the mean arrival that the budget counts from
+Scan in func         0          \-
+Other bank logic     1          -23.7     fanout of the agent's reset through a hold delay cell
+===================  =========  ========  ============================================================================
+
+Wire is small on every worst path except the crossbars (60 to 77 ps) and the reset fanout. The failures are cell
+delay from a netlist synthesized and repaired for 833 ps, clock skew at clock gates, and hold cells that the 750 ps
+setup cannot carry. These are the fixes, each at its cause:
+
+- Synthesis and every repair at 750 ps, so that the logic is mapped and sized for the new period.
+- SLVT on the paths that need it, within a budget per group (below), taken in the repairs after global routing and
+  in the ECO stage, never in synthesis.
+- The hold repairs keep their setup guards, now read at 750 ps, so that no delay cell is put on a path that setup
+  cannot afford.
+- The crossbar launch and corrected registers are sized by the repair, and the long buses are buffered on M4 and M6,
+  the horizontal layers with the lowest resistance (M4 20.3 and M6 11.9 ohm/um, at 48 and 64 nm pitch).
+
+An RTL change within the existing stages is used only where a path stays short after these, and each is named below
+with the path report that calls for it.
+
+================================  ===============  =======================================================
+Group                             SLVT budget      Reason
+================================  ===============  =======================================================
+Check and correct                 4,000 cells      about 500 cells of XOR tree and decode per bank
+Front end                         2,500 cells      dispatch decode and entry select of eight ports
+Configuration agent               1,000 cells      counters and the encoder
+Reorder buffer                    800 cells        head decode and output select of eight ports
+Crossbars and ports               1,200 cells      launch, select and capture
+Whole block                       at most 12,700   25% of about 51,000 cells
+================================  ===============  =======================================================
+
 Modes
 -----
 
 =======  ===========  =============  ==================================================
 Mode     Period       ``scan_en``    Use
 =======  ===========  =============  ==================================================
-func     833 ps       0              operation
+func     750 ps       0              operation (833 ps in the 1.2 GHz grade)
 shift    10 ns        1              scan shift at 100 MHz on ``clk``
 =======  ===========  =============  ==================================================
 

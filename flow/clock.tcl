@@ -613,7 +613,7 @@ proc clock_route_estimate {} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 balance_clock_arrivals cts_route clock_route_estimate 2 0
-balance_port_registers clock_route_estimate 28 28
+balance_port_registers clock_route_estimate 24 24
 detailed_placement
 global_route -end_incremental -congestion_iterations 30 -resistance_aware
 estimate_parasitics -global_routing

@@ -213,7 +213,7 @@ proc balance_leaves {pin arrivals} {
 # other corner (on run 18's placement with spare cells, slice 3's resp_valid read -49.0 ps at SS and -20.1 ps at FF).
 # The early port registers of one clock net are moved behind a chain of buffers of their own, as many as bring the
 # earliest up without taking the latest over late ps, at the balance's step per buffer and the FF step scaled by the
-# ratio of the two means. Both bounds stay inside the release's 35 ps rule by the 7 ps (one standard deviation) by
+# ratio of the two means. Both bounds stay inside the grade's 31 ps rule by the 7 ps (one standard deviation) by
 # which global-route estimates read the routed arrivals off.
 proc balance_port_registers {estimate_command late early} {
     global clock_balance_step clock_balance_cell

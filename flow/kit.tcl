@@ -54,8 +54,10 @@ set klayout_tech $kit_dir/KLayout/asap7.lyt
 set rcx_rules $kit_dir/rcx_patterns.rules
 
 # Cells the tools may not pick
-# DFFHQx4 has no scan twin, and scan flops and clock gates are only placed on purpose.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+# DFFHQx4 has no scan twin, and scan flops and clock gates are only placed on purpose. The stronger scan flops stay
+# allowed, so that the repairs can size up a flop that drives a crossbar bus (124 ps at 160 ps of slew from an
+# SDFHx1 on run 22's response crossbar at 750 ps).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1_* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
 set slvt_cells *_ASAP7_75t_SL
 
 # Named cells

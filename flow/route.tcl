@@ -59,6 +59,54 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
     puts "hold delay: [llength $endpoints] endpoints under the margin, $added delay cells"
 }
 
+# Hold delay on input pins
+# At 750 ps the configuration inputs keep 458 ps of budget, and the word registers behind them missed hold at FF
+# by up to 5 ps with 40 to 50 ps of setup missing at SS (first 750 ps trial), because a delay cell in front of a
+# register's D pin also delays the enable decode from cfg_in_valid. The short hold path starts at a data pin such
+# as cfg_in_data[16], whose own paths into the registers are a mux long, so the delay cells go on the net behind
+# that pin's input buffer instead, as many as the worst deficit among its endpoints asks for and the pin's own
+# setup slack allows.
+proc add_port_hold_delay {margin cell prefix} {
+    set hold_step 15.0
+    set setup_step 36.0
+    set deficits [dict create]
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $margin] {
+        set start [get_property $path startpoint]
+        if {[string first / [get_full_name $start]] >= 0} {
+            continue
+        }
+        set name [get_full_name $start]
+        set deficit [expr {$margin - [get_property $path slack]}]
+        if {![dict exists $deficits $name] || [dict get $deficits $name] < $deficit} {
+            dict set deficits $name $deficit
+        }
+    }
+    set added 0
+    dict for {name deficit} $deficits {
+        set port [get_ports $name]
+        if {[get_property $port direction] ne "input" || $name in {clk rst_n}} {
+            continue
+        }
+        set setup_path [lindex [find_timing_paths -from $port -path_delay max -corner slow] 0]
+        set setup [expr {$setup_path eq "" ? 1e3 : [get_property $setup_path slack]}]
+        set wanted [expr {int(ceil($deficit / $hold_step))}]
+        set allowed [expr {int(floor(($setup - 10.0) / $setup_step))}]
+        set cells [expr {max(0, min($wanted, $allowed))}]
+        puts [format "port hold delay: %s needs %.1f ps, setup slack %.1f ps, %d of %d cells" $name $deficit \
+            $setup $cells $wanted]
+        # The port drives its input buffer alone, and the delay cells go on the buffer's output net.
+        set buffer [[lindex [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] 0] getInst]
+        set net [[[$buffer findITerm Y] getNet] getName]
+        for {set i 0} {$i < $cells} {incr i} {
+            incr added
+            insert_buffer -buffer_cell $cell -net $net -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            set net ${prefix}_net_$added
+        }
+    }
+    puts "port hold delay: [dict size $deficits] input pins start paths under the margin, $added delay cells"
+}
+
 # Repair on global routes, in two rounds
 # Run 6's single round met setup on the estimates (+0.001 ps) and then lost 47 ps to the hold repair, the last
 # electrical repair, legalization and the rerouting of the changed nets, so a second round repairs what those moved.
@@ -66,9 +114,9 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
 # response crossbar nets repaired with a 10% margin came out up to 10% over the limit. scan_en leaves case analysis
 # for the electrical repair, as in flow/place.tcl. SLVT is allowed only in a second setup pass, after the RVT and
 # LVT cells have done what they can, so that it goes only to the paths that need it.
-# The hold margins are the error of global-route estimates at FF against extraction, measured on run 16's databases
-# (make hold-gap): 10 ps for register inputs, where 95% of the functional inputs under 40 ps of slack read at most
-# 9.1 ps optimistic (scan inputs 5.5 ps), and 24 ps for the SRAM inputs below.
+# The hold margins are the error of global-route estimates at FF against extraction (make hold-gap): 10 ps for
+# register inputs, where 95% of the functional inputs under 40 ps of slack read at most 9.7 ps optimistic on run 20
+# (scan inputs 2.2 ps), and 24 ps for the SRAM inputs below.
 # The port delays count from the register nearest the mean clock arrival, which the SDC picks when it is read, so it
 # is read again on the routed estimates. Read on the bare netlist, it picked a register 17 ps from sign-off's at FF
 # (run 6), and the configuration inputs' hold read that much worse than sign-off's.
@@ -76,8 +124,11 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
 # 1,760 timed SRAM input pins stood 4.2 ps below the global-route estimate on average, 16.2 ps below it at the 5th
 # percentile and 28.6 ps at worst, and the two pins that met 10.3 and 11.0 ps on global routes failed at -4.5 and
 # -2.6 ps. In run 16 the estimate was optimistic by 17.4 ps at the 95th percentile and 23.6 ps at the 99th. Their paths
-# have setup slack to spare (the write data paths about 430 ps at SS), so the SRAM inputs get delay cells up to a
-# margin of 24 ps, after the repair has brought everything to the register margin.
+# have setup slack to spare (the write data paths about 350 ps at SS at 750 ps), so the SRAM inputs get delay cells up
+# to a margin of 24 ps, after the repair has brought everything to the register margin. With resistance-aware routes
+# the estimate read them optimistic by 42.0 ps at the 95th percentile (run 20), but a 48 ps margin put 1,188 delay
+# cells on the SRAM pins in the first 750 ps trial against 440 at 24 ps. Sign-off hold at FF passed with 24 ps in
+# runs 20 and 22, so the margin stays until the new base's own gap is measured.
 set register_hold_margin 10
 set sram_hold_margin 24
 set sram_input_pins {}
@@ -103,6 +154,7 @@ foreach round {1 2} {
     set_cell_choices
     allow_delay_cells
     repair_timing -hold -hold_margin $register_hold_margin
+    add_port_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R port_hold_delay_$round
     add_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R hold_delay_$round
     add_hold_delay $sram_hold_margin HB1xp67_ASAP7_75t_R sram_hold_delay_$round $sram_input_pins
     set_cell_choices
@@ -110,8 +162,16 @@ foreach round {1 2} {
     repair_design -slew_margin 25 -cap_margin 25
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
-    global_route -end_incremental -resistance_aware \
-        -congestion_report_file $report_dir/route.congestion_repair_$round.rpt
+    # The incremental route cannot move the nets that it did not change, and in the first 750 ps trial it stopped
+    # on congestion (GRT-0116) after a full route of the same placement had needed 11 extra passes to clear 0
+    # overflow, while a rerun of the same round with 1,188 more delay cells ended clean. So the rounds go on with
+    # what is left, which the report names, and the detailed router and sign-off's routing check judge it.
+    set congestion_report $report_dir/route.congestion_repair_$round.rpt
+    file delete $congestion_report
+    global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $congestion_report
+    if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+        puts "route: round $round ended with congestion, see $congestion_report"
+    }
     estimate_parasitics -global_routing
     report_stage_timing global_route_$round
 }

@@ -1,4 +1,5 @@
-# Hand-off views: a timing model for each corner (VIEW_CORNER), or the SDC of one mode (VIEW_MODE)
+# Hand-off views: a timing model for each corner (VIEW_CORNER), or the SDC of one mode (VIEW_MODE) of the grade
+# that SDC_STEM names
 source flow/setup.tcl
 set view_dir $db_dir/views
 set work_dir $::env(WORK_DIR)/views
@@ -15,7 +16,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     read_spef $view_dir/$top.spef
     set ::clock_tree_built 1
     read_constraints $mode
-    write_sdc -no_timestamp $view_dir/$top\_$mode.sdc
+    write_sdc -no_timestamp $view_dir/[file tail $sdc_stem]_$mode.sdc
     exit
 }
 

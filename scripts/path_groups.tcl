@@ -13,13 +13,12 @@ file mkdir $output_dir
 
 read_corners slow
 open_stage $stage
+set ::clock_tree_built [expr {$stage ni {global_place place}}]
+read_constraints func
 if {$spef eq "placement"} {
-    read_constraints func
     set_layer_parasitics
     estimate_parasitics -placement
 } else {
-    set ::clock_tree_built 1
-    read_constraints func
     read_spef $spef
 }
 
@@ -128,4 +127,30 @@ dict for {name figures} $worst {
     report_checks -from $from -to $to -path_delay max -fields {slew capacitance fanout} \
         -format full_clock_expanded >> $detail
 }
+
+# SLVT cells by group
+# Each SLVT cell counts in the group of the worst setup path through its output, so that the shares can be held to
+# the plan's budget per group.
+set slvt [dict create]
+set slvt_cells [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]
+foreach cell $slvt_cells {
+    set group unconstrained
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+        if {$path ne ""} {
+            set group [group_of [pin_name [get_property $path startpoint]] [pin_name [get_property $path endpoint]]]
+        }
+    }
+    dict incr slvt $group
+}
+set table [open $output_dir/path_groups_$stage.txt a]
+puts $table "\nSLVT cells by group of their worst path, [llength $slvt_cells] in all"
+foreach {name rule start_pattern end_pattern} [concat $groups {other any {} {} unconstrained any {} {}}] {
+    if {[dict exists $slvt $name]} {
+        set line [format "slvt %-18s %8d" $name [dict get $slvt $name]]
+        puts $table $line
+        puts $line
+    }
+}
+close $table
 puts "path_groups: $output_dir/path_groups_$stage.txt and $detail"
