@@ -202,11 +202,18 @@ module nbr_config_agent
     end
   end
 
+  // Ready for the next word
+  // This is state_next == RECEIVE written out, because cfg_in_valid arrives late at 1.33 GHz and the decode of the
+  // whole next state put ten gates behind it.
+  logic ready_next;
+
+  assign ready_next = (state == RECEIVE && !(accept && cfg_in_last)) || (state == FINISH && load_output);
+
   always_ff @(posedge clk) begin
     if (ready_clear) begin
       cfg_in_ready <= 1'b0;
     end else begin
-      cfg_in_ready <= table_ready && state_next == RECEIVE;
+      cfg_in_ready <= table_ready && ready_next;
     end
   end
 
