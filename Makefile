@@ -8,7 +8,6 @@ VT ?= LVT RVT SLVT
 # The block is built for the 1.33 GHz grade and signed off at both grades.
 CLOCK_PERIOD ?= 750
 SDC_STEM ?= constraints/$(TOP)_fast
-UTILIZATION ?= 0.5
 PLACE_DENSITY ?= 0.6
 
 KIT_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -28,7 +27,7 @@ WORK_DIR ?= build/flow
 STAMPS := $(WORK_DIR)/stamps
 LOGS := $(WORK_DIR)/logs
 
-export TOP THREADS KIT_DIR VT CLOCK_PERIOD SDC_STEM UTILIZATION PLACE_DENSITY RTL_FILES RTL_INCLUDES RTL_DEFINES DB_DIR WORK_DIR
+export TOP THREADS KIT_DIR VT CLOCK_PERIOD SDC_STEM PLACE_DENSITY RTL_FILES RTL_INCLUDES RTL_DEFINES DB_DIR WORK_DIR
 export QT_QPA_PLATFORM := offscreen
 
 STAMP := $(PYTHON) scripts/flow_stamp.py
@@ -52,9 +51,9 @@ synth:
 # Floorplan, scan flops, macros, pins, taps and power grid
 floorplan: synth
 	$(STAMP) $(STAMPS)/floorplan --log $(LOGS)/floorplan.log \
-	  --inputs $(DB_DIR)/synth.v $(WORK_DIR)/synth/area.txt $(SESSION) flow/floorplan.tcl flow/scan.tcl \
+	  --inputs $(DB_DIR)/synth.v $(SESSION) flow/floorplan.tcl flow/scan.tcl \
 	    flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl \
-	  --settings $(SETTINGS) "UTILIZATION=$(UTILIZATION)" \
+	  --settings $(SETTINGS) \
 	  --outputs $(DB_DIR)/floorplan.odb \
 	  -- $(RUN_OPENROAD) flow/floorplan.tcl
 
@@ -244,10 +243,16 @@ ci:
 # The one final database is judged at both grades, each with its own limits and constraints.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+# The two configurations run side by side on half the threads each, the fast one's output after the other's.
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff: synth views
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP)_fast.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/fast || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/fast \
+	  > build/signoff/fast.log 2>&1 & fast=$$!; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	wait $$fast || status=1; \
+	cat build/signoff/fast.log; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory reset-four-state RESET_NETLIST=$(DB_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \

@@ -10,7 +10,8 @@ cells, the metal-only change procedure and the tighter port-register rule were r
 rows 29 to 34. For release 1.4 the change request (error counters count lookup reads only), the specification change,
 the RTL change and the plan for making it in metal were read by one more reviewer, which gave rows 35 to 42. For
 release 1.5 the limits and job of the 1.33 GHz grade were read by one reviewer before they were fixed, which gave rows
-43 to 47. The table keeps each case, its severity, the fix now in the design or the reason for none, and the bench run
+43 to 47, and one more reviewer then read the grade's specification, its path table and the plan against the
+requirements, which gave rows 48 to 55. The table keeps each case, its severity, the fix now in the design or the reason for none, and the bench run
 (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -346,3 +347,70 @@ release 1.5 the limits and job of the 1.33 GHz grade were read by one reviewer b
      - minor
      - The fast configuration has its own design description at 0.750 ns (``design_fast.json``).
      - Sign-off ``power`` and ``ir`` under the fast configuration
+   * - 48
+     - The tree stage still balanced the port registers to 28 ps, derived from the 35 ps rule less the 7 ps error of
+       the estimate. A register read at +27.9 ps on global routes can route at +34.9 ps, which passes at 1.2 GHz and
+       fails the 31 ps goal of the fast grade.
+     - serious
+     - Both bounds of the balance are 24 ps, the 31 ps goal less 7 ps.
+     - Sign-off ``clocks`` and the goal ``port_skew_ns`` under both configurations (run 23)
+   * - 49
+     - The configuration inputs keep 458 ps at 750 ps, so their paths lose the whole 83 ps of setup, while hold at FF
+       does not change. The hold repairs are guarded by setup, so a hold deficit on these paths is left, and a hold
+       miss fails both grades. The first 750 ps trial left 90 agent registers under the hold margin with 40 to 50 ps
+       of setup missing at their D pins.
+     - serious
+     - A hold path that starts at an input pin gets its delay cells behind that pin's input buffer, where the pin's
+       own paths have the setup slack (49 to 65 ps on the data pins), and the agent's word loads are decoded a cycle
+       ahead, which takes two gates off the setup path from ``cfg_in_valid``. ``cfg_in_last`` and ``cfg_out_ready``
+       into the agent's state have no fix of their own beyond SLVT.
+     - Sign-off ``slack`` (hold at FF) under both configurations and setup under the fast one (run 23); ``make
+       lockstep``
+   * - 50
+     - The crossbar budget in "Timing budgets" (500 ps) does not add up with run 22's path at 750 ps (781 ps, bank 0
+       to port 7), which spends 228 ps fanning each corrected bit out to eight selects and 194 ps in the select. The
+       planned fix, sizing the launch and corrected registers, could not happen, because every scan flop was barred
+       from the repairs.
+     - serious
+     - SDFHx2 to SDFHx4 are open to the repairs. The budget is stated from the measured path, with its fan-out and
+       clock lines. No flow step assigns layers to the buses; the router chooses, and the plan no longer says
+       otherwise.
+     - ``scripts/report_crossbar.tcl`` and ``make latency-table`` on the release database; sign-off ``slack``
+   * - 51
+     - The pin-side budgets assume that every input goes straight into a register, but ``cfg_in_valid``,
+       ``cfg_in_last`` and ``lookup_valid`` pass through logic first. On run 22 at 750 ps ``cfg_in_valid`` took six
+       gates (234 ps) into ``low_word`` against about 190 ps of room, and the capture clock stood 60 ps before the
+       reference.
+     - serious
+     - The plan and the integration notes name the inputs that pass through logic, and the agent's word loads are
+       decoded a cycle ahead (one AND behind the pin).
+     - ``scripts/path_groups.tcl`` on the release database; sign-off ``slack`` under the fast configuration
+   * - 52
+     - The power figures of the plan are for 1.2 GHz. At 750 ps an SRAM clock pin takes 3.59 mW, the added macro
+       power is 49.0 mW, and run 20's 2.15% drop scales to about 2.39%, close to the 2.5% limit.
+     - minor
+     - The plan's power table gives both grades.
+     - Sign-off ``power`` and ``ir`` under the fast configuration (run 23)
+   * - 53
+     - The whole-block SLVT figure (12,700 cells) is 25% of the planned 51,000 cells, not of the cells that the
+       cell report counts (taps, decap and spares left out), and nothing holds the per-group budgets.
+     - minor
+     - The cap is stated as 25% of the cell report's count. ``scripts/path_groups.tcl`` counts SLVT cells by the group
+       of their worst path, for comparison with the budgets. The ECO swaps are not stopped per group, because a cell's
+       group is known only from timing; the report is read against the plan.
+     - ``make cell-report`` (the cap) and ``scripts/path_groups.tcl`` (the groups) on the release database
+   * - 54
+     - The integration notes, the interface specification and the hand-off SDC carried one grade, so a neighbour
+       closing to the 1.2 GHz budgets at 750 ps would overrun the period by 33 to 37 ps.
+     - minor
+     - The notes and the interface specification give both grades' budgets, and ``make views`` writes each mode's
+       SDC for both grades.
+     - ``make views`` on the release database
+   * - 55
+     - The route stage's hold margins were below the measured error of the global-route estimates (SRAM inputs 42.0 ps
+       at the 95th percentile in run 20, against 24 ps).
+     - minor
+     - Not raised: a 48 ps margin put 1,188 delay cells on the SRAM pins in the first 750 ps trial, against 440 at
+       24 ps, in channels that were already congested. Sign-off hold at FF passed with 24 ps in runs 20 and 22, and
+       the new base's gap is measured with ``make hold-gap`` on its final database.
+     - Sign-off ``slack`` (hold at FF) under both configurations; ``make hold-gap`` on the release database

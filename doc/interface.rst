@@ -25,7 +25,7 @@ Port ``p`` of a per-port vector occupies bit ``p``, or field ``p`` (bits ``W*p+W
    * - ``clk``
      - in
      - 1
-     - Core clock, 1.2 GHz in operation, 100 MHz in scan shift
+     - Core clock, 1.33 GHz or 1.2 GHz in operation by speed grade, 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1

@@ -209,9 +209,9 @@ Clocking, scan and clock gating
 ``clk`` enters at the middle of the north edge, between the pins of ports 3 and 4, and drives one clock tree. The SRAM
 clock pins hang on the register tree rather than on a separate macro tree, because each SRAM sits in one-cycle paths
 with the bank input register before it and the read data register after it. The tree must place every port register
-within 35 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges. Sign-off
-allows 41.65 ps (5% of the period). The tighter figure keeps 6.65 ps for a later metal-only change, which cannot
-balance the tree again, and the project's sign-off configuration holds the figure to it. Releases up to 1.2 planned
+within 31 ps of the mean clock arrival at every corner, along the whole 400 um of the north and south edges. Sign-off
+allows 5% of the period, 37.5 ps at 750 ps and 41.65 ps at 833 ps, and the 1.2 GHz grade's own goal is 35 ps. The tighter figure keeps 6.65 ps for a later metal-only change, which cannot
+balance the tree again, and each grade's sign-off configuration holds its figure to it. Releases up to 1.2 planned
 30 ps and reached 41.0 ps at SS (run 18).
 
 The tree is built by OpenROAD's builder in one call through every clock gate, with repeaters about 100 um apart on
@@ -255,15 +255,15 @@ two more buffer levels than the free registers. Several steps follow the builder
   removed overflow, differently from one route to the next, so a tree balanced on one route stood up to 68 ps off at
   a port register on the next (first release 1.3 trial). Resistance-aware routes keep the trunks direct, and a fresh
   route of the balanced tree then read the port registers as the balance had left them.
-- After the last round the tree is estimated again, and every port register that stands more than 28 ps after the
+- After the last round the tree is estimated again, and every port register that stands more than 24 ps after the
   mean at SS or FF loses balance buffers on its clock path, from the register up, as long as no port register below
-  the buffer falls more than 28 ps before the mean. The port registers of one clock net that stand more than 28 ps
+  the buffer falls more than 24 ps before the mean. The port registers of one clock net that stand more than 24 ps
   before the mean get a chain of buffers of their own, as many as bring the earliest up without taking the latest of
-  them over 28 ps after it. These are mostly lone free registers on short wires, such as the reorder buffer's
+  them over 24 ps after it. These are mostly lone free registers on short wires, such as the reorder buffer's
   ``resp_valid`` register, which the balance leaves alone because the branch above them is on time at the other
-  corner. Both bounds are the 35 ps rule less the 7 ps error of the estimate. The step counts every register that a
-  port reaches or that reaches a port, as sign-off does, where up to release 1.2 it counted only the register at the
-  end of each port's worst path (645 registers against 843).
+  corner. Both bounds are the 31 ps goal less the 7 ps error of the estimate (28 ps up to release 1.4, from the
+  35 ps rule). The step counts every register that a port reaches or that reaches a port, as sign-off does, where up
+  to release 1.2 it counted only the register at the end of each port's worst path (645 registers against 843).
 
 Most of the balance is needed by the port-register rule. The builder's tree puts the gated port registers (ingress
 entries, response data) 60 ps or more after the mean arrival on global routes, and a buffer cannot make them earlier,
@@ -353,13 +353,31 @@ Total                                       500
 
 Neither crossbar needs a station, and the farthest bank closes in one clock period with about 330 ps to spare.
 
+That estimate left out the fan-out and the clock. Release 1.4's farthest response path (bank 0 to port 7, run 22's
+database timed at 750 ps) took 781 ps, and the 1.33 GHz grade has to take about 30 ps off it.
+
+==========================================  =====================  ==============================================
+Response path, bank 0 to port 7             Run 22 at 750 ps, ps   At 750 ps
+==========================================  =====================  ==============================================
+Corrected register, clock to output         65                     a stronger flop where it drives the bus
+Fan-out of one bit to eight selects         228                    a BUFx4-class driver, about 75
+8:1 select                                  194                    sized and SLVT where needed
+Repeated wire                               197                    unchanged
+Capture clock earlier than launch           54                     balance
+Setup and uncertainty                       43                     unchanged
+Total                                       781                    at most 750
+==========================================  =====================  ==============================================
+
 The read path from the SRAM is the tightest one inside a slice. The SRAM Liberty is typical only, so its 218 ps clock
 to output is taken as 240 ps with a 10% derate, and the read data register in the channel captures it. SEC-DED check
 and correct then has the next cycle to itself, from the read data register to the corrected register, and must close
 within the block's limit of 25% SLVT cells. Figures that rest on the typical SRAM model are estimates.
 
-Every functional input goes straight into a register and every functional output comes straight from one. The one
-exception, ``cfg_out_ready``, is described in "Neighbor table interface", section "Configuration". After the input and
+Every functional output comes straight from a register. Most inputs go straight into a register too, but four pass
+through logic first: ``lookup_valid`` (tag allocation and ``lookup_ready``), ``cfg_in_valid`` (the word loads and
+the packet state), ``cfg_in_last`` (the packet state and ``cfg_in_ready``) and ``cfg_out_ready`` (see "Neighbor
+table interface", section "Configuration"). Their paths take one to six gates inside the block, and the budget below
+is what is left for wire on the others. After the input and
 output delays given in "Neighbor table integration notes", scan-flop setup or clock to output, OCV and the allowed
 offset of the port register's clock (see Clocking, scan and clock gating), the wire between pin and register keeps the
 following budget, with 25 ps of setup, 25 ps of uncertainty, 20 ps of OCV, 90 ps of clock to output and the 35 ps
@@ -401,15 +419,19 @@ stacks alone, and 1.94% and 2.15% with the short stacks and the finer M8 pitch.
 Sign-off adds the specification's macro power to the power from each macro's Liberty, so the grid is sized for both.
 There are 32 SRAM clock pins, one per bank SRAM and a read and a write clock per reorder SRAM.
 
-==============================================================  ================
-Load                                                            mW
-==============================================================  ================
-SRAM clock pins, free running (32 x 3.2 mW)                     103
-Added macro power (16 x 2.0 mW + 8 x 1.5 mW)                    44
-Macros, clocks free running                                     about 150
-Macros, clocks gated at 6 lookups per cycle                     about 105
-Standard-cell logic                                             35 to 40
-==============================================================  ================
+==================================================  ==============  ==============
+Load, mW                                            1.2 GHz         1.33 GHz
+==================================================  ==============  ==============
+SRAM clock pins, free running (32 pins)             103 (3.2 each)  115 (3.59)
+Added macro power (16 bank and 8 reorder SRAMs)     44              49.0
+Macros, clocks free running                         about 150       about 165
+Macros, clocks gated at 6 lookups per cycle         about 105       about 114
+Standard-cell logic                                 35 to 40        39 to 45
+==================================================  ==============  ==============
+
+Run 20 measured 144.2 mW in all and a drop of 2.15% on VSS at 1.2 GHz. Scaled to 750 ps that is about 160 mW and
+2.39%, which leaves little of the 2.5% limit. If the first routed 750 ps block reads more than about 2.4%, the M8
+pitch over the reorder SRAMs is made finer.
 
 With gating at 6 lookups per cycle a bank SRAM is clocked in 6 of 16 cycles and each reorder clock in 6 of 8. The
 static drop budget is 2.5% per rail, 17.5 mV at the typical corner. The reorder SRAMs are the densest load, near 35
@@ -579,7 +601,10 @@ inside the 37.5 ps (5% of the period) that sign-off allows, the margin that meta
 With the same allowances as in "Timing budgets" (25 ps setup, 25 ps uncertainty, 20 ps of OCV, 90 ps of clock to
 output) and 31 ps of clock offset, the wire between pin and register keeps about 311 ps on lookup inputs, 246 ps on
 ``lookup_ready``, 284 ps on responses, 191 ps on configuration inputs and 126 ps on configuration outputs. The
-configuration ports lose the most, because their budget did not scale.
+configuration ports lose the most, because their budget did not scale. These figures hold only for wire. The four
+inputs that pass through logic (see "Timing budgets") spend part of them in gates, and the 5% derate of the capture
+register's clock path, which gets no credit against an input delay, took about 40 ps more on run 22's configuration
+inputs at SS.
 
 Paths at 750 ps
 ~~~~~~~~~~~~~~~
@@ -624,8 +649,10 @@ setup cannot carry. These are the fixes, each at its cause:
   in the ECO stage, never in synthesis.
 - The hold repairs keep their setup guards, now read at 750 ps, so that no delay cell is put on a path that setup
   cannot afford.
-- The crossbar launch and corrected registers are sized by the repair, and the long buses are buffered on M4 and M6,
-  the horizontal layers with the lowest resistance (M4 20.3 and M6 11.9 ohm/um, at 48 and 64 nm pitch).
+- The scan flops SDFHx2 to SDFHx4 are opened to the repairs, so that a launch or corrected register that drives a
+  crossbar bus can be sized up. The horizontal layers differ in resistance (M2 46.2, M4 20.3 and M6 11.9 ohm/um, at
+  36, 48 and 64 nm pitch), but no flow step assigns the buses to a layer. The router chooses, and the repair spaces
+  the repeaters on its estimates.
 
 An RTL change within the existing stages is used only where a path stays short after these, and each is named below
 with the path report that calls for it.
@@ -638,7 +665,8 @@ Front end                         2,500 cells      dispatch decode and entry sel
 Configuration agent               1,000 cells      counters and the encoder
 Reorder buffer                    800 cells        head decode and output select of eight ports
 Crossbars and ports               1,200 cells      launch, select and capture
-Whole block                       at most 12,700   25% of about 51,000 cells
+Whole block                       25% cap          of the cells that ``make cell-report`` counts (taps,
+                                                   decap and spares left out), about 12,600
 ================================  ===============  =======================================================
 
 Modes

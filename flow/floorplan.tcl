@@ -8,20 +8,15 @@ read_constraints func
 set_layer_parasitics
 
 # Outline
-# The core holds the synthesized cells and macros at the starting utilization, as a 4:1 rectangle. Its height is
-# a whole number of rows and its width a whole number of slices whose pitch is on the routing grids.
-set synthesis [dict create]
-set handle [open $::env(WORK_DIR)/synth/area.txt]
-foreach line [split [string trim [read $handle]] \n] {
-    dict set synthesis {*}$line
-}
-close $handle
-set utilization $::env(UTILIZATION)
-set core_area [expr {([dict get $synthesis std_cell_area_um2] + [dict get $synthesis macro_area_um2]) / $utilization}]
+# The outline was fixed at RTL freeze (commit 1fb0035): that synthesis's cells and macros at the starting
+# utilization of 50%, as a 4:1 rectangle of whole rows and of eight slices whose pitch is on the routing grids, gave
+# 360 rows and a slice pitch of 113 grid steps. Every later synthesis keeps it, so that each release and speed grade
+# has the same outline and pin places. The 750 ps synthesis is 50 um2 larger, and the derivation would have given it
+# one row more.
 set row_height 0.27
 set slice_step 0.432
-set core_height [expr {round(sqrt($core_area / 4.0) / $row_height) * $row_height}]
-set slice_pitch [expr {round(4.0 * $core_height / 8.0 / $slice_step) * $slice_step}]
+set core_height [expr {360 * $row_height}]
+set slice_pitch [expr {113 * $slice_step}]
 set core_width [expr {8 * $slice_pitch}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
