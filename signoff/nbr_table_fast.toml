@@ -67,6 +67,13 @@ to_ns = "window_end_ns"
 figure = "port_skew_ns"
 max = 0.031
 
+# Configuration packets longer than eight words, which the locked bench never sends
+# The agent's word count stops at its cap, and a count that wrapped would take a 9-word packet for a 1-word one.
+[[extra_bench]]
+top = "nbr_long_packet_tb"
+files = ["tb/nbr_tb_pkg.sv", "tests/cases/nbr_long_packet_tb.sv"]
+plusargs = ["+test=long_packet"]
+
 # A READ command counted again, as in release 1.3
 [[fault]]
 patch = "tests/faults/count_read_commands.patch"
