@@ -46,12 +46,13 @@ module nbr_config_agent
   agent_state_t state_next;
 
   // Packet words
-  // The word registers load on cfg_in_valid, whose pin leaves little of the period at 1.33 GHz, so the word count
-  // is also kept decoded in word_is, one flag per word register, and the load is a single AND behind the pin.
+  // The word registers load on cfg_in_valid, whose pin leaves little of the period at 1.33 GHz, so take_word holds
+  // cfg_in_ready and the decoded word count together, one flag per word register, and the load is a single AND
+  // behind the pin.
   logic                        accept;
   logic [WORD_COUNT_WIDTH-1:0] word_count;
   logic [WORD_COUNT_WIDTH-1:0] word_count_next;
-  logic [2:0]                  word_is;
+  logic [2:0]                  take_word;
   logic [WORD_WIDTH-1:0]       header;
   logic [WORD_WIDTH-1:0]       low_word;
   logic [WORD_WIDTH-1:0]       high_word;
@@ -59,13 +60,13 @@ module nbr_config_agent
   assign accept = cfg_in_valid && cfg_in_ready;
 
   always_ff @(posedge clk) begin
-    if (accept && word_is[0]) begin
+    if (cfg_in_valid && take_word[0]) begin
       header <= cfg_in_data;
     end
-    if (accept && word_is[1]) begin
+    if (cfg_in_valid && take_word[1]) begin
       low_word <= cfg_in_data;
     end
-    if (accept && word_is[2]) begin
+    if (cfg_in_valid && take_word[2]) begin
       high_word <= cfg_in_data;
     end
   end
@@ -81,9 +82,6 @@ module nbr_config_agent
 
   always_ff @(posedge clk) begin
     word_count <= word_count_next;
-    word_is[0] <= word_count_next == 3'd0;
-    word_is[1] <= word_count_next == 3'd1;
-    word_is[2] <= word_count_next == 3'd2;
   end
 
   // Packet checks, in the order of the status codes
@@ -212,8 +210,12 @@ module nbr_config_agent
   always_ff @(posedge clk) begin
     if (ready_clear) begin
       cfg_in_ready <= 1'b0;
+      take_word <= '0;
     end else begin
       cfg_in_ready <= table_ready && ready_next;
+      take_word[0] <= table_ready && ready_next && word_count_next == 3'd0;
+      take_word[1] <= table_ready && ready_next && word_count_next == 3'd1;
+      take_word[2] <= table_ready && ready_next && word_count_next == 3'd2;
     end
   end
 
