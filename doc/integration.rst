@@ -24,6 +24,31 @@ counters therefore no longer sees the errors that diagnostic ``READ`` commands f
 Release 1.4 is release 1.3's base layers with the change made in metal (see Metal-only changes), so the outline, the
 pins and their order, the power grid and the abstract are those of release 1.3.
 
+The 1.33 GHz grade
+------------------
+
+Release 1.5 adds a speed grade at 750 ps (1.33 GHz) with the same ports, behavior in every cycle, outline and pin
+order, so that the chip's floorplan takes either grade. It is built on all layers and is not signed off yet, so the
+figures in these notes are still release 1.4's. Its budgets outside the block are these, and the SDC of both grades is
+written with the views (``nbr_table_fast_func.sdc`` and ``nbr_table_fast_shift.sdc`` for 1.33 GHz).
+
+==========================================  ==============  ==============
+Ports, ``func``                             1.2 GHz         1.33 GHz
+==========================================  ==============  ==============
+``clk`` period                              833 ps          750 ps
+``lookup_valid``, ``lookup_index``, in      375 ps          337.7 ps
+``lookup_ready``, out                       375 ps          337.7 ps
+``resp_*``, out                             333 ps          300 ps
+``cfg_*``, in and out                       458 ps          458 ps
+``scan_in``, ``scan_out``                   417 ps          375 ps
+``rst_n`` to the synchronizer               833 ps          750 ps
+Port registers from the mean arrival        35 ps           31 ps
+==========================================  ==============  ==============
+
+The configuration budget stays 458 ps at 1.33 GHz, because it is the wire to the far management ring. A neighbour
+that closes to the 1.2 GHz budgets at 750 ps overruns the period by 33 to 37 ps, so the chip must time each grade
+with its own SDC.
+
 Instantiation
 -------------
 
@@ -505,7 +530,8 @@ that feeds the spare's scan input. It should then come from a chain of 1,269 flo
 one flop of each other, and that chain changes polarity, which the pattern generator must be told.
 
 The detailed router moves the wires of neighbouring nets and clock trunks when it routes a few nets on a routed
-block, and neither fixed wires nor ``dont_touch`` stop it. The changed nets are therefore routed in a scratch session
+block, and neither fixed wires nor ``dont_touch`` stop it. Release 1.4's change stage, whose scripts are in commit
+``af2cce5`` (``make change`` there), therefore routes the changed nets in a scratch session
 that reads the edited block from DEF and holds every other net's wires as special wires, and their new wires are
 copied into the edited database (``flow/change_route.py``). The router keeps only the layer's own spacing from
 special wires, so a held wire under a non-default rule (the clock nets, 36 nm on M2 and M3) is held with its boxes

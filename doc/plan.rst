@@ -534,10 +534,11 @@ clusters, of 11 cells each, stand in that strip.
 Release 1.4: lookup reads only, in metal
 ----------------------------------------
 
-Release 1.4 changes what the error counters count (see "Error counters and code") and is made as a metal-only change
-on release 1.3's final database, so that release 1.3's base layers stay as they are. The flow rebuilds that database
-from release 1.3's commit (``make base``), and ``flow/change.tcl`` edits it, routes the changed nets again and writes
-the released block.
+Release 1.4 changes what the error counters count (see "Error counters and code") and was made as a metal-only change
+on release 1.3's final database, so that release 1.3's base layers stayed as they were. Its commit ``af2cce5``
+rebuilds that database from release 1.3's commit (``make base``), and its ``flow/change.tcl`` edits it, routes the
+changed nets again and writes the released block. From release 1.5 on the change is built on all layers from the RTL
+like the rest, and the change stages are no longer in the flow.
 
 In RTL each bank's event registers took ``read_valid && decoded.corrected`` (and ``decoded.uncorrectable``), and now
 take ``read_valid && !read_config && decoded.corrected``. A read that is not the agent's is a lookup's, because a bank
@@ -564,9 +565,9 @@ Each bank takes the free AO22 nearest to its two event gates, in bank order. Ban
 the south band, is left out, because release 1.3's M2 wire of ``net7217`` runs over its ``A1`` pin and the router
 found no way onto it with that wire held. The path from ``read_valid`` to an event register gains the AO22 and about
 twice the distance to it (see "Reach and pitch" for the cost). The path starts and ends in one bank and has a whole
-period. The changed nets are routed on M2 to M7 with every other net held as release 1.3 routed it (see "Neighbor
-table integration notes", section "Metal-only changes"), and ``signoff/nbr_table.toml`` judges the result with a
-``[frozen]`` table against release 1.3's database.
+period. The changed nets were routed on M2 to M7 with every other net held as release 1.3 routed it (see "Neighbor
+table integration notes", section "Metal-only changes"), and release 1.4's ``signoff/nbr_table.toml`` judged the
+result with a ``[frozen]`` table against release 1.3's database.
 
 Release 1.5: the 1.33 GHz grade
 -------------------------------
@@ -773,5 +774,22 @@ the 0.432 um step that the placement sites and the M3 to M5 tracks share, 48.816
 1.08 um on every side, 392.688 x 99.36 um. The starting utilization is then 49.8% and the aspect 4.02:1.
 
 From the freeze on, coverage runs in continuous integration, and any change to the RTL needs a reason from a report,
-a review finding or a failing test.
+a review finding or a failing test. The outline is kept by ``flow/floorplan.tcl`` as these constants, because a
+later synthesis would round differently (the 750 ps synthesis, 5,855.1 um\ :sup:`2`, would get 361 rows).
+
+Release 1.4 reopened the freeze for its change of the error counters. Release 1.5 reopened it for changes that keep
+the behavior at the ports in every cycle, each called for by a path report at 750 ps, all in the configuration
+agent:
+
+- the saturating add of the error counters as a carry select, so that the events reach only the low four bits'
+  adder (a ripple of seven OR5 cells, -57.5 ps on run 22's database),
+- the word count kept decoded a cycle ahead (-53.1 ps on global routes in the first trial), and then together with
+  ``cfg_in_ready`` in one flag per word register, so that a word register loads behind one AND of ``cfg_in_valid``
+  (-55.6 ps on global routes in run 24),
+- ``cfg_in_ready``'s next value written out from the current state, instead of a decode of the whole next state
+  (ten gates behind ``cfg_in_valid``, -36.7 ps at placement in run 23).
+
+Each is equivalent to the agent before it (Yosys ``equiv_induct``, over four steps for the last), and ``make
+lockstep`` runs release 1.4's RTL beside the new RTL on the bench's 12 runs and compares every output port in every
+cycle, in continuous integration.
 

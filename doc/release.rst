@@ -1,6 +1,31 @@
 Neighbor table releases
 =======================
 
+Release 1.5, the 1.33 GHz grade (not signed off)
+------------------------------------------------
+
+Release 1.5 is the block closed at 750 ps (1.33 GHz) for a faster part, with release 1.4's function and counting
+rule, the same behavior at the ports in every cycle, the same outline (die 392.688 x 99.36 um) and the same pin
+order, so that the chip's floorplan takes either grade. It is built on all layers from the RTL, so it is also the
+first all-layer build of release 1.4's RTL, and one final database is judged under both grades' sign-off
+configurations. Release 1.4's metal-only build stays buildable from its commit ``af2cce5``.
+
+The grade's budgets are in "Neighbor table design plan", section "Release 1.5: the 1.33 GHz grade", with the path
+table of release 1.4's database timed at 750 ps (1,305 failing endpoints, worst -65.4 ps) and the cause of each group.
+The fixes so far:
+
+- Synthesis and every repair at 750 ps. SLVT stays barred until the second setup pass on global routes and the ECO
+  stage, and ``scripts/path_groups.tcl`` counts it by path group against the plan's budget.
+- Changes in the configuration agent that keep the ports' behavior, each from a path report: the error counters'
+  saturating add as a carry select, the word loads decoded a cycle ahead (then with ``cfg_in_ready`` in one flag
+  per word register), and ``cfg_in_ready``'s next value written out. ``make lockstep`` compares every output port in every cycle with release 1.4's RTL on the
+  bench's runs, in CI.
+- The stronger scan flops (SDFHx2 to SDFHx4) opened to the repairs, the port registers balanced to 24 ps (the grade's
+  31 ps less the estimate's error), hold delay cells put behind an input pin where its own setup allows, and the
+  outline kept as fixed at RTL freeze.
+
+RELEASE15_RESULTS
+
 Release 1.4
 -----------
 

@@ -3,24 +3,28 @@
 `nbr_table` is the neighbor (ARP/ND) table of an 8x400GbE router: eight forwarding pipelines each send a 12-bit
 neighbor index and get back the destination MAC address and egress port, in request order. It holds 4,096 SEC-DED
 protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight 64x64 reorder SRAMs, and takes
-configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps).
+configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps), and a second speed grade
+at 1.33 GHz (750 ps) is being closed as release 1.5.
 
 ![Routed block, run 22](runs/images/final.png)
 
-This is release 1.4, commit af2cce5: the error counters count the SRAM reads of lookups only, and a `READ` command
-reports its outcome in its status word alone ("Neighbor table interface", section "Error counters"). Release 1.4 is made
-as a metal-only change on release 1.3's base layers: `make base` rebuilds release 1.3's final database from its commit
-bf92d39 in this checkout's history, and `make change` edits it (eight spare AO22 cells wired in, no cell added, removed,
-moved or resized) and routes the changed nets again. The released block is `build/change/final.odb` with its GDS and
-views. Run 22, a `make signoff SIGNOFF_FLAGS=--record` of commit af2cce5 from an empty build folder in a clean clone (8
-threads, with the lock compared), rebuilt the base bit for bit and gave **SIGNOFF PASS** with 30 checks passed,
-`frozen`, `equiv` and `rtl` among them, and no cell added, removed, resized or moved. `signoff run --release` on the
-same build gives SIGNOFF PASS too (31 passed). Release 1.3 (commit bf92d39), 1.2 (853f7ef) and 1.1 (77819fb) still build
-from their commits. `doc/release.rst` is the release note.
+The signed-off release is release 1.4, commit af2cce5: the error counters count the SRAM reads of lookups only, and a
+`READ` command reports its outcome in its status word alone ("Neighbor table interface", section "Error counters").
+It was made as a metal-only change on release 1.3's base layers, and it builds from its commit with that commit's
+Makefile (`make signoff` there rebuilds release 1.3's base from bf92d39 and makes the change). Run 22, a `make signoff
+SIGNOFF_FLAGS=--record` of af2cce5 from an empty build folder in a clean clone, gave **SIGNOFF PASS** (30 checks
+passed), and `signoff run --release` on the same build gave SIGNOFF PASS too. Release 1.3 (commit bf92d39), 1.2
+(853f7ef) and 1.1 (77819fb) still build from their commits. `doc/release.rst` is the release note.
 
-## Targets
+Release 1.5 is the 1.33 GHz grade: the same function, the same behavior at the ports in every cycle, the same outline
+and pin order, built on all layers from the RTL at 750 ps. This checkout's `make signoff` builds it and judges the one
+final database under both grades' configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, `signoff/nbr_table_fast.limits.toml`)
+and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits). **Release 1.5 is not signed off.** RELEASE15_STATUS
 
-Figures name their run (records in `runs/runs.rst`) and commit. Run 22 built release 1.4: the base from commit bf92d39,
+## Targets of release 1.4
+
+Figures name their run (records in `runs/runs.rst`) and commit. The change stage, `make change-paths` and `make
+eco-check` named below are those of commit af2cce5. Run 22 built release 1.4: the base from commit bf92d39,
 the change from af2cce5. The base is release 1.3's database byte for byte, so the figures that the change cannot move
 equal run 20's. Timing, power and IR drop rest on the typical-only SRAM Liberty with a 10% derate and on the SRAM
 powers of the specification, so they are estimates.
@@ -62,39 +66,27 @@ powers of the specification, so they are estimates.
 ## Status
 
 RTL freeze is declared at commit 1fb0035 with QUEUE_DEPTH 4 (`doc/plan.rst`, section "RTL freeze"), and the outline
-is fixed from that synthesis. Release 1.4 reopened the freeze for its change of the error counters alone. The
-specification (`doc/interface.rst`, `doc/plan.rst`), the review table (`doc/design_review.rst`), the Murphi models
-(`doc/model_checking.rst`, which do not cover the counters), the reference model, the RTL and the twelve-run
-testbench are complete. The hand-off views are written from the released block by `make signoff` and read back by
-`make view-readback` (`runs/views_readback.rst`). The integration notes, the floorplan record, the spare tables, the
-pin order and the latency table are in `doc/`, written from run 22's final database.
+fixed from that synthesis is kept by `flow/floorplan.tcl`. Release 1.4 reopened the freeze for its change of the error
+counters, and release 1.5 for three changes in the configuration agent that keep the behavior at the ports, each
+called for by a path report at 750 ps. `make lockstep` runs release 1.4's RTL beside the current RTL on the bench's 12
+runs and compares every output port in every cycle (0 differences in 284,711 cycles), and `make lockstep-fault` sees it
+fail on a copy with one response delayed by a cycle; both run in CI. The specification (`doc/interface.rst`,
+`doc/plan.rst` with the 1.33 GHz grade, its path table and SLVT budget), the review table (`doc/design_review.rst`,
+rows 43 to 55 for the grade), the Murphi models (`doc/model_checking.rst`, which do not cover the counters), the
+reference model, the RTL and the twelve-run testbench are complete. The testbench is the one release 1.4 locked.
 
-Release 1.4 is built as an ECO on release 1.3's final database, which `make base` rebuilds from commit bf92d39 and
-checks against run 20's digests. `flow/change.tcl` finds each bank's event gates and registers by query and wires one
-spare AO22 a bank; `eco/counters.patch` holds the RTL and bench change against release 1.3, and `make eco-check`
-shows that it gives this checkout's. The changed nets are routed with every other net held as release 1.3 routed
-it, because the detailed router otherwise reworks the whole die (`doc/integration.rst`, section "Metal-only
-changes"). `signoff/nbr_table.toml` judges the released block with a `[frozen]` table against the base and with the
-synthesis of the new RTL as `files.synth`.
+The integration notes, the floorplan record, the spare tables, the pin order and the latency table in `doc/` still
+describe release 1.4 (run 22's final database); they are written again from release 1.5's database once it is
+signed off.
 
-Signed off. Run 22 (commit af2cce5) gave SIGNOFF PASS on the released block with every check that applies, `frozen`,
-`equiv`, `rtl`, `faults`, `routing`, `drc` and the goals among them. The change stage routes the changed nets with every
-other net held, and the router keeps neither corner spacing nor a non-default rule's spacing against held wires. It now
-holds clock wires with their rule's spacing and draws a new wire end past a held end that it stopped short of, on the
-track beside it, by a patch rectangle; the router's checker runs before and after (12 markers, then none). Run 21
-(commit 6e79514) had left those 12 corner spacing markers (`runs/runs.rst`, sections "Release 1.4 corner spacing of the
-change" and "Run 22"). The all-layer flow of release 1.4's RTL stays runnable and CI takes it through global placement;
-it was not taken to GDS or signed off. Release 1.3 (run 20) stays signed off at its commit.
-
-Limits that stay from release 1.3: the balance puts in 1,177 buffers (926 in release 1.2), and the clock network takes
-0.37 mW more. The timing, power and IR figures rest on the typical-only SRAM Liberty with a 10% derate. The kit has no
-LVS deck and no antenna rules, and the DRC deck ran on 80 of the die's 400 windows (two other draws of 80 passed on the
-same final DEF). The models cover the `func` mode only, and their case with a `BUFx16f_ASAP7_75t_R` on `clk` was read
-back on run 18's views only (`doc/integration.rst`, sections "Timing models" and "Known limits"). The hold margins of
-the tree and route stages were set from run 16's measurement; run 20's resistance-aware global routes read the SRAM
-inputs' hold 42 ps too optimistic at the 95th percentile, against the 24 ps margin, and hold at FF still passes by 6.5
-ps (`runs/runs.rst`, section "Run 20"). With eight AO22 spares used, the farthest cell stands 43.1 um from a free AO22,
-over the plan's 30 um reach.
+Limits that stay from release 1.4, for release 1.4's block: the balance puts in 1,177 buffers, the timing, power and IR
+figures rest on the typical-only SRAM Liberty with a 10% derate, the kit has no LVS deck and no antenna rules, the DRC
+deck runs on 80 of the die's 400 windows, and the models cover the `func` mode only (`doc/integration.rst`, sections
+"Timing models" and "Known limits"). The hold margins of the tree and route stages were set from run 16's
+measurement; run 20's resistance-aware global routes read the SRAM inputs' hold 42 ps too optimistic at the 95th
+percentile against the 24 ps margin. A 48 ps margin put 1,188 delay cells on the SRAM pins in the first 750 ps trial
+against 440, so the margin stays 24 ps until the new base's gap is measured (`make hold-gap`). With eight AO22 spares
+used, release 1.4's farthest cell stands 43.1 um from a free AO22.
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
@@ -105,40 +97,34 @@ from the east end, which adds a long hop (`doc/design_review.rst`, row 25). A sp
 needs one spends a spare gate on it. The `counters` run checks exact counts only while nothing is in flight, and under
 traffic it holds the counters to the scoreboard's ranges and to the exactly-once sum of `CLEAR_COUNTERS`; the order
 of a `READ` and a lookup at the bank cannot be seen at the ports, so its sweep judges the order by which is answered
-first.
-
-Own checks of run 22, on the released block: scan shift through all eight chains (1,268 and 1,269 flops, 1,525
-cycles) passes, the four-state reset simulation of the final netlist passes, the SLVT share is 0 at 56.2%
-utilization, the spare report with the change's record and the floorplan check pass, and `make eco-check` passes.
-The clock report gives 397 to 457 ps of insertion at SS and 251 to 292 ps at FF for the registers. The pin order check, the latency table (11 + 7 cycles, 6.36 lookups per cycle on the new RTL and the final netlist), the read-back of the views with its flat comparison and the model comparison pass on run 22's final database, and the hold report counts the 2,500 delay cells of release 1.3.
+first. The lockstep run starts both copies from zeros, so it does not compare registers that no reset clears before
+their first load.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with its constraint checks, `signoff run --early`, and the floorplan check |
+| `make ci` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks under the fast configuration, the lockstep run and its fault, the flow through global placement at 750 ps with its constraint checks, `signoff run --early`, and the floorplan check |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `views` | the all-layer flow of the RTL in this checkout, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
-| `make base` | release 1.3's final database, rebuilt from commit bf92d39 in this checkout's history by that commit's own Makefile in `build/base/`; it stops unless the netlist and DEF have run 20's digests |
-| `make change` | the metal-only change of release 1.4 on the base: the edit (`flow/change.tcl`), the routing of the changed nets with every other net held, the patches at corner spacing markers and the router's check (`flow/change_rounds.py`), and the final database, DEF, netlist and GDS in `build/change/`, with the record of the edits (`change_edits.tsv`) and of every net routed again (`change_routed_nets.txt`) |
-| `make eco-check`, `make eco-patch` | the check that `eco/counters.patch` applied to release 1.3's RTL and bench gives this checkout's, and the patch written again from the history |
-| `make change-paths` | the worst setup slack at SS and hold slack at FF, in both modes, through every net that the change routed again, on the sign-off parasitics |
 | `make eco` | extraction of the routed block, then threshold-voltage swaps, one corner a session: to slower cells on hold paths at FF and to faster cells on setup paths at SS; `finish` reads the result |
-| `make signoff` | the released block from a clean checkout: the synthesis of this checkout's RTL, the base, the change, `make eco-check` and the views, then `signoff run signoff/nbr_table.toml`, `make change-paths` and the own checks below on `build/change/`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is then judged with `signoff run signoff/nbr_table.toml --release --out build/signoff/release` on the same build |
+| `make signoff` | release 1.5 from a clean checkout: every layer from the RTL at 750 ps and the views, then `signoff run` with `signoff/nbr_table_fast.toml` and `signoff/nbr_table.toml` side by side on the one final database, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is then judged with `signoff run CONFIG --release` under each configuration on the same build |
+| `make lockstep`, `lockstep-fault` | release 1.4's RTL (af2cce5) beside the current RTL under the locked bench's 12 runs, every output port compared in every cycle (Verilator), and the same run required to fail with `tests/faults/lockstep_response_delay.patch` |
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
 | `make spare-report` | the spare cells of a stage database by kind and cluster, with checks of their ties, supplies, clocks and chains and their reach from every standard cell |
 | `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF with the buffer levels and balance buffers of each register group, and the floorplan and scan targets |
 | `make hold-report` | the hold delay cells of a stage database, split by the class of the pins behind them (scan, functional register, SRAM, port) and counted by the pin that each chain delays |
 | `make hold-gap` | how far the placement and global-route estimates of hold slack at FF stand from the extraction of the final database, by endpoint class (run after `make clock-report`) |
-| `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty max and min libraries at SS, TT and FF, netlist, SPEF, SDC of both modes), and their read-back as a macro in an empty top, compared with the flat analysis of the same budgets at SS and FF |
+| `make views`, `view-readback` | the hand-off views in `build/nbr_table/views/` (GDS, LEF, Liberty max and min libraries at SS, TT and FF, netlist, SPEF, SDC of both modes for each grade), and their read-back as a macro in an empty top, compared with the flat analysis of the same budgets at SS and FF |
 | `make pin-order`, `floorplan-record` | `doc/pin_order.csv`, `doc/floorplan_tables.rst` and `doc/spare_tables.rst` from the final database, with a check of the pin order |
 | `make liberty-summary` | the port timing of the Liberty models by port group, as given in the integration notes; with `MODEL_COMPARE=1`, every port's arcs against the flat analysis of the final database at SS, TT and FF, failing on an optimistic arc |
 | `make latency-table LATENCY_RUN="run N"` | the latency table and the workload on the RTL and the final netlist, with the farthest crossbar paths at SS and FF, into `doc/latency.rst` |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 | `make model-test`, `make model-schedule` | the reference model's self-test and the scheduling model |
 
-The report targets read `DB_DIR` and `WORK_DIR`, by default the all-layer flow's `build/nbr_table/` and
-`build/flow/`; for the released block give them `DB_DIR=build/change WORK_DIR=build/change/flow`, as `make signoff`
-does. The test command is `.ci/run`, which installs what it uses and runs `make ci`. `THREADS` sets the thread count of
+The report targets read `DB_DIR` and `WORK_DIR`, by default the flow's `build/nbr_table/` and `build/flow/`, and the
+flow and its reports take the grade's constraints from `SDC_STEM` (default `constraints/nbr_table_fast`).
+`scripts/path_groups.tcl` counts the failing setup endpoints of a stage database by pipeline group, with the worst
+path of each and the SLVT cells by group. The test command is `.ci/run`, which installs what it uses and runs `make ci`. `THREADS` sets the thread count of
 every tool (default 8). `build/` may be a link to a scratch folder.
 
 ## Tools
@@ -155,12 +141,12 @@ none of which is copied here. Python 3 runs the project's own scripts. ImageMagi
 | `sim/` | simulation models of the two SRAM macros and the clock gate cell |
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model, the scheduling model and the Murphi models |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes of each grade (`nbr_table_fast_*` at 1.33 GHz, `nbr_table_*` at 1.2 GHz) |
 | `flow/` | the Tcl flow, one file per stage |
 | `scripts/` | the project's own Python and Tcl checks and helpers |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `eco/` | release 1.4's RTL and bench change as a patch on release 1.3 |
-| `tests/faults/` | a deliberate fault that the sign-off configuration plants to see the bench fail |
+| `signoff/` | the sign-off configurations of both grades, their locked limits and the pending list |
+| `tests/faults/` | deliberate faults: one that the sign-off configurations plant to see the bench fail, one that the lockstep run must catch |
+| `tests/lockstep/` | the wrapper that runs two versions of the RTL side by side under the bench |
 | `tests/cases/` | the own checks' testbenches |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | run table, run records, sign-off record and pictures |
