@@ -71,11 +71,17 @@ module nbr_config_agent
     end
   end
 
+  logic restart;
+  logic advance;
+
+  assign restart = reset || state == FINISH;
+  assign advance = accept && word_count != 3'd4;
+
   always_comb begin
     word_count_next = word_count;
-    if (reset || state == FINISH) begin
+    if (restart) begin
       word_count_next = '0;
-    end else if (accept && word_count != 3'd4) begin
+    end else if (advance) begin
       word_count_next = word_count + 1'b1;
     end
   end
@@ -201,6 +207,18 @@ module nbr_config_agent
   end
 
   // Ready for the next word
+  // take_word compares the word count before the increment, so that cfg_in_valid only selects between two compares
+  // of registers.
+  function automatic logic word_next_is(input int word);
+    if (restart) begin
+      return word == 0;
+    end
+    if (advance) begin
+      return word_count == WORD_COUNT_WIDTH'(word - 1);
+    end
+    return word_count == WORD_COUNT_WIDTH'(word);
+  endfunction
+
   // This is state_next == RECEIVE written out, because cfg_in_valid arrives late at 1.33 GHz and the decode of the
   // whole next state put ten gates behind it.
   logic ready_next;
@@ -213,9 +231,9 @@ module nbr_config_agent
       take_word <= '0;
     end else begin
       cfg_in_ready <= table_ready && ready_next;
-      take_word[0] <= table_ready && ready_next && word_count_next == 3'd0;
-      take_word[1] <= table_ready && ready_next && word_count_next == 3'd1;
-      take_word[2] <= table_ready && ready_next && word_count_next == 3'd2;
+      for (int word = 0; word < 3; word++) begin
+        take_word[word] <= table_ready && ready_next && word_next_is(word);
+      end
     end
   end
 
