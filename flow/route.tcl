@@ -95,13 +95,13 @@ proc add_port_hold_delay {margin cell prefix} {
         set cells [expr {max(0, min($wanted, $allowed))}]
         puts [format "port hold delay: %s needs %.1f ps, setup slack %.1f ps, %d of %d cells" $name $deficit \
             $setup $cells $wanted]
-        # The port drives its input buffer alone, and the delay cells go on the buffer's output net.
+        # The port drives its input buffer alone, and the delay cells go on the buffer's output net, one after
+        # another in series.
         set buffer [[lindex [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] 0] getInst]
         set net [[[$buffer findITerm Y] getNet] getName]
         for {set i 0} {$i < $cells} {incr i} {
             incr added
             insert_buffer -buffer_cell $cell -net $net -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
-            set net ${prefix}_net_$added
         }
     }
     puts "port hold delay: [dict size $deficits] input pins start paths under the margin, $added delay cells"
