@@ -24,7 +24,24 @@ The fixes so far:
   31 ps less the estimate's error), hold delay cells put behind an input pin where its own setup allows, and the
   outline kept as fixed at RTL freeze.
 
-RELEASE15_RESULTS
+Run 24 (commit ``de33b22``) was the first attempt: ``make signoff`` from an empty build folder in a clean clone,
+both configurations on the one final database. It gave SIGNOFF FAIL under both ("Run records", section "Run 24,
+release 1.5 attempt 1").
+
+================================  ======================  ======================  ======================
+Figure                            Release 1.4, run 22     Run 24 at 750 ps        Run 24 at 833 ps
+================================  ======================  ======================  ======================
+Setup at SS                       +18.9 ps                -9.1 ps                 +64.6 ps
+Hold at FF                        +6.5 ps                 -16.5 ps                -16.5 ps
+Port registers from the mean      24.5 ps                 31.5 ps (goal 31)       31.5 ps (goal 35)
+Static IR drop                    2.15%                   2.38%                   2.15%
+Power, all                        144.3 mW                159.7 mW                143.9 mW
+SLVT cells                        0                       277 (0.5%)              the same
+================================  ======================  ======================  ======================
+
+The misses are listed in ``signoff/pending`` as the first of three attempts. Release 1.5 is not signed off, and
+release 1.4 stays the released block.
+
 
 Release 1.4
 -----------

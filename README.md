@@ -19,7 +19,28 @@ passed), and `signoff run --release` on the same build gave SIGNOFF PASS too. Re
 Release 1.5 is the 1.33 GHz grade: the same function, the same behavior at the ports in every cycle, the same outline
 and pin order, built on all layers from the RTL at 750 ps. This checkout's `make signoff` builds it and judges the one
 final database under both grades' configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, `signoff/nbr_table_fast.limits.toml`)
-and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits). **Release 1.5 is not signed off.** RELEASE15_STATUS
+and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits). **Release 1.5 is not signed off.** The first attempt, run 24 (commit de33b22, a `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone), built the block at 750 ps with release 1.4's
+outline and gave SIGNOFF FAIL under both configurations: setup -9.1 ps at SS (49 endpoints, all from `cfg_in_valid`
+into the configuration agent's word registers; +64.6 ps at 1.2 GHz), hold -16.5 ps at FF on the configuration data
+pins (which fails the 1.2 GHz grade too), 10 pins at most 15.9 ps over the 320 ps slew limit, and port registers 31.5
+ps from the mean against the grade's 31 ps. Everything else passed, and the own checks passed. Each miss is listed in
+`signoff/pending`. Commits after run 24 take on the setup miss (a trial of d62901d on global routes: -21.2 ps and 12
+endpoints, against -56.3 ps and 111), and the hold, slew and port-register misses are the next work
+(`runs/runs.rst`, sections "Release 1.5 trials at 750 ps" and "Run 24").
+
+| Figure (run 24) | 1.33 GHz grade | 1.2 GHz grade |
+|---|---|---|
+| Setup at SS, func | -9.1 ps (49 endpoints) | +64.6 ps |
+| Hold at FF and TT | -16.5 and -1.7 ps (21 endpoints) | the same |
+| Slew | 10 pins over, worst 335.9 ps against 320 ps | the same |
+| Port registers from the mean | 31.5 ps (goal 31 ps) | 31.5 ps (goal 35 ps) |
+| Static IR drop, worst rail | 2.38% | 2.15% |
+| Power, all and outside the macros | 159.7 and 38.6 mW | 143.9 mW |
+| Latency, throughput (bench) | 11 + 7 cycles, spread 0, 6.36 lookups per cycle | the same |
+| Placed cells, SLVT | 50,514 and 1,000 spares, 277 SLVT (0.5%) | the same database |
+| Outline | die 392.688 x 99.36 um | the same database |
+| Mutants | 28 of 30, control 19 of 20; the extra bench added after run 24 catches the 20th (`signoff run --only bench,mutants`) | the same |
 
 ## Targets of release 1.4
 
