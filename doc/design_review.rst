@@ -410,7 +410,7 @@ requirements, which gave rows 48 to 55. The table keeps each case, its severity,
      - The route stage's hold margins were below the measured error of the global-route estimates (SRAM inputs 42.0 ps
        at the 95th percentile in run 20, against 24 ps).
      - minor
-     - Not raised: a 48 ps margin put 1,188 delay cells on the SRAM pins in the first 750 ps trial, against 440 at
-       24 ps, in channels that were already congested. Sign-off hold at FF passed with 24 ps in runs 20 and 22, and
-       the new base's gap is measured with ``make hold-gap`` on its final database.
-     - Sign-off ``slack`` (hold at FF) under both configurations; ``make hold-gap`` on the release database
+     - Set again from the new base's own gap: ``make hold-gap`` on run 24 read the SRAM inputs 33.4 ps optimistic at
+       the 99th percentile (19.7 ps at the 95th), and the SRAM margin is now 34 ps. A 48 ps margin, from run 20's
+       47.4 ps, had put 1,188 delay cells on the SRAM pins in the first 750 ps trial, against 440 at 24 ps.
+     - ``make hold-gap`` on run 24; sign-off ``slack`` (hold at FF) under both configurations in the next run

@@ -289,7 +289,9 @@ that is still short of hold gets delay cells from the hold repair like any other
 synchronous, so the scan flops need no asynchronous reset.
 
 Hold is repaired with margins measured rather than assumed (``make hold-gap`` on the previous run's databases): at
-the tree stage 7 ps on placement estimates, and on global routes 10 ps at register inputs and 24 ps at SRAM inputs.
+the tree stage 7 ps on placement estimates, and on global routes 10 ps at register inputs and 34 ps at SRAM inputs
+(run 24, the first database of the 750 ps base, where the global-route estimates read the SRAM inputs 19.7 ps
+optimistic at the 95th percentile and 33.4 ps at the 99th, and functional register inputs 6.0 ps at the 95th).
 Each covers the estimates' optimism at FF at the 95th percentile (register inputs) or the 99th (SRAM inputs). A
 threshold-voltage ECO on extracted parasitics then mends what is left where the path has a cell to swap.
 

@@ -629,10 +629,10 @@ report_clock_skew > $report_dir/cts.clock.rpt
 report_clock_latency -include_internal_latency >> $report_dir/cts.clock.rpt
 
 # Repair
-# The hold margin is the error of placement estimates at FF, measured on run 16's final database against its
-# extraction (make hold-gap): at the endpoints under 40 ps of slack, 95% of the estimates were optimistic by at most
-# 5.9 ps on scan inputs and 6.5 ps on functional register inputs. The route stage repairs hold again on global routes,
-# so the rest of the tail is met there.
+# The hold margin is the error of placement estimates at FF, measured on a final database against its extraction
+# (make hold-gap): at the endpoints under 40 ps of slack, 95% of the estimates were optimistic by at most 5.9 ps on scan
+# inputs and 6.5 ps on functional register inputs in run 16, and 1.4 and 3.8 ps in run 24 at 750 ps. The route stage
+# repairs hold again on global routes, so the rest of the tail is met there.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 allow_delay_cells

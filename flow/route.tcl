@@ -114,23 +114,22 @@ proc add_port_hold_delay {margin cell prefix} {
 # response crossbar nets repaired with a 10% margin came out up to 10% over the limit. scan_en leaves case analysis
 # for the electrical repair, as in flow/place.tcl. SLVT is allowed only in a second setup pass, after the RVT and
 # LVT cells have done what they can, so that it goes only to the paths that need it.
-# The hold margins are the error of global-route estimates at FF against extraction (make hold-gap): 10 ps for
-# register inputs, where 95% of the functional inputs under 40 ps of slack read at most 9.7 ps optimistic on run 20
-# (scan inputs 2.2 ps), and 24 ps for the SRAM inputs below.
+# The hold margins are the error of global-route estimates at FF against extraction (make hold-gap on run 24, the
+# first database of this base): 10 ps for register inputs, where 95% of the functional inputs under 40 ps of slack read
+# at most 6.0 ps optimistic (scan inputs 2.3 ps), and 34 ps for the SRAM inputs below.
 # The port delays count from the register nearest the mean clock arrival, which the SDC picks when it is read, so it
 # is read again on the routed estimates. Read on the bare netlist, it picked a register 17 ps from sign-off's at FF
 # (run 6), and the configuration inputs' hold read that much worse than sign-off's.
 # SRAM input pins read worse once extracted than register inputs do: in run 9, sign-off's hold slack at FF on the
 # 1,760 timed SRAM input pins stood 4.2 ps below the global-route estimate on average, 16.2 ps below it at the 5th
 # percentile and 28.6 ps at worst, and the two pins that met 10.3 and 11.0 ps on global routes failed at -4.5 and
-# -2.6 ps. In run 16 the estimate was optimistic by 17.4 ps at the 95th percentile and 23.6 ps at the 99th. Their paths
-# have setup slack to spare (the write data paths about 350 ps at SS at 750 ps), so the SRAM inputs get delay cells up
-# to a margin of 24 ps, after the repair has brought everything to the register margin. With resistance-aware routes
-# the estimate read them optimistic by 42.0 ps at the 95th percentile (run 20), but a 48 ps margin put 1,188 delay
-# cells on the SRAM pins in the first 750 ps trial against 440 at 24 ps. Sign-off hold at FF passed with 24 ps in
-# runs 20 and 22, so the margin stays until the new base's own gap is measured.
+# -2.6 ps. Their paths have setup slack to spare (the write data paths about 350 ps at SS at 750 ps), so the SRAM
+# inputs get delay cells up to their own margin, after the repair has brought everything to the register margin. The
+# margin is run 24's 99th percentile of the estimate's optimism at the SRAM inputs, 33.4 ps (95th 19.7 ps).
+# Run 20's routes had read 47.4 ps, and a 48 ps margin put 1,188 delay cells on the SRAM pins in the first 750 ps
+# trial, against 440 at the earlier 24 ps.
 set register_hold_margin 10
-set sram_hold_margin 24
+set sram_hold_margin 34
 set sram_input_pins {}
 foreach inst [get_cells -hierarchical *u_macro] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {

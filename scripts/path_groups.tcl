@@ -132,7 +132,10 @@ dict for {name figures} $worst {
 # Each SLVT cell counts in the group of the worst setup path through its output, so that the shares can be held to
 # the plan's budget per group.
 set slvt [dict create]
-set slvt_cells [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"]
+# Fill, taps and decap have no timing and are left out, as in the cell report.
+set slvt_cells [lmap cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    expr {[regexp {^(FILLER|TAPCELL|DECAP)} [get_property $cell ref_name]] ? [continue] : $cell}
+}]
 foreach cell $slvt_cells {
     set group unconstrained
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {

@@ -103,10 +103,9 @@ signed off.
 Limits that stay from release 1.4, for release 1.4's block: the balance puts in 1,177 buffers, the timing, power and IR
 figures rest on the typical-only SRAM Liberty with a 10% derate, the kit has no LVS deck and no antenna rules, the DRC
 deck runs on 80 of the die's 400 windows, and the models cover the `func` mode only (`doc/integration.rst`, sections
-"Timing models" and "Known limits"). The hold margins of the tree and route stages were set from run 16's
-measurement; run 20's resistance-aware global routes read the SRAM inputs' hold 42 ps too optimistic at the 95th
-percentile against the 24 ps margin. A 48 ps margin put 1,188 delay cells on the SRAM pins in the first 750 ps trial
-against 440, so the margin stays 24 ps until the new base's gap is measured (`make hold-gap`). With eight AO22 spares
+"Timing models" and "Known limits"). The hold margins of the route stage are set from run 24's own
+measurement (`make hold-gap`): SRAM inputs 34 ps, the 99th percentile of the global-route estimates' optimism (run 24
+was built with 24 ps), and register inputs 10 ps. With eight AO22 spares
 used, release 1.4's farthest cell stands 43.1 um from a free AO22.
 
 Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
