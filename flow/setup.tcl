@@ -72,9 +72,11 @@ proc allow_slvt {} {
     set_dont_use $::dont_use_cells
 }
 
-# Clock pins of the registers on port paths: every flop that a functional input reaches without passing another
-# register, and every flop that starts a path to a functional output, as sign-off counts them
-# Up to release 1.2 only the register at the end of each port's worst path counted, 645 against sign-off's 843.
+# Clock pins of the registers on port paths: every flop that an input reaches without passing another register, and
+# every flop that starts a path to an output, as sign-off counts them
+# Up to release 1.2 only the register at the end of each port's worst path counted, 645 against sign-off's 843. Up to
+# run 24 the scan ports were left out, 834 against 843, and the worst port register at SS in run 24's sign-off was
+# spare_01_flop_0, the first flop of a chain, 31.5 ps before the mean, which the balance had not seen.
 proc port_register_clock_pins {} {
     set flops [dict create]
     foreach cell [all_registers -edge_triggered -cells] {
@@ -83,7 +85,7 @@ proc port_register_clock_pins {} {
         }
     }
     set pins {}
-    foreach port [get_ports {lookup_* resp_* cfg_*}] {
+    foreach port [get_ports {lookup_* resp_* cfg_* scan_in* scan_out*}] {
         if {[get_property $port direction] eq "input"} {
             set ends [get_fanout -from $port -endpoints_only -flat]
         } else {
