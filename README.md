@@ -18,16 +18,19 @@ passed), and `signoff run --release` on the same build gave SIGNOFF PASS too. Re
 
 Release 1.5 is the 1.33 GHz grade: the same function, the same behavior at the ports in every cycle, the same outline
 and pin order, built on all layers from the RTL at 750 ps. This checkout's `make signoff` builds it and judges the one
-final database under both grades' configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, `signoff/nbr_table_fast.limits.toml`)
-and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits). **Release 1.5 is not signed off.** The first attempt, run 24 (commit de33b22, a `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone), built the block at 750 ps with release 1.4's
-outline and gave SIGNOFF FAIL under both configurations: setup -9.1 ps at SS (49 endpoints, all from `cfg_in_valid`
-into the configuration agent's word registers; +64.6 ps at 1.2 GHz), hold -16.5 ps at FF on the configuration data
-pins (which fails the 1.2 GHz grade too), 10 pins at most 15.9 ps over the 320 ps slew limit, and port registers 31.5
-ps from the mean against the grade's 31 ps. Everything else passed, and the own checks passed. Each miss is listed in
-`signoff/pending`. Commits after run 24 take on the setup miss (a trial of d62901d on global routes: -21.2 ps and 12
-endpoints, against -56.3 ps and 111), and the hold, slew and port-register misses are the next work
-(`runs/runs.rst`, sections "Release 1.5 trials at 750 ps" and "Run 24").
+final database under both grades' configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, with
+`signoff/nbr_table_fast.limits.toml`) and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits).
+
+**Release 1.5 is not signed off.** The first attempt, run 24 (commit de33b22, a `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder in a clean clone), built the block at 750 ps with release 1.4's outline and gave SIGNOFF
+FAIL under both configurations: setup -9.1 ps at SS (49 endpoints, all from `cfg_in_valid` into the configuration
+agent's word registers; +64.6 ps at 1.2 GHz), hold -16.5 ps at FF on the configuration data pins (which fails the 1.2
+GHz grade too), 10 pins at most 15.9 ps over the 320 ps slew limit, and port registers 31.5 ps from the mean against
+the grade's 31 ps. Everything else passed, and the own checks passed. Each miss is listed in `signoff/pending`. The
+commits after run 24 take on the setup miss (a trial of d62901d on global routes: -21.2 ps and 12 endpoints, against
+-56.3 ps and 111 in run 24), the port-register miss (the tree stage now counts the scan ports' registers, as sign-off
+does) and the hold margins (set from run 24's own measured gap). The hold miss on the configuration data pins and
+the slew pins are the next work (`runs/runs.rst`, sections "Release 1.5 trials at 750 ps" and "Run 24").
 
 | Figure (run 24) | 1.33 GHz grade | 1.2 GHz grade |
 |---|---|---|
@@ -144,8 +147,8 @@ their first load.
 The report targets read `DB_DIR` and `WORK_DIR`, by default the flow's `build/nbr_table/` and `build/flow/`, and the
 flow and its reports take the grade's constraints from `SDC_STEM` (default `constraints/nbr_table_fast`).
 `scripts/path_groups.tcl` counts the failing setup endpoints of a stage database by pipeline group, with the worst
-path of each and the SLVT cells by group. The test command is `.ci/run`, which installs what it uses and runs `make ci`. `THREADS` sets the thread count of
-every tool (default 8). `build/` may be a link to a scratch folder.
+path of each and the SLVT cells by group. The test command is `.ci/run`, which installs what it uses and runs `make
+ci`. `THREADS` sets the thread count of every tool (default 8). `build/` may be a link to a scratch folder.
 
 ## Tools
 
