@@ -353,7 +353,8 @@ requirements, which gave rows 48 to 55. The table keeps each case, its severity,
        fails the 31 ps goal of the fast grade.
      - serious
      - Both bounds of the balance are 24 ps, the 31 ps goal less 7 ps.
-     - Sign-off ``clocks`` and the goal ``port_skew_ns`` under both configurations (run 23)
+     - Sign-off ``clocks`` and the goal ``port_skew_ns`` under both configurations (run 24: 31.5 ps at a scan chain's
+       first flop, which the balance did not count until the scan ports were added to its port registers)
    * - 49
      - The configuration inputs keep 458 ps at 750 ps, so their paths lose the whole 83 ps of setup, while hold at FF
        does not change. The hold repairs are guarded by setup, so a hold deficit on these paths is left, and a hold
@@ -364,8 +365,8 @@ requirements, which gave rows 48 to 55. The table keeps each case, its severity,
        own paths have the setup slack (49 to 65 ps on the data pins), and the agent's word loads are decoded a cycle
        ahead, which takes two gates off the setup path from ``cfg_in_valid``. ``cfg_in_last`` and ``cfg_out_ready``
        into the agent's state have no fix of their own beyond SLVT.
-     - Sign-off ``slack`` (hold at FF) under both configurations and setup under the fast one (run 23); ``make
-       lockstep``
+     - Sign-off ``slack`` (hold at FF) under both configurations and setup under the fast one (run 24: hold -16.5 ps
+       on the data pins, still open); ``make lockstep``
    * - 50
      - The crossbar budget in "Timing budgets" (500 ps) does not add up with run 22's path at 750 ps (781 ps, bank 0
        to port 7), which spends 228 ps fanning each corrected bit out to eight selects and 194 ps in the select. The
@@ -390,7 +391,7 @@ requirements, which gave rows 48 to 55. The table keeps each case, its severity,
        power is 49.0 mW, and run 20's 2.15% drop scales to about 2.39%, close to the 2.5% limit.
      - minor
      - The plan's power table gives both grades.
-     - Sign-off ``power`` and ``ir`` under the fast configuration (run 23)
+     - Sign-off ``power`` and ``ir`` under the fast configuration (run 24: 159.7 mW, 2.38%)
    * - 53
      - The whole-block SLVT figure (12,700 cells) is 25% of the planned 51,000 cells, not of the cells that the
        cell report counts (taps, decap and spares left out), and nothing holds the per-group budgets.
