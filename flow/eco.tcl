@@ -76,6 +76,62 @@ foreach {from to} {R L L SL} {
 }
 puts "eco: [dict get $swaps R] cells swapped from RVT to LVT, [dict get $swaps L] from LVT to SLVT"
 
+# Slew
+# The route stage's electrical repair reads global routes, and detailed routing lengthens some nets beyond its 25%
+# margin. In run 24 the QN net of bank_result[247], an SDFHx1 driving the response bus buffer and the next scan
+# input, took 25.9 fF and 335.9 ps at SS against the specification's 320 ps, where its LVT cell had 24.4 fF of
+# route to drive. A faster twin of the driver mends such a net in place: the SLVT flop read 0.3 ps under the
+# limit on the same wires. So every pin over 300 ps at SS gets its driver's next faster twin, where the driver's
+# hold slack allows it, as for the setup swaps.
+set slew_target 300
+set slew_report $report_dir/eco.slew.rpt
+set_max_transition $slew_target [current_design]
+set electrical 0
+for {set round 1} {$round <= 2} {incr round} {
+    sta::delays_invalid
+    report_check_types -max_slew -violators > $slew_report
+    set drivers [dict create]
+    set handle [open $slew_report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver ne ""} {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    close $handle
+    set swapped 0
+    dict for {name cell} $drivers {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(R|L)$} $master -> flavour]} {
+            puts "eco, slew, round $round: $name ($master) has no faster twin"
+            continue
+        }
+        if {[dict exists $hold $name] && [dict get $hold $name] < $hold_guard} {
+            puts [format "eco, slew, round %d: %s kept for its hold slack of %.1f ps" $round $name [dict get $hold $name]]
+            continue
+        }
+        set twin [$db findMaster [regsub "_$flavour\$" $master [dict get {R _L L _SL} $flavour]]]
+        $inst swapMaster $twin
+        incr swapped
+    }
+    puts "eco, slew, round $round: [dict size $drivers] drivers of pins over $slew_target ps, $swapped swapped"
+    incr electrical $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco: $electrical drivers swapped for slew"
+
 # The worst slack that OpenSTA keeps up to date across swapMaster read -696 ps after swaps on run 6's routed
 # database, where a new session on the saved database read +10 ps, so the delays are computed again before the
 # report.

@@ -27,6 +27,10 @@ global_route -congestion_iterations 30 -resistance_aware -congestion_report_file
 # because extraction reads more: in run 17 cfg_out_ready into u_agent.state[0] needed 6.7 ps of hold with 20.4 to
 # 39.3 ps of setup slack on global routes, got no cell, and missed hold at FF by 4.9 ps in sign-off with 50.0 ps of
 # setup slack extracted. The ECO stage's setup swaps, on extracted parasitics, stand behind it.
+# Where the register's own setup slack is short, the cells go in front of an input pin further back on the hold
+# path, the nearest one whose setup slack allows them. In run 24 u_agent.high_word[26] needed 26.3 ps with -36.7 ps
+# of setup at its D pin, which also carries the word load from cfg_in_valid, got no cell and missed hold by 16.5 ps
+# in sign-off, while the data input of the mux in front of it had about 70 ps of setup slack.
 # The SRAM input pins get a margin of their own (see below), passed as a list of pins in to_pins.
 proc add_hold_delay {margin cell prefix {to_pins {}}} {
     set hold_step 15.0
@@ -34,29 +38,67 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
     set setup_credit 20.0
     set added 0
     set to [expr {[llength $to_pins] > 0 ? [list -to $to_pins] : {}}]
-    # The path objects go stale at the next timing update, which the setup query below makes, so their endpoints
-    # and slacks are read out first (reading them later crashed OpenSTA).
+    # The path objects go stale at the next timing update, which the setup query below makes, so their endpoints,
+    # slacks and cell input pins are read out first (reading them later crashed OpenSTA). A pin on a net that a port
+    # drives is left out, so that every input pin keeps its own buffer.
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
         -slack_max $margin {*}$to] {
-        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+        set endpoint [get_property $path endpoint]
+        set inputs {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set name [get_full_name $pin]
+            if {[string first / $name] < 0 || $name eq [get_full_name $endpoint] \
+                || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {$driver ne ""} {
+                set inputs [linsert $inputs 0 $name]
+            }
+        }
+        lappend endpoints [list $endpoint [get_property $path slack] $inputs]
     }
+    set moved 0
     foreach endpoint $endpoints {
-        lassign $endpoint pin slack
+        lassign $endpoint pin slack inputs
+        # A cell put in for an earlier endpoint may sit on this path too, so the slack is read again.
+        set slack [get_property $pin slack_min]
         set deficit [expr {$margin - $slack}]
-        set setup [get_property $pin slack_max]
+        if {$deficit <= 0} {
+            continue
+        }
         set wanted [expr {int(ceil($deficit / $hold_step))}]
+        set target $pin
+        set setup [get_property $pin slack_max]
         set allowed [expr {int(floor(($setup + $setup_credit - 10.0) / $setup_step))}]
+        foreach input $inputs {
+            if {$allowed >= $wanted} {
+                break
+            }
+            set input_setup [get_property [get_pins $input] slack_max]
+            set input_allowed [expr {int(floor(($input_setup + $setup_credit - 10.0) / $setup_step))}]
+            if {$input_allowed > $allowed} {
+                set target [get_pins $input]
+                set setup $input_setup
+                set allowed $input_allowed
+            }
+        }
         set cells [expr {min($wanted, $allowed)}]
-        puts [format "hold delay: %s needs %.1f ps, setup slack %.1f ps, %d of %d cells" [get_full_name $pin] \
-            $deficit $setup [expr {max($cells, 0)}] $wanted]
+        if {$target ne $pin && $cells > 0} {
+            incr moved
+        }
+        puts [format "hold delay: %s needs %.1f ps, setup slack %.1f ps at %s, %d of %d cells" \
+            [get_full_name $pin] $deficit $setup [get_full_name $target] [expr {max($cells, 0)}] $wanted]
         for {set i 0} {$i < $cells} {incr i} {
             incr added
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${prefix}_$added \
+            insert_buffer -buffer_cell $cell -load_pins [list $target] -buffer_name ${prefix}_$added \
                 -net_name ${prefix}_net_$added
         }
     }
-    puts "hold delay: [llength $endpoints] endpoints under the margin, $added delay cells"
+    puts "hold delay: [llength $endpoints] endpoints under the margin, $added delay cells, $moved endpoints delayed\
+        further back on their paths"
 }
 
 # Hold delay on input pins
