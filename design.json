@@ -3,6 +3,7 @@
   "files": [
     "rtl/nbr_pkg.sv",
     "rtl/nbr_clock_gate.sv",
+    "rtl/nbr_late_select.sv",
     "rtl/nbr_reset_sync.sv",
     "rtl/nbr_sram_bank.sv",
     "rtl/nbr_sram_reorder.sv",

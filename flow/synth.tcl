@@ -33,7 +33,9 @@ foreach file $slow_liberty {
 }
 
 # RTL
-set slang_args [list --top $top --ignore-assertions]
+# The hierarchy is kept through elaboration, so that the late-input selects (below) stay modules of their own, and
+# flattened in synthesis.
+set slang_args [list --top $top --ignore-assertions --best-effort-hierarchy]
 foreach dir $::env(RTL_INCLUDES) {
     lappend slang_args -I $dir
 }
@@ -80,8 +82,18 @@ foreach file $slow_liberty {
 }
 # ABC sees neither the flops nor the wires, so we give it 60% of the period. At the full period it left a
 # ripple carry in the error counters that missed by 340 ps after placement.
+# The late-input selects (keep_hierarchy in the RTL) are mapped first, each on its own and for the least delay, so
+# that ABC, which sees no input delays, can neither move a late input to the front of the decodes that it selects
+# nor map the select for area behind a long fanout chain. Within the 60% target they had seven gates behind
+# cfg_out_ready, where a select of eight needs three.
 set abc_delay [expr {0.6 * $::env(CLOCK_PERIOD)}]
+abc -D 1 -constr $constraints {*}$liberty_args {*}$dont_use_args A:keep_hierarchy
 abc -D $abc_delay -constr $constraints {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+
+# Late-input selects, joined to the flat netlist
+setattr -mod -unset keep_hierarchy
+flatten
 opt_clean -purge
 
 # Constants and port feedthroughs

@@ -42,8 +42,8 @@ module nbr_config_agent
     FINISH
   } agent_state_t;
 
-  agent_state_t state;
-  agent_state_t state_next;
+  // The state stays binary: a recoded state would lose the split of the control below.
+  (* fsm_encoding = "none" *) agent_state_t state;
 
   // Packet words
   // The word registers load on cfg_in_valid, whose pin leaves little of the period at 1.33 GHz, so take_word holds
@@ -158,83 +158,109 @@ module nbr_config_agent
 
   assign drain_done = drain_count == '0;
 
-  always_comb begin
-    state_next = state;
+  // Next control for one value of each late input
+  // valid, last and load stand for cfg_in_valid, cfg_in_last and load_output. take_word compares the word count
+  // before the increment, and the resets are folded in, so that no gate follows the selection below.
+  typedef struct packed {
+    agent_state_t state;
+    logic         ready;
+    logic [2:0]   take_word;
+  } control_t;
+
+  function automatic control_t control_for(input logic valid, input logic last, input logic load);
+    control_t next;
+    logic     taken;
+    logic     step;
+
+    taken = valid && cfg_in_ready;
+    step = taken && word_count != 3'd4;
+
+    next.state = state;
     unique case (state)
       RECEIVE: begin
-        if (accept && cfg_in_last) begin
-          state_next = DECODE;
+        if (taken && last) begin
+          next.state = DECODE;
         end
       end
       DECODE: begin
         if (packet_ok && entry_command) begin
-          state_next = ACCESS;
+          next.state = ACCESS;
         end else if (packet_ok && counter_command) begin
-          state_next = DRAIN;
+          next.state = DRAIN;
         end else begin
-          state_next = ANSWER;
+          next.state = ANSWER;
         end
       end
       ACCESS: begin
         if (config_return.valid) begin
-          state_next = ANSWER;
+          next.state = ANSWER;
         end
       end
       DRAIN: begin
         if (drain_done) begin
-          state_next = ANSWER;
+          next.state = ANSWER;
         end
       end
       ANSWER: begin
-        if (send_answer && load_output && answer_last) begin
-          state_next = FINISH;
+        if (send_answer && load && answer_last) begin
+          next.state = FINISH;
         end
       end
       FINISH: begin
-        if (load_output) begin
-          state_next = RECEIVE;
+        if (load) begin
+          next.state = RECEIVE;
         end
       end
     endcase
-  end
-
-  always_ff @(posedge clk) begin
     if (reset) begin
-      state <= RECEIVE;
-    end else begin
-      state <= state_next;
+      next.state = RECEIVE;
     end
-  end
 
-  // Ready for the next word
-  // take_word compares the word count before the increment, so that cfg_in_valid only selects between two compares
-  // of registers.
-  function automatic logic word_next_is(input int word);
-    if (restart) begin
-      return word == 0;
-    end
-    if (advance) begin
-      return word_count == WORD_COUNT_WIDTH'(word - 1);
-    end
-    return word_count == WORD_COUNT_WIDTH'(word);
-  endfunction
-
-  // This is state_next == RECEIVE written out, because cfg_in_valid arrives late at 1.33 GHz and the decode of the
-  // whole next state put ten gates behind it.
-  logic ready_next;
-
-  assign ready_next = (state == RECEIVE && !(accept && cfg_in_last)) || (state == FINISH && load_output);
-
-  always_ff @(posedge clk) begin
-    if (ready_clear) begin
-      cfg_in_ready <= 1'b0;
-      take_word <= '0;
-    end else begin
-      cfg_in_ready <= table_ready && ready_next;
-      for (int word = 0; word < 3; word++) begin
-        take_word[word] <= table_ready && ready_next && word_next_is(word);
+    next.ready = table_ready && ((state == RECEIVE && !(taken && last)) || (state == FINISH && load));
+    for (int word = 0; word < 3; word++) begin
+      if (restart) begin
+        next.take_word[word] = next.ready && word == 0;
+      end else if (step) begin
+        next.take_word[word] = next.ready && word_count == WORD_COUNT_WIDTH'(word - 1);
+      end else begin
+        next.take_word[word] = next.ready && word_count == WORD_COUNT_WIDTH'(word);
       end
     end
+    if (ready_clear) begin
+      next.ready = 1'b0;
+      next.take_word = '0;
+    end
+    return next;
+  endfunction
+
+  // Control decoded ahead of the late inputs
+  // cfg_in_valid, cfg_in_last and cfg_out_ready keep little of the period at 1.33 GHz, and their hold checks ask
+  // for nearly as much delay as their setup allows, so every path from them must be short and about as long as the
+  // others. The control is therefore decoded from registers for each value of those inputs, and the inputs only
+  // select, in a module that synthesis maps apart. Mapped in one piece it put the inputs first and the decodes
+  // last, since it sees no input delays.
+  control_t [7:0] control_choices;
+  control_t       control_next;
+
+  always_comb begin
+    for (int choice = 0; choice < 8; choice++) begin
+      control_choices[choice] = control_for(choice[1], choice[0], choice[2]);
+    end
+  end
+
+  nbr_late_select #(
+    .WIDTH        ($bits(control_t)),
+    .SELECT_WIDTH (3)
+  ) u_control_select (
+    .select  ({load_output, cfg_in_valid, cfg_in_last}),
+    .choices (control_choices),
+    .chosen  (control_next)
+  );
+
+  always_ff @(posedge clk) begin
+    state <= control_next.state;
+    cfg_in_ready <= control_next.ready;
+    take_word <= control_next.take_word;
   end
 
   always_ff @(posedge clk) begin
@@ -394,22 +420,45 @@ module nbr_config_agent
     cfg_out_data <= send_notice ? NOTICE_WORD : answer_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      cfg_out_valid <= 1'b0;
-      cfg_out_last <= 1'b0;
-      notice_left <= NOTICE_WIDTH'(NOTICE_LENGTH);
-      pointer <= '0;
-    end else if (load_output) begin
-      cfg_out_valid <= send_notice || send_answer;
-      cfg_out_last <= send_notice ? notice_left == NOTICE_WIDTH'(1) : answer_last;
-      if (send_notice) begin
-        notice_left <= notice_left - 1'b1;
-      end
-      if (send_answer) begin
-        pointer <= answer_last ? '0 : pointer + 1'b1;
-      end
+  // Answer control, selected by load_output like the control above
+  typedef struct packed {
+    logic                    valid;
+    logic                    last;
+    logic [NOTICE_WIDTH-1:0] notice_left;
+    logic [1:0]              pointer;
+  } answer_t;
+
+  answer_t [1:0] answer_choices;
+  answer_t       answer_next;
+
+  always_comb begin
+    answer_choices[0] = '{valid: cfg_out_valid, last: cfg_out_last, notice_left: notice_left, pointer: pointer};
+    answer_choices[1] = answer_choices[0];
+    answer_choices[1].valid = send_notice || send_answer;
+    answer_choices[1].last = send_notice ? notice_left == NOTICE_WIDTH'(1) : answer_last;
+    if (send_notice) begin
+      answer_choices[1].notice_left = notice_left - 1'b1;
     end
+    if (send_answer) begin
+      answer_choices[1].pointer = answer_last ? '0 : pointer + 1'b1;
+    end
+    if (reset) begin
+      answer_choices[0] = '{valid: 1'b0, last: 1'b0, notice_left: NOTICE_WIDTH'(NOTICE_LENGTH), pointer: '0};
+      answer_choices[1] = answer_choices[0];
+    end
+  end
+
+  nbr_late_select #(
+    .WIDTH        ($bits(answer_t)),
+    .SELECT_WIDTH (1)
+  ) u_answer_select (
+    .select  (load_output),
+    .choices (answer_choices),
+    .chosen  (answer_next)
+  );
+
+  always_ff @(posedge clk) begin
+    {cfg_out_valid, cfg_out_last, notice_left, pointer} <= answer_next;
   end
 
 endmodule
