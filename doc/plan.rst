@@ -789,9 +789,14 @@ agent:
   ``cfg_in_ready`` in one flag per word register, so that a word register loads behind one AND of ``cfg_in_valid``
   (-55.6 ps on global routes in run 24),
 - ``cfg_in_ready``'s next value written out from the current state, instead of a decode of the whole next state
-  (ten gates behind ``cfg_in_valid``, -36.7 ps at placement in run 23).
+  (ten gates behind ``cfg_in_valid``, -36.7 ps at placement in run 23),
+- the state, ``cfg_in_ready``, the word flags and the answer registers decoded from registers for each value of
+  ``cfg_in_valid``, ``cfg_in_last`` and the answer load from ``cfg_out_ready``, which then only select through
+  ``nbr_late_select`` (seven gates behind ``cfg_out_ready`` and -21.0 ps on global routes in the trial after run
+  24, with hold at FF -11.6 ps on the same pins). Synthesis maps the selects apart and for the least delay,
+  because ABC sees no input delays and otherwise puts the late inputs first.
 
-Each is equivalent to the agent before it (Yosys ``equiv_induct``, over four steps for the last), and ``make
+Each is equivalent to the agent before it (Yosys ``equiv_induct``, over four steps for the last two), and ``make
 lockstep`` runs release 1.4's RTL beside the new RTL on the bench's 12 runs and compares every output port in every
 cycle, in continuous integration.
 

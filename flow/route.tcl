@@ -39,8 +39,9 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
     set added 0
     set to [expr {[llength $to_pins] > 0 ? [list -to $to_pins] : {}}]
     # The path objects go stale at the next timing update, which the setup query below makes, so their endpoints,
-    # slacks and cell input pins are read out first (reading them later crashed OpenSTA). A pin on a net that a port
-    # drives is left out, so that every input pin keeps its own buffer.
+    # slacks and cell input pins are read out first (reading them later crashed OpenSTA). The pins are kept as
+    # objects, since a name with brackets reads as a pattern. The launching register's clock pin is left out, and so
+    # is a pin on a net that a port drives, so that every input pin keeps its own buffer.
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
         -slack_max $margin {*}$to] {
@@ -50,12 +51,12 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
             set pin [get_property $point pin]
             set name [get_full_name $pin]
             if {[string first / $name] < 0 || $name eq [get_full_name $endpoint] \
-                || [get_property $pin direction] ne "input"} {
+                || [get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} {
                 continue
             }
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
             if {$driver ne ""} {
-                set inputs [linsert $inputs 0 $name]
+                set inputs [linsert $inputs 0 $pin]
             }
         }
         lappend endpoints [list $endpoint [get_property $path slack] $inputs]
@@ -77,10 +78,10 @@ proc add_hold_delay {margin cell prefix {to_pins {}}} {
             if {$allowed >= $wanted} {
                 break
             }
-            set input_setup [get_property [get_pins $input] slack_max]
+            set input_setup [get_property $input slack_max]
             set input_allowed [expr {int(floor(($input_setup + $setup_credit - 10.0) / $setup_step))}]
             if {$input_allowed > $allowed} {
-                set target [get_pins $input]
+                set target $input
                 set setup $input_setup
                 set allowed $input_allowed
             }
