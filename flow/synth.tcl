@@ -84,8 +84,8 @@ foreach file $slow_liberty {
 # ripple carry in the error counters that missed by 340 ps after placement.
 # The late-input selects (keep_hierarchy in the RTL) are mapped first, each on its own and for the least delay, so
 # that ABC, which sees no input delays, can neither move a late input to the front of the decodes that it selects
-# nor map the select for area behind a long fanout chain. Within the 60% target they had seven gates behind
-# cfg_out_ready, where a select of eight needs three.
+# nor map the select for area behind a long fanout chain. Mapped within the 60% target, a select of eight put seven
+# gates behind cfg_out_ready.
 set abc_delay [expr {0.6 * $::env(CLOCK_PERIOD)}]
 abc -D 1 -constr $constraints {*}$liberty_args {*}$dont_use_args A:keep_hierarchy
 abc -D $abc_delay -constr $constraints {*}$liberty_args {*}$dont_use_args

@@ -237,23 +237,35 @@ module nbr_config_agent
   // cfg_in_valid, cfg_in_last and cfg_out_ready keep little of the period at 1.33 GHz, and their hold checks ask
   // for nearly as much delay as their setup allows, so every path from them must be short and about as long as the
   // others. The control is therefore decoded from registers for each value of those inputs, and the inputs only
-  // select, in a module that synthesis maps apart. Mapped in one piece it put the inputs first and the decodes
-  // last, since it sees no input delays.
-  control_t [7:0] control_choices;
+  // select, the stream inputs first and the answer load last. Each select is a module that synthesis maps apart,
+  // because ABC sees no input delays: mapped with the decodes, or as one select of eight, the late inputs went to
+  // the front (run 25: four gates behind load_output).
+  control_t [2:0] stalled;
+  control_t [2:0] loaded;
+  control_t [1:0] received;
   control_t       control_next;
 
   always_comb begin
-    for (int choice = 0; choice < 8; choice++) begin
-      control_choices[choice] = control_for(choice[1], choice[0], choice[2]);
+    for (int stream = 0; stream < 3; stream++) begin
+      stalled[stream] = control_for(stream != 0, stream == 2, 1'b0);
+      loaded[stream] = control_for(stream != 0, stream == 2, 1'b1);
     end
   end
 
   nbr_late_select #(
-    .WIDTH        ($bits(control_t)),
-    .SELECT_WIDTH (3)
-  ) u_control_select (
-    .select  ({load_output, cfg_in_valid, cfg_in_last}),
-    .choices (control_choices),
+    .WIDTH        (2 * $bits(control_t)),
+    .SELECT_WIDTH (2)
+  ) u_input_select (
+    .select  ({cfg_in_valid, cfg_in_last}),
+    .choices ({loaded[2], stalled[2], loaded[1], stalled[1], loaded[0], stalled[0], loaded[0], stalled[0]}),
+    .chosen  (received)
+  );
+
+  nbr_late_select #(
+    .WIDTH ($bits(control_t))
+  ) u_load_select (
+    .select  (load_output),
+    .choices (received),
     .chosen  (control_next)
   );
 
@@ -449,8 +461,7 @@ module nbr_config_agent
   end
 
   nbr_late_select #(
-    .WIDTH        ($bits(answer_t)),
-    .SELECT_WIDTH (1)
+    .WIDTH ($bits(answer_t))
   ) u_answer_select (
     .select  (load_output),
     .choices (answer_choices),
