@@ -792,9 +792,11 @@ agent:
   (ten gates behind ``cfg_in_valid``, -36.7 ps at placement in run 23),
 - the state, ``cfg_in_ready``, the word flags and the answer registers decoded from registers for each value of
   ``cfg_in_valid``, ``cfg_in_last`` and the answer load from ``cfg_out_ready``, which then only select through
-  ``nbr_late_select`` (seven gates behind ``cfg_out_ready`` and -21.0 ps on global routes in the trial after run
-  24, with hold at FF -11.6 ps on the same pins). Synthesis maps the selects apart and for the least delay,
-  because ABC sees no input delays and otherwise puts the late inputs first.
+  ``nbr_late_select``, first a select of four on the stream inputs and then a select of two on the answer load
+  (seven gates behind ``cfg_out_ready`` and -21.0 ps on global routes in the trial after run 24, with hold at FF
+  -11.6 ps on the same pins; one select of eight still put ``cfg_out_ready`` four gates deep, -42.2 ps on global
+  routes in run 25). Synthesis maps the selects apart and for the least delay, because ABC sees no input delays
+  and otherwise puts the late inputs first.
 
 Each is equivalent to the agent before it (Yosys ``equiv_induct``, over four steps for the last two), and ``make
 lockstep`` runs release 1.4's RTL beside the new RTL on the bench's 12 runs and compares every output port in every
