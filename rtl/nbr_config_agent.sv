@@ -47,48 +47,44 @@ module nbr_config_agent
 
   // Packet words
   // The word registers load on cfg_in_valid, whose pin leaves little of the period at 1.33 GHz, so take_word holds
-  // cfg_in_ready and the decoded word count together, one flag per word register, and the load is a single AND
-  // behind the pin.
-  logic                        accept;
+  // cfg_in_ready and the decoded word count together, one flag per word register. The flag chooses between the pin
+  // and the register first, and cfg_in_valid chooses last, through a select that synthesis maps apart, so that the
+  // pin passes one select behind its fanout to the 96 registers (run 26: six gates, -21.6 ps on global routes).
   logic [WORD_COUNT_WIDTH-1:0] word_count;
-  logic [WORD_COUNT_WIDTH-1:0] word_count_next;
   logic [2:0]                  take_word;
   logic [WORD_WIDTH-1:0]       header;
   logic [WORD_WIDTH-1:0]       low_word;
   logic [WORD_WIDTH-1:0]       high_word;
 
-  assign accept = cfg_in_valid && cfg_in_ready;
+  logic [2:0][WORD_WIDTH-1:0] words_held;
+  logic [2:0][WORD_WIDTH-1:0] words_taken;
+  logic [2:0][WORD_WIDTH-1:0] words_next;
+
+  assign words_held = {high_word, low_word, header};
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      words_taken[word] = take_word[word] ? cfg_in_data : words_held[word];
+    end
+  end
+
+  nbr_late_select #(
+    .WIDTH (3 * WORD_WIDTH)
+  ) u_word_select (
+    .select  (cfg_in_valid),
+    .choices ({words_taken, words_held}),
+    .chosen  (words_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (cfg_in_valid && take_word[0]) begin
-      header <= cfg_in_data;
-    end
-    if (cfg_in_valid && take_word[1]) begin
-      low_word <= cfg_in_data;
-    end
-    if (cfg_in_valid && take_word[2]) begin
-      high_word <= cfg_in_data;
-    end
+    header <= words_next[0];
+    low_word <= words_next[1];
+    high_word <= words_next[2];
   end
 
   logic restart;
-  logic advance;
 
   assign restart = reset || state == FINISH;
-  assign advance = accept && word_count != 3'd4;
-
-  always_comb begin
-    word_count_next = word_count;
-    if (restart) begin
-      word_count_next = '0;
-    end else if (advance) begin
-      word_count_next = word_count + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    word_count <= word_count_next;
-  end
 
   // Packet checks, in the order of the status codes
   logic [3:0] command;
@@ -160,11 +156,13 @@ module nbr_config_agent
 
   // Next control for one value of each late input
   // valid, last and load stand for cfg_in_valid, cfg_in_last and load_output. take_word compares the word count
-  // before the increment, and the resets are folded in, so that no gate follows the selection below.
+  // before the increment, and the resets are folded in, so that no gate follows the selection below. The word count
+  // goes with them, since it counts on cfg_in_valid.
   typedef struct packed {
-    agent_state_t state;
-    logic         ready;
-    logic [2:0]   take_word;
+    agent_state_t                state;
+    logic                        ready;
+    logic [2:0]                  take_word;
+    logic [WORD_COUNT_WIDTH-1:0] word_count;
   } control_t;
 
   function automatic control_t control_for(input logic valid, input logic last, input logic load);
@@ -230,6 +228,13 @@ module nbr_config_agent
       next.ready = 1'b0;
       next.take_word = '0;
     end
+
+    next.word_count = word_count;
+    if (restart) begin
+      next.word_count = '0;
+    end else if (step) begin
+      next.word_count = word_count + 1'b1;
+    end
     return next;
   endfunction
 
@@ -273,6 +278,7 @@ module nbr_config_agent
     state <= control_next.state;
     cfg_in_ready <= control_next.ready;
     take_word <= control_next.take_word;
+    word_count <= control_next.word_count;
   end
 
   always_ff @(posedge clk) begin
