@@ -183,26 +183,33 @@ foreach inst [get_cells -hierarchical *u_macro] {
 }
 puts "route: [llength $sram_input_pins] SRAM input pins"
 
+# The incremental router can stop on its own bookkeeping: in run 26 the second round's setup repair ended on
+# GRT-0228 (an edge usage of 65535, below zero, before any move was made). A round that stops so keeps the repairs
+# made up to then, and a full route of the netlist as it stands replaces the incremental one.
 foreach round {1 2} {
     estimate_parasitics -global_routing
     read_constraints func
     global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 25 -cap_margin 25
+    set stopped [catch {
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 25 -cap_margin 25
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup -setup_margin 10 -repair_tns 100
+        allow_slvt
+        repair_timing -setup -setup_margin 10 -repair_tns 100
+        set_cell_choices
+        allow_delay_cells
+        repair_timing -hold -hold_margin $register_hold_margin
+        add_port_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R port_hold_delay_$round
+        add_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R hold_delay_$round
+        add_hold_delay $sram_hold_margin HB1xp67_ASAP7_75t_R sram_hold_delay_$round $sram_input_pins
+        set_cell_choices
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 25 -cap_margin 25
+        set_case_analysis 0 [get_ports scan_en]
+    } message]
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 10 -repair_tns 100
-    allow_slvt
-    repair_timing -setup -setup_margin 10 -repair_tns 100
     set_cell_choices
-    allow_delay_cells
-    repair_timing -hold -hold_margin $register_hold_margin
-    add_port_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R port_hold_delay_$round
-    add_hold_delay $register_hold_margin HB1xp67_ASAP7_75t_R hold_delay_$round
-    add_hold_delay $sram_hold_margin HB1xp67_ASAP7_75t_R sram_hold_delay_$round $sram_input_pins
-    set_cell_choices
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 25 -cap_margin 25
-    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     # The incremental route cannot move the nets that it did not change, and in the first 750 ps trial it stopped
     # on congestion (GRT-0116) after a full route of the same placement had needed 11 extra passes to clear 0
@@ -210,7 +217,14 @@ foreach round {1 2} {
     # what is left, which the report names, and the detailed router and sign-off's routing check judge it.
     set congestion_report $report_dir/route.congestion_repair_$round.rpt
     file delete $congestion_report
-    global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $congestion_report
+    if {$stopped} {
+        puts "route: round $round stopped ($message), routed again in full"
+        catch {global_route -end_incremental}
+        global_route -congestion_iterations 30 -resistance_aware -allow_congestion \
+            -congestion_report_file $congestion_report
+    } else {
+        global_route -end_incremental -resistance_aware -allow_congestion -congestion_report_file $congestion_report
+    }
     if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
         puts "route: round $round ended with congestion, see $congestion_report"
     }
