@@ -796,7 +796,10 @@ agent:
   (seven gates behind ``cfg_out_ready`` and -21.0 ps on global routes in the trial after run 24, with hold at FF
   -11.6 ps on the same pins; one select of eight still put ``cfg_out_ready`` four gates deep, -42.2 ps on global
   routes in run 25). Synthesis maps the selects apart and for the least delay, because ABC sees no input delays
-  and otherwise puts the late inputs first.
+  and otherwise puts the late inputs first,
+- the word registers taking the pin or themselves by their word flag first and ``cfg_in_valid`` last, through the
+  same kind of select, and the word count among the control decodes (six gates behind ``cfg_in_valid`` and -21.6 ps
+  on global routes in run 26).
 
 Each is equivalent to the agent before it (Yosys ``equiv_induct``, over four steps for the last two), and ``make
 lockstep`` runs release 1.4's RTL beside the new RTL on the bench's 12 runs and compares every output port in every
