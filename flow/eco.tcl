@@ -35,8 +35,13 @@ foreach {from to} {R L L SL} {
         set cells [dict create]
         foreach path $paths {
             foreach point [get_property $path points] {
-                # The start of an input path is a port, which has no cell.
+                # The start of an input path is a port, which has no cell of its own: asked for its cells, OpenSTA
+                # gives every cell on the port's net, which were four in run 27 once the repair had cloned the
+                # input buffer of cfg_in_last.
                 set pin [get_property $point pin]
+                if {[string first / [get_full_name $pin]] < 0} {
+                    continue
+                }
                 if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
                     dict set cells [get_full_name $cell] $cell
                 }

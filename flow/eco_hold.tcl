@@ -54,12 +54,16 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach path $paths {
         set cells {}
         set launch ""
-        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
-        if {$start ne ""} {
-            set launch [get_full_name $start]
+        # A port has no cell of its own (see flow/eco.tcl), so its points are left out.
+        set start [get_property $path startpoint]
+        if {[string first / [get_full_name $start]] >= 0} {
+            set launch [get_full_name [get_cells -of_objects $start]]
         }
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
+            if {[string first / [get_full_name $pin]] < 0} {
+                continue
+            }
             if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
                 set name [get_full_name $cell]
                 lappend cells [list $name $cell [expr {$name eq $launch}]]
