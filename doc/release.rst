@@ -1,8 +1,8 @@
 Neighbor table releases
 =======================
 
-Release 1.5, the 1.33 GHz grade (not signed off)
-------------------------------------------------
+Release 1.5, the 1.33 GHz grade (not yet signed off)
+----------------------------------------------------
 
 Release 1.5 is the block closed at 750 ps (1.33 GHz) for a faster part, with release 1.4's function and counting
 rule, the same behavior at the ports in every cycle, the same outline (die 392.688 x 99.36 um) and the same pin
@@ -18,11 +18,18 @@ The fixes so far:
   stage, and ``scripts/path_groups.tcl`` counts it by path group against the plan's budget.
 - Changes in the configuration agent that keep the ports' behavior, each from a path report: the error counters'
   saturating add as a carry select, the word loads decoded a cycle ahead (then with ``cfg_in_ready`` in one flag
-  per word register), and ``cfg_in_ready``'s next value written out. ``make lockstep`` compares every output port in every cycle with release 1.4's RTL on the
-  bench's runs, in CI.
+  per word register), and ``cfg_in_ready``'s next value written out. After run 24 the agent's state,
+  ``cfg_in_ready``, word flags, word count, answer registers and word registers are decoded from registers for each
+  value of their late input pins, which then only select, through ``nbr_late_select``, a select that synthesis maps
+  apart and for the least delay. ``make lockstep`` compares every output port in every cycle with release 1.4's RTL
+  on the bench's runs, in CI.
 - The stronger scan flops (SDFHx2 to SDFHx4) opened to the repairs, the port registers balanced to 24 ps (the grade's
   31 ps less the estimate's error), hold delay cells put behind an input pin where its own setup allows, and the
   outline kept as fixed at RTL freeze.
+- After run 24: the tree stage counts the scan ports' registers as port registers, the route stage's SRAM hold margin
+  is set from run 24's measured gap (34 ps), hold delay goes in front of an input pin further back on a path whose D
+  pin has no setup to spare, the ECO stage swaps the driver of a pin over 300 ps of slew to its faster twin, and
+  the route stage routes again in full when the incremental router stops a repair round.
 
 Run 24 (commit ``de33b22``) was the first attempt: ``make signoff`` from an empty build folder in a clean clone,
 both configurations on the one final database. It gave SIGNOFF FAIL under both ("Run records", section "Run 24,
@@ -39,8 +46,24 @@ Power, all                        144.3 mW                159.7 mW              
 SLVT cells                        0                       277 (0.5%)              the same
 ================================  ======================  ======================  ======================
 
-The misses are listed in ``signoff/pending`` as the first of three attempts. Release 1.5 is not signed off, and
-release 1.4 stays the released block.
+Run 27 (commit ``c48a763``) was the second attempt. Its ECO stage stopped on a fault of the flow's script, fixed by
+``2b22cd3``, and the run was continued in the same build folder from that stage ("Run records", section "Run 27,
+release 1.5 attempt 2"). Every check then passed under both configurations, and the verdicts read FAIL only on run
+24's pending rows, which are removed.
+
+================================  ======================  ======================  ======================
+Figure                            Release 1.4, run 22     Run 27 at 750 ps        Run 27 at 833 ps
+================================  ======================  ======================  ======================
+Setup at SS                       +18.9 ps                +10.3 ps                +58.1 ps
+Hold at FF                        +6.5 ps                 +0.07 ps                +0.07 ps
+Port registers from the mean      24.5 ps                 26.8 ps (goal 31)       26.8 ps (goal 35)
+Static IR drop                    2.15%                   2.38%                   2.15%
+Power, all                        144.3 mW                160.4 mW                144.6 mW
+SLVT cells                        0                       266 (0.5%)              the same
+================================  ======================  ======================  ======================
+
+Release 1.5 is declared once a clean ``make signoff`` of the commit without the pending rows gives SIGNOFF PASS
+under both configurations and the ``--release`` runs pass on it. Until then release 1.4 stays the released block.
 
 
 Release 1.4

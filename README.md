@@ -21,29 +21,34 @@ and pin order, built on all layers from the RTL at 750 ps. This checkout's `make
 final database under both grades' configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, with
 `signoff/nbr_table_fast.limits.toml`) and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits).
 
-**Release 1.5 is not signed off.** The first attempt, run 24 (commit de33b22, a `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder in a clean clone), built the block at 750 ps with release 1.4's outline and gave SIGNOFF
-FAIL under both configurations: setup -9.1 ps at SS (49 endpoints, all from `cfg_in_valid` into the configuration
-agent's word registers; +64.6 ps at 1.2 GHz), hold -16.5 ps at FF on the configuration data pins (which fails the 1.2
-GHz grade too), 10 pins at most 15.9 ps over the 320 ps slew limit, and port registers 31.5 ps from the mean against
-the grade's 31 ps. Everything else passed, and the own checks passed. Each miss is listed in `signoff/pending`. The
-commits after run 24 take on the setup miss (a trial of d62901d on global routes: -21.2 ps and 12 endpoints, against
--56.3 ps and 111 in run 24), the port-register miss (the tree stage now counts the scan ports' registers, as sign-off
-does) and the hold margins (set from run 24's own measured gap). The hold miss on the configuration data pins and
-the slew pins are the next work (`runs/runs.rst`, sections "Release 1.5 trials at 750 ps" and "Run 24").
+**Release 1.5 is not yet signed off.** Its second attempt, run 27 (commit c48a763, a `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone), stopped in the ECO stage on a fault of the
+flow's own script (STA-2204, fixed by 2b22cd3) and was continued in the same clone and build folder at 2b22cd3.
+Every check then passed under both configurations on the one final database, and both verdicts read SIGNOFF FAIL
+only because `signoff/pending` still listed run 24's misses, which no longer failed. The rows are removed. A
+continued build is not a release run, so release 1.5 is declared only after a clean `make signoff` of this commit,
+which builds the same database, and the `--release` runs on it. The first attempt, run 24 (de33b22), missed setup,
+hold, slew and the port-register goal. What changed between them (`runs/runs.rst`, sections "Run 25" to "Run 27"):
+the configuration agent's control, answer and word registers are chosen by their late input pins through a select
+that synthesis maps apart, hold delay goes further back on a path whose D pin has no setup to spare, the ECO stage
+mends slew by threshold-voltage swaps, and the tree stage counts the scan ports' registers.
 
-| Figure (run 24) | 1.33 GHz grade | 1.2 GHz grade |
+| Figure (run 27, continued) | 1.33 GHz grade | 1.2 GHz grade |
 |---|---|---|
-| Setup at SS, func | -9.1 ps (49 endpoints) | +64.6 ps |
-| Hold at FF and TT | -16.5 and -1.7 ps (21 endpoints) | the same |
-| Slew | 10 pins over, worst 335.9 ps against 320 ps | the same |
-| Port registers from the mean | 31.5 ps (goal 31 ps) | 31.5 ps (goal 35 ps) |
+| Setup at SS, func | +10.3 ps (`bank_result[352]` to slice 0's reorder capture) | +58.1 ps |
+| Hold at FF and TT | +0.07 and +11.3 ps (slice 0's `launch_tag[2]` to its tag delay line) | the same |
+| Slew | none over, worst 294.4 ps against 320 ps | the same |
+| Port registers from the mean | 26.8 ps at SS (goal 31 ps), 19.7 at TT, 18.9 at FF | the same (goal 35 ps) |
 | Static IR drop, worst rail | 2.38% | 2.15% |
-| Power, all and outside the macros | 159.7 and 38.6 mW | 143.9 mW |
-| Latency, throughput (bench) | 11 + 7 cycles, spread 0, 6.36 lookups per cycle | the same |
-| Placed cells, SLVT | 50,514 and 1,000 spares, 277 SLVT (0.5%) | the same database |
+| Power, all and outside the macros | 160.4 and 39.3 mW | 144.6 and 35.4 mW |
+| Latency, throughput (bench) | 11 + 7 cycles, spread 0, empty-queue 18, 6.36 lookups per cycle, slowest port 0.77 | the same |
+| Placed cells (sign-off's count), SLVT | 53,012; 266 SLVT from the ECO stage | the same database |
 | Outline | die 392.688 x 99.36 um | the same database |
-| Mutants | 28 of 30, control 19 of 20; the extra bench added after run 24 catches the 20th (`signoff run --only bench,mutants`) | the same |
+| Mutants, coverage | 28 of 30, control 20 of 20; 100% of lines and branches | the same |
+
+The hold figure at FF, +0.07 ps, leaves no margin. Not run on run 27, since it is not a release run: the `--release`
+runs, `make view-readback`, `liberty-summary MODEL_COMPARE=1`, `latency-table`, `hold-report`, `floorplan-record`
+and `pin-order`.
 
 ## Targets of release 1.4
 
@@ -91,7 +96,7 @@ powers of the specification, so they are estimates.
 
 RTL freeze is declared at commit 1fb0035 with QUEUE_DEPTH 4 (`doc/plan.rst`, section "RTL freeze"), and the outline
 fixed from that synthesis is kept by `flow/floorplan.tcl`. Release 1.4 reopened the freeze for its change of the error
-counters, and release 1.5 for three changes in the configuration agent that keep the behavior at the ports, each
+counters, and release 1.5 for changes in the configuration agent that keep the behavior at the ports, each
 called for by a path report at 750 ps. `make lockstep` runs release 1.4's RTL beside the current RTL on the bench's 12
 runs and compares every output port in every cycle (0 differences in 284,711 cycles), and `make lockstep-fault` sees it
 fail on a copy with one response delayed by a cycle; both run in CI. The specification (`doc/interface.rst`,
