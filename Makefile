@@ -330,21 +330,25 @@ reset-four-state:
 	$(PYTHON) scripts/reset_four_state.py --netlist $(RESET_NETLIST) --build build/own/reset_four_state
 
 # Lockstep with release 1.4
-# The locked bench drives tests/lockstep/nbr_table_lockstep.sv in place of the block, and it compares the current RTL
-# with release 1.4's in every cycle.
-.PHONY: lockstep lockstep-fault
+# The bench drives tests/lockstep/nbr_table_lockstep.sv in place of the block, and it compares the current RTL with
+# release 1.4's in every cycle. Release 1.4 marks a lookup that reaches its queue as the previous one leaves as queued
+# behind it, so the reference gets the same queue flag as the current RTL (tests/lockstep/queue_flag.patch).
+.PHONY: lockstep lockstep-fault lockstep-queue-flag
 VERILATOR ?= verilator
 LOCKSTEP_RELEASE ?= af2cce5
+LOCKSTEP_REFERENCE_PATCH ?= tests/lockstep/queue_flag.patch
 LOCKSTEP_PERIOD ?= 0.75
 LOCKSTEP_PATCH ?=
 LOCKSTEP_DIR := build/lockstep
 lockstep:
 	rm -rf $(LOCKSTEP_DIR)
 	$(PYTHON) scripts/lockstep_prepare.py --release $(LOCKSTEP_RELEASE) --build $(LOCKSTEP_DIR) \
+	  $(if $(LOCKSTEP_REFERENCE_PATCH),--reference-patch $(LOCKSTEP_REFERENCE_PATCH)) \
 	  $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH))
 	$(VERILATOR) --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --x-initial unique --x-assign unique --top-module $(TOP)_tb --Mdir $(LOCKSTEP_DIR)/obj -o bench \
 	  -f $(LOCKSTEP_DIR)/sources.f > $(LOCKSTEP_DIR)/build.log 2>&1 || { tail -20 $(LOCKSTEP_DIR)/build.log; exit 1; }
+	failed=0; \
 	while read -r name plusargs; do \
 	  log=$(LOCKSTEP_DIR)/$$name.log; \
 	  $(LOCKSTEP_DIR)/obj/bench $$plusargs +period_ns=$(LOCKSTEP_PERIOD) < /dev/null > $$log 2>&1; \
@@ -352,8 +356,9 @@ lockstep:
 	  echo "$$name: $$(grep -h '^BENCH \|lockstep: ' $$log | paste -sd ' ')"; \
 	  test $$status -eq 0 && grep -qx 'BENCH PASS' $$log \
 	    && grep -Eqx 'lockstep: [1-9][0-9]* cycles compared, 0 differences' $$log \
-	    || { echo "lockstep: $$name failed, log $$log"; exit 1; }; \
-	done < $(LOCKSTEP_DIR)/runs.txt
+	    || { echo "lockstep: $$name failed, log $$log"; failed=1; }; \
+	done < $(LOCKSTEP_DIR)/runs.txt; \
+	exit $$failed
 
 # Lockstep on a fault
 LOCKSTEP_FAULT := tests/faults/lockstep_response_delay.patch
@@ -364,6 +369,14 @@ lockstep-fault:
 	grep -q 'lockstep: .* differs in cycle' $(LOCKSTEP_DIR)/*.log || \
 	  { echo "lockstep-fault: the lockstep failed with $(LOCKSTEP_FAULT), but on no difference"; exit 1; }
 	@echo "lockstep-fault: PASS, the lockstep caught $(LOCKSTEP_FAULT)"
+
+# Lockstep with release 1.4 as built, which must differ in the bench's starved-bank case
+lockstep-queue-flag:
+	if $(MAKE) --no-print-directory lockstep LOCKSTEP_REFERENCE_PATCH=; then \
+	  echo "lockstep-queue-flag: release 1.4's queue flag showed no difference"; exit 1; \
+	fi
+	grep -l 'lockstep: .* differs in cycle' $(LOCKSTEP_DIR)/*.log || \
+	  { echo "lockstep-queue-flag: the lockstep failed, but on no difference"; exit 1; }
 
 # Floorplan record tables from the final database, the sign-off IR reports and the clock report
 .PHONY: floorplan-record

@@ -36,7 +36,8 @@ requirements, which gave rows 48 to 55. The table keeps each case, its severity,
      - serious
      - Only a lookup that joined a non-empty queue yields its slot. Configuration can then wait without bound only
        while every slot of one bank carries lookups that joined empty queues, and the interface document says so.
-     - Bound checked in every run; ``hotbank``
+     - Bound checked in every run for every lookup that joined an empty queue; ``hotbank`` (every turn of one bank
+       taken, with an access whose last word falls in each of the eight cycles of the pattern)
    * - 3
      - With one ingress dispatch a cycle, three older entries hold a lookup for an empty bank queue past its slot, to
        a latency of 21.

@@ -249,32 +249,18 @@ Reset
 -----
 
 ``rst_n`` is active low and asynchronous at the pin, and is synchronized inside. It must stay low for at least three
-consecutive rising edges of ``clk``, and the clock must run during reset. Counting from the first edge that samples
-``rst_n`` low as edge 1, the ports behave as follows ("Neighbor table interface", section "Reset").
-
-.. list-table::
-   :header-rows: 1
-
-   * - Time
-     - At the ports
-   * - edge 3 on
-     - ``lookup_ready`` and ``cfg_in_ready`` are low, so nothing is accepted at edge 4 or later
-   * - edge 4 on
-     - every register behind the ports is cleared, and ``resp_valid`` and ``cfg_out_valid`` are low
-   * - after ``rst_n`` rises
-     - the agent writes every entry as invalid (256 cycles) and sends the reset notice
-   * - within 300 cycles of the first edge that samples ``rst_n`` high
-     - ``lookup_ready`` and ``cfg_in_ready`` rise
-
-Every lookup and configuration packet that is still unanswered at edge 4 is dropped without a response, and the reset
-clears the whole table and both error counters. The table must therefore be loaded again after every reset. A response
-that appears before edge 4 is the correct response of an accepted lookup. ``resp_mac`` and ``resp_egress`` are undefined
-until each port's first response.
+consecutive rising edges of ``clk``, and the clock must run during reset. "Neighbor table interface", section "Reset",
+gives the sequence at the ports edge by edge, from the edge at which ``lookup_ready`` and ``cfg_in_ready`` fall to the
+end of the table's initialization. Every lookup and configuration packet that is still unanswered when the registers
+are cleared is dropped without a response, and the reset clears the whole table and both error counters, so the table
+must be loaded again after every reset.
 
 A reset of this block does not reset the forwarding pipelines or the management ring. Each forwarding pipeline must
 drop its record of unanswered lookups when it resets this block. On the configuration return stream, an answer cut by
 the reset is recognized by the reset notice that follows it, a packet longer than any answer ("Neighbor table
-interface", section "Reset notice"). The sender must then treat every packet that it sent without an answer as lost.
+interface", section "Reset notice"). The sender must then treat every packet that it sent without an answer as lost. Words
+of a packet that the reset cut on ``cfg_in`` can reach the agent after the reset and are answered as a new packet
+after the notice, so the sender also discards answers whose header matches no packet that it sent after the reset.
 
 The constraints bound the wire and buffer delay from ``rst_n`` to the synchronizer's first flop to 833 ps without
 counting the clock, and check no hold on it, so the chip can drive ``rst_n`` from any clock domain. ``rst_n`` must be

@@ -107,7 +107,7 @@ Port ``p`` of a per-port vector occupies bit ``p``, or field ``p`` (bits ``W*p+W
      - 8
      - Scan chain outputs
 
-``scan_en`` must be held low in operation. The scan chains are inserted by the physical flow, so ``scan_out`` is
+``scan_en`` must be held low in operation. Scan shift leaves every register undefined, so a reset must follow it before operation. The scan chains are inserted by the physical flow, so ``scan_out`` is
 constant low in the RTL.
 
 Table entries
@@ -225,14 +225,22 @@ Latency
 Latency counts from the rising edge at which a lookup is accepted (cycle ``A``) to the rising edge at the end of the
 cycle in which its ``resp_valid`` is high (cycle ``R``), as ``R - A``.
 
-Port ``p`` reaches bank ``b`` once every eight cycles, in a fixed rotation. A lookup that finds no earlier lookup of
-the same port and bank waiting is answered at ``R = A + 11 + w``, where ``w`` (0 to 7) is the wait for the port's next
-turn at the bank. The wait depends on the rotation phase at the time of the accept, which is not visible at the ports.
-The same latency holds for every port and bank.
+Port ``p`` reaches bank ``b`` once every eight cycles, in a fixed rotation. A lookup's turn is the turn of its port at
+its bank in which it is launched, which is ``R - 11`` when its response does not wait for an earlier one. A lookup
+joins an empty queue when every earlier lookup of its port and bank had its turn before this lookup was accepted. Such
+a lookup is launched at the port's first turn at the bank at or after ``A``, and is answered at ``R = A + 11 + w``,
+where ``w`` (0 to 7) is the wait for that turn. The wait depends on the rotation phase at the time of the accept, which
+is not visible at the ports. The same latency holds for every port and bank.
 
-A later response can also wait for an earlier one, because responses keep their order. A lookup accepted while no
-earlier lookup of the same port and bank is unanswered is answered no later than the later of ``A + 19`` and one cycle
-after the previous response of its port. This holds under any lookup and configuration traffic.
+A later response can also wait for an earlier one, because responses keep their order. A lookup that joins an empty
+queue is therefore answered no later than the later of ``A + 11 + w`` and one cycle after the previous response of its
+port, and so by ``A + 19`` unless it waits for an earlier response. This holds under any lookup and configuration
+traffic.
+
+For example, suppose port 3 reaches bank 2 at edges 358 and 366 and accepts a bank-2 lookup at edge 351 and another
+at edge 359. The first has its turn at edge 358 and is answered at edge 369. The second was accepted after that turn,
+so it joins an empty queue, has its turn at edge 366 and is answered at edge 377, even while a configuration access
+waits for bank 2.
 
 Throughput
 ~~~~~~~~~~
@@ -381,6 +389,10 @@ After every reset the agent sends a reset notice before any answer: five words o
 words knows that the block was reset. It must then discard that packet, which can hold the first words of an answer
 cut by the reset, and treat every packet that it had sent without an answer as lost.
 
+A reset can also cut a packet on ``cfg_in``. Words of it that are transferred after the reset are taken as a new
+packet and answered after the notice, usually with ``BAD_HEADER``, so the receiver also discards answers whose header
+matches no packet that it sent after the reset.
+
 Meeting on one entry or resource
 --------------------------------
 
@@ -396,11 +408,12 @@ Two ports on one entry
 
 The configuration access against lookups
   The configuration agent reaches bank ``b`` only through a slot in which no lookup is launched to that bank. While a
-  configuration access waits for bank ``b``, a lookup that joined a non-empty bank queue gives up its turn once, and
-  goes at its next turn. A lookup that joined an empty queue never gives up its turn, so the latency bound above
-  holds with configuration traffic. A configuration access is therefore delayed without bound only while every turn
-  at the bank carries a lookup that joined an empty queue, for example when all eight ports send that bank exactly
-  one lookup every eight cycles. It completes once that pattern stops.
+  configuration access waits for bank ``b``, a lookup that did not join an empty queue (as defined under Latency)
+  gives up its turn once, and goes at its next turn. A lookup that joins an empty queue never gives up its turn, so
+  the exact latency and the bound given under Latency hold with configuration traffic. A configuration access is
+  therefore delayed without bound only while every turn at the bank carries a lookup that joined an empty queue, for
+  example when all eight ports send that bank exactly one lookup every eight cycles. It completes once that pattern
+  stops. How long an access waits otherwise is not specified.
 
 Counter reads and clears against error events
   Given above under error counters. No event is lost or counted twice.
@@ -417,8 +430,9 @@ Reset
 -----
 
 Reset is entered when ``rst_n`` is low at a rising edge of ``clk``. ``rst_n`` must stay low for at least three
-consecutive rising edges, so that the synchronizer sees it after a metastable first sample. Counting from the first
-edge that samples ``rst_n`` low as edge 1:
+consecutive rising edges, so that the synchronizer sees it after a metastable first sample. Edge 1 is the first edge
+that samples ``rst_n`` low. ``rst_n`` is asynchronous, so the edge nearest its fall can miss it, and the next edge is
+then edge 1. Counting from edge 1:
 
 * ``lookup_ready`` and ``cfg_in_ready`` are low from edge 3 on, so nothing is accepted at edge 4 or later.
 * From edge 4 on, every register behind the ports is cleared. ``resp_valid`` and ``cfg_out_valid`` are low, and

@@ -59,17 +59,18 @@ Results
 ===================  ===============================================================  ============  ==========
 Run                  Size                                                             States        Time (s)
 ===================  ===============================================================  ============  ==========
-``messages``         2 ports, 2 banks, 2 tags, depth 2, 2 data values                 12,405,336    204
-``pipeline``         2 ports, 2 banks, 4 tags on port 0 and 2 on port 1, depth 2,     5,454,784     141
+``messages``         2 ports, 2 banks, 2 tags, depth 2, 2 data values                 12,405,336    190
+``pipeline``         2 ports, 2 banks, 4 tags on port 0 and 2 on port 1, depth 2,     5,845,536     121
                      ingress 4, 2 bank stages
-``pipeline_drain``   as ``pipeline`` with 3 tags on port 0, and the drain check       1,524,270     215
+``pipeline_drain``   as ``pipeline`` with 3 tags on port 0, and the drain check       1,627,986     187
 ===================  ===============================================================  ============  ==========
 
 No error was found in the three runs. The message model with 3 tags did not finish in 300 seconds (more than 50
 million states), nor did the pipeline model with 4 tags on both ports or with the full bank pipeline, so both were cut
 to the sizes above. The drain check simulates up to 12 cycles from every state, which makes a run about four times
-slower, so it runs with one tag fewer. With a limit of 11 cycles it fails after 5 cycles of traffic, so 12 is exact
-for that size.
+slower, so it runs with one tag fewer. With a limit of 11 cycles it fails, so 12 is exact for that size. The figures
+are from one run of ``make model`` on 2 threads. The step counts of the counterexamples below come from the same run
+and can differ from run to run, because the threads find different first errors.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,30 +100,35 @@ Each rule below was switched on in a copy of the model, and each counterexample 
 =======================================  =====  ===========================================  ==========================
 Run                                      Steps  Counterexample                               Decision
 =======================================  =====  ===========================================  ==========================
-``messages_agent_clears_request``        8      the agent clears the request when the        the bank clears the
+``messages_agent_clears_request``        11     the agent clears the request when the        the bank clears the
                                                 answer arrives, so the next empty slot of    request in the slot in
                                                 the bank takes the same write again          which it takes it
 ``pipeline_late_clear``                  3      a clear one cycle after the take lets the    the same
                                                 next empty slot take the request again
-``messages_forced_slot``                 7      a slot reserved for the agent carries a      the bank takes the
+``messages_forced_slot``                 5      a slot reserved for the agent carries a      the bank takes the
                                                 launched lookup, and the lookup's tag gets   configuration access only
                                                 data not read for it                         in a slot whose launch
                                                                                              register arrives empty
-``messages_forced_slot_keeps_lookup``    5      the lookup keeps the reserved slot, and the  the same
+``messages_forced_slot_keeps_lookup``    8      the lookup keeps the reserved slot, and the  the same
                                                 agent answers a write that was never made
 ``pipeline_forced_slot``                 6      a lookup and the configuration access meet   the same
                                                 in one slot
-``messages_yield_keeps_flag``            18     a lookup yields to one request and again to  the flag is cleared when
+``messages_yield_keeps_flag``            21     a lookup yields to one request and again to  the flag is cleared when
                                                 the next                                     the lookup yields
 ``pipeline_yield_without_flag``          3      a lookup that joined an empty queue yields   only a lookup with its
                                                 and misses its slot, breaking the latency    flag set yields
                                                 bound
+``pipeline_flag_before_pop``             6      a lookup moves into its bank queue in the    the flag is set only when
+                                                edge in which the previous entry of its      the queue still holds
+                                                port and bank leaves for the launch          another entry after the
+                                                register, is flagged, yields to a request    edge
+                                                raised after it and misses its slot
 ``pipeline_one_dispatch``                5      three lookups to bank 0 then one to bank 1   every entry whose queue
                                                 on port 0. When the bank 0 queue frees a     has room moves, oldest
                                                 place, a one-per-cycle dispatch moves the    first per bank
                                                 older bank 0 entry and holds the bank 1
                                                 entry whose queue is empty
-``pipeline_no_lost_slot``                6      a request raised while port 1 loads a        the lost-slot bound is 1
+``pipeline_no_lost_slot``                7      a request raised while port 1 loads a        the lost-slot bound is 1
                                                 queued bank 0 lookup into its launch
                                                 register loses that slot
 =======================================  =====  ===========================================  ==========================

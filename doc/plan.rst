@@ -91,8 +91,9 @@ Responses leave a port in request order, so a lookup can be held behind an earli
 Suppose port 0 accepts four lookups for bank 0 in cycles 0 to 3 and one for bank 1 in cycle 4. Port 0 reaches bank 0
 once in eight cycles, so the fourth bank-0 lookup launches about cycle 26 and is answered about cycle 35. The bank-1
 lookup found its queue empty and its result is in the reorder buffer by cycle 22, but it leaves in cycle 36, after the
-lookup ahead of it. For a lookup accepted while no earlier lookup of its port and bank is unanswered, the bound is
-therefore the later of accept + 19 and one cycle after the port's previous response. The figure
+lookup ahead of it. For a lookup that joins an empty queue, the bound is therefore the later of ``A + 11 + w`` and one
+cycle after the port's previous response. A lookup joins an empty queue when every earlier lookup of its port and bank
+was launched before its accept, even if that lookup is not yet answered. The figure
 ``latency_empty_queue_max_cycles`` counts only lookups that are not held in this way (see Verification).
 
 Port front end
@@ -107,8 +108,9 @@ older entries whose queues free up in the next three cycles would hold a lookup 
 latency of 21.
 
 Each bank queue holds ``QUEUE_DEPTH`` entries, planned at 4 and allowed from 2 to 6. An entry holds the 9-bit row and
-SRAM select, the 6-bit reorder tag and a flag that is set when the entry joined a non-empty queue. The flag is used
-only by the configuration slot policy. A push shifts the whole queue up by one entry, all behind one clock gate, so the
+SRAM select, the 6-bit reorder tag and a flag that is set when the queue still holds another entry after the edge at
+which the entry joins. An entry that leaves for the launch register in that edge does not count, because it is no
+longer ahead of the new one. The flag is used only by the configuration slot policy. A push shifts the whole queue up by one entry, all behind one clock gate, so the
 entries need no write select and the head is the entry at the fill level. One cycle ahead of each slot, the head of the queue for the bank of the next
 rotation step is loaded into the launch register, or the launch register is left empty.
 
@@ -150,7 +152,8 @@ Slot policy
 Under normal load empty slots come often, but a bank whose queues are all busy may offer none. While a request for
 bank ``b`` is pending, a port whose bank-``b`` queue head has the flag set launches nothing in its bank-``b`` slot and
 clears that entry's flag. The lookup goes at the port's next turn, eight cycles later, and yields at most once. A
-lookup that joined an empty queue has no flag and never yields, so the latency bound holds with configuration traffic.
+lookup that joined an empty queue, that is a queue that held no other entry after the edge at which it joined, has no
+flag and never yields, so the latency bound holds with configuration traffic.
 The agent's wait is unbounded only while every slot of the bank carries a lookup that joined an empty queue, and it
 ends when that pattern stops. "Neighbor table interface", section "Meeting on one entry or resource", states this at
 the ports.
@@ -724,10 +727,16 @@ is a testbench case.
 Testbench run                       What it exercises
 ==================================  ===================================================================================
 Sustained workload                  every port offering in every cycle on uniformly random indices, at least 8,000
-                                    measured cycles after warm-up. Gives throughput, latency under load and the
+                                    measured cycles after warm-up, then 3,000 cycles more with ``READ`` and
+                                    ``WRITE`` commands of every bank. Gives throughput, latency under load and the
                                     activity for power
 Latency table                       isolated lookups for every port, bank and rotation phase
-Configuration against a hot bank    writes and reads to a saturated bank, every lookup answer and every write checked
+Configuration against a hot bank    writes and reads to a saturated bank, every lookup answer and every write checked.
+                                    Then, for each bank, every port sends it one lookup per rotation (one port with a
+                                    wait of 7, accepting one cycle after its previous lookup's turn) while an access
+                                    of that bank waits, its last word in each of the eight cycles of the pattern.
+                                    Every lookup must be answered at ``A + 11 + w``, and the access only after the
+                                    pattern stops
 Errors and counters                 raw single-bit, double-bit, all-zero and all-one codewords, errors in several banks
                                     in one cycle, saturation, clears racing events
 Reset                               minimum-length reset from a random start, in mid-traffic, at every word of each
@@ -746,12 +755,19 @@ Figure                              Definition                                  
                                     latency over the eight phases
 ``slot_wait_max_cycles``            over the 64 pairs, the largest spread of latency over the eight phases       <= 7
 ``latency_spread_cycles``           largest minus smallest of the per-pair smallest latencies                    0
-``latency_empty_queue_max_cycles``  in the workload, the largest latency of a lookup accepted while no earlier   <= 19
-                                    lookup of its port and bank was unanswered, counting only lookups for
-                                    which the port's previous response has ``R`` at most ``A + 18``
+``latency_empty_queue_max_cycles``  over the whole workload run, the largest latency of a lookup that joined an    <= 19
+                                    empty queue, counting only lookups whose response does not directly follow
+                                    the port's previous response. The run's last 3,000 cycles add ``READ`` and
+                                    ``WRITE`` commands of every bank under the same lookup load.
 ==================================  ===========================================================================  ======
 
-Every run also fails on a lookup that breaks the bound given under Bound under load.
+Every run also fails on a lookup that joined an empty queue and breaks the bound given under Bound under load. The
+testbench learns the rotation from the first isolated lookup after each reset. It then knows a lookup's turn exactly
+when the lookup joined an empty queue (its first turn at or after ``A``) or when its response does not directly follow
+the port's previous one (``R - 11``), and otherwise only as a range of turns. A lookup whose predecessor of the same
+port and bank has a range that holds its accept cannot be classed from the ports. Such lookups are counted and
+printed, and the bound is not applied to them. Under the full load of the workload they are common (18,651 in the
+workload run of the current bench), so the check there rests on the lookups that can be classed.
 
 The routed block must close timing on the slice 0 to slice 7 paths of both crossbars with no added cycle, which
 together with the latency table shows that the farthest bank sets no extra cycle. The sign-off command checks the

@@ -182,6 +182,7 @@ module nbr_port_front
 
   // Queue entries from the ingress buffer
   logic [BANKS-1:0] push;
+  logic [BANKS-1:0] pop;
   queue_entry_t     push_entry [BANKS];
 
   always_comb begin
@@ -195,7 +196,8 @@ module nbr_port_front
           push_entry[b].tag = entry[i].tag;
         end
       end
-      push_entry[b].flag = queue_busy[b];
+      // A head that leaves in this edge is not ahead of the new entry, so the flag counts the queue after the pop.
+      push_entry[b].flag = queue_count[b] != COUNT_WIDTH'(pop[b]);
     end
   end
 
@@ -205,7 +207,6 @@ module nbr_port_front
   queue_entry_t          slot_head;
   logic                  slot_yield;
   logic                  launch_next;
-  logic [BANKS-1:0]      pop;
   logic [BANKS-1:0]      yield;
 
   assign slot_bank = rotation + BANK_WIDTH'(PORT + 1);

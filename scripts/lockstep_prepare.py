@@ -39,17 +39,28 @@ def write(folder, texts):
     return paths
 
 
+def patched(texts, patch, folder):
+    write(folder, texts)
+    with open(patch) as handle:
+        if subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", folder], stdin=handle).returncode:
+            sys.exit(f"lockstep_prepare: {patch} does not apply")
+    return {path: read(os.path.join(folder, path)) for path in texts}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the lockstep bench's sources and run list.")
     parser.add_argument("--release", required=True, help="commit of the reference RTL")
     parser.add_argument("--build", default="build/lockstep", help="work folder")
     parser.add_argument("--patch", help="patch applied to the current RTL, with patch -p1")
+    parser.add_argument("--reference-patch", help="patch applied to the reference RTL, with patch -p1")
     args = parser.parse_args()
 
     design = json.loads(read("design.json"))
     top = design["top"]
     files = json.loads(git_show(args.release, "design.json"))["files"]
     reference = {path: git_show(args.release, path) for path in files}
+    if args.reference_patch:
+        reference = patched(reference, args.reference_patch, os.path.join(args.build, "reference_patched"))
     declared = {name for text in reference.values() for name in DECLARATION.findall(text)}
     reference_paths = write(os.path.join(args.build, "reference"), rename(reference, sorted(declared), "reference_"))
 
@@ -72,7 +83,8 @@ def main():
         for plusargs in design["bench"]["plusargs"]:
             name = "_".join(word.split("=", 1)[-1] for word in plusargs.split())
             handle.write(f"{name} {plusargs}\n")
-    print(f"lockstep_prepare: {args.release}'s RTL as reference_*, {top} as current_{top}")
+    mended = f" with {args.reference_patch}" if args.reference_patch else ""
+    print(f"lockstep_prepare: {args.release}'s RTL{mended} as reference_*, {top} as current_{top}")
 
 
 if __name__ == "__main__":

@@ -67,7 +67,7 @@ to_ns = "window_end_ns"
 figure = "port_skew_ns"
 max = 0.035
 
-# Configuration packets longer than eight words, which the locked bench never sends
+# Configuration packets longer than eight words, which the main bench never sends
 # The agent's word count stops at its cap, and a count that wrapped would take a 9-word packet for a 1-word one.
 [[extra_bench]]
 top = "nbr_long_packet_tb"

@@ -347,6 +347,7 @@ module nbr_table_tb;
     longint accept;
     bit     empty_queue;
     bit     port_idle;
+    bit     access_waiting;
     int     older_other_banks;
   } lookup_t;
 
@@ -365,9 +366,9 @@ module nbr_table_tb;
   // Statistics
   longint responses_total;
   longint window_start;
-  longint traffic_start;
   longint window_end;
   longint window_responses[8];
+  longint window_outstanding[8];
   int     empty_queue_latency_max;
   int     isolated_latency[8][8][8];
   longint raced_lookups;
@@ -376,11 +377,125 @@ module nbr_table_tb;
   int     ingress_case_count;
   int     ingress_free_count;
   longint empty_queue_count;
+  longint joined_empty_count;
+  longint joined_empty_waiting_count;
+  longint undecided_count;
   longint bound_count;
   longint bound_free_count;
   int     bound_free_latency_max;
   int     ingress_case_latency_max;
   longint lookups_accepted;
+
+  // Turns. Port p meets bank b when the rotation count is b - p, so one launch that is known exactly gives the
+  // phase of every port at every bank. The phase is learned again after each reset from the first lookup of an
+  // idle port, and every later launch that is known exactly must fall on it.
+  bit     rotation_known;
+  int     rotation_phase;
+  bit     turn_seen[8][8];
+  longint turn_low[8][8];
+  longint turn_high[8][8];
+
+  function automatic int phase_of(longint value);
+    return int'(((value % 8) + 8) % 8);
+  endfunction
+
+  function automatic int turn_phase(int p, int bank);
+    return phase_of(rotation_phase + bank - p);
+  endfunction
+
+  // First turn of port p at the bank in this cycle or later
+  function automatic longint first_turn(int p, int bank, longint from);
+    return from + phase_of(turn_phase(p, bank) - from);
+  endfunction
+
+  function automatic void reset_turns();
+    rotation_known = 1'b0;
+    rotation_phase = 0;
+    for (int p = 0; p < 8; p++)
+      for (int b = 0; b < 8; b++) begin
+        turn_seen[p][b] = 1'b0;
+        turn_low[p][b] = -NEVER;
+        turn_high[p][b] = -NEVER;
+      end
+  endfunction
+
+  // A configuration access to the bank is between its last word and its answer header
+  function automatic bit access_waits(int bank);
+    foreach (answers[i])
+      if (answers[i].command inside {CMD_READ, CMD_WRITE, CMD_WRITE_RAW} && answers[i].shown == 0 &&
+          (answers[i].data[0] & 7) == bank)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Turn of a lookup answered in this cycle, and the latency rule for a lookup that joined an empty queue. The
+  // turn is R - 11 when the port gave no response in the cycle before, and the first turn at or after the accept
+  // when the lookup joined an empty queue. Otherwise only a range is known, from the first turn that the queue
+  // allows to the last turn before R - 11. A lookup joined an empty queue if the previous lookup of its port and
+  // bank had its turn before the accept. When that turn is only a range that holds the accept, the ports cannot
+  // tell, which happens when the previous lookup joined a non-empty queue and its response directly followed the
+  // one before it.
+  function automatic void check_turn(int p, lookup_t item, bit held);
+    int bank = item.index & 7;
+    longint launch = cycle - LATENCY_MIN;
+    longint first;
+    longint low;
+    longint high;
+    longint bound;
+    bit joined_empty;
+    bit undecided;
+    if (!rotation_known) begin
+      if (!item.port_idle || held) begin
+        undecided_count++;
+        turn_seen[p][bank] = 1'b1;
+        turn_low[p][bank] = item.accept;
+        turn_high[p][bank] = launch;
+        return;
+      end
+      rotation_known = 1'b1;
+      rotation_phase = phase_of(launch - bank + p);
+    end
+    first = first_turn(p, bank, item.accept);
+    low = first;
+    high = launch - phase_of(launch - turn_phase(p, bank));
+    joined_empty = !turn_seen[p][bank] || turn_high[p][bank] < item.accept;
+    undecided = !joined_empty && turn_low[p][bank] < item.accept;
+    if (turn_seen[p][bank] && turn_low[p][bank] + 8 > low)
+      low = turn_low[p][bank] + 8;
+    if (cycle < first + LATENCY_MIN)
+      error($sformatf("port %0d index %03h accepted %0d: answered %0d, before its first turn %0d plus %0d", p,
+                      item.index, item.accept, cycle, first, LATENCY_MIN));
+    if (!held && phase_of(launch) != turn_phase(p, bank))
+      error($sformatf("port %0d index %03h accepted %0d: answered %0d, so launched %0d, which is not a turn of the port at bank %0d (phase %0d)",
+                      p, item.index, item.accept, cycle, launch, bank, turn_phase(p, bank)));
+    if (joined_empty) begin
+      joined_empty_count++;
+      if (item.access_waiting)
+        joined_empty_waiting_count++;
+      bound = first + LATENCY_MIN;
+      if (responded[p] && last_response[p] + 1 > bound)
+        bound = last_response[p] + 1;
+      if (cycle > bound)
+        error($sformatf("port %0d index %03h accepted %0d into an empty queue (wait %0d, access to the bank waiting %0d): answered %0d, bound %0d",
+                        p, item.index, item.accept, first - item.accept, item.access_waiting, cycle, bound));
+      if (!held) begin
+        empty_queue_count++;
+        if (int'(cycle - item.accept) > empty_queue_latency_max)
+          empty_queue_latency_max = int'(cycle - item.accept);
+      end
+      low = first;
+      high = first;
+    end else if (undecided) begin
+      undecided_count++;
+    end
+    if (!held) begin
+      low = launch;
+      high = launch;
+    end
+    turn_seen[p][bank] = 1'b1;
+    turn_low[p][bank] = low;
+    turn_high[p][bank] = high;
+  endfunction
 
   function automatic void accept_lookup(int p, int index, bit port_was_idle);
     lookup_t item;
@@ -389,6 +504,7 @@ module nbr_table_tb;
     item.accept = cycle;
     item.empty_queue = pending_bank[p][bank] == 0;
     item.port_idle = port_was_idle;
+    item.access_waiting = access_waits(bank);
     item.older_other_banks = 0;
     foreach (pending[p][i])
       if ((pending[p][i].index & 7) != bank && !pending[p][i].empty_queue && pending[p][i].accept >= cycle - 4)
@@ -454,11 +570,6 @@ module nbr_table_tb;
         bound_free_count++;
         if (latency > bound_free_latency_max)
           bound_free_latency_max = latency;
-        if (item.accept >= traffic_start) begin
-          empty_queue_count++;
-          if (latency > empty_queue_latency_max)
-            empty_queue_latency_max = latency;
-        end
         if (item.older_other_banks >= 3)
           ingress_free_count++;
       end
@@ -468,6 +579,8 @@ module nbr_table_tb;
           ingress_case_latency_max = latency;
       end
     end
+
+    check_turn(p, item, responded[p] && last_response[p] == cycle - 1);
 
     // Content, one of the versions that the entry may hold for this lookup
     v = head_version[item.index];
@@ -764,6 +877,7 @@ module nbr_table_tb;
     end
     reset_table();
     reset_counters();
+    reset_turns();
     packet.delete();
     answers.delete();
     answers.push_back(notice_answer());
@@ -1376,6 +1490,9 @@ module nbr_table_tb;
     int fill_count = 4096;
     int measure = 8192;
     int warm = 1000;
+    int config_cycles = 3000;
+    longint waiting_before;
+    int packets_before;
     int indices[$];
     real total_rate;
     real port_rate_min;
@@ -1387,17 +1504,32 @@ module nbr_table_tb;
       send_write((i * 2963) % 4096, random_entry());
     wait_configuration(fill_count * 40);
 
-    // Warm-up, then the measured window. Under this load a lookup rarely finds its bank queue empty, so the
-    // empty-queue latency is taken from the start of the traffic.
+    // Warm-up, then the measured window
     uniform_traffic(100);
-    traffic_start = cycle;
     run_cycles(warm);
     window_start = cycle;
     window_end = cycle + measure;
     $display("FIGURE window_start_ns %0.1f", $realtime);
     run_cycles(measure);
     $display("FIGURE window_end_ns %0.1f", $realtime);
+    for (int p = 0; p < 8; p++)
+      window_outstanding[p] = max_outstanding[p];
+
+    // READs and WRITEs of every bank under the same load
+    waiting_before = joined_empty_waiting_count;
+    packets_before = packets_answered;
+    answer_wait_max = 0;
+    cfg_rate = 100;
+    cfg_weight[KIND_READ] = 1;
+    cfg_weight[KIND_WRITE] = 1;
+    run_cycles(config_cycles);
     drain(2000);
+    $display("workload: %0d READs and WRITEs under load, longest wait for an answer header %0d cycles",
+             packets_answered - packets_before, answer_wait_max);
+    $display("workload: %0d lookups joined an empty queue while an access to the bank waited",
+             joined_empty_waiting_count - waiting_before);
+    if (joined_empty_waiting_count == waiting_before)
+      error("workload: no lookup joined an empty queue while an access to its bank waited");
 
     total_rate = 0.0;
     port_rate_min = 1.0e9;
@@ -1406,15 +1538,14 @@ module nbr_table_tb;
       total_rate += rate;
       if (rate < port_rate_min)
         port_rate_min = rate;
-      $display("port %0d: %0.4f lookups per cycle, at most %0d outstanding", p, rate, max_outstanding[p]);
+      $display("port %0d: %0.4f lookups per cycle, at most %0d outstanding", p, rate, window_outstanding[p]);
     end
     $display("FIGURE lookups_per_cycle %0.4f", total_rate);
     $display("FIGURE port_lookups_per_cycle_min %0.4f", port_rate_min);
-    $display("workload: %0d lookups accepted into an empty queue and not held by the previous response",
+    $display("workload: %0d lookups joined an empty queue and were not held by the previous response",
              empty_queue_count);
     if (empty_queue_count == 0)
       error("workload: no lookup for the empty-queue latency");
-    $display("FIGURE latency_empty_queue_max_cycles %0d", empty_queue_latency_max);
   endtask
 
   task automatic test_latency();
@@ -2230,6 +2361,130 @@ module nbr_table_tb;
              ingress_case_count, ingress_free_count, ingress_case_latency_max);
     if (ingress_case_count == 0)
       error("hotbank: the ingress case never occurred");
+    test_starve();
+  endtask
+
+  // Every port sends one bank one lookup per rotation, port x with a wait of 7 and the others with waits 0 to 6,
+  // so every turn of the bank carries a lookup that joined an empty queue. Port x accepts each lookup one cycle
+  // after the turn of its previous one. A READ, WRITE or WRITE_RAW of the bank must wait until the pattern stops,
+  // and its last word is placed at each of the eight cycles of the pattern.
+  localparam int STARVE_LEAD = 4;
+  localparam int STARVE_HOLD = 6;
+
+  task automatic test_starve();
+    int cases = 0;
+    int waiting_accepts = 0;
+    traffic_off();
+    configuration_off();
+    manual_lookups = 1'b1;
+    lookup_valid = '0;
+    wait_lookups(500);
+    wait_configuration(500);
+    if (!rotation_known) begin
+      lookup_at_phase(0, random_below(4096), -1);
+      manual_lookups = 1'b1;
+      wait_lookups(100);
+    end
+    if (!rotation_known)
+      error("starve: rotation not known");
+
+    for (int x = 0; x < eight; x++) begin
+      int bank = (x + 7) % 8;
+      int wait_of[8];
+      int accept_phase[8];
+      bit reached[8];
+      for (int p = 0; p < eight; p++) begin
+        wait_of[p] = (p == x) ? 7 : phase_of(p - x - 1);
+        accept_phase[p] = phase_of(turn_phase(p, bank) - wait_of[p]);
+      end
+      for (int k = 0; k < eight; k++)
+        reached[k] = 1'b0;
+
+      for (int k = 0; k < eight; k++) begin
+        int command = (k % 2 == 0) ? CMD_READ : (k % 4 == 1) ? CMD_WRITE : CMD_WRITE_RAW;
+        int target = (bank == 2 && command == CMD_READ) ? 12'hbea : random_index_in_bank(bank);
+        int words = packet_words(command);
+        int x_waiting = 0;
+        longint start;
+        longint planned;
+        longint last_word = NEVER;
+        longint stop = NEVER;
+        bit offered_x;
+        wait_lookups(500);
+        wait_configuration(500);
+        start = cycle;
+        planned = start + 8 * STARVE_LEAD;
+        planned += phase_of(accept_phase[x] + k - planned);
+
+        while (stop == NEVER || cycle < stop || !lookups_idle()) begin
+          for (int p = 0; p < eight; p++) begin
+            lookup_valid[p] = (stop == NEVER || cycle < stop) && phase_of(cycle) == accept_phase[p];
+            lookup_index[p*12 +: 12] = 12'(random_index_in_bank(bank));
+            if (lookup_valid[p] && !s_lookup_ready[p])
+              error($sformatf("starve: port %0d not ready for its lookup", p));
+          end
+          offered_x = lookup_valid[x];
+
+          // The packet goes out so that its last word is accepted in the planned cycle
+          if (cycle == planned - words) begin
+            logic [31:0] packet_words_out[$];
+            logic [63:0] code = encode(random_entry());
+            packet_words_out.push_back(header_word(command, (target == 12'hbea) ? 8'hA9 : random_sequence(), target));
+            if (command != CMD_READ) begin
+              packet_words_out.push_back(code[31:0]);
+              packet_words_out.push_back(command == CMD_WRITE ? {random32() & 32'hFE00_0000 | 32'(code[56:32])} :
+                                         code[63:32]);
+            end
+            push_words(packet_words_out);
+          end
+          step();
+
+          if (last_word == NEVER && transmit.size() == 0 && answers.size() > 0 && cycle > planned - words) begin
+            last_word = answers[answers.size() - 1].last_word;
+            stop = last_word + 8 * STARVE_HOLD;
+            reached[phase_of(last_word - accept_phase[x])] = 1'b1;
+          end
+          if (offered_x && pending[x].size() > 0 && pending[x][pending[x].size() - 1].accept == cycle - 1 &&
+              pending[x][pending[x].size() - 1].access_waiting)
+            x_waiting++;
+          if (stop != NEVER && cycle <= stop && answers.size() > 0 && answers[0].header_seen == cycle)
+            error($sformatf("starve: bank %0d: access %08h answered in cycle %0d while every turn of the bank was taken (last word %0d, pattern until %0d)",
+                            bank, answers[0].data[0], cycle, last_word, stop));
+          for (int p = 0; p < eight; p++)
+            if (s_resp_valid[p] && last_response[p] == cycle && last_response_accept[p] >= start &&
+                cycle - last_response_accept[p] != LATENCY_MIN + wait_of[p])
+              error($sformatf("starve: bank %0d: port %0d accepted %0d with wait %0d answered %0d, after %0d cycles, expected %0d (access last word %0d)",
+                              bank, p, last_response_accept[p], wait_of[p], cycle, cycle - last_response_accept[p],
+                              LATENCY_MIN + wait_of[p], last_word));
+          if (cycle - start > 8 * (STARVE_LEAD + STARVE_HOLD) + 200) begin
+            error($sformatf("starve: bank %0d: pattern did not end", bank));
+            break;
+          end
+        end
+
+        // The access completes once the pattern stops, and a write reads back
+        wait_configuration(300);
+        if (last_answer.header_seen < stop)
+          error($sformatf("starve: bank %0d: access %08h answered in cycle %0d, before the pattern stopped in %0d",
+                          bank, last_answer.data[0], last_answer.header_seen, stop));
+        if (x_waiting == 0)
+          error($sformatf("starve: bank %0d: port %0d accepted no lookup while the access waited", bank, x));
+        waiting_accepts += x_waiting;
+        if (command != CMD_READ) begin
+          send_read(target);
+          wait_configuration(300);
+        end
+        cases++;
+      end
+      for (int k = 0; k < eight; k++)
+        if (!reached[k])
+          error($sformatf("starve: bank %0d: no access with its last word %0d cycles after an accept of port %0d", bank,
+                          k, x));
+    end
+    lookup_valid = '0;
+    manual_lookups = 1'b0;
+    $display("starve: %0d accesses held by a full bank, %0d lookups of the wait-7 port accepted while one waited", cases,
+             waiting_accepts);
   endtask
 
   // Random phases of every kind of traffic, with resets in between
@@ -2613,7 +2868,6 @@ module nbr_table_tb;
     cfg_ready_up = 1'b0;
     responses_total = 0;
     window_start = NEVER;
-    traffic_start = NEVER;
     window_end = NEVER;
     empty_queue_latency_max = 0;
     raced_lookups = 0;
@@ -2622,6 +2876,9 @@ module nbr_table_tb;
     ingress_case_count = 0;
     ingress_free_count = 0;
     empty_queue_count = 0;
+    joined_empty_count = 0;
+    joined_empty_waiting_count = 0;
+    undecided_count = 0;
     bound_count = 0;
     bound_free_count = 0;
     bound_free_latency_max = 0;
@@ -2649,6 +2906,7 @@ module nbr_table_tb;
     for (int p = 0; p < 8; p++) begin
       max_outstanding[p] = 0;
       window_responses[p] = 0;
+      window_outstanding[p] = 0;
       responded[p] = 1'b0;
       last_response[p] = -NEVER;
       last_response_accept[p] = -NEVER;
@@ -2663,6 +2921,7 @@ module nbr_table_tb;
     end
     reset_counters();
     reset_table();
+    reset_turns();
     traffic_off();
     configuration_off();
 
@@ -2699,6 +2958,10 @@ module nbr_table_tb;
              packets_answered);
     $display("%0d lookups accepted into an empty queue, %0d of them not held by the previous response, latency at most %0d",
              bound_count, bound_free_count, bound_free_latency_max);
+    $display("%0d lookups joined an empty queue, %0d of them while an access to the bank waited, %0d not held by the previous response",
+             joined_empty_count, joined_empty_waiting_count, empty_queue_count);
+    $display("%0d lookups undecided between an empty and a non-empty queue", undecided_count);
+    $display("FIGURE latency_empty_queue_max_cycles %0d", empty_queue_latency_max);
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end

@@ -41,6 +41,7 @@ const
   YIELD_WITHOUT_FLAG: false;
   FORCED_SLOT: false;
   LATE_CLEAR: false;
+  FLAG_BEFORE_POP: false;
 
 type
   Port: 0..PORTS-1;
@@ -230,6 +231,7 @@ var old_front: array[Port] of FrontEnd;
     any_moved: boolean;
     n: IngressCount;
     q: QueueCount;
+    left: QueueCount;
     tag: Tag;
     cfg_done: boolean;
 begin
@@ -399,10 +401,17 @@ begin
         if !found[b] & !(ONE_DISPATCH & any_moved) & q < QUEUE_DEPTH then
           moved[i] := true;
           any_moved := true;
+
+          -- Entries left after this edge's pop
+          left := q;
+          if launched & slot = b then
+            left := q - 1;
+          end;
+
           n := s.front[p2].queue[b].count;
           s.front[p2].queue[b].entry[n].tag := old_front[p2].ingress[i].tag;
-          s.front[p2].queue[b].entry[n].flag := q > 0;
-          s.front[p2].queue[b].entry[n].joined_empty := q = 0;
+          s.front[p2].queue[b].entry[n].flag := left > 0 | (FLAG_BEFORE_POP & q > 0);
+          s.front[p2].queue[b].entry[n].joined_empty := left = 0;
           s.front[p2].queue[b].entry[n].yielded := false;
           s.front[p2].queue[b].count := n + 1;
         end;

@@ -30,6 +30,8 @@ RUNS = [
      {"ONE_DISPATCH": "true"}, "ingress entry held while its queue has room"),
     ("pipeline_yield_without_flag", "nbr_pipeline.m",
      {"YIELD_WITHOUT_FLAG": "true"}, "lookup that joined an empty queue misses its slot"),
+    ("pipeline_flag_before_pop", "nbr_pipeline.m",
+     {"FLAG_BEFORE_POP": "true"}, "lookup that joined an empty queue misses its slot"),
     ("pipeline_forced_slot", "nbr_pipeline.m",
      {"FORCED_SLOT": "true"}, "lookup and configuration access meet in one slot"),
     ("pipeline_late_clear", "nbr_pipeline.m",

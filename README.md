@@ -97,12 +97,16 @@ powers of the specification, so they are estimates.
 RTL freeze is declared at commit 1fb0035 with QUEUE_DEPTH 4 (`doc/plan.rst`, section "RTL freeze"), and the outline
 fixed from that synthesis is kept by `flow/floorplan.tcl`. Release 1.4 reopened the freeze for its change of the error
 counters, and release 1.5 for changes in the configuration agent that keep the behavior at the ports, each
-called for by a path report at 750 ps. `make lockstep` runs release 1.4's RTL beside the current RTL on the bench's 12
-runs and compares every output port in every cycle (0 differences in 284,711 cycles), and `make lockstep-fault` sees it
-fail on a copy with one response delayed by a cycle; both run in CI. The specification (`doc/interface.rst`,
+called for by a path report at 750 ps, and once more for the queue flag of the port front end: a lookup that reaches
+its bank queue in the edge in which the previous lookup of its port and bank leaves it now counts as joining an empty
+queue, so it never gives up its turn to a configuration access ("Neighbor table interface", section "Latency").
+`make lockstep` runs release 1.4's RTL with that one change (`tests/lockstep/queue_flag.patch`) beside the current RTL
+on the bench's 12 runs and compares every output port in every cycle, and `make lockstep-fault` sees it fail on a copy
+with one response delayed by a cycle; both run in CI. `make lockstep-queue-flag`, outside CI, compares with release
+1.4's RTL as it was built, and must differ. The specification (`doc/interface.rst`,
 `doc/plan.rst` with the 1.33 GHz grade, its path table and SLVT budget), the review table (`doc/design_review.rst`,
 rows 43 to 55 for the grade), the Murphi models (`doc/model_checking.rst`, which do not cover the counters), the
-reference model, the RTL and the twelve-run testbench are complete. The testbench is the one release 1.4 locked.
+reference model, the RTL and the twelve-run testbench are complete.
 
 The integration notes, the floorplan record, the spare tables, the pin order and the latency table in `doc/` still
 describe release 1.4 (run 22's final database); they are written again from release 1.5's database once it is
@@ -136,7 +140,8 @@ their first load.
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `finish`, `views` | the all-layer flow of the RTL in this checkout, one database per stage in `build/nbr_table/`; a stage reruns when the content of its inputs changes |
 | `make eco` | extraction of the routed block, then threshold-voltage swaps, one corner a session: to slower cells on hold paths at FF and to faster cells on setup paths at SS; `finish` reads the result |
 | `make signoff` | release 1.5 from a clean checkout: every layer from the RTL at 750 ps and the views, then `signoff run` with `signoff/nbr_table_fast.toml` and `signoff/nbr_table.toml` side by side on the one final database, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A release is then judged with `signoff run CONFIG --release` under each configuration on the same build |
-| `make lockstep`, `lockstep-fault` | release 1.4's RTL (af2cce5) beside the current RTL under the locked bench's 12 runs, every output port compared in every cycle (Verilator), and the same run required to fail with `tests/faults/lockstep_response_delay.patch` |
+| `make lockstep`, `lockstep-fault` | release 1.4's RTL (af2cce5) with the queue flag of `tests/lockstep/queue_flag.patch` beside the current RTL under the bench's 12 runs, every output port compared in every cycle (Verilator), and the same run required to fail with `tests/faults/lockstep_response_delay.patch` |
+| `make lockstep-queue-flag` | the same with release 1.4's RTL as built, which must differ (outside CI) |
 | `make scan-shift`, `reset-four-state` | Icarus simulations of a scan shift through every chain and of reset from an unknown state |
 | `make spare-report` | the spare cells of a stage database by kind and cluster, with checks of their ties, supplies, clocks and chains and their reach from every standard cell |
 | `make cell-report`, `clock-report`, `check-floorplan` | SLVT share and utilization, clock insertion and spread at SS and FF with the buffer levels and balance buffers of each register group, and the floorplan and scan targets |
@@ -174,7 +179,8 @@ none of which is copied here. Python 3 runs the project's own scripts. ImageMagi
 | `scripts/` | the project's own Python and Tcl checks and helpers |
 | `signoff/` | the sign-off configurations of both grades, their locked limits and the pending list |
 | `tests/faults/` | deliberate faults: one that the sign-off configurations plant to see the bench fail, one that the lockstep run must catch |
-| `tests/lockstep/` | the wrapper that runs two versions of the RTL side by side under the bench |
+| `tests/lockstep/` | the wrapper that runs two versions of the RTL side by side under the bench, and the queue flag change as a patch on release 1.4 |
+| `eco/release_1_4/` | release 1.4's metal-only change (its RTL patch and change stage scripts), kept as they run at commit af2cce5 with that commit's Makefile; this checkout neither builds nor tests them |
 | `tests/cases/` | the own checks' testbenches |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | run table, run records, sign-off record and pictures |
