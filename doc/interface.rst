@@ -228,8 +228,8 @@ cycle in which its ``resp_valid`` is high (cycle ``R``), as ``R - A``.
 Port ``p`` reaches bank ``b`` once every eight cycles, in a fixed rotation. A lookup's turn is the turn of its port at
 its bank in which it is launched, which is ``R - 11`` when its response does not wait for an earlier one. A lookup
 joins an empty queue when every earlier lookup of its port and bank had its turn before this lookup was accepted. Such
-a lookup is launched at the port's first turn at the bank at or after ``A``, and is answered at ``R = A + 11 + w``,
-where ``w`` (0 to 7) is the wait for that turn. The wait depends on the rotation phase at the time of the accept, which
+a lookup is launched at the port's first turn at the bank at or after ``A`` and, unless its response waits for an
+earlier one, is answered at ``R = A + 11 + w``, where ``w`` (0 to 7) is the wait for that turn. The wait depends on the rotation phase at the time of the accept, which
 is not visible at the ports. The same latency holds for every port and bank.
 
 A later response can also wait for an earlier one, because responses keep their order. A lookup that joins an empty

@@ -5,10 +5,22 @@ Release 1.5, the 1.33 GHz grade (not yet signed off)
 ----------------------------------------------------
 
 Release 1.5 is the block closed at 750 ps (1.33 GHz) for a faster part, with release 1.4's function and counting
-rule, the same behavior at the ports in every cycle, the same outline (die 392.688 x 99.36 um) and the same pin
-order, so that the chip's floorplan takes either grade. It is built on all layers from the RTL, so it is also the
-first all-layer build of release 1.4's RTL, and one final database is judged under both grades' sign-off
-configurations. Release 1.4's metal-only build stays buildable from its commit ``af2cce5``.
+rule, the same outline (die 392.688 x 99.36 um) and the same pin order, so that the chip's floorplan takes either
+grade. It is built on all layers from the RTL, and one final database is judged under both grades' sign-off
+configurations, so it also replaces release 1.4 at 1.2 GHz. Release 1.4's metal-only build stays buildable from its
+commit ``af2cce5``, and its change stage scripts are kept in ``eco/release_1_4``.
+
+Release 1.5 mends one fault of every earlier release. A lookup that reached its bank queue in the edge in which the
+previous lookup of its port and bank left it for the launch register was flagged as queued behind that lookup, and
+gave up its turn to a waiting configuration access. It was then answered a rotation late, for example 26 cycles after
+accept against the bound of 12 + 7, while all eight ports sent one bank one lookup every eight cycles and a ``READ``
+of that bank waited. No data was wrong. The flag now counts the queue after the edge's pop, and the specification
+states when a lookup joins an empty queue ("Neighbor table interface", section "Latency"). The behavior at the ports
+is release 1.4's in every cycle otherwise: ``make lockstep`` finds no difference on the bench's 12 runs between the
+current RTL and release 1.4's RTL with the same flag change, while release 1.4's RTL as built differs in 10 of them.
+The bench now applies the bound to every lookup that joins an empty queue in every run, and its ``hotbank`` run holds a
+configuration access behind a bank whose every turn is taken, at each of the eight phases, which fails on the old
+flag.
 
 The grade's budgets are in "Neighbor table design plan", section "Release 1.5: the 1.33 GHz grade", with the path
 table of release 1.4's database timed at 750 ps (1,305 failing endpoints, worst -65.4 ps) and the cause of each group.

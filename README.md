@@ -120,7 +120,12 @@ measurement (`make hold-gap`): SRAM inputs 34 ps, the 99th percentile of the glo
 was built with 24 ps), and register inputs 10 ps. With eight AO22 spares
 used, release 1.4's farthest cell stands 43.1 um from a free AO22.
 
-Known weaknesses of the bench: two mutants survive. One changes only a corrected check bit, which no output carries,
+Known weaknesses of the bench: the latency bound is applied only to lookups that can be classed at the ports as
+joining an empty queue or not. A lookup whose predecessor of the same port and bank joined a non-empty queue and was
+answered directly after the port's previous response has a range of possible turns, and when that range holds the
+lookup's accept the bench counts the lookup as undecided and does not bound it (18,651 such lookups in the workload
+run of the bench, where every port offers in every cycle). Of the 12 runs, 7 fail on the earlier queue flag; the
+workload, `config`, `race`, `smoke` and `latency` runs do not. Two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
 yields assumes that the configuration path to the ports has a fixed length, which the design has but the interface
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
