@@ -23,9 +23,21 @@ report_stage_timing eco_before
 # moved the signed-off setup slack by 33 ps between clean runs, and extraction reads about 25 ps better than the
 # global routes that the repair before it saw, so a 10 ps margin is kept here.
 # A swap speeds up every path through the cell, so a cell whose output has less than 15 ps of hold slack at FF is
-# left alone.
+# left alone. The slack read from the file is from before this stage, so each swap takes its cost off the cell's
+# figure, and a cell can take both steps only where its slack allows both. In run 28 the flop u_agent.take_word[1]
+# went from RVT to SLVT on its 21.4 ps, and its scan path into slice 0's queue then missed hold at FF by 0.15 fs.
 set setup_margin 10
 set hold_guard 15
+set hold_cost 8
+set flop_hold_cost 12
+proc spend_hold {name master} {
+    global hold hold_cost flop_hold_cost
+    if {[dict exists $hold $name]} {
+        set cost [expr {[regexp {^(SDF|DFF)} $master] ? $flop_hold_cost : $hold_cost}]
+        dict set hold $name [expr {[dict get $hold $name] - $cost}]
+    }
+}
+
 set db [ord::get_db]
 set swaps [dict create R 0 L 0]
 foreach {from to} {R L L SL} {
@@ -67,11 +79,13 @@ foreach {from to} {R L L SL} {
         }
         set swapped 0
         dict for {name inst} $candidates {
-            set twin [$db findMaster [regsub "_$from\$" [[$inst getMaster] getName] _$to]]
+            set master [[$inst getMaster] getName]
+            set twin [$db findMaster [regsub "_$from\$" $master _$to]]
             if {$twin ne "NULL"} {
                 $inst swapMaster $twin
                 dict incr swaps $from
                 incr swapped
+                spend_hold $name $master
             }
         }
         if {$swapped == 0} {
@@ -128,6 +142,7 @@ for {set round 1} {$round <= 2} {incr round} {
         set twin [$db findMaster [regsub "_$flavour\$" $master [dict get {R _L L _SL} $flavour]]]
         $inst swapMaster $twin
         incr swapped
+        spend_hold $name $master
     }
     puts "eco, slew, round $round: [dict size $drivers] drivers of pins over $slew_target ps, $swapped swapped"
     incr electrical $swapped
