@@ -766,8 +766,10 @@ testbench learns the rotation from the first isolated lookup after each reset. I
 when the lookup joined an empty queue (its first turn at or after ``A``) or when its response does not directly follow
 the port's previous one (``R - 11``), and otherwise only as a range of turns. A lookup whose predecessor of the same
 port and bank has a range that holds its accept cannot be classed from the ports. Such lookups are counted and
-printed, and the bound is not applied to them. Under the full load of the workload they are common (18,651 in the
-workload run of the current bench), so the check there rests on the lookups that can be classed.
+printed, and the bound is not applied to them. Under the full load of the workload they are common. In run 28's
+sign-off bench the workload had 18,651 of them against 3,875 lookups that joined an empty queue, of which only 18 were
+not held behind an earlier response, so the workload's figure rests on few lookups. The ``saturate`` and ``hotbank``
+runs bound many more (29,699 and 6,985 not held), and every run prints the figure.
 
 The routed block must close timing on the slice 0 to slice 7 paths of both crossbars with no added cycle, which
 together with the latency table shows that the farthest bank sets no extra cycle. The sign-off command checks the

@@ -74,8 +74,31 @@ Power, all                        144.3 mW                160.4 mW              
 SLVT cells                        0                       266 (0.5%)              the same
 ================================  ======================  ======================  ======================
 
-Release 1.5 is declared once a clean ``make signoff`` of the commit without the pending rows gives SIGNOFF PASS
-under both configurations and the ``--release`` runs pass on it. Until then release 1.4 stays the released block.
+Run 28 (commit ``763b8a9``) was the third attempt, the first with the mended queue flag, from an empty build folder
+in a clean clone. Every check passed under both configurations but ``slack``: the ECO stage had taken the flop
+``u_agent.take_word[1]`` from RVT to SLVT on one reading of its hold slack, and its scan path into slice 0's queue
+missed hold at FF by 0.15 fs. Commit ``0c40213`` makes each swap spend its cost from the cell's hold slack, and the run
+was continued in the same clone and build folder at that commit from the ECO stage. Both configurations then gave
+SIGNOFF PASS, and the own checks, ``make latency-table``, ``view-readback``, ``liberty-summary MODEL_COMPARE=1``,
+``hold-report``, ``hold-gap``, ``floorplan-record`` and ``pin-order`` passed on that database ("Run records", section
+"Run 28, release 1.5 attempt 3").
+
+================================  ======================  ======================  ======================
+Figure                            Release 1.4, run 22     Run 28 at 750 ps        Run 28 at 833 ps
+================================  ======================  ======================  ======================
+Setup at SS                       +18.9 ps                +10.5 ps                +56.3 ps
+Hold at FF                        +6.5 ps                 +4.0 ps                 +4.0 ps
+Port registers from the mean      24.5 ps                 21.5 ps (goal 31)       21.5 ps (goal 35)
+Static IR drop                    2.15%                   2.38%                   2.15%
+Power, all                        144.3 mW                160.0 mW                144.2 mW
+SLVT cells                        0                       88 (0.2%)               the same
+Empty-queue latency (bench)       18 (earlier check)      18                      the same
+================================  ======================  ======================  ======================
+
+Release 1.5 is declared once a clean ``make signoff`` of ``0c40213``, or of a later commit that changes no input of a
+stage, gives SIGNOFF PASS under both configurations and the ``--release`` runs pass on it. Every stage repeats at a
+fixed thread count, so that run is expected to build run 28's database (final database SHA-256 ``8c7238de0018``).
+Until then release 1.4 stays the released block.
 
 
 Release 1.4

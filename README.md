@@ -6,49 +6,55 @@ protected entries in sixteen 256x64 bank SRAMs, restores order per port in eight
 configuration packets on a 32-bit stream. It is one flat block in ASAP7 at 1.2 GHz (833 ps), and a second speed grade
 at 1.33 GHz (750 ps) is being closed as release 1.5.
 
-![Routed block, run 22](runs/images/final.png)
+![Routed block, run 28](runs/images/final.png)
 
 The signed-off release is release 1.4, commit af2cce5: the error counters count the SRAM reads of lookups only, and a
 `READ` command reports its outcome in its status word alone ("Neighbor table interface", section "Error counters").
 It was made as a metal-only change on release 1.3's base layers, and it builds from its commit with that commit's
-Makefile (`make signoff` there rebuilds release 1.3's base from bf92d39 and makes the change). Run 22, a `make signoff
-SIGNOFF_FLAGS=--record` of af2cce5 from an empty build folder in a clean clone, gave **SIGNOFF PASS** (30 checks
-passed), and `signoff run --release` on the same build gave SIGNOFF PASS too. Release 1.3 (commit bf92d39), 1.2
-(853f7ef) and 1.1 (77819fb) still build from their commits. `doc/release.rst` is the release note.
+Makefile (`make signoff` there rebuilds release 1.3's base from bf92d39 and makes the change; its change stage scripts
+are kept in `eco/release_1_4/`). Run 22, a `make signoff SIGNOFF_FLAGS=--record` of af2cce5 from an empty build
+folder in a clean clone, gave **SIGNOFF PASS** (30 checks passed), and `signoff run --release` on the same build gave
+SIGNOFF PASS too. Release 1.3 (commit bf92d39), 1.2 (853f7ef) and 1.1 (77819fb) still build from their commits.
+`doc/release.rst` is the release note.
 
-Release 1.5 is the 1.33 GHz grade: the same function, the same behavior at the ports in every cycle, the same outline
-and pin order, built on all layers from the RTL at 750 ps. This checkout's `make signoff` builds it and judges the one
-final database under both grades' configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, with
-`signoff/nbr_table_fast.limits.toml`) and `signoff/nbr_table.toml` (1.2 GHz, the specification's limits).
+Release 1.4 and every earlier release share one fault. A lookup that reaches its bank queue in the edge in which the
+previous lookup of its port and bank leaves it gives up its turn to a waiting configuration access, and is answered a
+rotation late (26 cycles after accept against the bound of 12 + 7, in the bench's `hotbank` case). No data is wrong.
+Release 1.5 mends it.
 
-**Release 1.5 is not yet signed off.** Its second attempt, run 27 (commit c48a763, a `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone), stopped in the ECO stage on a fault of the
-flow's own script (STA-2204, fixed by 2b22cd3) and was continued in the same clone and build folder at 2b22cd3.
-Every check then passed under both configurations on the one final database, and both verdicts read SIGNOFF FAIL
-only because `signoff/pending` still listed run 24's misses, which no longer failed. The rows are removed. A
-continued build is not a release run, so release 1.5 is declared only after a clean `make signoff` of this commit,
-which builds the same database, and the `--release` runs on it. The first attempt, run 24 (de33b22), missed setup,
-hold, slew and the port-register goal. What changed between them (`runs/runs.rst`, sections "Run 25" to "Run 27"):
-the configuration agent's control, answer and word registers are chosen by their late input pins through a select
-that synthesis maps apart, hold delay goes further back on a path whose D pin has no setup to spare, the ECO stage
-mends slew by threshold-voltage swaps, and the tree stage counts the scan ports' registers.
+Release 1.5 is the 1.33 GHz grade with the mended queue flag: release 1.4's function, the same outline and pin order,
+built on all layers from the RTL at 750 ps. Its behavior at the ports is release 1.4's in every cycle but for the
+mend (`make lockstep`). This checkout's `make signoff` builds it and judges the one final database under both grades'
+configurations, `signoff/nbr_table_fast.toml` (1.33 GHz, with `signoff/nbr_table_fast.limits.toml`) and
+`signoff/nbr_table.toml` (1.2 GHz, the specification's limits), so release 1.5 also replaces release 1.4 at 1.2 GHz.
 
-| Figure (run 27, continued) | 1.33 GHz grade | 1.2 GHz grade |
+**Release 1.5 is not yet signed off.** Its third attempt, run 28 (commit 763b8a9, a `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone beside the lock), passed every check under both
+configurations but one scan path's hold at FF, missed by 0.15 fs, because the ECO stage had taken its launching flop
+from RVT to SLVT on one reading of its hold slack. Commit 0c40213 mends the stage, and the run was continued in the
+same clone and build folder at 0c40213 from the ECO stage. That database gave **SIGNOFF PASS** under both
+configurations, and the own checks passed. A continued build is not a release run, so release 1.5 is declared only
+after a clean `make signoff` of 0c40213 or a later commit that changes no stage's input, which builds the same
+database, and the `--release` runs on it (`runs/runs.rst`, section "Run 28, release 1.5 attempt 3").
+
+| Figure (run 28, continued at 0c40213) | 1.33 GHz grade | 1.2 GHz grade |
 |---|---|---|
-| Setup at SS, func | +10.3 ps (`bank_result[352]` to slice 0's reorder capture) | +58.1 ps |
-| Hold at FF and TT | +0.07 and +11.3 ps (slice 0's `launch_tag[2]` to its tag delay line) | the same |
-| Slew | none over, worst 294.4 ps against 320 ps | the same |
-| Port registers from the mean | 26.8 ps at SS (goal 31 ps), 19.7 at TT, 18.9 at FF | the same (goal 35 ps) |
+| Setup at SS, func | +10.5 ps (`bank_result[347]` to slice 1's reorder capture) | +56.3 ps |
+| Hold at FF, TT and SS | +4.0, +9.5 and +6.6 ps (`config_bus[284]` to slice 4's bank SRAM at FF) | the same |
+| Slew | none over, worst 299.5 ps against 320 ps | the same |
+| Port registers from the mean | 21.5 ps at SS (goal 31 ps), 13.6 at TT, 19.7 at FF | the same (goal 35 ps) |
 | Static IR drop, worst rail | 2.38% | 2.15% |
-| Power, all and outside the macros | 160.4 and 39.3 mW | 144.6 and 35.4 mW |
-| Latency, throughput (bench) | 11 + 7 cycles, spread 0, empty-queue 18, 6.36 lookups per cycle, slowest port 0.77 | the same |
-| Placed cells (sign-off's count), SLVT | 53,012; 266 SLVT from the ECO stage | the same database |
-| Outline | die 392.688 x 99.36 um | the same database |
+| Power, all and outside the macros | 160.0 and 38.9 mW | 144.2 and 35.0 mW |
+| Latency, throughput (bench) | 11 + 7 cycles, spread 0, empty-queue 18 over every lookup that joined an empty queue, 6.36 lookups per cycle, slowest port 0.77 | the same |
+| Placed cells (sign-off's count), SLVT | 52,135; 88 SLVT (0.2%) from the ECO stage | the same database |
+| Outline, pin order | die 392.688 x 99.36 um, pin order unchanged | the same database |
 | Mutants, coverage | 28 of 30, control 20 of 20; 100% of lines and branches | the same |
+| Own checks | scan shift (1,525 cycles), four-state reset, cell, spare and clock reports, floorplan check | the same |
+| Views and models | `view-readback` and `liberty-summary MODEL_COMPARE=1` pass (no optimistic arc of 1,343) | the same |
 
-The hold figure at FF, +0.07 ps, leaves no margin. Not run on run 27, since it is not a release run: the `--release`
-runs, `make view-readback`, `liberty-summary MODEL_COMPARE=1`, `latency-table`, `hold-report`, `floorplan-record`
-and `pin-order`.
+`doc/latency.rst`, `doc/floorplan_tables.rst`, `doc/spare_tables.rst` and `doc/pin_order.csv` are written from run
+28's final database. The integration notes still describe release 1.4 (run 22) and are written again when release 1.5
+is declared. Not run on run 28: the `--release` runs.
 
 ## Targets of release 1.4
 
@@ -62,11 +68,11 @@ powers of the specification, so they are estimates.
 |---|---|---|---|
 | Counting rule (release 1.4) | lookup reads only | the bench's `counters` run passes on the RTL and on the synthesized and final netlists, and fails on release 1.3's RTL | sign-off `bench`, `gatesim`, `faults`, run 22 |
 | Metal-only change (release 1.4) | no cell added, removed, resized or moved; base layers, pins, pin order and outline kept | 0, 0, 0, 0; 32 nets routed again, the changed ones; 8 spare AO22 used, 992 spares left | sign-off `frozen`, `make spare-report`, run 22 |
-| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 22; `doc/latency.rst` |
+| Lookups per cycle, sustained uniform workload | at least 6.0 | 6.36, the same on RTL and on the final netlist | bench `+test=workload`, run 22 |
 | Slowest port, lookups per cycle | at least 0.5 | 0.77 | bench `+test=workload`, run 22 |
-| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 22; `doc/latency.rst` |
+| Latency without slot wait, worst port and bank pair | at most 12 cycles | 11, all 512 port, bank and phase cells equal on RTL and netlist | bench `+test=latency`, run 22 |
 | Slot wait, spread over the 8 rotation phases | at most 7 cycles | 7 | bench `+test=latency`, run 22 |
-| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | 18 | bench `+test=workload`, run 22 |
+| Empty-queue latency under load (not held behind an earlier response) | at most 19 cycles | **missed**: 18 under the earlier check, which took only lookups with no earlier lookup of the port and bank unanswered, in traffic without configuration; release 1.4's RTL answers a lookup that joined an empty queue after 26 cycles in the `hotbank` case | bench `+test=workload`, run 22; bench `+test=hotbank` on release 1.4's port front end |
 | Latency spread over banks | 0 | 0 | bench `+test=latency`, run 22 |
 | Setup, func, SS, extracted | slack at least 0 | +18.9 ps | sign-off `slack`, run 22 |
 | Hold, SS and FF, extracted | slack at least 0 | +14.7 ps at SS, +6.5 ps at FF | sign-off `slack`, run 22 |
@@ -108,9 +114,9 @@ with one response delayed by a cycle; both run in CI. `make lockstep-queue-flag`
 rows 43 to 55 for the grade), the Murphi models (`doc/model_checking.rst`, which do not cover the counters), the
 reference model, the RTL and the twelve-run testbench are complete.
 
-The integration notes, the floorplan record, the spare tables, the pin order and the latency table in `doc/` still
-describe release 1.4 (run 22's final database); they are written again from release 1.5's database once it is
-signed off.
+The integration notes in `doc/` still describe release 1.4 (run 22's final database), and are written again from
+release 1.5's database once it is signed off. The floorplan record, the spare tables, the pin order and the latency
+table are run 28's.
 
 Limits that stay from release 1.4, for release 1.4's block: the balance puts in 1,177 buffers, the timing, power and IR
 figures rest on the typical-only SRAM Liberty with a 10% derate, the kit has no LVS deck and no antenna rules, the DRC
@@ -123,9 +129,12 @@ used, release 1.4's farthest cell stands 43.1 um from a free AO22.
 Known weaknesses of the bench: the latency bound is applied only to lookups that can be classed at the ports as
 joining an empty queue or not. A lookup whose predecessor of the same port and bank joined a non-empty queue and was
 answered directly after the port's previous response has a range of possible turns, and when that range holds the
-lookup's accept the bench counts the lookup as undecided and does not bound it (18,651 such lookups in the workload
-run of the bench, where every port offers in every cycle). Of the 12 runs, 7 fail on the earlier queue flag; the
-workload, `config`, `race`, `smoke` and `latency` runs do not. Two mutants survive. One changes only a corrected check bit, which no output carries,
+lookup's accept the bench counts the lookup as undecided and does not bound it. In run 28's sign-off bench the
+workload run, where every port offers in every cycle, had 18,651 undecided lookups against 3,875 that joined an empty
+queue, and only 18 of those were not held behind an earlier response, so the workload's figure of 18 cycles rests on
+18 lookups. Every run prints the same figure, and over all runs it is 18 (29,699 lookups in `saturate` and 6,985 in
+`hotbank` not held). Of the 12 runs, 7 fail on the earlier queue flag; the workload, `config`, `race`, `smoke` and
+`latency` runs do not. Two mutants survive. One changes only a corrected check bit, which no output carries,
 and one only rewrites a reorder SRAM word with the value it already holds. The check that catches a port that never
 yields assumes that the configuration path to the ports has a fixed length, which the design has but the interface
 does not promise. The ingress case of a lookup held behind three older entries cannot be told apart at the ports,
