@@ -95,6 +95,29 @@ SLVT cells                        0                       88 (0.2%)             
 Empty-queue latency (bench)       18 (earlier check)      18                      the same
 ================================  ======================  ======================  ======================
 
+The plan's path table ("Neighbor table design plan", section "Release 1.5: the 1.33 GHz grade") timed release 1.4's
+database at 750 ps: 1,305 failing endpoints, worst -65.4 ps. ``scripts/path_groups.tcl`` on run 28's final database
+(the clock report's extraction at SS, func mode, endpoints under 20 ps) finds no endpoint under 10 ps and 38 under 20
+ps, and counts its 88 SLVT cells by group against the plan's budget.
+
+===================  ==========================  ==========================  ====================  ===============
+Group                Before: failing, worst ps   Run 28: under 20 ps         Run 28 worst ps       SLVT, budget
+===================  ==========================  ==========================  ====================  ===============
+Check and correct    459, -64.1                  10                          +10.5                 0 of 4,000
+Request crossbar     5, -35.7                    0                           \-                    0 of 1,200
+Response crossbar    6, -43.4                    5                           +10.5                 4 of 1,200
+Front end            534, -54.3                  0                           \-                    0 of 2,500
+Reorder buffer       105, -53.8                  1                           +14.7                 0 of 800
+Configuration agent  68, -57.5                   2                           +19.1                 13 of 1,000
+Lookup ports         13, -23.1                   6                           +10.4                 7 of 1,200
+Configuration ports  114, -65.4                  14                          +14.8                 63 of 1,200
+Other bank logic     1, -23.7                    0                           \-                    0
+===================  ==========================  ==========================  ====================  ===============
+
+The crossbar and port groups share one budget of 1,200 cells, of which they use 74, and one SLVT cell sits on no
+constrained path. The worst setup path at SS runs from ``bank_result[347]`` across the response crossbar to slice 1's
+reorder capture register, 451 ps of cells and 43 ps of wire.
+
 Release 1.5 is declared once a clean ``make signoff`` of ``0c40213``, or of a later commit that changes no input of a
 stage, gives SIGNOFF PASS under both configurations and the ``--release`` runs pass on it. Every stage repeats at a
 fixed thread count, so that run is expected to build run 28's database (final database SHA-256 ``8c7238de0018``).

@@ -83,7 +83,7 @@ proc path_parts {path start} {
 }
 
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-    -slack_max [expr {$slack_limit * 1e-12}] -sort_by_slack]
+    -slack_max $slack_limit -sort_by_slack]
 set count [dict create]
 set worst [dict create]
 foreach path $paths {
