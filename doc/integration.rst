@@ -3,34 +3,51 @@ Neighbor table integration notes
 
 ``nbr_table`` is delivered as one hard block of 392.688 x 99.36 um in ASAP7, a 4:1 rectangle with its long north edge
 against route lookup and its long south edge against egress rewrite. It has one clock, one reset and two modes,
-``func`` at 1.2 GHz and ``shift`` at 100 MHz. The ports and their protocols are specified in "Neighbor table
-interface", and the design in "Neighbor table design plan". These notes give what the chip needs to place, connect,
-time and test the block.
+``func`` at 1.2 GHz or, in the faster grade, 1.33 GHz, and ``shift`` at 100 MHz. The ports and their protocols are
+specified in "Neighbor table interface", and the design in "Neighbor table design plan". These notes give what the
+chip needs to place, connect, time and test the block.
 
-The figures below come from run 22, the ``make signoff`` of release 1.4 from an empty build folder ("Run records",
-section "Run 22, release 1.4"), which gave SIGNOFF PASS, where they are not marked as run 20's. Release 1.4 is release
-1.3's base layers with a metal-only change, so every cell, place, pin, the outline and the power grid are those of
-run 20, which gave SIGNOFF PASS for release 1.3.
+The figures in these notes are those of run 28, the 750 ps build of release 1.5 ("Run records", section "Run 28,
+release 1.5 attempt 3"). It built commit ``763b8a9`` from an empty build folder and was continued at commit
+``0c40213`` from the ECO stage, and its final database gave SIGNOFF PASS under both sign-off configurations, at
+1.33 GHz and at 1.2 GHz. A continued build is not a release run, so release 1.5 is not yet declared. A clean
+``make signoff`` of ``0c40213`` is expected to rebuild the same database (final database SHA-256 beginning
+``8c7238de0018``), and that is the database that release 1.5 is expected to be. Until it is declared, the released
+block is release 1.4 (commit ``af2cce5``, signed off in run 22), which this document describes as it stood at commit
+``28eee0c`` in the git history.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 mends one fault of every earlier release. A lookup that reached its bank queue in the edge in which the
+previous lookup of its port and bank left it was taken as queued behind that lookup, and gave up its turn to a waiting
+configuration access. It was then answered a rotation late (26 cycles after accept against the bound of 12 + 7, in
+the bench's ``hotbank`` case). No data was wrong. Such a lookup now joins an empty queue ("Neighbor table interface",
+section "Latency"), and in every other cycle the behavior at the ports is release 1.4's.
+
+Release 1.5 is built on all layers from the RTL at 750 ps, so its cells, their places and its wires are new. It keeps
+release 1.4's pins, pin order, outline and power grid, and its one final database is judged at both speed grades.
 
 Changes in release 1.4
 ----------------------
 
-Release 1.4 changes one rule that software sees. The error counters count the reads of lookups only, and a ``READ``
-command is counted in neither counter, whatever its outcome (see "Neighbor table interface", section "Error
-counters"). Up to release 1.3 every read counted. A monitor that estimates the error rate of lookup traffic from the
-counters therefore no longer sees the errors that diagnostic ``READ`` commands find, and diagnostic software takes a
-``READ``'s outcome from its status word, as before. Nothing else changes at the ports.
+Release 1.4 changed one rule that software sees, and release 1.5 keeps it. The error counters count the reads of
+lookups only, and a ``READ`` command is counted in neither counter, whatever its outcome (see "Neighbor table
+interface", section "Error counters"). Up to release 1.3 every read counted. A monitor that estimates the error rate
+of lookup traffic from the counters therefore no longer sees the errors that diagnostic ``READ`` commands find, and
+diagnostic software takes a ``READ``'s outcome from its status word, as before. Nothing else changed at the ports.
 
-Release 1.4 is release 1.3's base layers with the change made in metal (see Metal-only changes), so the outline, the
-pins and their order, the power grid and the abstract are those of release 1.3.
+Release 1.4 was made in metal on release 1.3's base layers (see Metal-only changes), so its outline, pins and their
+order, power grid and abstract are those of release 1.3.
 
 The 1.33 GHz grade
 ------------------
 
-Release 1.5 adds a speed grade at 750 ps (1.33 GHz) with the same ports, behavior in every cycle, outline and pin
-order, so that the chip's floorplan takes either grade. It is built on all layers and is not signed off yet, so the
-figures in these notes are still release 1.4's. Its budgets outside the block are these, and the SDC of both grades is
-written with the views (``nbr_table_fast_func.sdc`` and ``nbr_table_fast_shift.sdc`` for 1.33 GHz).
+Release 1.5 adds a speed grade at 750 ps (1.33 GHz). Its final database is also signed off at 833 ps (1.2 GHz), so
+release 1.5 serves as the 1.2 GHz block too, and the chip's floorplan takes either grade. The grades differ only in
+the constraints and limits that they are signed off with. The budgets outside the block are these, and the views hold
+the SDC of both grades (``nbr_table_fast_func.sdc`` and ``nbr_table_fast_shift.sdc`` for 1.33 GHz,
+``nbr_table_func.sdc`` and ``nbr_table_shift.sdc`` for 1.2 GHz).
 
 ==========================================  ==============  ==============
 Ports, ``func``                             1.2 GHz         1.33 GHz
@@ -135,8 +152,8 @@ Hand-off views
 
 ``make views`` runs the flow through ``finish`` where its inputs changed, then writes every view from the final
 database into ``build/nbr_table/views``. It needs only a clean checkout and the installed tools. The GDS is a copy of
-the one that ``finish`` streams, the timing models take one OpenROAD session per corner, and the SDC one per mode. The
-slow session goes first, because it extracts the SPEF and writes the abstract and the netlist.
+the one that ``finish`` streams, the timing models take one OpenROAD session per corner, and the SDC one per mode and
+grade. The slow session goes first, because it extracts the SPEF and writes the abstract and the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +166,8 @@ slow session goes first, because it extracts the SPEF and writes the abstract an
      - routed layout of the block with fill
    * - LEF abstract
      - ``nbr_table.lef``
-     - outline, signal pins on M4 and M5, supply pins on M9, and an obstruction of every layer from M1 to M9 over the
-       whole outline
+     - outline, signal pins on M4 and M5, supply pins on M9, and an obstruction over the whole outline on every layer
+       from M1 to M9 and on the threshold-voltage implant layers
    * - Liberty
      - ``nbr_table_slow.lib``, ``nbr_table_typical.lib``, ``nbr_table_fast.lib`` and the same names ending in
        ``_early.lib``
@@ -164,18 +181,19 @@ slow session goes first, because it extracts the SPEF and writes the abstract an
      - parasitics of the routed block. The kit's extraction rules hold one corner, so the one file serves SS, TT and
        FF.
    * - SDC
-     - ``nbr_table_func.sdc``, ``nbr_table_shift.sdc``
-     - the block's constraints of each mode, as the tool resolved them on this layout
+     - ``nbr_table_fast_func.sdc``, ``nbr_table_fast_shift.sdc``, ``nbr_table_func.sdc``, ``nbr_table_shift.sdc``
+     - the block's constraints of each mode at 1.33 GHz (``_fast``) and at 1.2 GHz, as the tool resolved them on this
+       layout
 
 The block's own SDC counts the port delays from the mean clock arrival with a procedure of the sign-off command, which
 the chip team does not have. The SDC views are therefore written out resolved, with the port delays referred to the
 register whose clock arrives nearest the mean at every corner, chosen on the final layout as sign-off chooses it.
 
 A gate-level simulation of the netlist needs the kit's cell models and the two SRAM models in ``sim/``. The kit's
-Verilog models cover the RVT cells only, so ``make scan-shift`` gives every LVT cell its RVT model, and it gives the
-flops a 10 ps clock-to-output delay so that a capturing flop behind a gated or buffered clock does not take the new
-value in the same time step. A chip-level gate simulation needs the same two steps. The tap cells and fillers have no
-signal pins.
+Verilog models cover the RVT cells only, so ``make scan-shift`` gives every LVT and SLVT cell its RVT model, and it
+gives the flops a 10 ps clock-to-output delay so that a capturing flop behind a gated or buffered clock does not take
+the new value in the same time step. A chip-level gate simulation needs the same two steps. The tap cells and fillers
+have no signal pins.
 
 Timing models
 -------------
@@ -192,20 +210,22 @@ The models are written from the block's own flat analysis of the final database 
 corner (``flow/model_tables.tcl`` and ``scripts/timing_model.py``). That analysis uses the sign-off derates (5% on
 cells and wires, 10% on the SRAMs), so the arcs already hold the block's on-chip variation, and the chip must not
 derate the block's cell again: ``set_timing_derate -early -cell_delay 1.0`` and ``-late -cell_delay 1.0`` on the
-instance. Every figure counts from the edge at the ``clk`` pin. Inputs have setup and hold tables over the
-transition at ``clk`` (0 to 120 ps) and at the input (0 to 80 ps), and outputs have delay and transition tables over
-the transition at ``clk`` and the load (1 to 40 fF). The clock insertion, the earliest and latest arrival at a register
-clock pin, is the clock tree path of ``clk``, over its transition. Ideal edges and 5 fF are points of every table, and
-there each arc equals the flat figure, rounded away from the optimistic side to 0.01 ps.
+instance. The analysis leaves out the budgets, drivers and clock uncertainty of the ``func`` constraints, because they
+are the chip's, and every figure counts from the edge at the ``clk`` pin, so one set of models serves both grades.
+Inputs have setup and hold tables over the transition at ``clk`` (0 to 120 ps) and at the input (0 to 80 ps), and
+outputs have delay and transition tables over the transition at ``clk`` and the load (1 to 40 fF). The clock
+insertion, the earliest and latest arrival at a register clock pin, is the clock tree path of ``clk``, over its
+transition. Ideal edges and 5 fF are points of every table, and there each arc equals the flat figure, rounded away
+from the optimistic side to 0.01 ps.
 
 An input's capacitance in the max library is its whole net inside the block, wire and pins, so a driver's delay into
 it is never shorter than into the real net. In the min library it is the effective load that the budgets' driver
-(``BUFx4_ASAP7_75t_R``) sees through the net's resistance, found from the flat analysis and held between the pins alone
-and the whole net. That matters most at ``clk``, whose pin drives a BUFx24 a few um inside the edge (2.48 fF in all and 1.81 fF
-effective at SS). A stronger clock driver sees less of that wire, so with it the block's clock arrives a little earlier
-than the min library gives. With a ``BUFx16f_ASAP7_75t_R`` on ``clk``, no check had more slack by the models than
-flat at SS, and hold at the outputs had up to 0.02 ps more at FF (release 1.1, whose pin drove about 70 um of wire:
-1.49 ps at SS and 0.52 ps at FF).
+(``BUFx4_ASAP7_75t_R``) sees through the net's resistance, found from the flat analysis and held between the pins
+alone and the whole net. That matters most at ``clk``, whose pin drives a BUFx24 a few um inside the edge (2.49 fF in
+all and 1.82 fF effective at SS in run 28). A stronger clock driver sees less of that wire, so with it the block's
+clock arrives a little earlier than the min library gives. With a ``BUFx16f_ASAP7_75t_R`` on ``clk``, no check had
+more slack by the models than flat at SS on run 18's views, and hold at the outputs had up to 0.02 ps more at FF
+(against 1.49 ps at SS and 0.52 ps at FF in release 1.1, whose pin drove about 70 um of wire).
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups, of primary power and primary ground, and every signal pin names them as
 its related power and ground pins, as the LEF abstract names them as the supply pins.
@@ -240,10 +260,10 @@ Clock
 
 ``clk`` is the only clock, used in operation and in scan shift. Inside the block it drives one tree from the pin,
 through the clock gates, to every register and SRAM clock pin. The Liberty models carry the block's insertion delay
-as the clock tree path of the ``clk`` pin (308 to 446 ps at SS in run 20, given for every corner under Port timing)
-and includes it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
-mean arrival at the registers, from which the port budgets count, was 393.8 ps at SS, 302.5 ps at TT and 250.1 ps at
-FF in run 20's sign-off. The ``clk`` pin presents 2.48 fF at SS in the max library and 1.81 fF in the min library.
+as the clock tree path of the ``clk`` pin (322 to 433 ps at SS in run 28, given for every corner under Port timing)
+and include it in every port arc, so the chip's clock tree can balance the ``clk`` pin against its other sinks. The
+mean arrival at the registers, from which the port budgets count, was 391.4 ps at SS, 299.7 ps at TT and 247.2 ps at
+FF in run 28's sign-off, the same under both grades' constraints.
 
 Reset
 -----
@@ -253,7 +273,9 @@ consecutive rising edges of ``clk``, and the clock must run during reset. "Neigh
 gives the sequence at the ports edge by edge, from the edge at which ``lookup_ready`` and ``cfg_in_ready`` fall to the
 end of the table's initialization. Every lookup and configuration packet that is still unanswered when the registers
 are cleared is dropped without a response, and the reset clears the whole table and both error counters, so the table
-must be loaded again after every reset.
+must be loaded again after every reset. In run 28, ``make reset-four-state`` started the final netlist from unknown
+register values and held ``rst_n`` low for 3 edges and, in a second run, for 16. Both runs passed, with
+``lookup_ready`` and ``cfg_in_ready`` high 259 cycles after the release.
 
 A reset of this block does not reset the forwarding pipelines or the management ring. Each forwarding pipeline must
 drop its record of unanswered lookups when it resets this block. On the configuration return stream, an answer cut by
@@ -262,21 +284,23 @@ interface", section "Reset notice"). The sender must then treat every packet tha
 of a packet that the reset cut on ``cfg_in`` can reach the agent after the reset and are answered as a new packet
 after the notice, so the sender also discards answers whose header matches no packet that it sent after the reset.
 
-The constraints bound the wire and buffer delay from ``rst_n`` to the synchronizer's first flop to 833 ps without
-counting the clock, and check no hold on it, so the chip can drive ``rst_n`` from any clock domain. ``rst_n`` must be
-held high through scan shift.
+The constraints bound the wire and buffer delay from ``rst_n`` to the synchronizer's first flop to one ``func`` period
+(see The 1.33 GHz grade) without counting the clock, and check no hold on it, so the chip can drive ``rst_n`` from any
+clock domain. ``rst_n`` must be held high through scan shift.
 
 Port timing
 -----------
 
-The budgets are the delays outside the block, counted from the mean clock arrival at the block's registers. An external
-register that is clocked at that arrival has the budget for its wire and logic, and the minimum delay is 0 on every
-port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. Sign-off times both
-modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit within 5% of the
-period (41.65 ps) of the mean arrival, and the block holds them within 35 ps, so that a metal-only change leaves
-room. In run 20 they were within 24.5 ps at SS, 15.6 ps at TT and 19.2 ps at FF.
+The budgets are the delays outside the block, counted from the mean clock arrival at the block's registers. An
+external register that is clocked at that arrival has the budget for its wire and logic, and the minimum delay is 0 on
+every port. Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. Sign-off
+times both modes at SS, TT and FF with 5% OCV on cells and wires and 10% on the SRAMs. The port registers must sit
+within 5% of the period of the mean arrival (41.65 ps at 1.2 GHz, 37.5 ps at 1.33 GHz), and the block's own goal is
+tighter (the last row of the grade table), so that a metal-only change leaves room. In run 28 they were within 21.5 ps
+at SS, 13.6 ps at TT and 19.7 ps at FF. The table below gives the 1.2 GHz budgets, and the 1.33 GHz ones are under The
+1.33 GHz grade.
 
-The Liberty columns give what the models of run 20 carry with ideal edges, relative to a rising edge at the ``clk``
+The Liberty columns give what the models of run 28 carry with ideal edges, relative to a rising edge at the ``clk``
 pin and with the insertion delay included. For inputs they give the largest setup and hold constraint of the group,
 and for outputs the earliest change (min library) to the latest delay (max library) at 5 fF. ``make
 liberty-summary`` prints them from the built models.
@@ -291,54 +315,54 @@ liberty-summary`` prints them from the built models.
      - Liberty FF
    * - ``clk``
      - 833 ps period, uncertainty 25 ps setup and 8 ps hold
-     - insertion 308 to 446 ps
-     - 234 to 348 ps
-     - 192 to 293 ps
+     - insertion 322 to 433 ps
+     - 248 to 333 ps
+     - 205 to 282 ps
    * - ``lookup_valid``, ``lookup_index``
      - input 375 ps
-     - setup -9 ps, hold 330 ps
-     - setup -39 ps, hold 257 ps
-     - setup -48 ps, hold 215 ps
+     - setup -44 ps, hold 320 ps
+     - setup -54 ps, hold 251 ps
+     - setup -57 ps, hold 212 ps
    * - ``lookup_ready``
      - output 375 ps
-     - 497 to 634 ps
-     - 374 to 468 ps
-     - 302 to 374 ps
+     - 478 to 623 ps
+     - 360 to 458 ps
+     - 292 to 364 ps
    * - ``resp_*``
      - output 333 ps
-     - 455 to 640 ps
-     - 345 to 473 ps
-     - 279 to 375 ps
+     - 443 to 649 ps
+     - 334 to 475 ps
+     - 268 to 375 ps
    * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``
      - input 458 ps
-     - setup -92 ps, hold 299 ps
-     - setup -89 ps, hold 240 ps
-     - setup -82 ps, hold 207 ps
+     - setup -165 ps, hold 314 ps
+     - setup -137 ps, hold 249 ps
+     - setup -115 ps, hold 214 ps
    * - ``cfg_out_ready``
      - input 458 ps
-     - setup -114 ps, hold 310 ps
-     - setup -106 ps, hold 249 ps
-     - setup -98 ps, hold 216 ps
+     - setup -173 ps, hold 300 ps
+     - setup -142 ps, hold 241 ps
+     - setup -125 ps, hold 208 ps
    * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
      - output 458 ps
-     - 446 to 616 ps
-     - 340 to 460 ps
-     - 277 to 370 ps
+     - 438 to 644 ps
+     - 333 to 469 ps
+     - 272 to 370 ps
    * - ``scan_in``
      - input 417 ps
-     - setup -75 ps, hold 316 ps
-     - setup -93 ps, hold 250 ps
-     - setup -99 ps, hold 214 ps
+     - setup -174 ps, hold 310 ps
+     - setup -158 ps, hold 249 ps
+     - setup -143 ps, hold 213 ps
    * - ``scan_out``
      - output 417 ps
-     - 472 to 729 ps
-     - 354 to 556 ps
-     - 287 to 454 ps
+     - 471 to 703 ps
+     - 352 to 534 ps
+     - 284 to 437 ps
    * - ``rst_n``
      - 833 ps from the pin to the synchronizer, no hold
-     - setup 58 ps
-     - setup 38 ps
-     - setup 30 ps
+     - setup 41 ps
+     - setup 28 ps
+     - setup 20 ps
    * - ``scan_en``
      - static in both modes
      - no arc
@@ -346,11 +370,12 @@ liberty-summary`` prints them from the built models.
      - no arc
 
 The configuration ports leave more of the cycle outside the block because the management ring is far from it. Every
-functional input goes straight into a register and every functional output comes from one, except ``cfg_out_ready``,
-which loads the answer output registers directly within the same budget. The scan ports get half the period in
-``func``. They carry no test data in operation, but ``scan_out`` is the output of a working register and toggles.
-The Liberty models are written from the ``func`` constraints only. In ``shift`` every port has 5.0 ns, half the shift
-period, and that mode is timed on the netlist with the SPEF and the shift SDC.
+functional output comes straight from a register. Most functional inputs go straight into one, but ``lookup_valid``,
+``cfg_in_valid``, ``cfg_in_last`` and ``cfg_out_ready`` pass through logic inside the block first, within the same
+budgets ("Neighbor table design plan", section "Timing budgets"). The scan ports get half the period in ``func``. They
+carry no test data in operation, but ``scan_out`` is the output of a working register and toggles. The Liberty models
+are written from the ``func`` constraints only. In ``shift`` every port has 5.0 ns, half the shift period, and that
+mode is timed on the netlist with the SPEF and the shift SDC of the grade.
 
 Power grid
 ----------
@@ -359,7 +384,7 @@ The block has M1 and M2 rails, M5 straps and an M8 and M9 mesh, and it routes si
 its M9 straps, 18 for ``VDD`` and 18 for ``VSS``, and the chip grid connects to them. Since the abstract obstructs M8
 and M9 over the whole block, the chip reaches the pins from the layer above, or with M9 straps of its own on the same
 tracks, and runs no M8 across the block. The tracks are set in the flow with the widths, pitches and offsets below, and
-the centres are those of the run 20 database, in the block's coordinates (origin at the south-west corner of the die,
+the centres are those of the run 28 database, in the block's coordinates (origin at the south-west corner of the die,
 the core starting 1.08 um in from every edge).
 
 .. list-table::
@@ -392,28 +417,30 @@ and its ``VDD`` partner follows 3.2 um further on, past a 1.6 um gap. A chip gri
 offset, or on a multiple of it, lands on every pin or on a regular subset.
 
 The static IR-drop limit of 2.5% per rail (17.5 mV at 0.70 V) is this block's own share, from its M9 pins to its
-cells. Sign-off holds every M9 pin at the ideal supply and loads the block with the power of the workload bench
-(144.2 mW in run 20, 109.2 mW of it in the macros).
+cells. Sign-off holds every M9 pin at the ideal supply and loads the block with the power of the workload bench at the
+grade's clock. In run 28 that was 160.0 mW at 1.33 GHz, 121.2 mW of it in the macros, and 144.2 mW at 1.2 GHz,
+109.2 mW of it in the macros.
 
-=======  ==============  ===================  ===============================================
-Rail     Worst drop      Share of 2.5%        Where
-=======  ==============  ===================  ===============================================
-VDD      13.6 mV         1.94%                reorder SRAM of slice 7, x = 387.4 um, y = 15.0 um
-VSS      15.0 mV         2.15%                same place
-=======  ==============  ===================  ===============================================
+=======  =========================  =========================  ===============================================
+Rail     Worst drop, 1.33 GHz       Worst drop, 1.2 GHz        Where
+=======  =========================  =========================  ===============================================
+VDD      15.1 mV (2.16%)            13.6 mV (1.94%)            reorder SRAM of slice 7, x = 387.4 um, y = 15.0 um
+VSS      16.7 mV (2.38%)            15.0 mV (2.15%)            same place
+=======  =========================  =========================  ===============================================
 
-The worst point lies 11 um east of the last M9 pair, so the current covers that distance on M8. The drop of the chip
-grid up to the M9 pins adds to the block's own, so the chip budget must leave room for both. The power budget is given
-in "Neighbor table design plan", section "Power grid".
+The worst point lies about 12 um east of the last M9 pair, so the current covers that distance on M8. The drop of the
+chip grid up to the M9 pins adds to the block's own, so the chip budget must leave room for both. The power budget is
+given in "Neighbor table design plan", section "Power grid".
 
 Scan
 ----
 
-Every flop except the first stage of the reset synchronizer is a mux-D scan flop on one of eight chains, 10,150 flops
-in all, 68 of them the spare flops (``spare_NN_flop_I``, see Metal-only changes). Once the clock tree is built, the flops of one clock leaf net are stitched one after another, the leaves
-are dealt to eight bands of equal count by height, chain 0 in the south, and each chain runs from its ``scan_in`` pin
-on the west edge to its ``scan_out`` pin on the east edge through the leaves of its band. The ASAP7 scan flops have
-only an inverted output, so a chain of odd length inverts the shifted pattern.
+Every flop except the first stage of the reset synchronizer is a mux-D scan flop on one of eight chains, 10,147 flops
+in all in run 28, 68 of them the spare flops (``spare_NN_flop_I``, see Metal-only changes). Once the clock tree is
+built, the flops of one clock leaf net are stitched one after another, the leaves are dealt to eight bands of equal
+count by height, chain 0 in the south, and each chain runs from its ``scan_in`` pin on the west edge to its
+``scan_out`` pin on the east edge through the leaves of its band. The ASAP7 scan flops have only an inverted output,
+so a chain of odd length inverts the shifted pattern.
 
 .. list-table::
    :header-rows: 1
@@ -423,65 +450,66 @@ only an inverted output, so a chain of odd length inverts the shifted pattern.
      - ``scan_out`` (east, y)
      - Flops
      - Polarity
-     - First and last flop in run 20
+     - First and last flop in run 28
    * - 0
      - 1.404 um
      - 4.476 um
      - 1,268
      - non-inverting
-     - ``resp_mac[7]``, ``gen_slice[7].u_reorder.ready[17]``
+     - ``resp_mac[6]``, ``gen_slice[3].u_bank.return_in[17]``
    * - 1
      - 2.076 um
      - 11.244 um
-     - 1,269
-     - inverting
-     - ``cfg_out_data[26]``, ``gen_slice[2].u_bank.return_in[40]``
+     - 1,268
+     - non-inverting
+     - ``cfg_out_data[12]``, ``gen_slice[1].u_bank.return_in[11]``
    * - 2
      - 2.748 um
      - 18.012 um
      - 1,269
      - inverting
-     - ``u_agent.header[26]``, ``gen_slice[4].u_bank.return_in[34]``
+     - ``cfg_out_data[28]``, ``gen_slice[2].u_bank.return_in[20]``
    * - 3
      - 3.372 um
      - 24.732 um
-     - 1,269
-     - inverting
-     - ``u_agent.low_word[31]``, ``gen_slice[7].u_bank.sram_upper``
+     - 1,268
+     - non-inverting
+     - ``config_bus[673]``, ``gen_slice[6].u_tag_delay.tag_line[0][5]``
    * - 4
      - 72.492 um
      - 75.420 um
      - 1,268
      - non-inverting
-     - ``gen_slice[0].u_front.gen_queue[7].entries[1][15]``, ``gen_slice[0].u_front.launch_row[8]``
+     - ``config_bus[679]``, ``gen_slice[7].u_tag_delay.tag_line[0][2]``
    * - 5
      - 73.164 um
      - 81.948 um
      - 1,269
      - inverting
-     - ``gen_slice[0].u_front.outstanding[0]``, ``gen_slice[2].u_front.gen_queue[2].entries[3][10]``
+     - ``u_agent.high_word[21]``, ``gen_slice[3].u_front.gen_queue[3].entries[1][11]``
    * - 6
      - 73.788 um
      - 88.476 um
-     - 1,269
-     - inverting
-     - ``spare_01_flop_0``, ``spare_43_flop_0``
+     - 1,268
+     - non-inverting
+     - ``u_agent.take_word[0]``, ``gen_slice[2].u_front.gen_queue[5].entries[0][10]``
    * - 7
      - 74.460 um
      - 95.004 um
      - 1,269
      - inverting
-     - ``gen_slice[0].u_front.entry[6]``, ``gen_slice[7].u_front.entry[11]``
+     - ``gen_slice[0].u_front.entry[0]``, ``gen_slice[7].u_front.gen_queue[1].count[2]``
 
 The chains are stitched by placement and by the clock tree, so their members and lengths can change from run to run.
 The netlist view is the reference for every run.
 
 ``scan_en`` selects shift and is also the test enable of every clock gate, so all internal clocks run while it is
 high. Shift runs on ``clk`` at 100 MHz, with ``scan_en`` high and ``rst_n`` held high, and the ``shift`` constraints
-give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 20 every shift path met
-setup by at least 4.66 ns at SS, and the 833 ps bound on ``rst_n`` by 770 ps. Hold in shift has the same worst paths
-as in ``func``. ``make scan-shift`` simulates a shift through every chain of the final netlist, and in run 20 every
-chain returned its pattern after its length and with its polarity.
+give every port 5.0 ns. Capture runs with ``scan_en`` low and is timed as ``func``. In run 28 every shift path met
+setup by at least 4.60 ns at SS, and the bound on ``rst_n`` was met by 703.5 ps under the 1.33 GHz constraints and by
+786.5 ps under the 1.2 GHz ones. Hold in shift has the same worst paths as in ``func``. ``make scan-shift`` simulates
+a shift through every chain of the final netlist, and in run 28 every chain returned its pattern after its length and
+with its polarity (1,525 shift cycles in all).
 
 ``scan_en`` is under case analysis in both modes, so no path from it is timed. The tester must let it settle before
 the next ``clk`` edge, and that time has not been measured.
@@ -493,7 +521,9 @@ The block carries 1,000 spare cells in 50 clusters (see "Neighbor table design p
 that a functional fix found after the base layers are made can be taken in metal. Every spare's name starts with
 ``spare_``, followed by its cluster, kind and index (``spare_12_nand2_1``), and its tie nets are
 ``spare_NN_tie_high`` and ``spare_NN_tie_low``. The floorplan record lists the clusters with their places and cells,
-and ``make spare-report`` lists them on any stage database with their reach from the standard cells.
+and ``make spare-report`` lists them on any stage database with their reach from the standard cells. In run 28
+every spare is unused, every spare flop is in a chain, and every standard cell lies within 28.6 um of a spare of each
+kind.
 
 A metal-only change keeps every cell and its place, the power grid (the M1 and M2 rails, the M5 straps and the M8 and
 M9 mesh) and the pins. It may change signal routing on M2 to M7 and the vias V1 to V6. A changed net reaches a cell's
@@ -515,18 +545,18 @@ data with the reset, for example). If a flop must leave its chain, the next flop
 that feeds the spare's scan input. It should then come from a chain of 1,269 flops, so that the chains stay within
 one flop of each other, and that chain changes polarity, which the pattern generator must be told.
 
-The detailed router moves the wires of neighbouring nets and clock trunks when it routes a few nets on a routed
-block, and neither fixed wires nor ``dont_touch`` stop it. Release 1.4's change stage, whose scripts are in commit
-``af2cce5`` (``make change`` there), therefore routes the changed nets in a scratch session
-that reads the edited block from DEF and holds every other net's wires as special wires, and their new wires are
-copied into the edited database (``flow/change_route.py``). The router keeps only the layer's own spacing from
-special wires, so a held wire under a non-default rule (the clock nets, 36 nm on M2 and M3) is held with its boxes
-grown by the rule's extra spacing. Nor does it check corner spacing against them, so a new wire can end on the track
-beside a held wire's end and a few nm short of it, 19.7 nm corner to corner where 20 nm is required. The router's
-checker therefore looks around the new wires with every wire in place, each such end is drawn on 9 nm past the held
-end with a patch rectangle (``flow/change_patch.py``), and the checker runs again and lists what remains
+The detailed router moves the wires of neighbouring nets and clock trunks when it routes a few nets on a routed block,
+and neither fixed wires nor ``dont_touch`` stop it. Release 1.4's change stage, whose scripts are in commit
+``af2cce5`` (``make change`` there) and are kept in ``eco/release_1_4``, therefore routes the changed nets in a
+scratch session that reads the edited block from DEF and holds every other net's wires as special wires, and their new
+wires are copied into the edited database (``flow/change_route.py``). The router keeps only the layer's own spacing
+from special wires, so a held wire under a non-default rule (the clock nets, 36 nm on M2 and M3) is held with its
+boxes grown by the rule's extra spacing. Nor does it check corner spacing against them, so a new wire can end on the
+track beside a held wire's end and a few nm short of it, 19.7 nm corner to corner where 20 nm is required. The
+router's checker therefore looks around the new wires with every wire in place, each such end is drawn on 9 nm past
+the held end with a patch rectangle (``flow/change_patch.py``), and the checker runs again and lists what remains
 (``flow/change_rounds.py``). The two ends then run side by side at the layer's 18 nm spacing. Release 1.4's change
-takes 12 patches on 9 of its nets, listed in ``change_patches.tsv`` beside the final database, and leaves no marker.
+takes 12 patches on 9 of its nets, listed in ``change_patches.tsv`` beside its final database, and leaves no marker.
 
 After a change, the routed database is extracted again and the block is signed off again as a whole, with a
 configuration of its own that carries the same limits and a ``[frozen]`` table whose start is the release's final
@@ -542,26 +572,31 @@ the same.
 Known limits
 ------------
 
-Release 1.4 gave SIGNOFF PASS in run 22 ("Run records", section "Run 22, release 1.4"), with the figures of run 20 where
-the change cannot move them. Release 1.3 gave SIGNOFF PASS in run 20, as releases 1.0 to 1.2 did in runs 15, 16 and 18.
-Hold at FF passes by 6.5 ps, on ``cfg_out_ready`` into ``u_agent.state[4]``, so the chip must not let ``cfg_out_ready``
-change before the mean clock arrival at the block's registers, the minimum delay of 0 ps that the budget allows, with
-its own clock skew counted. In run 20 the port registers stand within 24.5 ps of the mean clock arrival at SS (15.6 ps
-at TT, 19.2 ps at FF), inside the block's 35 ps and the 41.65 ps allowed, every register clock pin is within 21.9 ps of
-slew at TT, and setup passes by 18.9 ps at SS.
+Run 28 is not a release run, as the start of these notes says, and the ``--release`` runs were not made on it. Release
+1.4 gave SIGNOFF PASS in run 22 ("Run records", section "Run 22, release 1.4"), release 1.3 in run 20, and releases
+1.0 to 1.2 in runs 15, 16 and 18.
 
-The timing models of run 20 were compared with the flat analysis of its final database on every port and kind of
-arc at SS, TT and FF (``make liberty-summary MODEL_COMPARE=1``), and none is optimistic. Under an empty top with the
-``func`` budgets they give every port group's worst setup and hold slack at SS and FF between 0.02 and 0.29 ps below
-the flat analysis of the same budgets (``make view-readback``). That holds for the budgets' driver on ``clk``. With a
-``BUFx16f_ASAP7_75t_R`` on ``clk`` the hold checks at the outputs came out up to 0.02 ps optimistic at FF on run 18's
-views, as the Timing models section above says. That case was not read back on run 20's views. Between the points of a table the analysis interpolates, which can err by a
-fraction of a picosecond either way. The models cover the ``func`` mode only.
+Setup at SS passes by 10.5 ps at 750 ps, from ``bank_result[347]`` across the response crossbar to slice 1's reorder
+capture register, and by 56.3 ps at 833 ps. Hold passes by 4.0 ps at FF, from ``config_bus[284]`` into the write data
+of slice 4's lower bank SRAM, an SRAM path and so an estimate (see below). At the inputs, the worst hold slack of each
+port group at FF lies between 5.9 ps (``cfg_in_data[27]`` into ``u_agent.high_word[27]``) and 17.2 ps, so the chip
+must not let any input change before the mean clock arrival at the block's registers, the minimum delay of 0 ps that
+the budgets allow, with its own clock skew counted. Every register clock pin is within 24.7 ps of slew at TT, and no
+pin exceeds the 320 ps slew limit at any corner (299.5 ps at worst, at SS).
 
-Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by
-10% at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the
-specification's power per macro (2.0 mW per bank SRAM, 1.5 mW per reorder SRAM) to the Liberty's, so the power and the
-IR drop above are estimates too.
+The timing models of run 28 were compared with the flat analysis of its final database on every port and kind of arc
+at SS, TT and FF (``make liberty-summary MODEL_COMPARE=1``). None of the 1,343 port figures of a corner is optimistic,
+and the largest pessimism is 0.01 ps. Under an empty top with the 1.33 GHz ``func`` budgets, the models give every
+port group's worst setup and hold slack at SS and FF between 0.02 and 0.70 ps below the flat analysis of the same
+budgets (``make view-readback``). The read-back was not made with the 1.2 GHz budgets. These results hold for the
+budgets' driver on ``clk``. A stronger clock driver makes hold at the outputs slightly optimistic (see Timing models),
+and that case was read back on run 18's views only, not on run 28's. Between the points of a table the analysis
+interpolates, which can err by a fraction of a picosecond either way. The models cover the ``func`` mode only.
+
+Timing, power and IR drop rest on the SRAM Liberty, which holds only the typical corner. Its delays are derated by 10%
+at every corner, so the SRAM paths are estimates at SS and FF alike, hold at FF among them. Sign-off adds the
+specification's power per macro to the Liberty's (2.0 mW per bank SRAM and 1.5 mW per reorder SRAM at 1.2 GHz, 2.23 mW
+and 1.67 mW at 1.33 GHz), so the power and the IR drop above are estimates too.
 
 The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins and no antenna check is made.
 The DRC deck ran on 80 of the die's 400 windows, where it judged no marker beyond those that stock blocks also have.

@@ -257,8 +257,9 @@ only after the answer to the previous one has been transferred, so ``cfg_in_read
 executed or answered.
 
 ``cfg_out`` follows the usual valid/ready rules. Once ``cfg_out_valid`` is high, it stays high and ``cfg_out_data`` and
-``cfg_out_last`` stay unchanged until the word is transferred. ``cfg_out_ready`` may change in any cycle. It is the
-only input that does not go straight into a register, because it loads the answer output registers directly.
+``cfg_out_last`` stay unchanged until the word is transferred. ``cfg_out_ready`` may change in any cycle. It reaches
+the answer output registers through a few gates, as ``lookup_valid``, ``cfg_in_valid`` and ``cfg_in_last`` reach
+theirs, and "Neighbor table integration notes", section "Port timing", gives the setup that each input needs.
 
 Header
 ~~~~~~

@@ -53,8 +53,8 @@ database, and the `--release` runs on it (`runs/runs.rst`, section "Run 28, rele
 | Views and models | `view-readback` and `liberty-summary MODEL_COMPARE=1` pass (no optimistic arc of 1,343) | the same |
 
 `doc/latency.rst`, `doc/floorplan_tables.rst`, `doc/spare_tables.rst` and `doc/pin_order.csv` are written from run
-28's final database. The integration notes still describe release 1.4 (run 22) and are written again when release 1.5
-is declared. Not run on run 28: the `--release` runs.
+28's final database, and so are the figures of the integration notes, which name release 1.4's version of the notes.
+Not run on run 28: the `--release` runs.
 
 ## Targets of release 1.4
 
@@ -114,9 +114,8 @@ with one response delayed by a cycle; both run in CI. `make lockstep-queue-flag`
 rows 43 to 55 for the grade), the Murphi models (`doc/model_checking.rst`, which do not cover the counters), the
 reference model, the RTL and the twelve-run testbench are complete.
 
-The integration notes in `doc/` still describe release 1.4 (run 22's final database), and are written again from
-release 1.5's database once it is signed off. The floorplan record, the spare tables, the pin order and the latency
-table are run 28's.
+The integration notes, the floorplan record, the spare tables, the pin order and the latency table in `doc/` are
+written from run 28's final database, the one that release 1.5 is expected to be.
 
 Limits that stay from release 1.4, for release 1.4's block: the balance puts in 1,177 buffers, the timing, power and IR
 figures rest on the typical-only SRAM Liberty with a 10% derate, the kit has no LVS deck and no antenna rules, the DRC
