@@ -45,7 +45,7 @@ database, and the `--release` runs on it (`runs/runs.rst`, section "Run 28, rele
 | Port registers from the mean | 21.5 ps at SS (goal 31 ps), 13.6 at TT, 19.7 at FF | the same (goal 35 ps) |
 | Static IR drop, worst rail | 2.38% | 2.15% |
 | Power, all and outside the macros | 160.0 and 38.9 mW | 144.2 and 35.0 mW |
-| Latency, throughput (bench) | 11 + 7 cycles, spread 0, empty-queue 18 over every lookup that joined an empty queue, 6.36 lookups per cycle, slowest port 0.77 | the same |
+| Latency, throughput (bench) | 11 + 7 cycles, spread 0; empty-queue 18 (the worst lookup that joined an empty queue and was not held behind an earlier response, over the workload and its phase of configuration reads and writes; the bound checked in every run); 6.36 lookups per cycle, slowest port 0.77 | the same |
 | Placed cells (sign-off's count), SLVT | 52,135; 88 SLVT (0.2%) from the ECO stage | the same database |
 | Outline, pin order | die 392.688 x 99.36 um, pin order unchanged | the same database |
 | Mutants, coverage | 28 of 30, control 20 of 20; 100% of lines and branches | the same |
